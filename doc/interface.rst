@@ -19,6 +19,10 @@ error counters and memory BIST are reached over APB on the north edge.
 Every port is registered inside the block. No path runs combinationally from
 an input port to an output port.
 
+The design behind these ports is described in the *Samaipata-CCC
+specification*, and the use of the block in the NIC, with the BIST
+programming sequence, in the *Samaipata-CCC integration notes*.
+
 2 Ports
 =======
 

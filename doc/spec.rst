@@ -1,0 +1,1184 @@
+.. ===========================================================================
+.. spec.rst : design specification of ccc
+.. ===========================================================================
+
+===========================
+Samaipata-CCC specification
+===========================
+
+1 Design
+========
+
+Samaipata-CCC (``ccc``) is the iWARP connection context cache of a 400 Gb/s
+RDMA NIC. The NIC carries two instances, one for each 200 GbE port. For every
+received segment of an offloaded connection, the block finds the
+connection's context, looks up and checks the STag of a tagged segment,
+computes the MPA marker positions and the next FPDU start, and passes a
+result to the placement engine. The updated context stays in the cache and
+is written back to context memory when its line is evicted or flushed.
+
+The block is one flat level, top module ``ccc``, in ASAP7 at 850 MHz, with
+18 single-port SRAM macros. Its standard cells were first estimated at
+about 50,000, and section 17 gives the count of the trial synthesis. Its ports,
+data words, registers and the ordering seen at the ports are given in the
+*Samaipata-CCC interface specification*. This document describes the design
+behind them, its floorplan and clocking, and the budgets from which its
+sizes were chosen.
+
+The main figures are listed below against the specification's limits.
+
+==================================  ==================  ==========  ================
+Figure                              Design              Measured    Limit
+==================================  ==================  ==========  ================
+Core clock                          850 MHz (1.176 ns)              850 MHz at SS
+Hit interval across connections     2 cycles            2.00        2 cycles
+Segment interval on one connection  2 cycles            2.00        8 cycles
+Hit latency                         6 cycles            6           8 cycles
+Context cache                       4 ways x 256 sets
+STag cache                          2 ways x 256 sets
+In-flight table                     16 entries                      8 to 32 entries
+Output buffer                       6 entries
+BIST start to done                  about 6,200 cycles  6,645       40,000 cycles
+==================================  ==================  ==========  ================
+
+The hit latency is counted from the edge that loads the descriptor register
+to the edge that loads the result port register. The measured figures are
+those that the testbench printed in its ``workload`` and ``mbist`` runs
+(seed 1, Verilator) on the RTL before its freeze. The BIST figure of that
+run includes the flush of the dirty lines that its traffic left.
+
+At 200 Gb/s a 1,500-byte segment arrives every 60 ns, which is about 51
+cycles of ``clk``. The block can therefore spend most of its issue slots on
+misses, fills and maintenance and still keep up with its port.
+
+2 Function and data flow
+========================
+
+2.1 Caches
+----------
+
+The context cache holds 1,024 entries in 4 ways of 256 sets. It is a
+write-back, write-allocate cache. The set index is ``CONN_ID[7:0]`` and the
+tag is ``CONN_ID[23:8]``. An entry holds two 57-bit words, the TCP/MPA word
+and the DDP word, and travels on AXI as one 128-bit beat at
+``CTX_BASE + 16 * CONN_ID``.
+
+The STag cache holds 512 entries in 2 ways of 256 sets. It is read-only in
+the block. The STag index is ``STAG[31:8]``, its bits 7:0 select the set and
+its bits 23:8 are the tag. An entry holds two 57-bit words (word A with the
+base address, word B with length, key, protection domain and write enable)
+and is filled from ``STAG_BASE + 16 * index``.
+
+The layouts of both entries in memory are given in the interface
+specification, sections 3.3 and 3.4. Their layout in the macros is given in
+section 10.
+
+2.2 Normal operation
+--------------------
+
+A descriptor enters the descriptor register on the west edge and is
+admitted to the in-flight table, which keeps it until its context has been
+written back. It issues into the pipeline in the next slot. In the issue
+cycle the tag macros of both caches are read at the set of the connection
+and of the STag. The tags are compared in the macros' read cycle, and only
+the hit way's data macros are enabled for the data read that follows.
+
+The data words pass through way select and the SEC-DED syndrome, and are
+then corrected. When an earlier segment of the connection is still in the
+pipeline, its newer context replaces the data read, by the bypass of
+section 4. The same stage makes the marker and FPDU arithmetic and the STag
+key, protection domain and bounds checks of the interface specification,
+sections 4.1 and 4.2. The next stage forms the result word and the new
+context with its check bits. The result goes to the output buffer and
+leaves on the east edge, and the new context is written into the hit
+way's data macros.
+
+A segment that misses in either cache is parked in the in-flight table, and
+the miss unit reads the entry over the AXI master on the south edge. When
+the read returns, a fill operation chooses a victim, evicts it when dirty
+and installs the new entry, and the segment then replays and completes
+like a hit. Section 6 gives the rules that keep this ordered.
+
+2.3 Units
+---------
+
+The RTL is Verilog, one module per file. The units are listed below.
+
+======================  ====================================================
+Module                  Function
+======================  ====================================================
+``ccc``                 top level
+``ccc_desc_in``         descriptor port register
+``ccc_inflight``        in-flight table, connection order and replay
+                        selection
+``ccc_issue``           operation select, slot schedule, stage control and
+                        victim choice
+``ccc_ctx_tags``        context tag compare, hit way and tag writes
+``ccc_ctx_data``        context way select, correction, bypass and
+                        write-back
+``ccc_stag``            STag lookup, key, protection domain and bounds
+                        checks
+``ccc_fpdu``            marker positions and next FPDU start
+``ccc_result``          status, result word and output buffer
+``ccc_miss``            AXI4 master, fill buffers and eviction buffer
+``ccc_mode``            initialization walk, whole-cache flush and BIST
+                        sequence
+``ccc_events``          ECC event counts, error log and error injection
+``ccc_secded_*``        SEC-DED encoders and decoders of 32-bit and 64-bit
+                        words
+``ccc_regs``            register file on ``clk``
+``ccc_apb_bridge``      APB slave and its handshake to the register file
+``ccc_mem_array``       the 18 collared macros and the four BIST controllers
+``ccc_mbist_ctrl``      March C- controller of one macro group
+``ccc_mbist_collar``    macro wrapper with BIST mux and compare
+``ccc_sram_*``          single-port macro wrappers
+``ccc_clock_gate``      integrated clock gate with test enable
+``ccc_clock_mux``       APB clock select
+``ccc_sync``            two-flop synchronizer
+``ccc_reset_sync``      reset synchronizer with test bypass
+======================  ====================================================
+
+3 Pipeline and slot schedule
+============================
+
+3.1 Issue slots
+---------------
+
+Operations enter one issue point every second cycle, on odd edges. A
+segment, new or replayed, issues as one lookup. Every other operation
+issues in two slots: a probe, which reads the tags of its set and
+registers them decoded and corrected, and in the next slot an action,
+whose tag writes, data read and eviction come from those registers. Fill
+installs, one-connection flushes, STag invalidations, tag corrections and
+the steps of the whole-cache flush work this way. The victim is therefore
+chosen from corrected tag words, and no macro output drives a write enable
+except the dirty-bit write of a lookup. The initialization walk does not
+use the issue point. It writes all six tag macros on every cycle while
+admission is stopped.
+
+``desc_ready`` is high only in the cycle before a slot that is granted to a
+new descriptor. A slot is granted when no internal operation or replay
+waits for it, the in-flight table has a free entry and an output credit is
+free. The descriptor register is therefore loaded at E0, and every
+accepted descriptor issues at E1. A granted slot whose descriptor does not
+arrive stays empty. Every hit has the same latency, whatever else is
+running.
+
+Each stage register holds its operation for two cycles. The I, R and C2
+registers load on odd edges, and the T, C1 and write-back registers on
+even ones.
+
+3.2 Stages
+----------
+
+Edges are counted from E0, the edge that loads the descriptor register.
+Each row below names the work done in the cycle before the edge and the
+macro accesses made at it.
+
+====  =====  ======================================  ==========================
+Edge  Stage  Work in the cycle before the edge       Macro access at the edge
+====  =====  ======================================  ==========================
+E0    D      descriptor register loaded
+E1    I      in-flight compare, operation select     tags of both caches read
+E2    T      four-way and two-way tag compare, tag   hit way's data read, tag
+             syndrome, hit way                       written by an action or a
+                                                     lookup
+E3    R      way select, data syndrome               STag fill data written by
+                                                     an action
+E4    C1     correction, same-connection bypass,
+             marker and FPDU arithmetic, STag key
+             and protection domain compare, bounds
+             sums
+E5    C2     bounds compare, result word, new
+             context and its check bits, result
+             into the output buffer
+E6    O      result port register and write-back
+             register loaded
+E7    W                                              context data written
+====  =====  ======================================  ==========================
+
+The hit latency from E0 to E6 is 6 cycles, against the limit of 8. The two
+spare cycles are not available to repeater stages. A repeater that the
+floorplan needs must fit inside an existing stage, because the credit loop
+of section 5 and the bypass of section 4 are sized for this schedule.
+
+The tag compare uses the raw tag bits, and the tag syndrome runs beside it.
+A word with an error is handled by the correct-and-replay path of section
+7, so that the decoder stays off the hit-select path, which must finish
+within the tag macro's read cycle.
+
+3.3 Macro slots
+---------------
+
+Every macro is single-port, so each group reads on one parity of edge and
+writes on the other. With one issue every 2 cycles, the write of one
+operation never meets the read of another. The slots are as follows.
+
+=================  ===========  ============================================
+Macro group        Read edge    Write edge
+=================  ===========  ============================================
+Context tags       E1, odd      E2, even: a lookup's dirty bit, an action's
+                                new tag, correction or invalidation
+Context data       E2, even     E7, odd: write-back and installed fill data
+STag tags          E1, odd      E2, even: an action's new tag, correction or
+                                invalidation
+STag data          E2, even     E3, odd: an action's installed fill data
+=================  ===========  ============================================
+
+The STag data macros have no write-back, so the odd edge after their read
+is free, and an STag fill writes its data there (section 6.3, rule 2). A
+lookup that hits a clean line without a tag error writes the tag word back
+marked dirty at its own E2. A segment that then fails, or parks on an STag
+miss, leaves the line dirty but unchanged, which costs one extra
+write-back.
+
+4 Same-connection bypass
+========================
+
+A segment whose connection has an operation 2 or 4 cycles ahead of it in
+the pipeline is not held back. It issues in its own slot and reads the
+macros as usual, and at C1 it takes its connection's newest context from
+the C2 register or from the write-back register in place of the data it
+read. The source is chosen by the distance to the newest earlier operation
+of the connection, as follows.
+
+====================  ======================================================
+Issued ahead by       Context taken at C1
+====================  ======================================================
+2 cycles              C2 register of that operation
+4 cycles              write-back register, whose macro write falls after
+                      this segment's data read
+6 cycles or more      the data read, which follows that operation's write
+====================  ======================================================
+
+This is the only bypass. Segments of one connection can therefore issue
+every 2 cycles, and the hit latency stays 6 cycles.
+
+The C2 and write-back registers carry an uncorrectable-error flag with the
+context. A segment that takes a flagged context returns status 8, and a
+flagged context is never written back, so an uncorrectable context never
+leaves the pipeline with valid check bits.
+
+5 Output credits
+================
+
+Results leave through an output buffer of 6 entries and the result port
+register behind it. An operation that will produce a result issues only
+with a credit, and the 6 credits count the buffer entries, so
+``res_ready`` low stops issue and never stalls a stage.
+
+A credit is taken when a descriptor is granted, or when a replay issues.
+It returns when the segment parks, when a granted descriptor does not
+arrive or must wait in the table, and when the result moves from the
+buffer to the port register. A descriptor granted in the cycle before E0
+takes its credit at E0, and with ``res_ready`` high its result moves to the
+port register at E6. The next descriptor that can use the credit is loaded
+at E8, so the credit loop is 8 cycles and holds 4 credits at one issue
+every 2 cycles. A registered credit return would make it 10 cycles and 5
+credits. The buffer has 6, one more than the longer loop needs, so that a
+result port that is always ready never slows the hit rate.
+
+Results leave in issue order. For the segments of one connection that is
+the order in which their descriptors were accepted. Results of different
+connections may leave in another order, because a miss holds back only
+its own connection.
+
+6 In-flight table and misses
+============================
+
+6.1 In-flight table
+-------------------
+
+The in-flight table holds every segment and one-connection flush from
+admission to its write-back, together with its descriptor. Its depth is
+the parameter ``INFLIGHT_DEPTH``, 16 by default. Any depth from 8 to 32 is
+accepted, and the value is set after trial synthesis, because it moves the
+cell count more than any other choice (about 650 cells an entry). A hit
+holds its entry for 7 cycles, from E0 to E7, so hits alone never hold more
+than 4 entries. A depth of 8 or more therefore keeps the hit rate and
+leaves at least 4 entries to parked segments and their successors.
+
+The table compares each new descriptor's connection with every entry. A
+segment whose connection has an operation 2 or 4 cycles ahead in the
+pipeline issues and uses the bypass of section 4. A descriptor whose
+connection has a waiting or parked entry enters the table as waiting, and
+its slot stays empty. A waiting segment issues once its predecessor's
+operation is in the pipeline and not parked, and takes its context by the
+same bypass.
+
+A miss is known at E2, one edge before the next issue. The only younger
+segment of the connection that can be in the pipeline at that point is the
+one in the descriptor register. At its E1 the in-flight compare finds its
+predecessor parked, enters it as waiting and leaves the slot empty. No
+segment of a connection can therefore pass a parked one, whether it missed
+the context or only the STag, and none has to be cancelled after it has
+issued.
+
+6.2 Misses
+----------
+
+A context or STag miss parks the segment. The miss joins an outstanding
+fill of the same line, found by a compare over the 4 fill buffers, or
+takes a free fill buffer, or waits until one frees. The buffer's index is
+the AXI read ID. A segment that misses both its context and its STag
+fetches the context first, and the STag when its replay misses it, so it
+never holds one fill buffer while it waits for another.
+
+When the read data has returned, the fill issues as a probe and an action.
+The probe issues only when a credit is free for the replay that follows.
+It chooses the victim among the enabled ways that no operation in R, C1,
+C2 or W holds for write-back in that set, an invalid way first and
+otherwise the next way in rotation. The action writes the new tag at its
+E2 and reads the victim's words, which pass through the R syndrome and the
+C1 correction like any read. It writes the fill data into the data macros
+at its E7, or at its E3 for an STag. A dirty victim leaves through the
+2-entry eviction buffer, whose index is the AXI write ID. A probe that
+finds its line already present installs nothing and wakes its waiters. A
+probe that finds no usable victim installs nothing and retries.
+
+The segment that allocated the fill replays in the slot right after the
+action, with the filled way forced. It neither compares nor reads the tag
+just written, and takes the context by the bypass from the action, or the
+STag entry straight from the fill buffer. An error injected into the
+install is therefore seen by the next read of the line, not by the filling
+segment. Segments that joined the fill replay normally. The installed
+context is marked dirty when its segment follows.
+
+6.3 Ordering rules
+------------------
+
+The following rules keep every connection's segments in order and every
+context in one place. They include the additions of the second review of
+the design (section 6.4).
+
+1. A victim is never a way that an operation between E1 and E7 is using,
+   so a write-back cannot land on an evicted line.
+2. A fill's action writes the new tag at its E2, before any later lookup
+   reads that set. An STag fill writes its data at the action's E3, in the
+   STag data macros' free write slot, so a lookup that sees the new tag
+   reads the new data.
+3. A lookup that misses while an earlier operation of its connection is in
+   flight starts no fill of its own and waits for that operation. A miss
+   on a line whose fill is outstanding, and not stale, joins that fill, and
+   a fill that finds its line already present installs nothing. A parked
+   segment, whether it missed the context or only the STag, advances no
+   context. Every younger segment of its connection waits in the table and
+   replays in arrival order once the parked segment completes.
+4. A fill or flush operation issues only with a free eviction buffer entry
+   reserved, and releases it at R when the victim is clean.
+5. A read of a context waits while an eviction entry of the same
+   connection is held, full, on AW or W, or awaiting its B response.
+6. A flush of one connection passes through the table like a segment of
+   that connection. A whole-cache flush stops admission, drains the table,
+   the pipeline and the fill buffers, writes back every dirty line,
+   invalidates both caches and waits for the last B response. A BIST start
+   and a write of ``WAY_DISABLE`` run this whole-cache flush first.
+7. An STag invalidation marks stale every fill of that STag whose read is
+   queued or outstanding, or whose data waits for its install. A stale
+   fill installs nothing, and its segments fetch the STag again. An
+   install whose probe has already issued completes, and the invalidation,
+   which issues after it, removes it. ``STATUS.INVAL_BUSY`` stays 1 until
+   every result that was in the output buffer or the port register at the
+   T edge of the invalidation's action has left the result port. The probe
+   takes the slot before the action, so every segment that read the old
+   entry has its result there by then.
+8. A fill whose read response is an error installs nothing, and every
+   segment waiting on it returns status 9 and changes nothing. Later
+   segments of the connection fetch again. A write error response is
+   counted and logged. An evicted word that is uncorrectable is written as
+   read and logged.
+
+The protocol and pipeline models of section 16 check these rules. They
+also found two faults of the architecture that the rules above did not
+cover. In the RTL a segment holds at most one fill buffer at a time, and a
+fill installs through an action of its own that never parks, so neither
+fault can occur.
+
+6.4 Additions from the second review
+------------------------------------
+
+Five cases of the second review changed the rules above or the error
+handling of section 7. Each is a row of the *Samaipata-CCC design review*.
+
+=====  =====================================================================
+Case   Change
+=====  =====================================================================
+S1     rule 3 and section 6.1: a segment that missed only the STag cache
+       parks like a context miss, and the younger segments of its
+       connection wait in the table
+S2     rule 6: BIST start and ``WAY_DISABLE`` run the whole-cache flush
+       first
+S3     rule 7: an invalidation marks an outstanding fill stale, and
+       ``INVAL_BUSY`` covers earlier results that used the STag
+S4     section 7.2: ``CTX_LOST`` and status 10
+S5     sections 4 and 7.3: the uncorrectable-error flag in the C2 and
+       write-back registers
+=====  =====================================================================
+
+The sixth case added the timing mode ``capture`` of section 9.
+
+6.5 Maintenance operations
+--------------------------
+
+Software starts the maintenance operations over APB. Their outcome at the
+ports is given in the interface specification, section 4.3. In the
+pipeline they work as follows.
+
+* ``FLUSH_CONN`` enters the table like a segment of its connection, after
+  every descriptor accepted before the command. It issues as a probe once
+  every older entry of the connection is in the pipeline, takes the newest
+  context by the bypass, evicts it when dirty and invalidates the line.
+  ``STATUS.FLUSH_BUSY`` is 1 while a command waits, a flush entry is in the
+  table, or its eviction awaits its B response.
+* ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
+  drains the table, the pipeline and the fill buffers. Every set is then
+  probed. Its action writes all 4 context and both STag tag words invalid
+  and evicts the first dirty way, and further dirty ways follow one slot
+  each. ``STATUS.FLUSH_BUSY`` is 1 from the command until the last B
+  response, also for the flushes that run ahead of ``WAY_DISABLE`` and
+  BIST.
+* ``INVAL_STAG`` issues as a probe and an action that writes the STag's
+  tag invalid on a hit.
+* ``WAY_DISABLE`` runs the whole-cache flush, and the new value takes
+  effect after the last B response. A disabled way is never read,
+  compared or chosen as a victim.
+
+Up to two one-connection flushes and two STag invalidations can wait, and
+a further command of either kind may be lost, so software waits for
+``FLUSH_BUSY`` or ``INVAL_BUSY`` to read 0 before it writes a third.
+One-connection flushes written during a whole-cache flush or BIST wait
+until admission resumes. A miss cannot install when every context way, or
+both STag ways, are disabled, and it then retries without end, so software
+leaves at least one way of each cache enabled.
+
+7 ECC and error handling
+========================
+
+7.1 Code
+--------
+
+Every macro word carries a SEC-DED code with odd-weight columns. Each data
+bit has its own column of odd weight, 3 or more, in the parity-check
+matrix, and each check bit a column of weight 1. With ``r`` check bits
+there are as many data columns as odd weights of 3 and more can give. For
+``r = 6`` that is 20 + 6 = 26 columns, and for ``r = 7`` it is 35 + 21 + 1 =
+57. A tag word therefore holds 26 data bits and 6 check bits, and a data
+word 57 data bits and 7 check bits, and both codes fill their macro words
+exactly. Every odd syndrome is then the column of one bit, so it is
+corrected, and every nonzero even syndrome is a double error.
+
+Check bits 0 and 1 are stored inverted. An all-zero or all-one word then
+decodes as a double error, and never as a valid tag.
+
+Tag words are decoded at T, beside the compare. Data words are decoded at
+R and corrected at C1. New contexts are encoded at C2, and fill data is
+encoded on its way into the macros.
+
+7.2 Tag words
+-------------
+
+A lookup that finds an error in any tag word it reads, in either cache,
+parks its segment and requests a correction of that set, context cache
+first. The correction runs as a probe and an action. It rewrites single
+errors corrected and writes double errors invalid, and the segment then
+replays once. A tag error therefore never ends in a miss, which keeps a
+flipped tag bit from creating a second copy of a connection.
+
+When the first error was a double one, or the replay finds an error again,
+every erroneous word of the set is written invalid and the segment returns
+status 8, also when the error was in another way than its own. Tag errors
+that a probe finds are corrected or invalidated by its own action, and
+that operation does not replay.
+
+``STATUS.CTX_LOST`` is set whenever a context tag word with a double error
+is written invalid, because a double error can hide the dirty bit. It is
+also set when a word whose single error is seen again on the replay is
+written invalid while its corrected word is valid and dirty. A dirty line
+whose tag word is stuck is not evicted with the corrected tag first. From
+then on every context miss returns status 10 without a fill, until
+software clears ``CTX_LOST``. This keeps a connection from silently
+continuing from an older context in memory.
+
+7.3 Data words
+--------------
+
+A single error in a data word is corrected at C1 and counted. A context
+word with an uncorrectable error gives status 8 to its segment. Its context
+moves on to the C2 and write-back registers with the uncorrectable-error
+flag set. Every later segment of the connection that takes it by the
+bypass also returns status 8, and the flagged context is never written
+back into the macros with valid check bits. The line in the macros keeps
+its uncorrectable word, so a later read finds the error again. An evicted
+word with an uncorrectable error is written to memory as read, and logged
+as found on an eviction.
+
+Data words are checked only where they are used. Words replaced by the
+bypass, by fill data or by the fill buffer entry of a replay are not
+checked. STag data words are never rewritten, so a single error in one is
+counted at every read. An uncorrectable STag word gives status 8 to every
+segment that uses it.
+
+A tag word is counted once, when its correction is written (``ECC_CORR``)
+or when it is written invalid (``ECC_UNCORR``). A single error seen again
+on a replay counts as uncorrectable. Up to 3 events a cycle reach the
+register file, and further ones wait in a counter.
+
+7.4 AXI errors
+--------------
+
+A read response other than OKAY installs nothing, and every segment
+waiting on that fill returns status 9. A write response other than OKAY is
+counted in ``AXI_ERR`` and sets ``STATUS.AXI_ERR_STICKY``. The line it
+carried has already left the cache.
+
+7.5 Error injection and way disable
+-----------------------------------
+
+``ECC_INJECT`` flips one or two chosen bits of the next code word written
+into a chosen macro group, after encoding, so the next read of that word
+finds a single or a double error. The flip goes into the lowest-numbered
+macro of the group that is written in that cycle, numbered as in
+``BIST_FAIL``. That is the TCP/MPA word of a context way, or word A of an
+STag way. Bit numbers beyond the word width flip nothing, and writes of
+the initialization walk count as writes. A way that keeps failing can be
+taken out of use with ``WAY_DISABLE``.
+
+8 Resets
+========
+
+8.1 Reset scheme
+----------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain. Each is
+asserted asynchronously and released through a two-flop reset synchronizer
+in its domain. The two flops of each synchronizer are the only registers
+with an asynchronous reset. Every other register uses a synchronous reset from the
+synchronizer's output, because the kit's scan flops have no asynchronous
+reset. Data registers that are always written before they are read have no
+reset. A register with a synchronous reset clears only at the first
+``clk`` edge after ``rst_n`` falls, so every handshake output
+(``desc_ready``, ``res_valid``, every AXI valid, ``m_axi_bready`` and
+``m_axi_rready``) leaves its flop through an AND with the synchronizer's
+output. These outputs fall as soon as ``rst_n`` is asserted, and no port
+can complete a transfer while the logic behind it is in reset. In test
+mode both synchronizers are bypassed, so that the tester controls reset
+directly.
+
+``rst_n`` is also the reset of the AXI interface. The interconnect port and
+the context memory's port must be reset with it, so that no response
+outstanding at the reset returns afterwards with an ID that a new read has
+reused.
+
+8.2 Reset of one domain alone
+-----------------------------
+
+The effect of each reset, asserted while the other domain keeps running, is
+listed below. The rules seen at the ports are in the interface
+specification, section 6.
+
+==================  ================================  ============================
+Part                ``rst_n`` alone                   ``presetn`` alone
+==================  ================================  ============================
+Pipeline            reset, and the operations in      keeps running
+                    flight are dropped
+In-flight table     reset, and its entries are        keeps running
+                    dropped
+Cached contexts     lost, dirty lines included        kept
+Register file       reset values                      kept
+AXI master          every valid low, and responses    keeps running
+                    outstanding at the reset are not
+                    awaited
+``desc_ready``      low until the initialization      unchanged
+                    walk has ended
+APB bridge          gives up an access that waits on  reset at the next APB clock
+                    the core once it has seen the     edge, then ignores
+                    core reset for 3 APB clock        ``apb_psel`` and holds
+                    cycles, and completes it with     ``apb_pready`` low
+                    ``apb_pslverr`` set and
+                    ``apb_prdata`` 0
+After release       initialization walk of 256        the bridge waits 7 APB clock
+                    cycles, then ``STATUS.READY``     cycles for a late
+                                                      acknowledge, then serves the
+                                                      access held meanwhile
+==================  ================================  ============================
+
+A core reset loses every dirty context, so software runs a whole-cache
+flush and waits for ``FLUSH_BUSY`` to fall before it asserts ``rst_n``.
+The initialization walk writes every tag word of both caches invalid with
+correct check bits, because the macros come up with any contents, and a
+random word can decode as a valid, dirty line. ``desc_ready`` stays low
+during the walk. The first descriptor can be accepted in the cycle after
+``STATUS.READY`` rises, once ``CTRL.ENABLE`` is set.
+
+The APB bridge sees the core's reset through a synchronizer into its own
+domain. An access that waits on the core during ``rst_n`` therefore takes
+about 5 APB clock cycles and ends with ``apb_pslverr``, and an access that
+starts in the first APB clock cycle after ``rst_n`` is released completes
+normally, because the release reaches the bridge within those 3 cycles.
+The register file answers a request that is still high when it leaves
+reset with an error, and does not apply it.
+
+A register access in flight when ``presetn`` is asserted is applied once
+if its request had reached the register file, or not at all, and its
+answer is dropped. The wait of 7 cycles after the release keeps a late
+acknowledge of that access from completing a new one. A normal access
+takes 4 APB clock cycles from its access phase to ``apb_pready``, and up
+to 12 just after ``presetn``.
+
+In test mode both domains run on ``clk``, and an access just after a core
+reset may still end with ``apb_pslverr``. That mode carries no functional
+APB traffic.
+
+9 Modes
+=======
+
+The design is timed in four modes. ``func``, ``shift`` and ``mbist`` are
+the modes of the specification's limits. ``capture`` was added by the
+second review, because the paths between the two clock domains are used by
+scan capture and were timed in no other mode. Each mode is held by the case
+analysis listed below and is timed for setup and hold at the slow and the
+fast corner.
+
+===========  =========  ===============  ====================  ======================
+Mode         ``clk``    APB clock        Case analysis         Paths timed
+===========  =========  ===============  ====================  ======================
+``func``     1.176 ns   ``pclk``, 10 ns  ``test_mode`` 0,      every functional path,
+                                         ``scan_en`` 0,        and the crossing
+                                         collar select 0       within its bound
+``shift``    10 ns      ``clk`` through  ``test_mode`` 1,      scan shift paths and
+                        the mux          ``scan_en`` 1         test pins
+``mbist``    1.176 ns   ``pclk``, 10 ns  ``test_mode`` 0,      controller, collar and
+                                         ``scan_en`` 0,        macro paths
+                                         collar select 1
+``capture``  10 ns      ``clk`` through  ``test_mode`` 1,      functional paths in
+                        the mux          ``scan_en`` 0         both domains and
+                                                               between them
+===========  =========  ===============  ====================  ======================
+
+In ``func`` and ``mbist`` the crossing between ``clk`` and ``pclk`` is
+bounded by a maximum delay that ignores clock latency, and its hold check
+is removed. No false path or clock group covers the whole crossing. In
+``capture`` one pulse of ``clk`` clocks both domains through the APB clock
+mux, so the paths between them are ordinary paths of one clock and are
+timed for setup and hold.
+
+Every port keeps the budget of section 14.4 in ``func`` and ``mbist``. In
+``shift`` and ``capture`` every port except the APB ports has 40% of the
+10 ns period, and the APB ports keep 45% in every mode.
+
+10 Memories
+===========
+
+10.1 Macro groups
+-----------------
+
+All 18 macros are single-port ASAP7 FakeRAM macros, each behind a wrapper
+(``ccc_sram_256x32``, ``ccc_sram_256x64``) and a BIST collar. They are
+grouped as follows.
+
+=============  ===================  =====  ==================================
+Group          Macro                Count  Contents
+=============  ===================  =====  ==================================
+Context tags   ``fakeram7_256x32``  4      one tag word per way
+Context data   ``fakeram_256x64``   8      two per way: TCP/MPA word and DDP
+                                           word
+STag tags      ``fakeram7_256x32``  2      one tag word per way
+STag data      ``fakeram_256x64``   4      two per way: word A and word B
+=============  ===================  =====  ==================================
+
+A ``fakeram7_256x32`` is 8.36 um wide and 42 um tall, and a
+``fakeram_256x64`` is 16.72 um wide and 42 um tall. The macros take
+10,534 um2 together (12 x 16.72 x 42 um2 plus 6 x 8.36 x 42 um2). All
+their pins, supply pins included, lie along one 42 um side on M4.
+
+The kit gives the macros a typical timing view only, so their paths carry
+10% derates and every macro timing figure is an estimate. Simulation uses
+the project's own models of both macros, because the kit's model ORs a
+write into the old word.
+
+10.2 Word layouts
+-----------------
+
+The tag word is the same in both caches. Bits 31:26 hold the check bits.
+
+=======  =========  =========================================================
+Bits     Field      Description
+=======  =========  =========================================================
+0        valid      the entry holds a line
+1        dirty      the line differs from memory, always 0 in the STag cache
+17:2     tag        bits 23:8 of the connection ID or of the STag index
+25:18    reserved   0
+31:26    check      SEC-DED check bits
+=======  =========  =========================================================
+
+Each data word holds 57 data bits in bits 56:0 and 7 check bits in bits
+63:57. The words map onto the 128-bit memory beat as follows.
+
+==============  ============  ================================================
+Group           Word          Beat bits
+==============  ============  ================================================
+Context data    0, TCP/MPA    56:0 (``FPDU_PTR``, ``MARKER_PHASE``, flags,
+                              ``SEG_COUNT``)
+Context data    1, DDP        120:64 (``EXP_MSN``, ``PD``, ``QUEUE_STATE``,
+                              ``ACTIVE``)
+STag data       A             56:0 (``BASE``)
+STag data       B             120:64 (``LENGTH``, ``KEY``, ``PD``,
+                              ``WRITE_EN``)
+==============  ============  ================================================
+
+Macro addresses are the set index. Way ``w`` of the context data uses
+macros ``2w`` (word 0) and ``2w + 1`` (word 1) of its group, and the STag
+data likewise.
+
+11 BIST and scan
+================
+
+11.1 Memory BIST
+----------------
+
+Four March C- controllers each test one group of macros, in parallel. The
+groups are the context tags, the context data of ways 0 and 1, the context
+data of ways 2 and 3, and the STag tags and data. Their numbering in
+``BIST_FAIL`` is given in the interface specification, section 5. A
+controller broadcasts the address, the operation and a background code to
+its collars. Each collar expands the code into its own write and expected
+data and compares every read bit, so the BIST bus in the channels stays a
+few bits wide whatever the macro width. A collar's fail flag is sticky
+until its group's next start.
+
+The collar registers the BIST bus locally, so that the macro pins see a
+nearby flop, and puts one mux level in front of the macro's address, data
+and enable pins. The mux is selected by the collar's own ``active`` flop,
+which case analysis holds at 0 in ``func`` and at 1 in ``mbist``. The
+expected data is compared with every read bit in the cycle after the read.
+The mux and the compare sit on the same pins as the functional paths,
+which is why every macro path keeps 60 ps of setup slack after routing
+(section 14).
+
+March C- makes 10 operations on each word per background (up w0, up r0
+w1, up r1 w0, down r0 w1, down r1 w0, up r0). The backgrounds are solid and
+checkerboard, whose alternating bits invert from one address to the next.
+A controller makes 2 x 10 x 256 = 5,120 operations, and takes 5,126 cycles
+from its start to done with the cycles that start it and return the
+collars to function. Because the groups run in parallel, that is also the
+time for all 18 macros.
+
+A start over APB (``BIST_CTRL``, one bit per group) or from
+``test_bist_start`` (all four groups) runs this sequence:
+
+1. Admission stops, and the in-flight table, the buffers and the AXI
+   interface drain.
+2. The whole-cache flush writes back every dirty line and waits for the
+   last B response, because March C- overwrites live contexts.
+3. March C- runs on the started groups.
+4. The initialization walk invalidates both caches.
+5. Admission resumes.
+
+``STATUS.BIST_BUSY`` and the busy bits of ``BIST_STATUS`` are 1 from the
+start until the started groups are done. The initialization walk follows
+with ``STATUS.READY`` at 0. The flush walks all 256 sets even when the
+cache is clean, and its time grows with the number of dirty lines and the
+latency of the AXI slave. With all 1,024 lines dirty and every write
+answered within 20 cycles, the two eviction entries pass one line about
+every 10 cycles, so the whole sequence stays within 40,000 cycles
+(section 14.6).
+
+11.2 Scan
+---------
+
+Every register except the two flops of each reset synchronizer is a scan
+flop. The flops are stitched by location, after the first global placement,
+into 12 chains balanced within 10 flops, and shifted at 100 MHz. No chain
+ends on the first stage of a synchronizer. ``scan_out`` is tied low in the
+RTL, and the chains take its ports over when they are stitched. The trial
+layout before RTL freeze had 10,006 scan flops in chains of 833 and 834
+flops, so one load of the chains takes about 834 cycles, 8.3 us at
+100 MHz.
+
+Clock gates with a test enable (``ccc_clock_gate``, enabled by
+``scan_en``) gate the in-flight entries, the pipeline data registers, the
+output buffer, the fill and eviction buffers and the configuration
+registers. In test mode the APB domain runs on ``clk``, so every chain is
+on one clock and needs no lockup latch.
+
+12 Clocking
+===========
+
+12.1 Clocks
+-----------
+
+The clocks are listed below.
+
+========  ============================  ========================================
+Clock     Frequency                     Domain
+========  ============================  ========================================
+``clk``   850 MHz in function and       every register except the APB bridge
+          MBIST, 100 MHz in shift and
+          capture
+``pclk``  100 MHz, asynchronous         APB bridge, in function and MBIST
+========  ============================  ========================================
+
+The APB bridge is the only logic on the APB clock. It passes each access to
+the register file on ``clk`` through a request and acknowledge handshake
+with two-flop synchronizers, and the address and data cross as held data
+qualified by that handshake.
+
+12.2 APB clock mux
+------------------
+
+The APB clock comes from ``ccc_clock_mux``, which selects ``clk`` when
+``test_mode`` is 1 and ``pclk`` otherwise. Scan shift and capture therefore
+run on one clock. The mux is an AND-OR kit cell with an inverter on its
+select, so that constraints can find it by name. It is not glitch-free,
+and ``test_mode`` changes only while both resets are asserted.
+
+12.3 Clock tree
+---------------
+
+The clock enters on the north edge. A macro clock pin loads 25 fF, as much
+as 50 flops. Each facing pair of macros therefore has its own clock buffer
+at the clock-pin end of its channel, nine buffers in all. These buffers are
+sinks of the register tree from the start, balanced to the registers that
+talk to the macros, and no port register hangs on their branches. Without
+them a leaf buffer sized for its flops would reach about 99 ps of slew at
+the typical corner, against the limit of 60 ps.
+
+The tree is routed on M4 to M7 and estimated with M5 wire parasitics. The
+port registers of each interface are kept within the sign-off limit on
+port register skew, because the port budgets of section 14.4 count from
+their mean clock arrival.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The die is a rectangle twice as wide as tall. The core is sized for 56%
+starting utilization, counted as the synthesized standard-cell area plus
+the macro area over the core area. With about 6,500 um2 of cells, an
+estimate before synthesis, and 10,534 um2 of macros, the core needs
+(6,500 + 10,534) / 0.56 = 30,420 um2, which is about 247 um x 123 um at
+2:1. The outline is computed from the measured cell area and fixed at RTL
+freeze.
+
+The measured figures are as follows.
+
+=================  =================
+Figure             Value
+=================  =================
+Die (um)           not yet fixed
+Core (um)          not yet fixed
+Utilization        not yet measured
+=================  =================
+
+13.2 Macro rows
+---------------
+
+The macros stand in two rows along the core's long edges, each 42 um tall,
+which leaves a band of about 123 - 2 x 42 = 39 um between them. The macro
+pins all lie on one 42 um side, with read data in the lower 18 um, write
+data above it, and address, enables and clock at the top. The macros
+therefore stand in facing pairs, R0 beside MY, with a pin channel of 10 to
+12 um between the two macros of a pair. Pairs abut on their pin-free
+sides. Both rows stand R0 and MY, which puts the tag read data and the
+data macros' enables next to the band, the two ends of the tag path.
+
+With 11 um channels a pair of 256x64 macros is 44.4 um wide and a pair of
+256x32 macros 27.7 um. The rows are as follows.
+
+===========  =========================================================  ========
+Row          Pairs, west to east                                        Length
+===========  =========================================================  ========
+North        context tags (2 pairs), STag tags (1 pair), STag data      172 um
+             (2 pairs)
+South        context data, one pair per way (4 pairs)                   178 um
+===========  =========================================================  ========
+
+The north row ends flush with the core's east edge, so it begins about
+247 - 172 = 75 um from the west edge. The south row is centred under the
+context tags, which keeps the tag compare between them short, so its
+centre lies 75 + 27.7 = 103 um from the west edge and it begins about
+14 um from that edge. The north-west corner, about 75 um wide, holds the
+APB bridge, the register file and the BIST controllers. Each macro is
+surrounded by a 2 um keep-out, where the rows are cut back.
+
+13.3 Regions
+------------
+
+The logic is placed from the data flow, west to east, as follows.
+
+==========================  ==================================================
+Region                      Contents
+==========================  ==================================================
+North row                   context tags centred above the context data row,
+                            with the STag tags and STag data to their east
+South row                   context data, one pair per way (TCP/MPA word and
+                            DDP word)
+Band, west end              descriptor register and in-flight table
+Band, below context tags    issue and tag compare
+Band, above context data    way select and SEC-DED
+Band, east of those         FPDU arithmetic and STag checks
+Band, east end              result buffer and result port registers
+North-west corner           APB bridge, register file, BIST controllers of the
+                            north row
+Pin channels                collars, and the AXI port registers near the south
+                            edge
+==========================  ==================================================
+
+13.4 Pins
+---------
+
+The pin edges follow the receive pipeline. Pins on the north and south
+edges are on M5, and pins on the east and west edges on M4. The north pins
+stand west of the north row, above the APB bridge and the registers, so
+that they reach the band without crossing a macro. The counts are as
+follows.
+
+=====  ==============================================  =====  ======================
+Edge   Ports                                           Pins   Length used
+=====  ==============================================  =====  ======================
+West   descriptor (``desc_*``)                         194    123 um, whole edge
+East   result (``res_*``)                              258    123 um, whole edge
+South  AXI4 master (``m_axi_*``)                       410    247 um, whole edge
+North  APB, clocks, resets, test and scan pins         114    75 um, west end
+=====  ==============================================  =====  ======================
+
+The densest edges need a pin about every 0.6 um (south) and every 0.66 um
+(the 75 um of the north edge), against a track pitch of 0.048 um on M4
+and M5.
+
+13.5 Layers and power grid
+--------------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7, within the limit of M1
+to M7. M8 and M9 carry power only. The grid
+has M1 and M2 rails, M5 and M6 straps that also cross the macros to reach
+their M4 supply pins, M7 straps, and wide M8 and M9 straps. The supply pins
+of the block are its M9 straps.
+
+Static drop is judged with each rail fed from a flip-chip bump array of
+50 um pitch, the two rails offset by half a pitch, and with 4.0 mW for each
+256x64 macro and 2.5 mW for each 256x32 macro, 63 mW for all 18. The drop
+is held to 2.5% of the supply on each rail, about 17.5 mV at the typical
+corner's 0.7 V. At 50 um pitch a die of about 250 um x 125 um carries
+about 5 x 2 bumps of each rail. The grid is a mesh up to M9, because a
+grid that ends on M6 drops far more between bumps 50 um apart.
+
+14 Timing budget
+================
+
+14.1 Clock budget
+-----------------
+
+At 1,176 ps with 35 ps of setup uncertainty and 5% late derates, a path
+between registers has about 1,080 ps. A path into or out of a macro keeps
+60 ps of setup slack after routing, so that the collars do not consume the
+memory margin, which leaves it about 1,020 ps. Macro delays are taken with
+10% derates because their views are typical only. Every figure in this
+section is an estimate before synthesis and placement.
+
+14.2 Tag path
+-------------
+
+The tag path runs from the tag macro's clock to the enables of the hit
+way's data macros. It must finish within the tag macro's read cycle,
+because the data ways are read only once the hit is known. Its budget is
+as follows.
+
+===================================  ========
+Step                                 Delay
+===================================  ========
+tag macro clock to output            240 ps
+four-way compare                     105 ps
+hit way select                       50 ps
+wire to the farthest data macro      100 ps
+collar mux                           30 ps
+data macro setup                     55 ps
+Total                                580 ps
+===================================  ========
+
+That leaves about 440 ps against 1,020 ps.
+
+14.3 Data path
+--------------
+
+The data path, from the data macros' clock through way select and the
+syndrome to the R register, takes about 670 ps. The address and read-data
+pins at the far end of a pin channel add about 40 ps of wire, for about
+710 ps against 1,020 ps.
+
+14.4 Port budgets
+-----------------
+
+Every port is registered inside the block. The budgets below are the
+delays outside the block, counted from the mean clock arrival at the port
+registers. Inputs and outputs of one interface have the same budget. The
+time left inside is the period less the budget and the setup uncertainty,
+before derates.
+
+=================  ==========  ===============  ====================
+Interface          Clock       Outside budget   Left inside
+=================  ==========  ===============  ====================
+Descriptor         ``clk``     530 ps           611 ps
+Result             ``clk``     470 ps           671 ps
+AXI4 master        ``clk``     640 ps           501 ps
+APB                ``pclk``    45% (4,500 ps)   5,465 ps
+Test pins          ``clk``     40% of period
+=================  ==========  ===============  ====================
+
+The AXI budget is the largest because context memory sits across the die.
+The inside path of every port is one register, at most the reset gate of
+section 8.1, and the wire to its pin. The AXI port registers stand near
+the south edge, so every budget leaves a wide margin. In ``shift`` and ``capture`` every port except the APB
+ports has 40% of the period.
+
+14.5 Credit loop and output buffer
+----------------------------------
+
+The credit loop of section 5 is 8 cycles from an issue to the next issue
+that can use the same credit, or 10 cycles with a registered credit
+return. At one issue every 2 cycles the loop needs 4 or 5 credits. The
+output buffer has 6 entries, so ``hit_interval_cycles`` stays 2 with one
+credit to spare.
+
+14.6 MBIST cycle count
+----------------------
+
+The cycles of one BIST start are as follows. The design figure of section
+1 is that of a clean cache.
+
+==============================  ==================  ================================
+Step                            Cycles              Basis
+==============================  ==================  ================================
+Drain                           tens                in-flight table, pipeline and
+                                                    fill buffers
+Whole-cache flush               1,024 to about      256 sets of a probe and an
+                                10,300              action, 4 cycles each, or 1,024
+                                                    dirty lines at about 10 cycles
+                                                    each
+March C-, groups in parallel    5,126               2 x 10 x 256 operations, start
+                                                    and return
+Start to done                   about 6,200 to      limit 40,000
+                                15,500
+Initialization walk             256                 after done, before ``READY``
+==============================  ==================  ================================
+
+The testbench measures the count from start to done in its ``mbist`` run,
+which printed 6,645 cycles at seed 1 with the dirty lines of its traffic.
+
+14.7 Cell area and threshold flavours
+-------------------------------------
+
+The cell count of about 50,000 and the cell area of about 6,500 um2 are
+estimates before synthesis. LVT is the main flavour. SLVT is held to 25%
+of the cells.
+
+15 Verification
+===============
+
+The self-checking testbench is written from the interface specification
+alone, independently of the RTL. It has at most twelve runs, each selected
+by ``+test=NAME`` and a seed (``+seed=N``), and each ending in ``BENCH
+PASS`` or ``BENCH FAIL``. The runs are listed below.
+
+================  ==========================================================
+Run               Content
+================  ==========================================================
+``workload``      sustained traffic to cached connections, the throughput
+                  and latency figures, and the activity for power
+``misses``        misses and dirty evictions with random AXI latency, stalls
+                  on every channel and out-of-order read data
+``stag``          STag checks, fills joined by several segments, two misses
+                  on one STag, invalidation during a fill, ``INVAL_BUSY``
+                  with the result port held
+``ecc``           injected single and double errors in every group, correct
+                  and replay, repeated single errors, ``CTX_LOST``, flagged
+                  contexts in the bypass, errors on evicted lines
+``ecc_sweep``     single errors on every bit of every group, double errors
+                  in every way
+``resets``        each reset alone in mid-traffic, an access in the first
+                  cycle after each reset, test mode
+``flush``         flushes, invalidations and way disable during traffic, a
+                  full eviction buffer, AXI error responses
+``mbist``         BIST per group and from the test pin during traffic
+``backpressure``  ``res_ready`` toggling and held low, same-connection
+                  bursts with an STag miss in the middle
+================  ==========================================================
+
+The testbench prints the following figure lines, which the sign-off limits
+hold.
+
+============================================  ==========================  ======
+Line                                          Measured in                 Limit
+============================================  ==========================  ======
+``FIGURE hit_interval_cycles N``              ``workload``: hits to       2
+                                              distinct cached
+                                              connections, mean interval
+                                              over the steady window
+``FIGURE same_connection_interval_cycles N``  ``workload``: back-to-back  8
+                                              segments of one cached
+                                              connection, mean interval
+``FIGURE hit_latency_cycles N``               every run with hits: the    8
+                                              largest hit latency
+``FIGURE mbist_cycles N``                     ``mbist``: all 18 macros    40,000
+                                              from start to done
+============================================  ==========================  ======
+
+All nine runs passed at seed 1 in Verilator on the RTL before its freeze,
+with the figures of section 1 and a largest hit latency of 6 cycles in
+each run.
+Sign-off runs the testbench again on the frozen RTL and on the netlists.
+
+Two more simulations of the project's own complete the checks: a scan
+shift simulation through every chain, and a short four-state simulation in
+which no control output is unknown after reset. Neither has been written
+or run yet (section 17).
+
+16 Model checking of the ordering rules
+=======================================
+
+.. include:: spec_model.rst
+   :start-line: 7
+
+17 Open items and estimates
+===========================
+
+The figures and items below are not yet measured or fixed. Figures marked
+as estimates rest on the typical-only macro views or on areas from before
+synthesis.
+
+============================  ==============================  ======================
+Item                          Value                           State
+============================  ==============================  ======================
+Die (um)                      not yet fixed                   fixed at RTL freeze
+                                                              from the measured area
+Core (um)                     not yet fixed                   fixed at RTL freeze
+                                                              from the measured area
+RTL freeze commit             not yet fixed
+``INFLIGHT_DEPTH``            16                              set after trial
+                                                              synthesis
+Cell count                    about 50,000, and 33,589 in     estimate, see below
+                              trial synthesis at depth 16
+Cell area                     about 6,500 um2, and 5,307 um2  estimate
+                              in trial synthesis
+Macro timing                  typical view with 10% derates   estimate
+Tag path                      about 580 ps                    estimate
+Data path                     about 710 ps                    estimate
+BIST start to done            about 6,200 to 15,500 cycles    computed, 6,645
+                                                              measured
+Macro power                   63 mW                           figures of the
+                                                              specification
+Cell power                    not yet measured                workload run on the
+                                                              final netlist
+Scan shift simulation         not yet written
+Four-state reset simulation   not yet written
+============================  ==============================  ======================
+
+The trial synthesis, made by the project's synthesis step on the RTL
+before its freeze, gave 33,589 cells and 5,307 um2 of cell area at
+``INFLIGHT_DEPTH`` 16. About 650 cells go with each table entry, so no
+depth from 8 to 32 reaches the 50,000 cells of the first estimate. The
+depth, and with it the outline, is chosen at RTL freeze. The counterexamples
+of the models (section 16) are to become directed cases of the testbench,
+and are not all there yet.
