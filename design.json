@@ -67,14 +67,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
+      "+test=workload",
       "+test=misses +seed=1",
+      "+test=misses +seed=2",
       "+test=stag +seed=1",
       "+test=ecc +seed=1",
+      "+test=ecc_sweep +seed=1",
       "+test=resets +seed=1",
       "+test=flush +seed=1",
+      "+test=flush +seed=2",
       "+test=mbist +seed=1",
-      "+test=backpressure +seed=1"
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
