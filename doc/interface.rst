@@ -399,8 +399,12 @@ context by the bypass, and the context is never written back. An evicted
 word with an uncorrectable error is written to memory as read, and logged.
 
 Error injection (``ECC_INJECT``) flips one or two chosen bits of the next
-word written into a chosen macro group, so that the next read of that word
-sees a single or a double error.
+write into a chosen macro group, so that the next read of that word sees a
+single or a double error. A bit number counts across the code words that
+one write stores in a way. In the data groups, bits 0 to 63 lie in the
+first word (TCP/MPA word, or STag word A) and bits 64 to 127 in the second
+(DDP word, or STag word B). In the tag groups, bits 0 to 31 lie in the tag
+word and higher numbers flip nothing.
 
 5 Registers
 ===========

@@ -537,10 +537,11 @@ carried has already left the cache.
 ``ECC_INJECT`` flips one or two chosen bits of the next code word written
 into a chosen macro group, after encoding, so the next read of that word
 finds a single or a double error. The flip goes into the lowest-numbered
-macro of the group that is written in that cycle, numbered as in
-``BIST_FAIL``. That is the TCP/MPA word of a context way, or word A of an
-STag way. Bit numbers beyond the word width flip nothing, and writes of
-the initialization walk count as writes. A way that keeps failing can be
+way of the group that is written in that cycle. Bit numbers 0 to 63 select
+the first word of a data way (TCP/MPA word, or STag word A) and 64 to 127
+the second (DDP word, or STag word B), so that every decoder can be tested.
+In a tag group, bit numbers above 31 flip nothing. Writes of the
+initialization walk count as writes. A way that keeps failing can be
 taken out of use with ``WAY_DISABLE``.
 
 8 Resets
