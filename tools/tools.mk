@@ -1,0 +1,33 @@
+# ===========================================================================
+# tools.mk : commands and options of the team's tools
+# ===========================================================================
+
+SYNTH_THREADS  ?= 4
+ROUTER_THREADS ?= 8
+EQUIV_THREADS  ?= 4
+EQUIV_WALL_S   ?= 1800
+
+# ---------------------------------------------------------------------------
+# Synthesis: gatesyn
+# ---------------------------------------------------------------------------
+SYNTH_VERSION = gatesyn --version
+SYNTH_RUN     = gatesyn tools/synth.tcl
+
+# ---------------------------------------------------------------------------
+# Layout: laypnr, which takes OpenROAD's commands
+# ---------------------------------------------------------------------------
+ROUTER_VERSION = laypnr -version
+ROUTER_RUN     = laypnr -no_splash -exit -threads $(ROUTER_THREADS)
+
+# ---------------------------------------------------------------------------
+# Simulation: poppy
+# ---------------------------------------------------------------------------
+SIM_VERSION = poppy --version
+SIM_RUN     = poppy sim
+
+# ---------------------------------------------------------------------------
+# Equivalence: eqcheck against a gatesyn reference
+# ---------------------------------------------------------------------------
+EQUIV_VERSION = eqcheck --version
+EQUIV_REF     = gatesyn ref
+EQUIV_RUN     = eqcheck --config
