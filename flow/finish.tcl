@@ -1,0 +1,39 @@
+# ===========================================================================
+# finish.tcl : fill, final netlist and checks
+# ===========================================================================
+
+source flow/settings.tcl
+set ::clock_tree_built 1
+set stage_modes {func shift capture}
+set stage_input $result_dir/5_route.odb
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db  $result_dir/6_final.odb
+write_def $result_dir/6_final.def
+write_verilog -remove_cells [concat $tap_master $fill_cells] $result_dir/6_final.v
+
+# ---------------------------------------------------------------------------
+# Parasitics and timing
+# ---------------------------------------------------------------------------
+# Timing sees the extracted wires only once they are read back.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $result_dir/6_final.spef
+read_spef $result_dir/6_final.spef
+report_stage 6_final
+report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $report_dir/final_setup_ends.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -format end > $report_dir/final_hold_ends.txt

@@ -1,0 +1,146 @@
+# ===========================================================================
+# settings.tcl : flow settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Build folders
+# ---------------------------------------------------------------------------
+set design     ccc
+set result_dir build/$design
+if {[info exists ::env(RESULT_DIR)]} {
+    set result_dir $::env(RESULT_DIR)
+}
+set report_dir $result_dir/reports
+
+# ---------------------------------------------------------------------------
+# Kit and libraries
+# ---------------------------------------------------------------------------
+set kit_dir       $::env(FLOW_HOME)/platforms/asap7
+set lib_dir       $kit_dir/lib/NLDM
+set tech_lef      $kit_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours   {L SL}
+set macro_masters {fakeram_256x64 fakeram7_256x32}
+set site          asap7sc7p5t
+
+# LVT comes first, so that it gives the flops and clock buffers.
+set cell_lefs {}
+foreach flavour $vt_flavours {
+    lappend cell_lefs $kit_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+set macro_lefs [lmap master $macro_masters { string cat $kit_dir/lef/$master.lef }]
+
+# The SRAM views are typical only and serve every corner.
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+foreach corner {SS TT FF} {
+    set corner_libs($corner) {}
+    foreach flavour $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            set found [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]]
+            lappend corner_libs($corner) [lindex $found 0]
+        }
+    }
+    lappend corner_libs($corner) {*}$macro_libs
+}
+
+# Cells kept out of synthesis and repair. DFFHQx4 has no scan twin, the
+# thin xp and x1p cells crowd the pins, and the scan flops and clock gates
+# are placed by the flow or the RTL alone.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*}
+
+# Layout frees the delay cells, which the xp pattern bars, for hold repair.
+# One of them replaces several buffers on a scan link.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+set sdc_file constraints/ccc_func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set core_utilization 0.56
+set core_margin      2.16
+
+# Die width and height in um once the outline is frozen. While empty, the
+# outline follows from the synthesized area.
+set frozen_die {}
+
+# Macro groups by instance name, each listed in index order
+set macro_groups {
+    ctx_tag   *.u_ctx_tag*
+    ctx_data  *.u_ctx_data*
+    stag_tag  *.u_stag_tag*
+    stag_data *.u_stag_data*
+}
+set macro_counts {ctx_tag 4 ctx_data 8 stag_tag 2 stag_data 4}
+
+# Pin channel between the macros of a pair and the row keep-out, in um
+set pin_channel      11.0
+set row_keepout      2.0
+
+# Pin layers across the vertical and the horizontal edges
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_m5    {width 0.120 spacing 0.072 pitch 5.4  offset 0.300}
+set strap_m6    {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set strap_m7    {width 0.544 spacing 4.856 pitch 10.8 offset 1.000}
+set strap_m8    {width 1.600 spacing 4.650 pitch 12.5 offset 2.000}
+set strap_m9    {width 1.600 spacing 4.650 pitch 12.5 offset 2.000}
+
+# ---------------------------------------------------------------------------
+# Taps and placement
+# ---------------------------------------------------------------------------
+set tap_master    TAPCELL_ASAP7_75t_L
+set port_buffer   BUFx2_ASAP7_75t_L
+set tap_distance  25
+set place_density 0.62
+set slew_margin   15
+set cap_margin    10
+set signal_layers {M2 M7}
+set clock_layers  {M4 M7}
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       12
+set scan_flop_map     {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_buffer       BUFx4_ASAP7_75t_L
+set scan_fanout       24
+set sync_first_stages {*.stage1*}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root         BUFx12_ASAP7_75t_L
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer   M5
+
+# Skew and repair margins, in ps
+set clock_max_skew     30
+set setup_margin       0
+set hold_margin        10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set route_adjust     {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set route_iterations 64
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${base}_ASAP7_75t_$flavour
+    }
+}
