@@ -37,6 +37,11 @@ link_design $design
 # ---------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff constraints/ccc_func.sdc
 
+# Synthesis margin: placement adds 150 to 300 ps to the adders and compare
+# chains that synthesis sizes to its own wire estimate, so synthesis maps
+# against 200 ps more setup uncertainty than the specification's 35 ps.
+set_clock_uncertainty -setup 235 [get_clocks clk]
+
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
