@@ -23,7 +23,8 @@ ROUTER_RUN     = laypnr -no_splash -exit -threads $(ROUTER_THREADS)
 # Simulation: poppy
 # ---------------------------------------------------------------------------
 SIM_VERSION = poppy --version
-SIM_RUN     = poppy sim
+SIM_RUN     = poppy sim -nospecify --timescale 1ns/1ps
+SIM_LIBRARY = -v
 
 # ---------------------------------------------------------------------------
 # Equivalence: eqcheck against a gatesyn reference
