@@ -160,14 +160,22 @@ views: $(OUT)/views/$(DESIGN).lef
 # ---------------------------------------------------------------------------
 # Simulation, protocol models and equivalence
 # ---------------------------------------------------------------------------
+# The kit ships its cell models in RVT only. The RTL's few kit cells are
+# LVT, so the models are renamed into a run-time copy under build/.
+CELL_MODELS := $(OUT)/sim/cells_SEQ_L.v $(OUT)/sim/cells_AO_L.v $(OUT)/sim/cells_INVBUF_L.v
+
+$(OUT)/sim/cells_%_L.v:
+	@mkdir -p $(OUT)/sim
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$*_RVT_*.v) > $@
+
 # Every run of the design list, each of which must end on BENCH PASS.
-sim:
+sim: $(CELL_MODELS)
 	@test -f $(DESIGN_LIST) || { echo "sim: $(DESIGN_LIST) is missing"; exit 1; }
 	@mkdir -p $(OUT)/sim
 	@python3 -c 'import json; [print(p) for p in json.load(open("$(DESIGN_LIST)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_'); \
-	    $(SIM_RUN) $(MODELS) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs > $(OUT)/sim/$$name.log 2>&1; \
+	    $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs > $(OUT)/sim/$$name.log 2>&1; \
 	    last=$$(tail -1 $(OUT)/sim/$$name.log); \
 	    echo "sim $$plusargs: $$last"; \
 	    [ "$$last" = "BENCH PASS" ] || exit 1; \
