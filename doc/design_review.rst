@@ -13,9 +13,10 @@ The architecture of ``ccc`` was reviewed twice before its RTL was written.
 Each review worked concrete cases through the design step by step,
 recomputed its budgets, and reported only the faults that it could show
 with a failing case. The first review found R1 to R14, and the second S1
-to S6. Every fix is part of the *Samaipata-CCC specification*, and the
-rules and sections named below are that document's. Later work that changes the architecture is reviewed the same
-way, and its findings are added here.
+to S6. The models of the ordering rules then found M1 and M2. Every fix is
+part of the *Samaipata-CCC specification*, and the rules and sections
+named below are that document's. Later work that changes the architecture
+is reviewed the same way, and its findings are added here.
 
 A serious fault gives a wrong result, loses data, hangs the block or
 misses a limit in ordinary use. A minor fault needs an error outside the
@@ -26,49 +27,51 @@ have caught.
 ==========
 
 Each finding is listed below with the test or run that covers it. A name
-such as ``stag`` is a run of the testbench (``+test=stag``).
+such as ``stag`` is a run of the testbench (``+test=stag``), and the model
+cases are those of section 3.
 
 ===  =============================  =======  ==============================  ===============================  ======
 ID   Failing case                   Sev.     Fix                             Covered by                       State
 ===  =============================  =======  ==============================  ===============================  ======
-R1   An STag fill wrote its tag at  serious  An STag fill writes its data    ``stag``: two connections on     passes
-     E2 and its data only at E7. A           at E3, in the STag data         one STag across its fill.
-     lookup two cycles behind hit            macros' free write slot (rule   Pipeline model.
-     the new tag and read the                2).
+R1   An STag fill wrote its tag at  serious  An STag fill writes its data    ``stag``: lookups right behind   passes
+     E2 and its data only at E7. A           at E3, in the STag data         fills that evict a neighbour,
+     lookup two cycles behind hit            macros' free write slot (rule   and model case P6. Pipeline
+     the new tag and read the                2).                             model.
      evicted entry's base, key and
      protection domain.
-R2   Two connections missed on one  serious  An STag miss waits for an       ``stag``: two misses on one      passes
-     STag and each fill installed            outstanding fill of its STag,   STag, then an invalidation.
-     a copy. After an invalidation           and a fill that finds its STag  Protocol model.
-     the second copy still passed            present installs nothing (rule
-     the key check.                          3).
+R2   Two connections missed on one  serious  An STag miss waits for an       ``stag``: eight connections on   passes
+     STag and each fill installed            outstanding fill of its STag,   one held STag fill, two misses
+     a copy. After an invalidation           and a fill that finds its STag  on one STag, and model case P3.
+     the second copy still passed            present installs nothing (rule  ``misses``: model case M1 with
+     the key check.                          3).                             a shared STag. Protocol model.
 R3   A descriptor loaded on the     serious  The descriptor register is      Hit latency in every run with    passes
-     wrong phase, or one that lost           loaded only before a granted    hits, ``misses`` included.
-     its slot to a replay or fill,           slot, so every hit takes 6
+     wrong phase, or one that lost           loaded only before a granted    hits. ``misses``: hits timed
+     its slot to a replay or fill,           slot, so every hit takes 6      during fills.
      took 7 to 10 cycles, and the            cycles. Repeaters fit inside
      spare cycles were already               stages (section 3).
      given to repeaters.
 R4   Four output credits just       serious  A 6-entry output buffer         ``workload``: hit interval.      passes
-     covered the 8-cycle credit              (section 5).                    ``backpressure``.
-     loop. One more register made
-     the loop 10 cycles and the
+     covered the 8-cycle credit              (section 5).                    ``backpressure``: ``res_ready``
+     loop. One more register made                                            random and held low with
+     the loop 10 cycles and the                                              traffic.
      hit interval 2.5 cycles.
 R5   Each segment of one            serious  The successor issues in its     ``workload``: same-connection    passes
      connection waited for its               own slot and takes the newest   interval and hit latency.
-     predecessor's write-back, so            context from the C2 or          Pipeline model.
-     its latency grew by 4 cycles            write-back register (section
+     predecessor's write-back, so            context from the C2 or          ``backpressure``: model case
+     its latency grew by 4 cycles            write-back register (section    P7. Pipeline model.
      a segment and the latency               4).
      figure failed.
 R6   The tag macros came up with    serious  An initialization walk          ``mbist`` during traffic.        open
-     words that decoded as valid,            invalidates every tag after     Four-state reset simulation.
-     dirty lines, and a BIST start           reset and after BIST, and a     Gate-level runs from random and
-     during traffic overwrote                BIST start drains the block     all-ones starts.
-     dirty contexts.                         first (sections 8 and 11).
+     words that decoded as valid,            invalidates every tag after     ``resets``: initialization
+     dirty lines, and a BIST start           reset and after BIST, and a     walk. Four-state reset
+     during traffic overwrote                BIST start drains the block     simulation. Gate-level runs
+     dirty contexts.                         first (sections 8 and 11).      from random and all-ones
+                                                                             starts.
 R7   A tag word with a stuck or     serious  One rewrite and replay, then    ``ecc``: double error and        passes
      uncorrectable bit was                   the word is written invalid,    repeated single error in a tag
-     corrected and replayed                  the segment returns status 8    word.
-     forever. Its set's                      and the error is logged. Ways
-     connections waited behind it            can be disabled (section 7.2).
+     corrected and replayed                  the segment returns status 8    word. ``ecc_sweep``: double
+     forever. Its set's                      and the error is logged. Ways   errors in every way of every
+     connections waited behind it            can be disabled (section 7.2).  group.
      until the table filled and
      the port hung.
 R8   After a core reset, a reused   serious  The AXI interface is reset      ``resets`` with reads            passes
@@ -78,18 +81,18 @@ R8   After a core reset, a reused   serious  The AXI interface is reset      ``r
      context.
 R9   With the write channel         serious  Fill and flush operations       ``flush`` with                   passes
      stalled, a fill with a dirty            reserve an eviction entry       ``m_axi_awready`` and
-     victim issued while the                 before they issue (rule 4).     ``m_axi_bvalid`` held low.
-     eviction buffer was full, and
+     victim issued while the                 before they issue (rule 4).     ``m_axi_bvalid`` held low, and
+     eviction buffer was full, and                                           model case P1. Protocol model.
      the victim was lost.
 R10  Victim words went to memory    serious  Victim words pass through the   ``ecc``: single error in a       passes
-     without correction, so a                R syndrome and the C1           dirty line, then its eviction.
-     single flipped bit became               correction, and an
-     permanent.                              uncorrectable victim is logged
+     without correction, so a                R syndrome and the C1           dirty line, then its eviction,
+     single flipped bit became               correction, and an              and an uncorrectable line
+     permanent.                              uncorrectable victim is logged  evicted as read.
                                              (rule 8).
 R11  A fill whose read response     minor    Nothing is installed and the    ``flush``: error responses on a  passes
-     was an error installed the              segment returns status 9.       read and on a write.
-     returned data.                          Write errors are counted and
-                                             logged (rule 8).
+     was an error installed the              segment returns status 9.       context read, an STag read and
+     returned data.                          Write errors are counted and    a write. ``ecc_sweep``: error
+                                             logged (rule 8).                responses on held STag fills.
 R12  APB ports had 40% of the       minor    APB ports keep 45% in every     Shift and capture constraints,   open
      period in shift mode, against           mode (section 9).               sign-off constraint check.
      45% in the limits.
@@ -105,25 +108,26 @@ R14  The macro pin side was stated  minor    Both rows stand R0 and MY with  Pla
      from the band had no wire in            enables facing the band, and    slack. Open until routing.
      the budget.                             40 ps of far-end wire is
                                              budgeted (sections 13 and 14).
-S1   A younger segment of a         serious  A parked segment advances no    ``backpressure``: burst on one   passes
-     connection hit and advanced             context. Younger segments of    connection with a miss inside.
-     the context while an older              its connection are held in the  ``stag``. Pipeline model.
-     one, which had missed only              table before they issue (rule
-     the STag cache, was parked.             3, section 6.1).
+S1   A younger segment of a         serious  A parked segment advances no    ``backpressure``: bursts on one  passes
+     connection hit and advanced             context. Younger segments of    connection with an STag miss
+     the context while an older              its connection are held in the  inside. ``ecc_sweep``: up to 30
+     one, which had missed only              table before they issue (rule   segments of one connection
+     the STag cache, was parked.             3, section 6.1).                behind a held STag fill.
+                                                                             Pipeline model.
 S2   A BIST start or a write of     serious  Both run the whole-cache flush  ``mbist`` and ``flush`` with     passes
      ``WAY_DISABLE`` invalidated             first and wait for the last B   dirty lines, memory image
      lines without writing the               response (rule 6).              checked at the end.
      dirty ones back.
 S3   An STag invalidated while its  serious  The invalidation marks the      ``stag``: invalidation during a  passes
-     fill was outstanding was                fill stale, and its segment     fill. Protocol model.
-     installed by that fill, and             fetches the STag again.
-     its segment was placed                  ``INVAL_BUSY`` covers earlier
+     fill was outstanding was                fill stale, and its segment     held fill, ``INVAL_BUSY`` with
+     installed by that fill, and             fetches the STag again.         the result port held, and model
+     its segment was placed                  ``INVAL_BUSY`` covers earlier   case P4. Protocol model.
      through it.                             results (rule 7).
 S4   After a possibly dirty tag     serious  ``CTX_LOST`` is set, and every  ``ecc``: double error in a       passes
-     word was written invalid, the           context miss returns status 10  dirty tag word.
-     next miss of its connection             until software clears it. A
-     filled an older context from            stuck dirty line is not first
-     memory, and the connection              evicted with its corrected tag
+     word was written invalid, the           context miss returns status 10  dirty tag word. ``ecc_sweep``:
+     next miss of its connection             until software clears it. A     two lost tag words, and
+     filled an older context from            stuck dirty line is not first   correctable tag words met while
+     memory, and the connection              evicted with its corrected tag  ``CTX_LOST`` is set.
      went on from it.                        (section 7.2).
 S5   A segment that took an         serious  The C2 and write-back           ``ecc``: double error in a       passes
      uncorrectable context by the            registers carry an error flag.  context followed by segments of
@@ -137,8 +141,68 @@ S6   Scan capture clocks both       serious  A fourth timing mode,           Tim
      misses went unseen.                     (section 9).
 ===  =============================  =======  ==============================  ===============================  ======
 
+3 Model findings and cases
+==========================
 
-3 Budgets that held
+The protocol and pipeline models of the ordering rules (the *Samaipata-CCC
+specification*, section 16) found two faults in the architecture that
+neither review had shown. They are listed below in the form of section 2.
+
+===  =============================  =======  ==============================  ===============================  ======
+ID   Failing case                   Sev.     Fix                             Covered by                       State
+===  =============================  =======  ==============================  ===============================  ======
+M1   Two tagged segments missed     serious  The context is fetched first    ``misses``: five segments that   passes
+     both their context and their            and the STag on the replay,     miss both with every read
+     STag. Each took one fill                and a segment never holds one   response held, never more than
+     buffer for its context read             fill buffer while it waits for  four reads open, all complete
+     and waited for a second while           another (section 6.2).          once released. The same with
+     every buffer was held, and                                              two connections on one STag.
+     the table wedged (protocol
+     model).
+M2   A fill operation wrote an      serious  The install is an action of     ``stag``: the parked segment's   passes
+     STag tag at E2 and left the             its own, which never parks and  dirty context evicted before
+     pipeline when its segment               makes every write whatever its  its STag returns, with segments
+     parked again, before its data           owner's replay does (section    offered right behind the fill.
+     write at E3. A lookup then              6.3).
+     hit the new tag and read data
+     that had never been written
+     (pipeline model).
+===  =============================  =======  ==============================  ===============================  ======
+
+Each model also has a variant for each rule with that rule dropped, and the
+counterexample of every variant became a directed case of the testbench.
+The design must pass each of them. The cases are listed below.
+
+====  ==============================  ==============================================================
+Case  Rule dropped                    Run and sequence
+====  ==============================  ==============================================================
+P1    eviction entry reserved before  ``flush``: four dirty lines of a set, a ``FLUSH_CONN`` of one
+      issue (rule 4)                  of them and misses that need dirty victims, with
+                                      ``m_axi_awready`` and ``m_axi_bvalid`` held low
+P2    read waits for B (rule 5)       ``flush``: with reads answered at once and writes late, a
+                                      segment of each evicted connection sent as soon as its write
+                                      address appears, and streams over more connections of one set
+                                      than it has ways
+P3    one fill per STag (rule 3)      ``stag``: two connections miss one STag back to back, then a
+                                      new key and an invalidation
+P4    stale STag fill installs        ``stag``: invalidation during a held fill, with the entry
+      nothing (rule 7)                changed to ``LENGTH`` 0 and to a new key
+P5    victim never in use (rule 1)    ``misses``: fills of one set returned together, so that they
+                                      replay in consecutive slots among hits of that set. Only
+                                      results and the memory image are checked, because the ports do
+                                      not show the victim.
+P6    STag data at E3 (rule 2)        ``stag``: segments of another connection and of the same one
+                                      offered from 2 cycles before to 9 cycles after the STag read
+                                      response, also after an invalidation with a changed entry
+P7    same-connection bypass          ``backpressure``: segments of one connection 2, 4 and 6 cycles
+      (section 4)                     apart, cached and behind a fill, and a ``FLUSH_CONN`` right
+                                      behind two segments of its connection
+P8    context read waits from the     ``flush``: with reads answered at once and writes late,
+      victim's tag read (rule 5)      ``FLUSH_CONN`` of a dirty connection met by a stream of its
+                                      segments
+====  ==============================  ==============================================================
+
+4 Budgets that held
 ===================
 
 The first review also recomputed the core size (about 247 um x 123 um at
@@ -149,14 +213,15 @@ MBIST time (about 5,100 cycles against 40,000). They held, and stand as
 estimates in the specification, sections 13 and 14, until synthesis and
 placement measure them.
 
-4 State
+5 State
 =======
 
 A row passes when its covering runs have passed on the design. Every
-testbench run named above passed at seed 1 in Verilator on the RTL before
-its freeze. Both models pass (the *Samaipata-CCC specification*, section
-16). Sign-off runs the testbench again on the frozen RTL and on the
-netlists.
+testbench run named above, model cases included, passed in the sign-off
+bench check (Verilator) and in the simulator on the RTL with a table depth
+of 32, before its freeze. Both models pass (the *Samaipata-CCC
+specification*, section 16). Sign-off runs the testbench again on the
+frozen RTL and on the netlists.
 
 The rows below stay open until the runs that cover them have been made.
 

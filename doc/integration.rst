@@ -9,11 +9,11 @@ Samaipata-CCC integration notes
 1 Instances
 ===========
 
-The NIC carries two instances of ``ccc``, one for each 200 GbE port. Each
-is the same hardened block, with its own clocks, resets, APB slave and AXI
-master, and ``INFLIGHT_DEPTH`` is fixed inside it. The ports, registers and
-behaviour are given in the *Samaipata-CCC interface specification*, and the
-design in the *Samaipata-CCC specification*.
+The NIC carries two instances of ``ccc``, one for each 200 GbE port. Each is
+the same hardened block, with its own clocks, resets, APB slave and AXI
+master, and ``INFLIGHT_DEPTH`` is fixed at 32 inside it. The ports,
+registers and behaviour are given in the *Samaipata-CCC interface
+specification*, and the design in the *Samaipata-CCC specification*.
 
 The two instances do not keep their caches coherent with each other. A
 connection must be offloaded to one instance only, and each instance
@@ -40,8 +40,8 @@ and ``presetn`` are both asserted.
 ----------
 
 ``rst_n`` and ``presetn`` are active low and may be asserted at any time,
-without a clock. Each is released inside the block through its own
-synchronizer. They are independent, and either may be released first.
+without a clock. Each is released inside the block through synchronizers of
+its own. They are independent, and either may be released first.
 
 ``rst_n`` is also the reset of the AXI interface. The interconnect port and
 the context memory's slave port behind it must be reset with ``rst_n``, so
@@ -49,6 +49,14 @@ that no response to a transaction issued before the reset reaches the
 block afterwards. A core reset loses every dirty context in the cache.
 Before it asserts ``rst_n``, software writes ``CTRL.FLUSH_ALL`` and waits
 until ``STATUS.FLUSH_BUSY`` reads 0.
+
+The seven handshake outputs ``desc_ready``, ``res_valid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready``
+and ``m_axi_rready`` fall as soon as ``rst_n`` is asserted, without
+waiting for a ``clk`` edge. A descriptor or result in transfer at that
+moment is lost with the rest of the block's state, so the NIC resets the
+far side of the descriptor and result interfaces with ``rst_n``, as it
+does for the AXI port.
 
 ``presetn`` resets only the APB bridge. The core keeps running, and a
 register access in flight is either completed or not started. While
@@ -115,14 +123,17 @@ of section 4 hold at the block's registers.
 4 Port budgets
 ==============
 
-Every port of the block is registered inside it, and no path runs from an
-input port to an output port. The budgets below are the share of the clock
+Every port of the block is registered inside it. The only paths from an
+input port to an output port run from ``rst_n`` to the seven handshake
+outputs of section 2.2. In function mode they pass through the asynchronous
+clear of a reset synchronizer, and in test mode, where the synchronizers are
+bypassed, through gates only. The budgets below are the share of the clock
 period that the NIC may use outside the block, counted from the mean clock
 arrival at the block's port registers. For an input, the NIC's launch and
 wire to the pin must fit in the budget. For an output, the NIC's wire from
 the pin and the setup of its capturing register must fit in it. Every
-minimum delay is 0, so the NIC must hold each input until its clock edge
-at the block.
+minimum delay is 0, so the NIC must hold each input until its clock edge at
+the block.
 
 ============================  ==========  ==========================
 Ports                         Clock       Budget outside the block
@@ -201,7 +212,7 @@ even on a clean cache, so a start on a clean cache is done after about
 6,200 cycles (7.3 us at 850 MHz), and the initialization walk of 256
 cycles follows. Dirty lines add about 10 cycles each, and with all 1,024
 lines dirty a start is done within about 15,500 cycles. The limit is
-40,000 cycles. The testbench's ``mbist`` run measured 6,645 cycles from
+40,000 cycles. The testbench's ``mbist`` run measured 6,592 cycles from
 start to done with the dirty lines of its traffic.
 
 7.2 Over APB

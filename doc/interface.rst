@@ -17,7 +17,14 @@ back over an AXI4 master on the south edge. Configuration, flush commands,
 error counters and memory BIST are reached over APB on the north edge.
 
 Every port is registered inside the block. No path runs combinationally from
-an input port to an output port.
+an input port to an output port, with one exception. ``rst_n`` reaches the
+seven handshake outputs ``desc_ready``, ``res_valid``, ``m_axi_awvalid``,
+``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and ``m_axi_rready``
+through the AND gate that follows each of their flops, so that they fall as
+soon as the core reset is asserted (section 6). In function mode the path
+runs through the asynchronous clear of a reset synchronizer's flops. In test
+mode (``test_mode`` 1) the synchronizers are bypassed, and ``rst_n`` reaches
+these outputs through gates only.
 
 The design behind these ports is described in the *Samaipata-CCC
 specification*, and the use of the block in the NIC, with the BIST
@@ -384,7 +391,8 @@ Every macro word is protected by SEC-DED: a 32-bit tag word holds 26 data
 bits and 6 check bits, a 64-bit data word 57 data bits and 7 check bits.
 Single errors are corrected and counted in ``ECC_CORR``. Double errors are
 detected and counted in ``ECC_UNCORR``, logged in ``ECC_LOG`` and set
-``STATUS.ECC_STICKY``.
+``STATUS.ECC_STICKY``. Each code word is counted on its own, so a read that
+finds an error in both words of a data way counts two.
 
 A tag word with a single error is corrected and rewritten, and the operation
 that found it is replayed once. A tag word that is uncorrectable, or still
@@ -512,20 +520,24 @@ included when the AXI slave answers within 20 cycles.
 ``rst_n`` resets the whole ``clk`` domain: the pipeline, the in-flight
 table, the buffers, the register file and the AXI interface. It is asserted
 asynchronously and released through a two-flop synchronizer. While it is
-asserted, ``desc_ready``, ``res_valid`` and every AXI valid are low. An APB
-access during a core reset completes with ``apb_pslverr`` set, reads 0 and
-writes nothing. The context memory's AXI port must be reset with ``rst_n``,
-so that no response outstanding at the reset returns after it. Dirty
-contexts are lost, and software flushes the cache before a core reset. After
-release, the initialization walk writes every tag word of both caches
-invalid with correct check bits, which takes 256 cycles, and ``desc_ready``
-stays low until it ends. The first descriptor can be accepted in the cycle
-after ``STATUS.READY`` rises, once ``CTRL.ENABLE`` is set.
+asserted, ``desc_ready``, ``res_valid``, every AXI valid, ``m_axi_bready``
+and ``m_axi_rready`` are low. They fall as soon as ``rst_n`` falls, without
+waiting for a clock edge, so no transfer takes place on the edge that clears
+the logic behind them. An APB access during a core reset completes with
+``apb_pslverr`` set, reads 0 and writes nothing. The context memory's AXI
+port must be reset with ``rst_n``, so that no response outstanding at the
+reset returns after it. Dirty contexts are lost, and software flushes the
+cache before a core reset. After release, the initialization walk writes
+every tag word of both caches invalid with correct check bits, which takes
+256 cycles, and ``desc_ready`` stays low until it ends. The first descriptor
+can be accepted in the cycle after ``STATUS.READY`` rises, once
+``CTRL.ENABLE`` is set.
 
 ``presetn`` resets only the APB bridge on ``pclk``. While it is asserted
 the bridge ignores ``apb_psel`` and holds ``apb_pready`` low, and the core
 keeps running. A register access in flight when ``presetn`` is asserted is
 either completed in the register file or not started, never applied twice.
 
-In test mode (``test_mode`` 1) both synchronizers are bypassed, so that the
-tester controls reset directly, and the APB domain is clocked from ``clk``.
+In test mode (``test_mode`` 1) every reset synchronizer is bypassed, so that
+the tester controls reset directly, and the APB domain is clocked from
+``clk``.

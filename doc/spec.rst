@@ -18,12 +18,12 @@ result to the placement engine. The updated context stays in the cache and
 is written back to context memory when its line is evicted or flushed.
 
 The block is one flat level, top module ``ccc``, in ASAP7 at 850 MHz, with
-18 single-port SRAM macros. Its standard cells were first estimated at
-about 50,000, and section 17 gives the count of the trial synthesis. Its ports,
-data words, registers and the ordering seen at the ports are given in the
-*Samaipata-CCC interface specification*. This document describes the design
-behind them, its floorplan and clocking, and the budgets from which its
-sizes were chosen.
+18 single-port SRAM macros. Its standard cells were first estimated at about
+50,000, and the trial synthesis of the RTL gave 44,533 (section 17). Its
+ports, data words, registers and the ordering seen at the ports are given in
+the *Samaipata-CCC interface specification*. This document describes the
+design behind them, its floorplan and clocking, and the budgets from which
+its sizes were chosen.
 
 The main figures are listed below against the specification's limits.
 
@@ -36,16 +36,17 @@ Segment interval on one connection  2 cycles            2.00        8 cycles
 Hit latency                         6 cycles            6           8 cycles
 Context cache                       4 ways x 256 sets
 STag cache                          2 ways x 256 sets
-In-flight table                     16 entries                      8 to 32 entries
+In-flight table                     32 entries                      8 to 32 entries
 Output buffer                       6 entries
-BIST start to done                  about 6,200 cycles  6,645       40,000 cycles
+BIST start to done                  about 6,200 cycles  6,592       40,000 cycles
 ==================================  ==================  ==========  ================
 
 The hit latency is counted from the edge that loads the descriptor register
 to the edge that loads the result port register. The measured figures are
 those that the testbench printed in its ``workload`` and ``mbist`` runs
-(seed 1, Verilator) on the RTL before its freeze. The BIST figure of that
-run includes the flush of the dirty lines that its traffic left.
+(seed 1, Verilator, in the sign-off bench check) on the RTL with a table
+depth of 32, before its freeze. The BIST figure of that run includes the
+flush of the dirty lines that its traffic left.
 
 At 200 Gb/s a 1,500-byte segment arrives every 60 ns, which is about 51
 cycles of ``clk``. The block can therefore spend most of its issue slots on
@@ -151,18 +152,37 @@ registers them decoded and corrected, and in the next slot an action,
 whose tag writes, data read and eviction come from those registers. Fill
 installs, one-connection flushes, STag invalidations, tag corrections and
 the steps of the whole-cache flush work this way. The victim is therefore
-chosen from corrected tag words, and no macro output drives a write enable
-except the dirty-bit write of a lookup. The initialization walk does not
-use the issue point. It writes all six tag macros on every cycle while
-admission is stopped.
+chosen from corrected tag words. The initialization walk does not use the
+issue point. It writes all six tag macros on every cycle while admission
+is stopped.
+
+The operation of a slot is chosen in the cycle before E0, the even edge
+ahead of the issue edge. The slot register and the tag macros' address
+and enable registers load from that choice at E0, so the tags are read at
+the issue edge from registers. The choice takes the first of the following
+that is ready:
+
+1. the action behind its probe,
+2. the owner replay behind its install action (section 6.2),
+3. a granted descriptor,
+4. internal work, in the order tag correction, fill, STag invalidation,
+   eviction and probe of the whole-cache flush,
+5. a replay from the in-flight table.
+
+At the issue edge a chosen operation can only be dropped, which leaves the
+slot empty. This happens to a descriptor whose connection must wait
+(section 6.1) and to a fill whose buffer has gone stale since it was
+chosen (section 6.3, rule 7).
 
 ``desc_ready`` is high only in the cycle before a slot that is granted to a
-new descriptor. A slot is granted when no internal operation or replay
-waits for it, the in-flight table has a free entry and an output credit is
-free. The descriptor register is therefore loaded at E0, and every
-accepted descriptor issues at E1. A granted slot whose descriptor does not
-arrive stays empty. Every hit has the same latency, whatever else is
-running.
+new descriptor. A slot is granted when no internal operation waits and no
+table entry can replay, the in-flight table has a free entry after this
+slot's allocation, and an output credit is free. The descriptor register
+is therefore loaded at E0, and every accepted descriptor issues at E1. A
+granted slot takes the descriptor port's set and read enables whether or
+not a descriptor arrives, so that ``desc_valid`` reaches only flags, and a
+granted slot whose descriptor does not arrive stays empty. Every hit has
+the same latency, whatever else is running.
 
 Each stage register holds its operation for two cycles. The I, R and C2
 registers load on odd edges, and the T, C1 and write-back registers on
@@ -178,18 +198,22 @@ macro accesses made at it.
 ====  =====  ======================================  ==========================
 Edge  Stage  Work in the cycle before the edge       Macro access at the edge
 ====  =====  ======================================  ==========================
-E0    D      descriptor register loaded
-E1    I      in-flight compare, operation select     tags of both caches read
+E0    D      slot choice and grant
+E1    I      in-flight compare, dirty and clean      tags of both caches read
+             tag words encoded
 E2    T      four-way and two-way tag compare, tag   hit way's data read, tag
-             syndrome, hit way                       written by an action or a
-                                                     lookup
-E3    R      way select, data syndrome               STag fill data written by
-                                                     an action
+             syndrome, hit way, dirty-bit write      written by an action or a
+             enable, fill buffer ID compares, FPDU   lookup
+             start sums in 16-bit halves
+E3    R      way select, data syndromes, FPDU size   STag fill data written by
+             added to the low half and the upper     an action
+             half picked
 E4    C1     correction, same-connection bypass,
-             marker and FPDU arithmetic, STag key
-             and protection domain compare, bounds
-             sums
-E5    C2     bounds compare, result word, new
+             marker counts, STag key and protection
+             domain compare, bounds compare in
+             halves, segment count and MSN steps
+E5    C2     markers added to the FPDU end, bounds
+             halves joined, result word, new
              context and its check bits, result
              into the output buffer
 E6    O      result port register and write-back
@@ -226,11 +250,22 @@ STag data          E2, even     E3, odd: an action's installed fill data
 =================  ===========  ============================================
 
 The STag data macros have no write-back, so the odd edge after their read
-is free, and an STag fill writes its data there (section 6.3, rule 2). A
-lookup that hits a clean line without a tag error writes the tag word back
-marked dirty at its own E2. A segment that then fails, or parks on an STag
-miss, leaves the line dirty but unchanged, which costs one extra
-write-back.
+is free, and an STag fill writes its data there (section 6.3, rule 2).
+
+Every macro address, enable and write word comes from a register through
+the collar's one mux level. The two exceptions both come from the raw tag
+compare within the tag read cycle. They are the context tags' dirty-bit
+write enable and the hit way's data read enable.
+
+A lookup that hits a clean line without a tag error writes the tag word
+back marked dirty at its own E2. The dirty word (valid, dirty and the
+descriptor's tag) and the clean word that it replaces are encoded before
+the issue edge and registered. The read cycle only computes the write
+enable, as an exact compare of the word read with the clean code word, and
+no logic follows a syndrome on that path. A word with any error fails the
+compare and goes to the correction path of section 7.2. A segment that
+then fails, or parks on an STag miss, leaves the line dirty but unchanged,
+which costs one extra write-back.
 
 4 Same-connection bypass
 ========================
@@ -291,12 +326,14 @@ its own connection.
 
 The in-flight table holds every segment and one-connection flush from
 admission to its write-back, together with its descriptor. Its depth is
-the parameter ``INFLIGHT_DEPTH``, 16 by default. Any depth from 8 to 32 is
-accepted, and the value is set after trial synthesis, because it moves the
-cell count more than any other choice (about 650 cells an entry). A hit
-holds its entry for 7 cycles, from E0 to E7, so hits alone never hold more
-than 4 entries. A depth of 8 or more therefore keeps the hit rate and
-leaves at least 4 entries to parked segments and their successors.
+the parameter ``INFLIGHT_DEPTH``, 32 by default, and any depth from 8 to
+32 is accepted. The depth moves the cell count more than any other choice,
+by about 650 cells an entry. 32 is the accepted depth nearest the cell
+estimate of 50,000, and the trial synthesis at that depth gave 44,533
+cells (section 17). A hit holds its entry for 7 cycles, from E0 to E7, so
+hits alone never hold more than 4 entries. The default depth therefore
+keeps the hit rate and leaves at least 28 entries to parked segments and
+their successors.
 
 The table compares each new descriptor's connection with every entry. A
 segment whose connection has an operation 2 or 4 cycles ahead in the
@@ -305,6 +342,13 @@ connection has a waiting or parked entry enters the table as waiting, and
 its slot stays empty. A waiting segment issues once its predecessor's
 operation is in the pipeline and not parked, and takes its context by the
 same bypass.
+
+Replays are chosen by rotating priority among the entries that are ready.
+The candidate is registered at an issue edge for the slot after next, and
+leaves out the entry already held in the slot register. An entry is ready
+only once every older entry of its connection has issued, so no older
+entry can park behind a replay, and two replays of one connection issue at
+least two slots apart.
 
 A miss is known at E2, one edge before the next issue. The only younger
 segment of the connection that can be in the pipeline at that point is the
@@ -321,8 +365,12 @@ A context or STag miss parks the segment. The miss joins an outstanding
 fill of the same line, found by a compare over the 4 fill buffers, or
 takes a free fill buffer, or waits until one frees. The buffer's index is
 the AXI read ID. A segment that misses both its context and its STag
-fetches the context first, and the STag when its replay misses it, so it
-never holds one fill buffer while it waits for another.
+fetches the context first, and the STag when its replay misses it. The
+context's buffer frees when the install's C1 takes its data, before the
+replay can ask for a buffer for the STag, and a segment that finds no free
+buffer waits in the table holding none. A segment therefore never holds
+one fill buffer while it waits for another. The ID compares against the
+fill buffers are made while the operation is in I and registered at T.
 
 When the read data has returned, the fill issues as a probe and an action.
 The probe issues only when a credit is free for the replay that follows.
@@ -341,8 +389,8 @@ action, with the filled way forced. It neither compares nor reads the tag
 just written, and takes the context by the bypass from the action, or the
 STag entry straight from the fill buffer. An error injected into the
 install is therefore seen by the next read of the line, not by the filling
-segment. Segments that joined the fill replay normally. The installed
-context is marked dirty when its segment follows.
+segment. Segments that joined the fill replay normally. An installed
+context's tag is written dirty.
 
 6.3 Ordering rules
 ------------------
@@ -374,14 +422,15 @@ the design (section 6.4).
    invalidates both caches and waits for the last B response. A BIST start
    and a write of ``WAY_DISABLE`` run this whole-cache flush first.
 7. An STag invalidation marks stale every fill of that STag whose read is
-   queued or outstanding, or whose data waits for its install. A stale
-   fill installs nothing, and its segments fetch the STag again. An
-   install whose probe has already issued completes, and the invalidation,
-   which issues after it, removes it. ``STATUS.INVAL_BUSY`` stays 1 until
-   every result that was in the output buffer or the port register at the
-   T edge of the invalidation's action has left the result port. The probe
-   takes the slot before the action, so every segment that read the old
-   entry has its result there by then.
+   queued or outstanding, or whose data waits for its install. A stale fill
+   installs nothing, and its segments fetch the STag again. A fill probe
+   already chosen for the next slot is dropped at the issue edge when its
+   buffer goes stale in between. An install whose probe has already issued
+   completes, and the invalidation, which issues after it, removes it.
+   ``STATUS.INVAL_BUSY`` stays 1 until every result that was in the output
+   buffer or the port register at the T edge of the invalidation's action
+   has left the result port. The probe takes the slot before the action, so
+   every segment that read the old entry has its result there by then.
 8. A fill whose read response is an error installs nothing, and every
    segment waiting on it returns status 9 and changes nothing. Later
    segments of the connection fetch again. A write error response is
@@ -390,9 +439,21 @@ the design (section 6.4).
 
 The protocol and pipeline models of section 16 check these rules. They
 also found two faults of the architecture that the rules above did not
-cover. In the RTL a segment holds at most one fill buffer at a time, and a
-fill installs through an action of its own that never parks, so neither
-fault can occur.
+cover, and both are directed cases of the testbench (section 15).
+
+* A segment that holds one fill buffer while it waits for a second can
+  deadlock with another such segment. The models fix this by taking the
+  buffers for all reads at once or none, and they check a segment that
+  sends its context and STag reads together (section 16, decision 1). The
+  RTL fetches the context first and the STag on the replay, and holds at
+  most one buffer at a time (section 6.2), so the deadlock cannot occur.
+  The models' variant was built once and taken out again. It needs a
+  two-fill wait state in every table entry, and with one STag shared by
+  two of five missing segments it left one fill buffer idle.
+* A fill operation whose segment parks again must still make its writes.
+  In the RTL the install is an action of its own, which never parks and
+  writes its tag at E2, STag data at E3 and context data at E7 whatever
+  its owner's replay does.
 
 6.4 Additions from the second review
 ------------------------------------
@@ -425,9 +486,10 @@ ports is given in the interface specification, section 4.3. In the
 pipeline they work as follows.
 
 * ``FLUSH_CONN`` enters the table like a segment of its connection, after
-  every descriptor accepted before the command. It issues as a probe once
-  every older entry of the connection is in the pipeline, takes the newest
-  context by the bypass, evicts it when dirty and invalidates the line.
+  every descriptor accepted before the command, but never in a slot that is
+  granted to the descriptor port. It issues as a probe once every older
+  entry of the connection is in the pipeline, takes the newest context by
+  the bypass, evicts it when dirty and invalidates the line.
   ``STATUS.FLUSH_BUSY`` is 1 while a command waits, a flush entry is in the
   table, or its eviction awaits its B response.
 * ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
@@ -470,9 +532,10 @@ corrected, and every nonzero even syndrome is a double error.
 Check bits 0 and 1 are stored inverted. An all-zero or all-one word then
 decodes as a double error, and never as a valid tag.
 
-Tag words are decoded at T, beside the compare. Data words are decoded at
-R and corrected at C1. New contexts are encoded at C2, and fill data is
-encoded on its way into the macros.
+Tag words are decoded at T, beside the compare. The syndromes of data
+words are taken at R and registered, and C1 corrects them from the
+registered syndrome. New contexts are encoded at C2. STag fill data is
+encoded when it lands in its fill buffer, which keeps the check bits.
 
 7.2 Tag words
 -------------
@@ -537,12 +600,18 @@ carried has already left the cache.
 ``ECC_INJECT`` flips one or two chosen bits of the next code word written
 into a chosen macro group, after encoding, so the next read of that word
 finds a single or a double error. The flip goes into the lowest-numbered
-way of the group that is written in that cycle. Bit numbers 0 to 63 select
+way of the group that is written in that cycle. A lookup's dirty-bit write
+writes only its hit way, which takes the flip. Bit numbers 0 to 63 select
 the first word of a data way (TCP/MPA word, or STag word A) and 64 to 127
 the second (DDP word, or STag word B), so that every decoder can be tested.
 In a tag group, bit numbers above 31 flip nothing. Writes of the
-initialization walk count as writes. A way that keeps failing can be
-taken out of use with ``WAY_DISABLE``.
+initialization walk count as writes, and way 0 takes their flip.
+
+The flip is applied when the write is registered, one edge before the
+macro write. The flipped words are registers of their own, so the bypass
+and the owner replay of an STag fill see the data as it was meant to be
+written. A way that keeps failing can be taken out of use with
+``WAY_DISABLE``.
 
 8 Resets
 ========
@@ -552,18 +621,31 @@ taken out of use with ``WAY_DISABLE``.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through a two-flop reset synchronizer
-in its domain. The two flops of each synchronizer are the only registers
-with an asynchronous reset. Every other register uses a synchronous reset from the
-synchronizer's output, because the kit's scan flops have no asynchronous
-reset. Data registers that are always written before they are read have no
-reset. A register with a synchronous reset clears only at the first
-``clk`` edge after ``rst_n`` falls, so every handshake output
-(``desc_ready``, ``res_valid``, every AXI valid, ``m_axi_bready`` and
-``m_axi_rready``) leaves its flop through an AND with the synchronizer's
-output. These outputs fall as soon as ``rst_n`` is asserted, and no port
-can complete a transfer while the logic behind it is in reset. In test
-mode both synchronizers are bypassed, so that the tester controls reset
-directly.
+(``ccc_reset_sync``) in its domain. The flops of these synchronizers are
+the only registers with an asynchronous reset. Every other register uses a
+synchronous reset from a synchronizer's output, because the kit's scan
+flops have no asynchronous reset. Data registers that are always written
+before they are read have no reset.
+
+A register with a synchronous reset clears only at the first ``clk`` edge
+after ``rst_n`` falls. The seven handshake outputs (``desc_ready``,
+``res_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
+``m_axi_bready`` and ``m_axi_rready``) therefore leave their flops through
+an AND with a synchronized core reset. They fall as soon as ``rst_n`` is
+asserted, and no port can complete a transfer on the edge that clears the
+logic behind it. The gates take a second synchronizer on ``rst_n``,
+``u_port_reset_sync``, beside the core's ``u_core_reset_sync``. It has the
+same inputs, asserts and releases in the same cycles, and is kept apart
+from the first in synthesis. In a trial placement before RTL freeze the
+buffer tree of the core reset put the AXI valids 50 to 60 ps over their
+output budget.
+
+These gates make the only paths from an input port to an output port. In
+function and MBIST the assertion of ``rst_n`` reaches the seven outputs
+through the asynchronous clear of ``u_port_reset_sync``'s flops. In test
+mode every synchronizer is bypassed, so that the tester controls reset
+directly, and ``rst_n`` then reaches the seven outputs through the bypass
+mux and the AND gates alone. Section 9 gives their timing.
 
 ``rst_n`` is also the reset of the AXI interface. The interconnect port and
 the context memory's port must be reset with it, so that no response
@@ -603,11 +685,14 @@ After release       initialization walk of 256        the bridge waits 7 APB clo
                                                       access held meanwhile
 ==================  ================================  ============================
 
-A core reset loses every dirty context, so software runs a whole-cache
-flush and waits for ``FLUSH_BUSY`` to fall before it asserts ``rst_n``.
-The initialization walk writes every tag word of both caches invalid with
+A core reset loses every dirty context, so software runs a whole-cache flush
+and waits for ``FLUSH_BUSY`` to fall before it asserts ``rst_n``. The
+initialization walk writes every tag word of both caches invalid with
 correct check bits, because the macros come up with any contents, and a
-random word can decode as a valid, dirty line. ``desc_ready`` stays low
+random word can decode as a valid, dirty line. The walk's writes come from
+the tag macros' write registers like every other tag write, so each lands
+one cycle after the mode counter's step that makes it. The walk still takes
+256 cycles, and no write is made during reset. ``desc_ready`` stays low
 during the walk. The first descriptor can be accepted in the cycle after
 ``STATUS.READY`` rises, once ``CTRL.ENABLE`` is set.
 
@@ -662,6 +747,14 @@ is removed. No false path or clock group covers the whole crossing. In
 ``capture`` one pulse of ``clk`` clocks both domains through the APB clock
 mux, so the paths between them are ordinary paths of one clock and are
 timed for setup and hold.
+
+In ``func`` and ``mbist``, ``rst_n`` and ``presetn`` are bounded by a
+maximum delay of one ``clk`` period, and have no hold check because their
+release is synchronized again inside. That bound also holds the paths from
+``rst_n`` through the clear of ``u_port_reset_sync`` to the seven gated
+handshake outputs (section 8.1). In ``shift`` and ``capture`` both resets
+are ports of the 10 ns clock, and the paths from ``rst_n`` through the
+bypass to those outputs are timed between the budgets of their two ports.
 
 Every port keeps the budget of section 14.4 in ``func`` and ``mbist``. In
 ``shift`` and ``capture`` every port except the APB ports has 40% of the
@@ -787,14 +880,15 @@ every 10 cycles, so the whole sequence stays within 40,000 cycles
 11.2 Scan
 ---------
 
-Every register except the two flops of each reset synchronizer is a scan
+Every register except the flops of the three reset synchronizers is a scan
 flop. The flops are stitched by location, after the first global placement,
 into 12 chains balanced within 10 flops, and shifted at 100 MHz. No chain
 ends on the first stage of a synchronizer. ``scan_out`` is tied low in the
 RTL, and the chains take its ports over when they are stitched. The trial
-layout before RTL freeze had 10,006 scan flops in chains of 833 and 834
-flops, so one load of the chains takes about 834 cycles, 8.3 us at
-100 MHz.
+synthesis at a table depth of 32 has 14,977 registers, so the chains will
+hold about 1,250 flops each, and one load of the chains takes about 1,250
+cycles, 12.5 us at 100 MHz. The measured chain lengths are recorded at RTL
+freeze.
 
 Clock gates with a test enable (``ccc_clock_gate``, enabled by
 ``scan_en``) gate the in-flight entries, the pipeline data registers, the
@@ -1030,9 +1124,11 @@ Test pins          ``clk``     40% of period
 
 The AXI budget is the largest because context memory sits across the die.
 The inside path of every port is one register, at most the reset gate of
-section 8.1, and the wire to its pin. The AXI port registers stand near
-the south edge, so every budget leaves a wide margin. In ``shift`` and ``capture`` every port except the APB
-ports has 40% of the period.
+section 8.1, and the wire to its pin. The paths from ``rst_n`` to the seven
+gated handshake outputs are the only paths from an input port to an output
+port, and section 9 gives their timing. The AXI port registers stand near
+the south edge, so every budget leaves a wide margin. In ``shift`` and
+``capture`` every port except the APB ports has 40% of the period.
 
 14.5 Credit loop and output buffer
 ----------------------------------
@@ -1066,22 +1162,30 @@ Initialization walk             256                 after done, before ``READY``
 ==============================  ==================  ================================
 
 The testbench measures the count from start to done in its ``mbist`` run,
-which printed 6,645 cycles at seed 1 with the dirty lines of its traffic.
+which printed 6,592 cycles at seed 1 with the dirty lines of its traffic.
 
 14.7 Cell area and threshold flavours
 -------------------------------------
 
 The cell count of about 50,000 and the cell area of about 6,500 um2 are
-estimates before synthesis. LVT is the main flavour. SLVT is held to 25%
-of the cells.
+estimates from before synthesis. The trial synthesis at a table depth of
+32 gave 44,533 cells, and the cell area is measured at RTL freeze. LVT is
+the main flavour. SLVT is held to 25% of the cells.
 
 15 Verification
 ===============
 
+15.1 Testbench
+--------------
+
 The self-checking testbench is written from the interface specification
-alone, independently of the RTL. It has at most twelve runs, each selected
-by ``+test=NAME`` and a seed (``+seed=N``), and each ending in ``BENCH
-PASS`` or ``BENCH FAIL``. The runs are listed below.
+alone, independently of the RTL. Its runs are selected by ``+test=NAME``
+and a seed (``+seed=N``), and each ends in ``BENCH PASS`` or ``BENCH
+FAIL``. Every result is compared on all its bits with a reference model,
+in order for each connection, and every run ends with a whole-cache flush
+after which the context image in memory must equal the model's. The run
+kinds are listed below, with the directed cases of the models' findings
+(section 16) that each holds.
 
 ================  ==========================================================
 Run               Content
@@ -1089,23 +1193,38 @@ Run               Content
 ``workload``      sustained traffic to cached connections, the throughput
                   and latency figures, and the activity for power
 ``misses``        misses and dirty evictions with random AXI latency, stalls
-                  on every channel and out-of-order read data
+                  on every channel and out-of-order read data, hit latency
+                  during fills, and model cases M1 and P5
 ``stag``          STag checks, fills joined by several segments, two misses
                   on one STag, invalidation during a fill, ``INVAL_BUSY``
-                  with the result port held
+                  with the result port held, and model cases M2, P3, P4 and
+                  P6
 ``ecc``           injected single and double errors in every group, correct
                   and replay, repeated single errors, ``CTX_LOST``, flagged
                   contexts in the bypass, errors on evicted lines
-``ecc_sweep``     single errors on every bit of every group, double errors
-                  in every way
+``ecc_sweep``     single errors on every bit of every group, both words of
+                  each data pair included, double errors in every way, two
+                  lost tag words, and the in-flight table filled to every
+                  depth behind a held STag fill
 ``resets``        each reset alone in mid-traffic, an access in the first
-                  cycle after each reset, test mode
+                  cycle after each reset, test mode, the initialization
+                  walk
 ``flush``         flushes, invalidations and way disable during traffic, a
-                  full eviction buffer, AXI error responses
-``mbist``         BIST per group and from the test pin during traffic
+                  full eviction buffer, AXI error responses, and model cases
+                  P1, P2 and P8
+``mbist``         BIST per group and from the test pin during traffic, and
+                  the March C- duration
 ``backpressure``  ``res_ready`` toggling and held low, same-connection
-                  bursts with an STag miss in the middle
+                  bursts with an STag miss in the middle, and model case P7
 ================  ==========================================================
+
+Twelve runs are made: ``misses``, ``flush`` and ``backpressure`` at seeds
+1 and 2 and the others at seed 1. The seed 2 runs of ``misses`` and
+``backpressure`` also hold one stuck cell in every macro of one type
+(``fakeram_256x64`` and ``fakeram7_256x32``), made by the macro simulation
+models in a word that their traffic never uses. Each ends with a BIST of
+every group, which must report exactly the macros of that type in
+``BIST_FAIL``.
 
 The testbench prints the following figure lines, which the sign-off limits
 hold.
@@ -1126,15 +1245,47 @@ Line                                          Measured in                 Limit
                                               from start to done
 ============================================  ==========================  ======
 
-All nine runs passed at seed 1 in Verilator on the RTL before its freeze,
-with the figures of section 1 and a largest hit latency of 6 cycles in
-each run.
-Sign-off runs the testbench again on the frozen RTL and on the netlists.
+15.2 Results
+------------
+
+All twelve runs passed in the sign-off bench check (Verilator) and in the
+simulator with four-state values, on the RTL with a table depth of 32 before
+its freeze. They gave the figures of section 1 and a largest hit latency of
+6 cycles in each run. The same sign-off run measured 98.7% line and 97.5%
+branch coverage. Its mutant check caught 28 of 30 mutants of the whole
+design and 19 of 20 of the control logic, against bars of 26 and 14. Two
+survivors are judged equivalent to the design, though not proved so. In one
+the term mutated is contained in another (a fill buffer's error wake-up is
+part of its wake-up), and in the other it is always masked (a reset value
+qualified by a valid flag that resets to 0). The third changes only how
+often a tag clock gate is enabled, which no port shows. Sign-off runs the
+testbench again on the frozen RTL and on the netlists.
+
+The testbench does not check the following, because the ports do not show
+it or the specification leaves it open.
+
+* A mix-up of ``BIST_FAIL`` bits between two macros of one type and group,
+  and faults that March C- finds other than stuck cells, which only the
+  duration bound covers.
+* Saturation of ``ECC_CORR``, ``ECC_UNCORR`` and ``AXI_ERR``.
+* The independence of ``desc_ready`` from ``desc_valid``, and the number of
+  output credits.
+* Which segment returns status 8 when a lookup finds an uncorrectable tag
+  word in a way that is not its own.
+* A whole-cache flush during BIST or another whole-cache flush, a
+  ``FLUSH_CONN`` of a connection whose fill ended in an error, and every
+  context way disabled.
+* The victim choice of model case P5 and the buffer holding of model case
+  M1, which the ports do not show. Their results and the final memory
+  image are checked.
+
+15.3 Project simulations
+------------------------
 
 Two more simulations of the project's own complete the checks: a scan
-shift simulation through every chain, and a short four-state simulation in
-which no control output is unknown after reset. Neither has been written
-or run yet (section 17).
+shift simulation through every chain, and a short four-state simulation of
+the netlist in which no control output is unknown after reset. Neither has
+been run yet (section 17).
 
 16 Model checking of the ordering rules
 =======================================
@@ -1157,16 +1308,18 @@ Die (um)                      not yet fixed                   fixed at RTL freez
 Core (um)                     not yet fixed                   fixed at RTL freeze
                                                               from the measured area
 RTL freeze commit             not yet fixed
-``INFLIGHT_DEPTH``            16                              set after trial
+``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
-Cell count                    about 50,000, and 33,589 in     estimate, see below
-                              trial synthesis at depth 16
-Cell area                     about 6,500 um2, and 5,307 um2  estimate
-                              in trial synthesis
+Cell count                    about 50,000, and 44,533 in     estimate, see below
+                              trial synthesis at depth 32
+Cell area                     about 6,500 um2                 estimate, measured at
+                                                              RTL freeze
+Scan chain length             about 1,250 flops               estimate from the
+                                                              trial synthesis
 Macro timing                  typical view with 10% derates   estimate
 Tag path                      about 580 ps                    estimate
 Data path                     about 710 ps                    estimate
-BIST start to done            about 6,200 to 15,500 cycles    computed, 6,645
+BIST start to done            about 6,200 to 15,500 cycles    computed, 6,592
                                                               measured
 Macro power                   63 mW                           figures of the
                                                               specification
@@ -1176,10 +1329,10 @@ Scan shift simulation         not yet written
 Four-state reset simulation   not yet written
 ============================  ==============================  ======================
 
-The trial synthesis, made by the project's synthesis step on the RTL
-before its freeze, gave 33,589 cells and 5,307 um2 of cell area at
-``INFLIGHT_DEPTH`` 16. About 650 cells go with each table entry, so no
-depth from 8 to 32 reaches the 50,000 cells of the first estimate. The
-depth, and with it the outline, is chosen at RTL freeze. The counterexamples
-of the models (section 16) are to become directed cases of the testbench,
-and are not all there yet.
+The trial synthesis was made by the project's synthesis step on the RTL
+before its freeze. At ``INFLIGHT_DEPTH`` 16 it gave 33,589 cells, and at 32
+it gave 44,533 cells with 14,977 registers. About 650 cells go with each
+table entry, so no depth from 8 to 32 reaches the 50,000 cells of the
+first estimate, and 32 is the depth nearest to it. The outline is computed
+from the cell area measured at RTL freeze. Every counterexample of the
+models (section 16) is now a directed case of the testbench (section 15).
