@@ -55,9 +55,11 @@ set_output_delay {*}$pclk_edge -min 0          $apb_outputs
 # ---------------------------------------------------------------------------
 # Asynchronous resets
 # ---------------------------------------------------------------------------
-# rst_n and presetn only reach the asynchronous pins of their reset
-# synchronizers here, so they are bounded to one clk period and carry no
-# hold check.
+# rst_n and presetn reach the asynchronous pins of their reset
+# synchronizers, and through the clear of the port reset synchronizer the
+# gates that force the seven handshake outputs low. Both are asynchronous
+# to every clock, so they are bounded to one clk period and carry no hold
+# check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # The release is resynchronized, so hold against either clock has no meaning.
 set_false_path -hold -from [get_ports {rst_n presetn}]
