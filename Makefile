@@ -205,6 +205,145 @@ check-floorplan-bad: $(OUT)/3_place.odb
 	@grep "^FAIL" $(LOGS)/check_floorplan_bad.log || { tail -20 $(LOGS)/check_floorplan_bad.log; exit 1; }
 	@echo "check-floorplan-bad: failed as expected"
 
+# ---------------------------------------------------------------------------
+# Checks of the final design
+# ---------------------------------------------------------------------------
+# The project's own checks of the targets that sign-off does not measure.
+# They judge the databases as built and never start a flow stage, so a
+# missing database fails them. Each has a bad input that it must fail.
+CHECKS     := check-scan-shift check-reset-sim check-macro-slack check-slvt check-clock-latency
+CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
+
+.PHONY: checks $(CHECKS) $(CHECKS_BAD)
+
+GATE_NETLIST ?= $(OUT)/6_final.v
+CHECK_STAGE  ?= 6_final
+CHECK_INPUTS  = CHECK_DB=$(OUT)/$(CHECK_STAGE).odb CHECK_SPEF=$(OUT)/$(CHECK_STAGE).spef
+CHAIN_REPORT := $(REPORTS)/scan_chains.txt
+CHECK_DIR    := $(OUT)/checks
+
+# The checks are short, so the router gets four threads for them.
+$(CHECKS) $(CHECKS_BAD): ROUTER_THREADS = 4
+
+# The netlist holds LVT and SLVT cells of every kit group, each taken from
+# the RVT models under its own name.
+GATE_MODELS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(OUT)/sim/cells_$(group)_L.v $(OUT)/sim/cells_$(group)_SL.v)
+
+$(OUT)/sim/cells_%_SL.v:
+	@mkdir -p $(OUT)/sim
+	@test -n "$(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$*_RVT_*.v)" \
+	    || { echo "no kit cell models for $*"; exit 1; }
+	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$*_RVT_*.v) > $@
+
+GATE_SIM = $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(GATE_MODELS)) $(MODELS)
+
+# Every check, bad inputs included, with a list of those that failed
+checks:
+	@failed=""; \
+	for target in $(CHECKS) $(CHECKS_BAD); do \
+	    echo "== $$target"; \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS"
+
+# A router check: $(1) inputs, $(2) script, $(3) log name. A run that
+# ends without its verdict fails.
+define router_check
+	@mkdir -p $(LOGS)
+	@status=0; \
+	$(1) $(ROUTER_RUN) scripts/$(2).tcl > $(LOGS)/$(3).log 2>&1 || status=1; \
+	grep -v -E '^(read |generated-by|\[(INFO|WARNING) )' $(LOGS)/$(3).log; \
+	grep -q "^PASS " $(LOGS)/$(3).log || status=1; \
+	if [ $$status -ne 0 ] && ! grep -q "^FAIL " $(LOGS)/$(3).log; then \
+	    echo "FAIL $(3) did not finish, log in $(LOGS)/$(3).log"; \
+	fi; \
+	exit $$status
+endef
+
+# The same check on a bad input, which it must fail by its own verdict
+define router_check_bad
+	@mkdir -p $(LOGS)
+	@if $(1) CHECK_EDIT=tests/cases/$(4).tcl $(ROUTER_RUN) scripts/$(2).tcl > $(LOGS)/$(3).log 2>&1; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL " $(LOGS)/$(3).log || { tail -20 $(LOGS)/$(3).log; exit 1; }
+	@echo "$@: failed as expected"
+endef
+
+# Scan shift through all chains, compared with the stitch report, as one
+# shell command: $(1) netlist, $(2) log name. The shift runs 400 cycles
+# past the longest chain.
+define scan_shift
+test -f $(1) || { echo "FAIL scan_shift $(1) is missing"; exit 1; }; \
+test -f $(CHAIN_REPORT) || { echo "FAIL scan_shift $(CHAIN_REPORT) is missing"; exit 1; }; \
+cycles=$$(awk '$$3 > longest { longest = $$3 } END { print longest + 400 }' $(CHAIN_REPORT)); \
+$(GATE_SIM) $(1) tests/gate/ccc_scan_tb.sv --top ccc_scan_tb +shift_cycles=$$cycles > $(LOGS)/$(2).sim.log 2>&1 \
+    || { tail -20 $(LOGS)/$(2).sim.log; echo "FAIL scan_shift the simulation failed"; exit 1; }; \
+python3 scripts/check_scan_shift.py $(LOGS)/$(2).sim.log $(CHAIN_REPORT) > $(LOGS)/$(2).log; \
+status=$$?; cat $(LOGS)/$(2).log; exit $$status
+endef
+
+# Control outputs through reset from an unknown start, as one shell
+# command: $(1) netlist, $(2) log name
+define reset_sim
+test -f $(1) || { echo "FAIL reset_sim $(1) is missing"; exit 1; }; \
+$(GATE_SIM) $(1) tests/gate/ccc_reset_tb.sv --top ccc_reset_tb > $(LOGS)/$(2).sim.log 2>&1 \
+    || { tail -20 $(LOGS)/$(2).sim.log; echo "FAIL reset_sim the simulation failed"; exit 1; }; \
+python3 scripts/check_reset_sim.py $(LOGS)/$(2).sim.log > $(LOGS)/$(2).log; \
+status=$$?; cat $(LOGS)/$(2).log; exit $$status
+endef
+
+check-scan-shift: $(GATE_MODELS)
+	@mkdir -p $(LOGS)
+	@$(call scan_shift,$(GATE_NETLIST),check_scan_shift)
+
+# One link cut in chain 5, and two links swapped between chains 3 and 8.
+# Each copy must fail on the chain that was broken.
+check-scan-shift-bad: $(GATE_MODELS)
+	@mkdir -p $(LOGS) $(CHECK_DIR)
+	@for fault in cut:5 swap:3; do \
+	    mode=$${fault%%:*}; chain=$${fault##*:}; \
+	    python3 tests/cases/scan_bad.py $$mode $(GATE_NETLIST) $(CHAIN_REPORT) $(CHECK_DIR)/scan_$$mode.v || exit 1; \
+	    if ( $(call scan_shift,$(CHECK_DIR)/scan_$$mode.v,check_scan_shift_$$mode) ); then \
+	        echo "check-scan-shift-bad: the check passed a chain with a link $$mode"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL scan_shift .*chain $$chain " $(LOGS)/check_scan_shift_$$mode.log || exit 1; \
+	done
+	@echo "check-scan-shift-bad: failed as expected"
+
+check-reset-sim: $(GATE_MODELS)
+	@mkdir -p $(LOGS)
+	@$(call reset_sim,$(GATE_NETLIST),check_reset_sim)
+
+# The res_valid flop cut from its reset
+check-reset-sim-bad: $(GATE_MODELS)
+	@mkdir -p $(LOGS) $(CHECK_DIR)
+	@python3 tests/cases/reset_bad.py $(GATE_NETLIST) $(CHECK_DIR)/reset_bad.v
+	@if ( $(call reset_sim,$(CHECK_DIR)/reset_bad.v,check_reset_sim_bad) ); then \
+	    echo "check-reset-sim-bad: the check passed a flop without reset"; exit 1; \
+	fi
+	@grep -q "^FAIL reset_sim .*res_valid" $(LOGS)/check_reset_sim_bad.log
+	@echo "check-reset-sim-bad: failed as expected"
+
+check-macro-slack:
+	$(call router_check,$(CHECK_INPUTS),check_macro_slack,check_macro_slack)
+
+check-macro-slack-bad:
+	$(call router_check_bad,$(CHECK_INPUTS),check_macro_slack,check_macro_slack_bad,macro_slack_bad)
+
+check-slvt:
+	$(call router_check,CHECK_DB=$(OUT)/$(CHECK_STAGE).odb,check_slvt,check_slvt)
+
+check-slvt-bad:
+	$(call router_check_bad,CHECK_DB=$(OUT)/$(CHECK_STAGE).odb,check_slvt,check_slvt_bad,slvt_bad)
+
+check-clock-latency:
+	$(call router_check,$(CHECK_INPUTS),check_clock_latency,check_clock_latency)
+
+check-clock-latency-bad:
+	$(call router_check_bad,$(CHECK_INPUTS),check_clock_latency,check_clock_latency_bad,clock_latency_bad)
+
 ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.def
 
@@ -214,7 +353,7 @@ ci: ci-flow equiv
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-signoff: finish views check-floorplan
+signoff: finish views check-floorplan checks
 	signoff run signoff/$(DESIGN).toml
 
 clean:
