@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=misses +seed=1",
-      "+test=misses +seed=2",
+      "+test=misses +seed=2 +fakeram_256x64_stuck=15393 +fakeram_stuck_value=1",
       "+test=stag +seed=1",
       "+test=ecc +seed=1",
       "+test=ecc_sweep +seed=1",
@@ -78,7 +78,7 @@
       "+test=flush +seed=2",
       "+test=mbist +seed=1",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2 +fakeram7_256x32_stuck=7685"
     ]
   },
   "spec": "doc/spec.rst",
