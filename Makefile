@@ -347,8 +347,14 @@ check-clock-latency-bad:
 ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 	signoff run signoff/$(DESIGN).toml --early $(OUT)/3_place.def
 
+# The test command of the README. Each step stops make on a failure, so
+# the closing line is reached only when all of them passed.
+CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants
+
 ci: ci-flow equiv
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
+	@echo "ci steps: $(CI_STEPS)"
+	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -61,6 +61,11 @@ set_output_delay {*}$pclk_edge -min 0          $apb_outputs
 # to every clock, so they are bounded to one clk period and carry no hold
 # check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# The core reset synchronizer samples rst_n on its D input. A zero input
+# delay gives that path a start, so that it is checked, and the bound above
+# replaces the clock's setup check.
+set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+set_input_delay {*}$pclk_edge 0 [get_ports presetn]
 # The release is resynchronized, so hold against either clock has no meaning.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

@@ -12,9 +12,17 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Supply wires are left out, so that cells and macros show.
-save_image -width 1600 \
+# Supply wires are left out, so that cells and macros show. The overview
+# picture (PICTURE_WIRES 0) leaves out the signal wires too.
+set width 1600
+set signal_wires 1
+if {[info exists ::env(PICTURE_WIRES)]} {
+    set signal_wires $::env(PICTURE_WIRES)
+}
+save_image -width $width \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
+    -display_option [list Nets/Signal $signal_wires] \
+    -display_option [list Nets/Clock $signal_wires] \
     -display_option {Misc/Instances/Names false} \
     $::env(PICTURE_PNG)
