@@ -1,0 +1,34 @@
+.. ===========================================================================
+.. runs.rst : table of layout runs of ccc
+.. ===========================================================================
+
+============
+Layout runs
+============
+
+Each run below was made with ``make`` from the commit named, at SS for
+setup and FF for hold, as the flow reports them (estimated parasitics up to
+global routing, extracted ones after detailed routing). Placement figures
+are before the repair that follows the clock tree. Overflow is counted
+against the router's physical tracks; the router also reports gcell edges
+over its adjusted capacity, given in brackets. Sign-off figures are in the
+records named in the last column.
+
+The runs are listed below.
+
+=====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
+Run    Commit     Stage       WNS (ps)   TNS (ps)   Hold (ps)  Overflow    DRC    Area um2   Cells   Record
+=====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
+r01    9aecbaf    placement   -442.6     -68,571    -7.8       .           .      6,150      34,884  r01_trial_netlist
+r02    9aecbaf    synthesis   .          .          .          .           .      .          42,601  r02_depth
+r03    733ee9e    placement   +9.4       0          -12.9      .           .      8,854      47,755  r01_trial_netlist
+r03    733ee9e    routed      +112.3     0          +4.3       0 (24)      0      10,321     66,694  r04_signoff
+r04    917b009    placement   -193.2     -4,594     -11.0      .           .      8,856      47,901  r05_descriptor
+r04    917b009    routed      +45.3      0          +3.6       0 (7)       0      10,359     66,916  r05_descriptor
+r05    0fcd27b    placement   -19.4      -155       -12.9      .           .      8,876      47,973  r05_descriptor
+r05    0fcd27b    routed      +42.9      0          +4.9       0 (9)       0      10,316     66,349  r06_signoff
+=====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
+
+Area is the standard-cell area without the 10,534 um2 of macros. The cell
+count of r02 is a synthesis count outside the flow. Hold before routing is
+the value ahead of hold repair.
