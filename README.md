@@ -37,6 +37,18 @@ figures below come from commit `0fcd27b` (layout run r05, sign-off record
 | MBIST, all 18 macros | <= 40,000 cycles | 6,592 | bench `mbist` |
 | Scan | 12 chains within 10 flops | 12 chains of 1,247 to 1,248 flops | `make check-scan-shift` |
 
+Placed timing of run r05 (commit `0fcd27b`, `INFLIGHT_DEPTH` 32, 45,022
+synthesized cells) at SS, before the repair that follows the clock tree, is
+listed below. The mbist mode times the same core paths as func, with the
+collars switched to BIST; shift and capture run clk at 10 ns.
+
+| Mode | Setup WNS (ps) | Setup TNS (ps) |
+|---|---|---|
+| func | -19.4 | -155.4 |
+| mbist | -19.4 | -155.4 |
+| shift | +1,541.9 | 0 |
+| capture | +1,541.9 | 0 |
+
 ## Status
 
 Closed:
