@@ -959,13 +959,20 @@ freeze.
 
 The measured figures are as follows.
 
-=================  =================
+=================  ====================
 Figure             Value
-=================  =================
-Die (um)           not yet fixed
-Core (um)          not yet fixed
-Utilization        not yet measured
-=================  =================
+=================  ====================
+Die (um)           261.36 x 130.68
+Core (um)          257.04 x 126.36
+Cell area (um2)    7,551 (synthesized)
+Utilization        55.7%
+=================  ====================
+
+These figures were fixed at RTL freeze, at commit ``0187224``, from the
+floorplan of the build that ``make signoff`` made from a clean checkout of
+that commit. The RTL is frozen from that commit on. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit message.
 
 13.2 Macro rows
 ---------------
@@ -1303,17 +1310,14 @@ synthesis.
 ============================  ==============================  ======================
 Item                          Value                           State
 ============================  ==============================  ======================
-Die (um)                      not yet fixed                   fixed at RTL freeze
-                                                              from the measured area
-Core (um)                     not yet fixed                   fixed at RTL freeze
-                                                              from the measured area
-RTL freeze commit             not yet fixed
+Die (um)                      261.36 x 130.68                 fixed at RTL freeze
+Core (um)                     257.04 x 126.36                 fixed at RTL freeze
+RTL freeze commit             ``0187224``                     declared
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 Cell count                    about 50,000, and 44,533 in     estimate, see below
                               trial synthesis at depth 32
-Cell area                     about 6,500 um2                 estimate, measured at
-                                                              RTL freeze
+Cell area                     7,551 um2 synthesized           measured at RTL freeze
 Scan chain length             about 1,250 flops               estimate from the
                                                               trial synthesis
 Macro timing                  typical view with 10% derates   estimate
@@ -1325,8 +1329,10 @@ Macro power                   63 mW                           figures of the
                                                               specification
 Cell power                    not yet measured                workload run on the
                                                               final netlist
-Scan shift simulation         not yet written
-Four-state reset simulation   not yet written
+Scan shift simulation         written, ``make                 passes on the final
+                              check-scan-shift``              netlist
+Four-state reset simulation   written, ``make                 passes on the final
+                              check-reset-sim``               netlist
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL

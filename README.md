@@ -27,7 +27,7 @@ figures below come from commit `0fcd27b` (layout run r05, sign-off record
 | Macro paths after routing | >= 60 ps setup slack | see r06 (estimate, typical-only SRAM views) | `make check-macro-slack` |
 | SLVT share | <= 25% of cells | see r06 | `make check-slvt` |
 | Static IR drop per rail | <= 2.5% | see r06 | sign-off r06 |
-| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, core 257.04 x 126.36 um, 55.6% (commit 733ee9e) | floorplan of r03 |
+| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, core 257.04 x 126.36 um, 55.7% | floorplan at RTL freeze |
 | Pin edges | descriptor W, result E, AXI S, APB and test N | held | `make check-floorplan` |
 | Routing layers | signals M1 to M7, M8 and M9 power | held, 0 router violations | r05 |
 | Standard cells | about 50,000 | 45,022 synthesized at `INFLIGHT_DEPTH` 32; 66,349 placed after scan hold repair | r05 |
@@ -62,8 +62,10 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - Static IR drop is above 2.5% on both rails.
-- RTL freeze is not declared, so the outline in the specification is not
-  fixed yet.
+- RTL freeze is declared at commit `0187224`. The outline that 56%
+  starting utilization gives there, die 261.36 x 130.68 um and core
+  257.04 x 126.36 um, is in the specification. A later RTL change needs a
+  reason from a report, a review or a failing test.
 
 ## Use
 
