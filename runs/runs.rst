@@ -26,9 +26,13 @@ r03    733ee9e    routed      +112.3     0          +4.3       0 (24)      0    
 r04    917b009    placement   -193.2     -4,594     -11.0      .           .      8,856      47,901  r05_descriptor
 r04    917b009    routed      +45.3      0          +3.6       0 (7)       0      10,359     66,916  r05_descriptor
 r05    0fcd27b    placement   -19.4      -155       -12.9      .           .      8,876      47,973  r05_descriptor
-r05    0fcd27b    routed      +42.9      0          +4.9       0 (9)       0      10,316     66,349  r06_signoff
+r05    0fcd27b    routed      +42.9      0          +4.9       0 (9)       0      10,316     66,349  r05_descriptor
+r06    d4505ea    placement   -119.6     -2,013     -13.8      .           .      8,877      47,702  r06_signoff
+r06    d4505ea    routed      +106.4     0          +2.8       0 (31)      0      10,325     66,407  r06_signoff
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
-Area is the standard-cell area without the 10,534 um2 of macros. The cell
+Run r06 is the build that ``make signoff`` made from a clean checkout of
+commit ``d4505ea``, whose RTL is the frozen RTL of ``0187224``. Area is the
+standard-cell area without the 10,534 um2 of macros. The cell
 count of r02 is a synthesis count outside the flow. Hold before routing is
 the value ahead of hold repair.

@@ -12,42 +12,44 @@ SRAM macros, each behind a March C- BIST collar, and 12 scan chains.
 
 ![Routed layout](runs/ccc_layout.png)
 
-The design is **not signed off**. The last whole sign-off run fails the
-static IR-drop limit and leaves the items of `signoff/pending` open. The
-figures below come from commit `0fcd27b` (layout run r05, sign-off record
-`runs/r06_signoff.rst`) unless a row names another run.
+The design is **not signed off**. The last whole sign-off (run r06, `make
+signoff` from a clean checkout of commit `d4505ea`, RTL frozen at
+`0187224`) passed 27 checks and failed the static IR drop and the record
+of figures, which stand in `signoff/pending`. The figures below come from
+that run unless a row names another.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | see r06 | sign-off r06 |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | see r06 | sign-off r06 |
-| Modes signed off | func, shift, mbist | func, shift, mbist and capture timed | sign-off r06 |
-| Macro paths after routing | >= 60 ps setup slack | see r06 (estimate, typical-only SRAM views) | `make check-macro-slack` |
-| SLVT share | <= 25% of cells | see r06 | `make check-slvt` |
-| Static IR drop per rail | <= 2.5% | see r06 | sign-off r06 |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +125.0 ps in func and mbist | sign-off r06 |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +3.9 ps in every mode | sign-off r06 |
+| Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture | sign-off r06 |
+| Macro paths after routing | >= 60 ps setup slack | 187.3 ps (estimate, typical-only SRAM views) | `make check-macro-slack`, r06 |
+| SLVT share | <= 25% of cells | 3.14% | `make check-slvt`, r06 |
+| Static IR drop per rail | <= 2.5% | VDD 4.80%, VSS 9.44% (**open**) | sign-off r06 |
 | Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, core 257.04 x 126.36 um, 55.7% | floorplan at RTL freeze |
-| Pin edges | descriptor W, result E, AXI S, APB and test N | held | `make check-floorplan` |
-| Routing layers | signals M1 to M7, M8 and M9 power | held, 0 router violations | r05 |
-| Standard cells | about 50,000 | 45,022 synthesized at `INFLIGHT_DEPTH` 32; 66,349 placed after scan hold repair | r05 |
+| Pin edges | descriptor W, result E, AXI S, APB and test N | held | `make check-floorplan`, r06 |
+| Routing layers | signals M1 to M7, M8 and M9 power | held, 0 router and 0 DRC violations | sign-off r06 |
+| Standard cells | about 50,000 | 44,837 synthesized at `INFLIGHT_DEPTH` 32; 66,407 placed after scan hold repair | r06 |
 | Hit interval, distinct connections | <= 2 cycles | 2.00 | bench `workload` |
 | Interval, one connection | <= 8 cycles | 2.00 | bench `workload` |
 | Hit latency | <= 8 cycles | 6 | every bench run |
 | MBIST, all 18 macros | <= 40,000 cycles | 6,592 | bench `mbist` |
-| Scan | 12 chains within 10 flops | 12 chains of 1,247 to 1,248 flops | `make check-scan-shift` |
+| Scan | 12 chains within 10 flops | 12 chains of 1,248 to 1,249 flops, shifted through | `make check-scan-shift`, r06 |
 
-Placed timing of run r05 (commit `0fcd27b`, `INFLIGHT_DEPTH` 32, 45,022
-synthesized cells) at SS, before the repair that follows the clock tree, is
-listed below. The mbist mode times the same core paths as func, with the
-collars switched to BIST; shift and capture run clk at 10 ns.
+Placed timing at SS, before the repair that follows the clock tree, is
+listed below for run r05 (commit `0fcd27b`, 45,022 synthesized cells) and
+for run r06 at RTL freeze, whose synthesis came out 100 ps slower on the
+STag tag read enable. The mbist mode times the same core paths as func,
+with the collars switched to BIST, and shift and capture run clk at 10 ns.
 
-| Mode | Setup WNS (ps) | Setup TNS (ps) |
-|---|---|---|
-| func | -19.4 | -155.4 |
-| mbist | -19.4 | -155.4 |
-| shift | +1,541.9 | 0 |
-| capture | +1,541.9 | 0 |
+| Mode | r05 WNS (ps) | r05 TNS (ps) | r06 WNS (ps) | r06 TNS (ps) |
+|---|---|---|---|---|
+| func | -19.4 | -155.4 | -119.6 | -2,012.7 |
+| mbist | -19.4 | -155.4 | -119.6 | -2,008.4 |
+| shift | +1,541.9 | 0 | +1,528.5 | 0 |
+| capture | +1,541.9 | 0 | +1,528.5 | 0 |
 
 ## Status
 
@@ -61,7 +63,13 @@ Closed:
   layout flow to GDS, hand-off views, and the project's own checks.
 
 Open (each with its figure in `signoff/pending`):
-- Static IR drop is above 2.5% on both rails.
+- Static IR drop is above 2.5% on both rails in run r06.
+- The record of sign-off figures (`runs/signoff.csv`) is written once a
+  whole run closes.
+- Placed setup of the frozen RTL misses the 5% placement goal by 60 ps;
+  the repair after the clock tree closes it.
+
+Also closed:
 - RTL freeze is declared at commit `0187224`. The outline that 56%
   starting utilization gives there, die 261.36 x 130.68 um and core
   257.04 x 126.36 um, is in the specification. A later RTL change needs a
