@@ -10,7 +10,7 @@ engine. Misses are filled and dirty contexts written back over a 128-bit
 AXI4 master. The block is implemented flat in ASAP7 at 850 MHz with 18
 SRAM macros, each behind a March C- BIST collar, and 12 scan chains.
 
-![Routed layout](runs/ccc_layout.png)
+![Routed layout of run r06](runs/ccc_layout.png)
 
 The design is **not signed off**. The last whole sign-off (run r06, `make
 signoff` from a clean checkout of commit `d4505ea`, RTL frozen at
@@ -68,6 +68,9 @@ Open (each with its figure in `signoff/pending`):
   whole run closes.
 - Placed setup of the frozen RTL misses the 5% placement goal by 60 ps;
   the repair after the clock tree closes it.
+- A dirty context line whose tag word has a stuck but correctable bit is
+  invalidated without being written back first; CTX_LOST and status 10
+  then report the loss, but the context is not saved.
 
 Also closed:
 - RTL freeze is declared at commit `0187224`. The outline that 56%
