@@ -92,8 +92,12 @@ set rail_width 0.018
 set strap_m5    {width 0.120 spacing 0.072 pitch 5.4  offset 0.300}
 set strap_m6    {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set strap_m7    {width 0.544 spacing 4.856 pitch 10.8 offset 1.000}
-set strap_m8    {width 1.600 spacing 4.650 pitch 12.5 offset 2.000}
-set strap_m9    {width 1.600 spacing 4.650 pitch 12.5 offset 2.000}
+
+# M8 and M9 take the deck's widest strap (2 um) at its wide-metal spacing
+# (1 um). A bump feeds only the straps under its pad, and a 16 um pad then
+# covers two of its net's straps on each layer.
+set strap_m8    {width 2.000 spacing 1.125 pitch 6.25 offset 2.000}
+set strap_m9    {width 2.000 spacing 1.125 pitch 6.25 offset 2.000}
 
 # ---------------------------------------------------------------------------
 # Taps and placement
