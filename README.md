@@ -15,8 +15,10 @@ SRAM macros, each behind a March C- BIST collar, and 12 scan chains.
 The design is **not signed off**. The last whole sign-off (run r06, `make
 signoff` from a clean checkout of commit `d4505ea`, RTL frozen at
 `0187224`) passed 27 checks and failed the static IR drop and the record
-of figures, which stand in `signoff/pending`. The figures below come from
-that run unless a row names another.
+of figures. The grid was then widened (commit `0364a43`, run r07), and the
+drop passes on that layout in the checks that were run on it (power, ir,
+grid, macros, routing, drc), but no whole sign-off of it has been made yet.
+The figures below come from run r06 unless a row names another.
 
 ## Targets and results
 
@@ -27,7 +29,7 @@ that run unless a row names another.
 | Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture | sign-off r06 |
 | Macro paths after routing | >= 60 ps setup slack | 187.3 ps (estimate, typical-only SRAM views) | `make check-macro-slack`, r06 |
 | SLVT share | <= 25% of cells | 3.14% | `make check-slvt`, r06 |
-| Static IR drop per rail | <= 2.5% | VDD 4.80%, VSS 9.44% (**open**) | sign-off r06 |
+| Static IR drop per rail | <= 2.5% | VDD 1.43%, VSS 1.57% (estimate; 4.80% and 9.44% in r06 before the grid change) | sign-off checks of r07 |
 | Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, core 257.04 x 126.36 um, 55.7% | floorplan at RTL freeze |
 | Pin edges | descriptor W, result E, AXI S, APB and test N | held | `make check-floorplan`, r06 |
 | Routing layers | signals M1 to M7, M8 and M9 power | held, 0 router and 0 DRC violations | sign-off r06 |
@@ -63,7 +65,8 @@ Closed:
   layout flow to GDS, hand-off views, and the project's own checks.
 
 Open (each with its figure in `signoff/pending`):
-- Static IR drop is above 2.5% on both rails in run r06.
+- A whole sign-off of the widened grid (r07) has not been run; r06 failed
+  the drop before the change.
 - The record of sign-off figures (`runs/signoff.csv`) is written once a
   whole run closes.
 - Placed setup of the frozen RTL misses the 5% placement goal by 60 ps;
