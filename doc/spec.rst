@@ -1057,7 +1057,10 @@ Signals route on M2 to M7 and clocks on M4 to M7, within the limit of M1
 to M7. M8 and M9 carry power only. The grid
 has M1 and M2 rails, M5 and M6 straps that also cross the macros to reach
 their M4 supply pins, M7 straps, and wide M8 and M9 straps. The supply pins
-of the block are its M9 straps.
+of the block are its M9 straps. The M8 and M9 straps are 2 um wide, the
+widest the deck allows, at 6.25 um for each net, so that a bump pad of
+16 um covers two straps of its net on each layer. Sign-off feeds each bump
+at the points of its net's M9 straps under such a pad.
 
 Static drop is judged with each rail fed from a flip-chip bump array of
 50 um pitch, the two rails offset by half a pitch, and with 4.0 mW for each
