@@ -63,8 +63,12 @@ Closed:
   whose two findings are rules of the specification.
 - Constraints for func, shift, mbist and the capture timing mode, the
   layout flow to GDS, hand-off views, and the project's own checks.
+- RTL freeze is declared at commit `0187224`. The outline that 56%
+  starting utilization gives there, die 261.36 x 130.68 um and core
+  257.04 x 126.36 um, is in the specification. A later RTL change needs a
+  reason from a report, a review or a failing test.
 
-Open (each with its figure in `signoff/pending`):
+Open (the sign-off items stand with their figures in `signoff/pending`):
 - A whole sign-off of the widened grid (r07) has not been run; r06 failed
   the drop before the change.
 - The record of sign-off figures (`runs/signoff.csv`) is written once a
@@ -74,12 +78,9 @@ Open (each with its figure in `signoff/pending`):
 - A dirty context line whose tag word has a stuck but correctable bit is
   invalidated without being written back first; CTX_LOST and status 10
   then report the loss, but the context is not saved.
-
-Also closed:
-- RTL freeze is declared at commit `0187224`. The outline that 56%
-  starting utilization gives there, die 261.36 x 130.68 um and core
-  257.04 x 126.36 um, is in the specification. A later RTL change needs a
-  reason from a report, a review or a failing test.
+- Shift-mode hold repair adds about 14,000 delay cells on the scan links
+  (66,407 placed cells against 44,837 synthesized). Stitching the chains
+  by clock leaf after the tree would remove most of them.
 
 ## Use
 
