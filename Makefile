@@ -508,6 +508,37 @@ ci: ci-flow equiv
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
+# ===========================================================================
+# Release 1.1: the wrap status as a metal-only ECO on the 1.0 layout
+# ===========================================================================
+# rtl/ and tb/ stay those of release 1.0. The patches in eco/ are applied
+# to a copy under build/, which eco/design.json names.
+ECO_OUT     := $(BUILD)/$(DESIGN)_eco
+ECO_SRC     := $(ECO_OUT)/src
+ECO_LIST    := eco/design.json
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: eco-src eco-sim
+
+$(STAMPS)/eco_src: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
+	$(stamp)
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_src
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco-src: $$file does not apply"; exit 1; }; \
+	done
+	@cp $(STAMPS)/eco_src $@
+	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/applied
+
+# Every run of the ECO's design list on the patched RTL
+eco-sim: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_OUT)
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
