@@ -187,22 +187,27 @@ VIEW_FILES    := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .odb .def .v .lef) \
 $(STAMPS)/views: $(STAMPS)/6_final flow/views.tcl $(SETUP) FORCE | $(OUT)/6_final.gds
 	$(stamp)
 
-$(VIEW_DIR)/$(DESIGN).lef: $(STAMPS)/views
-	@rm -rf $(VIEW_DIR)
-	@mkdir -p $(VIEW_DIR) $(LOGS)
+# The views of the database in $(1), written to $(1)/views
+define write_views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views $(1)/logs
 	@for session in $(VIEW_SESSIONS); do \
 	    corner=$${session%%:*}; mode=$${session##*:}; \
-	    echo "views: $$corner $$mode, log in $(LOGS)/views_$${corner}_$$mode.log"; \
-	    VIEW_CORNER=$$corner VIEW_MODE=$$mode $(ROUTER_RUN) flow/views.tcl > $(LOGS)/views_$${corner}_$$mode.log 2>&1 \
-	        || { tail -30 $(LOGS)/views_$${corner}_$$mode.log; rm -f $@; exit 1; }; \
+	    echo "views: $$corner $$mode, log in $(1)/logs/views_$${corner}_$$mode.log"; \
+	    RESULT_DIR=$(1) VIEW_CORNER=$$corner VIEW_MODE=$$mode $(ROUTER_RUN) flow/views.tcl > $(1)/logs/views_$${corner}_$$mode.log 2>&1 \
+	        || { tail -30 $(1)/logs/views_$${corner}_$$mode.log; rm -f $@; exit 1; }; \
 	done
-	@cp $(OUT)/6_final.gds $(VIEW_DIR)/$(DESIGN).gds
-	@cp $(OUT)/6_final.odb $(VIEW_DIR)/$(DESIGN).odb
-	@cp $(OUT)/6_final.def $(VIEW_DIR)/$(DESIGN).def
-	@for file in $(VIEW_FILES); do \
+	@cp $(1)/6_final.gds $(1)/views/$(DESIGN).gds
+	@cp $(1)/6_final.odb $(1)/views/$(DESIGN).odb
+	@cp $(1)/6_final.def $(1)/views/$(DESIGN).def
+	@for file in $(patsubst $(VIEW_DIR)/%,$(1)/views/%,$(VIEW_FILES)); do \
 	    test -s $$file || { echo "views: $$file is missing"; rm -f $@; exit 1; }; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEW_DIR)"
+	@echo "views: $(words $(VIEW_FILES)) files in $(1)/views"
+endef
+
+$(VIEW_DIR)/$(DESIGN).lef: $(STAMPS)/views
+	$(call write_views,$(OUT))
 
 views: $(VIEW_DIR)/$(DESIGN).lef
 
@@ -540,6 +545,92 @@ eco-sim: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_OUT)
 
 # ---------------------------------------------------------------------------
+# ECO synthesis: the reference netlist of the patched RTL
+# ---------------------------------------------------------------------------
+ECO_LOGS = $(ECO_OUT)/logs
+ECO_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
+
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract signoff-eco
+
+$(STAMPS)/eco_synth: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(ECO_OUT)/1_synth.v: $(STAMPS)/eco_synth
+	@mkdir -p $(ECO_LOGS) $(ECO_OUT)/reports
+	@echo "eco 1_synth: synthesis of the patched RTL, log in $(ECO_LOGS)/1_synth.log"
+	@rm -rf $(ECO_OUT)/synth_stages
+	@$(SYNTH_RUN) $@ $(ECO_OUT)/synth_stages $(ECO_OUT)/reports $(SYNTH_THREADS) $(ECO_RTL) > $(ECO_LOGS)/1_synth.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/1_synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(ECO_LOGS)/1_synth.log
+
+eco-synth: $(ECO_OUT)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# ECO layout on the 1.0 database
+# ---------------------------------------------------------------------------
+# Edit, route the touched nets alone, splice their wires into the edited
+# DEF, then rebuild the database, netlist and parasitics from it. The scan
+# chains are those of 1.0.
+ECO_SCRIPTS := eco/wrap_status.tcl eco/route_touched.tcl eco/splice_def.py eco/database.tcl eco/finish.tcl
+
+define eco_step
+	@echo "eco $(1): router, log in $(ECO_LOGS)/eco_$(1).log"
+	@$(2) $(ROUTER_RUN) eco/$(3).tcl > $(ECO_LOGS)/eco_$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/eco_$(1).log; exit 1; }
+endef
+
+$(STAMPS)/eco_layout: $(STAMPS)/6_final $(ECO_SCRIPTS) $(SETUP) FORCE | $(OUT)/6_final.odb
+	$(stamp)
+
+$(ECO_OUT)/6_final.odb: $(STAMPS)/eco_layout
+	@rm -rf $(ECO_OUT)/eco $(ECO_OUT)/6_final.*
+	@mkdir -p $(ECO_OUT)/eco $(ECO_OUT)/reports $(ECO_LOGS)
+	$(call eco_step,edit,ECO_START=$(OUT)/6_final.odb ECO_DIR=$(ECO_OUT)/eco,wrap_status)
+	@cat $(ECO_OUT)/eco/eco_edits.txt
+	$(call eco_step,route,ECO_DIR=$(ECO_OUT)/eco,route_touched)
+	@grep -E "^(eco:|Total wire length =)|Number of violations" $(ECO_LOGS)/eco_route.log | tail -3
+	@python3 eco/splice_def.py $(ECO_OUT)/eco/eco_edit.def $(ECO_OUT)/eco/eco_routed.def \
+	    $(ECO_OUT)/eco/eco_nets.txt $(ECO_OUT)/6_final.def
+	$(call eco_step,database,RESULT_DIR=$(ECO_OUT),database)
+	$(call eco_step,finish,RESULT_DIR=$(ECO_OUT),finish)
+	@cat $(ECO_OUT)/reports/6_final_summary.txt
+	@cp $(REPORTS)/scan_chains.txt $(ECO_OUT)/reports/scan_chains.txt
+
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb
+	@echo "eco 6_final: GDS merge"
+	@$(PYTHON_EXE) flow/gds_merge.py $(ECO_OUT)/6_final.def $@ > $(ECO_LOGS)/6_gds.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+eco-layout: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth.v
+
+# ---------------------------------------------------------------------------
+# ECO views and checks
+# ---------------------------------------------------------------------------
+$(STAMPS)/eco_views: $(STAMPS)/eco_layout flow/views.tcl $(SETUP) FORCE | $(ECO_OUT)/6_final.gds
+	$(stamp)
+
+$(ECO_OUT)/views/$(DESIGN).lef: $(STAMPS)/eco_views
+	$(call write_views,$(ECO_OUT))
+
+eco-views: $(ECO_OUT)/views/$(DESIGN).lef
+
+# The abstract of release 1.1 must be that of release 1.0, pins and
+# obstructions alike.
+eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
+	@test -s $(VIEW_DIR)/$(DESIGN).lef && test -s $(ECO_OUT)/views/$(DESIGN).lef
+	@if cmp -s $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef; then \
+	    echo "PASS eco_abstract the 1.1 abstract equals the 1.0 abstract ($$(grep -c '^ *PIN ' $(VIEW_DIR)/$(DESIGN).lef) pins)"; \
+	else \
+	    diff $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef | head -20; \
+	    echo "FAIL eco_abstract the 1.1 abstract differs from the 1.0 abstract"; exit 1; \
+	fi
+
+eco-checks: eco-abstract
+	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT)
+
+signoff-eco: eco-layout eco-views eco-checks
+	signoff run signoff/ccc_eco.toml $(SIGNOFF_FLAGS)
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run, and
@@ -547,8 +638,9 @@ eco-sim: $(ECO_SRC)/applied
 # The two flags are never given together.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views check-floorplan checks
+signoff: finish views check-floorplan checks eco-layout eco-views eco-checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(OUT)
