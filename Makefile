@@ -518,7 +518,7 @@ ECO_SRC     := $(ECO_OUT)/src
 ECO_LIST    := eco/design.json
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco-src eco-sim
+.PHONY: eco-src eco-sim eco-bench-bites eco-bench-bites-bad eco-mutants eco-mutants-bad
 
 $(STAMPS)/eco_src: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
 	$(stamp)
@@ -538,6 +538,99 @@ eco-src: $(ECO_SRC)/applied
 # Every run of the ECO's design list on the patched RTL
 eco-sim: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_OUT)
+
+# ---------------------------------------------------------------------------
+# Release 1.1: the wrap cases on the 1.0 RTL, and mutants of the change
+# ---------------------------------------------------------------------------
+ECO_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
+ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["bench"]["files"]))')
+ECO_SOURCES     := $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES) $(ECO_BENCH_FILES))
+
+# One bench run on a copy of the sources, as one shell command: $(1) the
+# copy, $(2) plusargs, $(3) log. The log must close on the bench's verdict.
+define eco_bench
+$(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(ECO_SOURCES)) \
+    --top $(BENCH_TOP) $(2) > $(3) 2>&1; \
+case "$$(tail -1 $(3))" in "BENCH PASS"|"BENCH FAIL") ;; \
+    *) tail -5 $(3); echo "FAIL the run $(2) in $(1) did not finish"; exit 1 ;; esac
+endef
+
+# The patched bench on the 1.0 RTL must fail the wrap run, at exactly the
+# cases whose status release 1.1 changes from 6 to 7. ECO_BITES_RTL adds
+# RTL patches to that copy.
+ECO_BITES_DIR   := $(ECO_OUT)/bites
+ECO_BITES_CASES := wrap end_exact end_largest
+ECO_BITES_RTL   ?=
+
+eco-bench-bites: $(CELL_MODELS)
+	@test -f eco/tb.patch || { echo "FAIL eco_bench_bites eco/tb.patch is missing"; exit 1; }
+	@rm -rf $(ECO_BITES_DIR)
+	@mkdir -p $(ECO_BITES_DIR)/src
+	@cp -r rtl tb $(ECO_BITES_DIR)/src/
+	@for file in eco/tb.patch $(ECO_BITES_RTL); do \
+	    patch -s -p1 -d $(ECO_BITES_DIR)/src --no-backup-if-mismatch < $$file \
+	        || { echo "FAIL eco_bench_bites $$file does not apply"; exit 1; }; \
+	done
+	@$(call eco_bench,$(ECO_BITES_DIR)/src,+test=wrap +seed=1,$(ECO_BITES_DIR)/wrap.log)
+	@grep -E "^wrap case .*failed$$|^wrap: " $(ECO_BITES_DIR)/wrap.log || true
+	@failed=$$(sed -n 's/^wrap case \([a-z_0-9]*\): .*, failed$$/\1/p' $(ECO_BITES_DIR)/wrap.log | tr '\n' ' '); \
+	if [ "$$(tail -1 $(ECO_BITES_DIR)/wrap.log)" = "BENCH PASS" ]; then \
+	    echo "FAIL eco_bench_bites the wrap run passed"; exit 1; \
+	elif [ "$$failed" != "$(ECO_BITES_CASES) " ]; then \
+	    echo "FAIL eco_bench_bites failed cases: $$failed, expected: $(ECO_BITES_CASES)"; exit 1; \
+	fi
+	@echo "PASS eco_bench_bites the wrap run fails on the 1.0 RTL at $(ECO_BITES_CASES)"
+
+# The same with eco/rtl.patch applied, where the wrap run passes
+eco-bench-bites-bad:
+	@mkdir -p $(ECO_OUT)
+	@if $(MAKE) --no-print-directory eco-bench-bites ECO_BITES_RTL=eco/rtl.patch > $(ECO_OUT)/bites_bad.log 2>&1; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL eco_bench_bites the wrap run passed$$" $(ECO_OUT)/bites_bad.log
+	@echo "$@: failed as expected"
+
+# Each mutant of the changed lines is applied to its own copy of the ECO
+# sources, and some run must fail on it.
+ECO_MUTANTS     ?= $(sort $(wildcard tests/cases/eco_mutants/*.patch))
+ECO_MUTANT_RUNS := wrap stag
+ECO_MUTANT_DIR  := $(ECO_OUT)/mutants
+
+eco-mutants: $(ECO_SRC)/applied $(CELL_MODELS)
+	@test -n "$(ECO_MUTANTS)" || { echo "FAIL eco_mutants no mutant listed"; exit 1; }
+	@rm -rf $(ECO_MUTANT_DIR)
+	@survivors=""; \
+	for mutant in $(ECO_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); \
+	    dir=$(ECO_MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir; \
+	    cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	    patch -s -p1 -d $$dir --no-backup-if-mismatch < $$mutant \
+	        || { echo "FAIL eco_mutants $$name does not apply"; exit 1; }; \
+	    ! diff -rq $(ECO_SRC)/rtl $$dir/rtl > /dev/null || { echo "FAIL eco_mutants $$name changes nothing"; exit 1; }; \
+	    caught=""; \
+	    for run in $(ECO_MUTANT_RUNS); do \
+	        $(call eco_bench,$$dir,+test=$$run +seed=1,$$dir/$$run.log); \
+	        [ "$$(tail -1 $$dir/$$run.log)" = "BENCH FAIL" ] && caught="$$caught $$run"; \
+	    done; \
+	    if [ -n "$$caught" ]; then \
+	        echo "eco_mutants $$name: caught by$$caught"; \
+	    else \
+	        echo "eco_mutants $$name: survived"; survivors="$$survivors $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "FAIL eco_mutants survived:$$survivors"; exit 1; fi; \
+	echo "PASS eco_mutants $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"
+
+# An equivalent mutant added to the list, which must survive
+eco-mutants-bad:
+	@mkdir -p $(ECO_OUT)
+	@if $(MAKE) --no-print-directory eco-mutants \
+	    ECO_MUTANTS="$(ECO_MUTANTS) tests/cases/eco_mutant_equivalent.patch" > $(ECO_OUT)/mutants_bad.log 2>&1; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL eco_mutants survived: eco_mutant_equivalent$$" $(ECO_OUT)/mutants_bad.log
+	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
 # Sign-off
