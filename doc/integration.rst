@@ -168,6 +168,20 @@ Software keeps to the following rules.
   status 10 until software clears it. ``ECC_LOG`` gives the set and way of
   the word that was lost.
 
+2.5 Result status
+-----------------
+
+The placement engine chooses the terminate code of a segment that was not
+placed from the result's ``STATUS`` (interface specification, section
+4.4). Statuses 6 and 7 are both tagged buffer errors of DDP, and they map
+to different codes. Status 6 is a base or bounds violation, and status 7,
+from release 1.1 on, is a tagged offset wrap, as *Direct Data Placement
+over Reliable Transports* keeps them apart in its section on DDP error
+numbers. *A Remote Direct Memory Access Protocol Specification* has the
+same pair among its remote protection errors. Release 1.0 returns status 6
+for a tagged offset wrap too, so with that release the engine sends the
+base or bounds violation for it.
+
 3 Hand-off views
 ================
 

@@ -26,6 +26,10 @@ runs through the asynchronous clear of a reset synchronizer's flops. In test
 mode (``test_mode`` 1) the synchronizers are bypassed, and ``rst_n`` reaches
 these outputs through gates only.
 
+This issue describes release 1.1. It differs from release 1.0 only in the
+tagged offset wrap of a tagged segment, which returns a status of its own
+(sections 4.2 and 4.4).
+
 The design behind these ports is described in the *Samaipata-CCC
 specification*, the use of the block in the NIC in the *Samaipata-CCC
 integration notes*, and the BIST programming sequence in the
@@ -326,9 +330,17 @@ status.
 2. ``E.KEY`` differs from ``STAG[7:0]``: status 3 (key).
 3. ``E.PD`` differs from ``C.PD``: status 4 (protection domain).
 4. ``E.WRITE_EN`` is 0: status 5 (access).
-5. ``TO + LEN > E.LENGTH``, computed on 49 bits: status 6 (bounds).
+5. ``TO + LEN``, computed on 49 bits, is 2^48 or more: status 7 (tagged
+   offset wrap).
+6. ``TO + LEN > E.LENGTH``, computed on 49 bits: status 6 (bounds).
 
 When all pass, ``TARGET = E.BASE + TO`` modulo 2^48.
+
+An uncorrectable error in the STag entry (status 8, section 4.5) comes
+ahead of every check. Check 5 is new in release 1.1. Release 1.0 makes
+checks 1 to 4 and 6 only, and returns status 6 for a segment that fails
+check 5. Because ``E.LENGTH`` is below 2^32, such a segment fails check 6
+too, so check 5 only divides the former status 6 in two.
 
 4.3 Ordering and concurrency
 ----------------------------
@@ -378,12 +390,18 @@ Code   Meaning
 4      protection domain mismatch
 5      access not allowed
 6      out of bounds
+7      tagged offset wrap, from release 1.1 (6 in release 1.0)
 8      uncorrectable ECC error in the context, its tag or the STag
 9      AXI read error on a fill of the context or the STag
 10     context lost after an uncorrectable tag error (section 4.5)
 =====  =========================================================
 
-Codes 1, 7 and 11 to 15 are not used.
+Codes 1 and 11 to 15 are not used.
+
+No register counts or records results by status. ``ECC_CORR``,
+``ECC_UNCORR``, ``ECC_LOG`` and ``AXI_ERR`` hold memory and AXI errors
+only, so status 7 needs no new register field, and the register map of
+section 5 is the same in both releases.
 
 4.5 ECC
 -------

@@ -88,8 +88,8 @@ The data words pass through way select and the SEC-DED syndrome, and are
 then corrected. When an earlier segment of the connection is still in the
 pipeline, its newer context replaces the data read, by the bypass of
 section 4. The same stage makes the marker and FPDU arithmetic and the STag
-key, protection domain and bounds checks of the interface specification,
-sections 4.1 and 4.2. The next stage forms the result word and the new
+key, protection domain, tagged offset wrap and bounds checks of the
+interface specification, sections 4.1 and 4.2. The next stage forms the result word and the new
 context with its check bits. The result goes to the output buffer and
 leaves on the east edge, and the new context is written into the hit
 way's data macros.
@@ -117,8 +117,8 @@ Module                  Function
 ``ccc_ctx_tags``        context tag compare, hit way and tag writes
 ``ccc_ctx_data``        context way select, correction, bypass and
                         write-back
-``ccc_stag``            STag lookup, key, protection domain and bounds
-                        checks
+``ccc_stag``            STag lookup, key, protection domain, wrap and
+                        bounds checks
 ``ccc_fpdu``            marker positions and next FPDU start
 ``ccc_result``          status, result word and output buffer
 ``ccc_miss``            AXI4 master, fill buffers and eviction buffer
@@ -214,11 +214,13 @@ E3    R      way select, data syndromes, FPDU size   STag fill data written by
 E4    C1     correction, same-connection bypass,
              marker counts, STag key and protection
              domain compare, bounds compare in
-             halves, segment count and MSN steps
+             halves, wrap flag, segment count and
+             MSN steps
 E5    C2     markers added to the FPDU end, bounds
-             halves joined, result word, new
-             context and its check bits, result
-             into the output buffer
+             halves joined, STag check order,
+             result word, new context and its
+             check bits, result into the output
+             buffer
 E6    O      result port register and write-back
              register loaded
 E7    W                                              context data written
@@ -233,6 +235,11 @@ The tag compare uses the raw tag bits, and the tag syndrome runs beside it.
 A word with an error is handled by the correct-and-replay path of section
 7, so that the decoder stays off the hit-select path, which must finish
 within the tag macro's read cycle.
+
+The wrap flag of release 1.1 is bit 48 of the sum ``TO + LEN``, which the
+R stage already forms for the bounds compare. C1 registers it in one flop
+(``c1_wrap``), and C2 places status 7 after the access check and ahead of
+the bounds check. Release 1.0 has no such flop and gives status 6 there.
 
 3.3 Macro slots
 ---------------
@@ -1440,6 +1447,8 @@ Run               Content
                   the March C- duration
 ``backpressure``  ``res_ready`` toggling and held low, same-connection
                   bursts with an STag miss in the middle, and model case P7
+``wrap``          release 1.1: the directed cases of the tagged offset wrap
+                  listed below, then 200 random segments
 ================  ==========================================================
 
 Twelve runs are made: ``misses``, ``flush`` and ``backpressure`` at seeds
@@ -1451,6 +1460,45 @@ bit 5 of context set 0x7C at 0 in every tag macro (cell 3,975 of
 ``fakeram7_256x32``), for its directed case of a stuck tag bit. Each of
 these runs ends with a BIST of every group, which must report exactly the
 macros of that type in ``BIST_FAIL``.
+
+Release 1.1 keeps the RTL and testbench of release 1.0 and applies its
+changes to a copy of them, ``eco/rtl.patch`` and ``eco/tb.patch``, whose
+design list is ``eco/design.json`` (``make eco-sim``). In that testbench
+the reference model makes the wrap check between the access and bounds
+checks of the interface specification, section 4.2, and every place that
+takes statuses 2 to 6 as STag check outcomes takes status 7 as well. The
+``stag`` run must see status 7 among its random segments. The design list
+adds the ``wrap`` run at seed 1, which makes thirteen runs.
+
+The directed cases of the ``wrap`` run are written from the interface
+specification and are listed below. Each case has a connection of its own,
+and for an STag check outcome the reference model must give the same
+status. The result's ``STATUS`` must equal the expected one. For a status
+other than 0 the connection is then flushed, and its image in memory must
+equal the context from before the case. The run prints the number of
+cases checked and matched, and passes only when all 13 match.
+
+===============  ==========================================  ======
+Case             Segment                                     Status
+===============  ==========================================  ======
+``wrap``         checks 1 to 4 pass, ``TO + LEN`` is         7
+                 2^48 + 1,204
+``end_below``    ``TO + LEN`` is 2^48 - 1, beyond            6
+                 ``E.LENGTH``
+``end_exact``    ``TO + LEN`` is exactly 2^48                7
+``end_largest``  ``TO`` 2^48 - 1 and ``LEN`` 65,535          7
+``untagged``     the descriptor of ``end_largest`` with      0
+                 ``TAGGED`` 0
+``key``          a wrap with a wrong key                     3
+``domain``       a wrap with another protection domain       4
+``access``       a wrap with ``WRITE_EN`` 0                  5
+``invalid``      a wrap with ``LENGTH`` 0                    2
+``ecc``          a wrap on an STag entry with a double       8
+                 error in its data
+``last_byte``    ``TO + LEN`` equal to ``E.LENGTH``          0
+``past_end``     ``TO + LEN`` one past ``E.LENGTH``          6
+``upper_half``   ``TO`` 2^47, no carry, beyond ``E.LENGTH``  6
+===============  ==========================================  ======
 
 The testbench prints the following figure lines, which the sign-off limits
 hold.
@@ -1548,6 +1596,67 @@ Two more simulations of the project's own complete the checks: a scan
 shift simulation through every chain, and a short four-state simulation of
 the netlist in which no control output is unknown after reset. Neither has
 been run yet (section 17).
+
+15.4 Release 1.1
+----------------
+
+The checks of release 1.1 were run in the simulator on the sources of
+commit ``6c52f1c`` (the testbench patch) and ``b6ebcf1`` (the make targets
+and mutants), with four threads. Their results are listed below.
+
+=============================  ==============================================
+Command                        Result
+=============================  ==============================================
+``make eco-sim``               13 of 13 runs end on ``BENCH PASS``, in 32 to
+                               35 s together, of which the ``wrap`` run takes
+                               under 1 s and 5,270 cycles
+``make eco-bench-bites``       on the RTL of release 1.0 the ``wrap`` run
+                               fails at ``wrap``, ``end_exact`` and
+                               ``end_largest`` (status 6) and the other ten
+                               cases match, as listed in the target
+``make eco-bench-bites-bad``   with ``eco/rtl.patch`` applied the ``wrap``
+                               run passes, and the check fails as it must
+``make eco-mutants``           5 of 5 mutants caught, each by both the
+                               ``wrap`` and the ``stag`` run
+``make eco-mutants-bad``       an equivalent mutant added to the list
+                               survives, and the check fails naming it
+=============================  ==============================================
+
+The mutants change the lines of ``ccc_stag.v`` that release 1.1 adds, on
+top of ``eco/rtl.patch``. They are kept in ``tests/cases/eco_mutants/``,
+and the cases of the ``wrap`` run that catch each are listed below.
+
+=====================  ======================================  ==============================
+Mutant                 Change                                  Failed cases of ``wrap``
+=====================  ======================================  ==============================
+``wrap_stuck_low``     ``c1_wrap`` held at 0                   ``wrap``, ``end_exact``,
+                                                               ``end_largest``
+``wrap_stuck_high``    ``c1_wrap`` held at 1                   ``end_below``, ``ecc``,
+                                                               ``last_byte``, ``past_end``,
+                                                               ``upper_half``
+``wrap_bit_47``        the flag taken from bit 47 of           ``wrap``, ``end_below``,
+                       ``TO + LEN``                            ``end_exact``,
+                                                               ``end_largest``,
+                                                               ``upper_half``
+``wrap_after_bounds``  status 7 after status 6 in the order    ``wrap``, ``end_exact``,
+                                                               ``end_largest``
+``wrap_ahead_of_key``  status 7 ahead of the key check         ``key``, ``domain``,
+                                                               ``access``
+=====================  ======================================  ==============================
+
+The equivalent mutant of ``make eco-mutants-bad`` writes the flag as
+``TO + LEN`` greater than 2^48 - 1, which is bit 48 in another form.
+
+Beyond the directed cases, the random segments of every run are compared
+with the reference model, and they returned status 7 588 times across the
+thirteen runs.
+
+The sign-off bench, coverage and mutant checks were not run, because they
+have no configuration for the ECO's design list yet. The thirteen runs
+have therefore not been timed in Verilator against the 40 s of the bench
+check, and the simulator's 32 to 35 s leave little margin if Verilator is
+slower. The mutant check of sign-off, which draws its own mutants, has not
+seen the change.
 
 16 Model checking of the ordering rules
 =======================================
