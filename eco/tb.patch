@@ -84,9 +84,9 @@
 +
 +  // Each case has a connection of its own. The expected status comes from
 +  // the interface specification, and for an STag check outcome the
-+  // reference model must give it too.
-+  // A segment that is not placed must leave its context clean, so the
-+  // flush writes nothing and memory keeps the image from before the case.
++  // reference model must give it too. A segment that is not placed leaves
++  // its context as it was, so after a flush memory must hold the context
++  // from before the case.
 +  task automatic wrap_case(input string name, input int conn, input logic [191:0] d,
 +                           input logic [3:0] expected);
 +    logic [127:0] kept;
