@@ -1601,8 +1601,8 @@ been run yet (section 17).
 ----------------
 
 The checks of release 1.1 were run in the simulator on the sources of
-commit ``6c52f1c`` (the testbench patch) and ``b6ebcf1`` (the make targets
-and mutants), with four threads. Their results are listed below.
+commit ``13bf22d``, which holds the testbench patch, the make targets
+and the mutants, with four threads. Their results are listed below.
 
 =============================  ==============================================
 Command                        Result
