@@ -544,13 +544,17 @@ eco-src: $(ECO_SRC)/applied
 eco-sim: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_OUT)
 
+# The make calls below that point OUT at the ECO's folder leave these
+# rules out, as their targets are then the main flow's.
+ifeq ($(OUT),$(BUILD)/$(DESIGN))
+
 # ---------------------------------------------------------------------------
 # ECO synthesis: the reference netlist of the patched RTL
 # ---------------------------------------------------------------------------
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
 
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract signoff-eco
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-picture signoff-eco
 
 $(STAMPS)/eco_synth: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -627,8 +631,21 @@ eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
 eco-checks: eco-abstract
 	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT)
 
+# The changed region, zoomed, for the run record
+eco-picture: $(ECO_OUT)/6_final.odb
+	@rm -rf $(ECO_OUT)/pictures
+	@mkdir -p $(ECO_OUT)/pictures
+	@QT_QPA_PLATFORM=offscreen RESULT_DIR=$(ECO_OUT) PICTURE_DIR=$(ECO_OUT)/pictures PICTURE_SCRIPT=flow/pictures_eco.tcl \
+	    timeout 3600 openroad -gui -no_splash -threads 2 flow/pictures.tcl > $(ECO_OUT)/pictures/eco.log 2>&1; \
+	grep -q "^pictures: done" $(ECO_OUT)/pictures/eco.log || { tail -30 $(ECO_OUT)/pictures/eco.log; exit 1; }
+	@test -s $(ECO_OUT)/pictures/ccc_eco_region.png
+	@magick $(ECO_OUT)/pictures/ccc_eco_region.png -dither None -colors 128 PNG8:$(ECO_OUT)/pictures/ccc_eco_region.png
+	@ls -l $(ECO_OUT)/pictures/ccc_eco_region.png
+
 signoff-eco: eco-layout eco-views eco-checks
 	signoff run signoff/ccc_eco.toml $(SIGNOFF_FLAGS)
+
+endif
 
 # ---------------------------------------------------------------------------
 # Release 1.1: the wrap cases on the 1.0 RTL, and mutants of the change

@@ -238,8 +238,11 @@ within the tag macro's read cycle.
 
 The wrap flag of release 1.1 is bit 48 of the sum ``TO + LEN``, which the
 R stage already forms for the bounds compare. C1 registers it in one flop
-(``c1_wrap``), and C2 places status 7 after the access check and ahead of
-the bounds check. Release 1.0 has no such flop and gives status 6 there.
+(``c1_wrap``). A sum that carries out of 48 bits always exceeds the
+entry's 32-bit length, so C2 chooses status 7 over 6 among the bounds
+failures, which is the same as a wrap check after the access check and
+ahead of the bounds check. Release 1.0 has no such flop and gives status 6
+there.
 
 3.3 Macro slots
 ---------------
