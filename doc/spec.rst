@@ -972,6 +972,14 @@ whose clock arrives more than 30 ps after the launching leaf's at the fast
 corner also gets a latch, because one delay cell (about 30 ps there) would
 not repair it.
 
+Release 1.1 adds one register, the wrap flag ``c1_wrap``, built from a
+spare ``DFFHQNx1`` in metal only. A spare flop has no scan input, so the
+flag is on no chain. The 12 chains and their lengths (1,227 and 1,228
+flops) are those of release 1.0, and 14,734 registers less the three
+synchronizer stages and this flop are scanned. A stuck-at fault on the
+flag's input or output is then tested only through the functional
+patterns of the ``wrap`` run, not by the scan load.
+
 12 Clocking
 ===========
 
@@ -1279,6 +1287,62 @@ list names the spare cells that the change used, with the change as the
 reason. The frozen check then fails any cell that was moved, added or
 removed outside that list, so a change that needs new base layers cannot
 pass as a metal-only one.
+
+The router's detailed pass rips up the neighbours of a rerouted net, even
+fixed ones, so the ECO of release 1.1 routes in a scratch session instead.
+The edited DEF is read there, every untouched net becomes a special net
+whose wires are special wires, and only the touched nets are routed, on
+M2 to M4. Their new wires are then spliced into the edited DEF, and every
+other line of it, all other wiring included, stays as written from the
+1.0 database. The database, netlist and parasitics are rebuilt from that
+DEF. No spare is moved, so the ``except`` list is empty.
+
+13.8 Release 1.1 change
+-----------------------
+
+Release 1.1 returns status 7 for a tagged offset wrap (interface
+specification, section 4.2), made in metal only on the 1.0 layout by
+``eco/wrap_status.tcl`` (``make eco-layout``). In the 1.0 netlist, status
+bit 0 of a tagged segment is
+
+    ``tagged & ~forced & ~unc & ~len0 & (key_bad | ~pd_bad & wr_bad)``
+
+and one OAI21, the check gate, forms the last term from the inverted C1
+flags. The change replaces the check gate's ``~wr_bad`` input by
+``~(wr_bad | wrap & bounds_bad)``, which sets bit 0 on top of status 6
+and so gives 7, and leaves every other status unchanged. The script finds
+the check gate from the D pins of the result buffer's status bit 0, the
+bounds gate as the one cell that reads all four C1 bounds flags, and
+checks the cell types and pins it expects before it edits anything.
+
+=====================  ====================================================
+Spare cell             Use
+=====================  ====================================================
+``spare_9_3_inv_0``    ``r_to_len[48]`` from the carry flop's QN
+``spare_9_3_flop``     ``c1_wrap``, clocked by the C1 stage's gated clock
+``spare_9_3_oai``      ``wr_bad | (wrap & bounds_bad)`` from the inverted
+                       flags
+``spare_9_3_inv_1``    its inverse, into the check gate
+=====================  ====================================================
+
+The wrap flop takes its clock from the leaf of the C1 stage's gated clock
+that drives the other C1 flags, as the RTL's ``c1_wrap`` is clocked. A flop
+on the free-running clock would need a hold mux, a second net to the
+gate's enable and an AO22 with an inverter, and would load the flag on
+every cycle. The gated leaf already has the enable's timing and its
+skew to the other flags, and it keeps the flop's power to the cycles in
+which the C1 stage loads.
+
+The cluster ``spare_9_3`` is the nearest free one, 9.7 um (Manhattan) from
+the centre of the cells it joins. Nine nets are rerouted: the four new
+ones (``eco_wrap_d``, ``eco_wrap_n``, ``eco_wrap_or_wr_bad``,
+``eco_wrap_and_wr_ok``), the three that gain a spare input (the carry
+flop's output, the C1 clock leaf and the bounds gate's output), the
+inverted ``wr_bad`` flag, which moves from the check gate to the spare
+OAI21, and the cluster's tie net, which lets go of seven inputs. They
+were routed on M2 to M4, so the masks from V4 up keep the 1.0 shapes, and
+M1 to M4 with V1 to V3 carry the change. The run record of release 1.1
+gives the timing and the sign-off figures.
 
 14 Timing budget
 ================

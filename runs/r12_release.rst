@@ -127,7 +127,9 @@ hold repair on scan links dominated.
    standard cells               44,846       47,702       49,387       62,142       66,407       66,407
    ======================  ===========  ===========  ===========  ===========  ===========  ===========
 
-   Synthesized cells: 44,855. The first stage's added count includes the netlist.
+   Synthesized cells: 44,837 standard cells and 18 macros. The synthesis
+   report's count of 44,855 takes both. The first stage's added count
+   includes the netlist.
 
 The same table for r12 is below. Ordering the chains by clock leaf after
 the tree took the hold cells on scan links from 13,790 to 366, and the
@@ -163,7 +165,9 @@ the scan links.
    standard cells               44,523       47,774       49,126       52,748       54,607       54,607
    ======================  ===========  ===========  ===========  ===========  ===========  ===========
 
-   Synthesized cells: 44,532. The first stage's added count includes the netlist.
+   Synthesized cells: 44,514 standard cells and 18 macros. The synthesis
+   report's count of 44,532 takes both. The first stage's added count
+   includes the netlist.
 
 Worst paths
 ===========

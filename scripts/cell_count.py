@@ -116,8 +116,11 @@ def main():
     print(f"{'standard cells':<{width}}" + "".join(f"  {total:>11,}" for total in totals))
     print(rule)
     print()
-    print(f"Synthesized cells: {synthesized:,}. The first stage's added count "
-          "includes the netlist.")
+    first = stages[0][1]
+    macros = sum(1 for name, (master, kind) in first.items() if classify(name, master, kind) == "macro")
+    print(f"Synthesized cells: {synthesized - macros:,} standard cells and {macros} macros. "
+          f"The synthesis report's count of {synthesized:,} takes both. The first stage's "
+          "added count includes the netlist.")
 
 
 if __name__ == "__main__":

@@ -32,7 +32,7 @@ reason = "a metal-only change: spare cells rewired on M1 to M4 and their vias"
 # Nine nets: the four new ones of the wrap register and gate, the three
 # nets that gain a spare input (carry flop output, C1 clock leaf, bounds
 # gate output), the C1 wr_bad flag that moves from the check gate to the
-# spare gate, and the cluster's tie net that lets go of four inputs.
+# spare gate, and the cluster's tie net that lets go of seven inputs.
 [[goal]]
 figure = "cells_added"
 max    = 0
