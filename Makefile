@@ -554,7 +554,7 @@ ifeq ($(OUT),$(BUILD)/$(DESIGN))
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
 
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-picture signoff-eco
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-equiv eco-picture signoff-eco
 
 $(STAMPS)/eco_synth: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -630,6 +630,10 @@ eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
 
 eco-checks: eco-abstract
 	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT)
+
+# The ECO's final netlist proved equal to the patched RTL
+eco-equiv: $(ECO_OUT)/6_final.odb $(ECO_SRC)/applied
+	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(ECO_OUT)/6_final.v $(ECO_OUT)/equiv $(ECO_RTL)
 
 # The changed region, zoomed, for the run record
 eco-picture: $(ECO_OUT)/6_final.odb
