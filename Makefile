@@ -184,7 +184,7 @@ VIEW_FILES    := $(addprefix $(VIEW_DIR)/$(DESIGN),.gds .odb .def .v .lef) \
                      $(VIEW_DIR)/$(DESIGN)_shift_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
 
-$(STAMPS)/views: $(STAMPS)/6_final flow/views.tcl $(SETUP) FORCE | $(OUT)/6_final.gds
+$(STAMPS)/views: $(STAMPS)/6_final flow/views.tcl flow/model_derates.tcl $(SETUP) FORCE | $(OUT)/6_final.gds
 	$(stamp)
 
 $(VIEW_DIR)/$(DESIGN).lef: $(STAMPS)/views

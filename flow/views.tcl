@@ -60,9 +60,26 @@ read_spef $spef
 # ---------------------------------------------------------------------------
 # Both modes describe the same cell, so the NIC loads the shift model in
 # place of the functional one where it times scan.
-switch $mode {
-    func  { write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib }
-    shift { write_timing_model -library_name ${design}_shift_$corner -cell_name $design $view_dir/${design}_shift_$corner.lib }
+#
+# The NIC times its two instances against these models, so they carry the
+# OCV derates of sign-off, which the SDC read above sets. The writer folds
+# them into the check arcs only, so the delay arcs are scaled by the global
+# factors after it. That holds only while no SRAM, whose delays take 10%,
+# launches a path to an output.
+if {$mode in {func shift}} {
+    source flow/model_derates.tcl
+    lassign [sdc_global_derates $sdc_dir/${design}_electrical.sdc] late_derate early_derate
+
+    foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+        if {[get_full_name $cell] ne "" && [get_property $cell ref_name] in $macro_masters} {
+            error "views: [get_full_name $cell] drives an output, and its delays take a derate of their own"
+        }
+    }
+
+    set library [expr {$mode eq "shift" ? "${design}_shift_$corner" : "${design}_$corner"}]
+    write_timing_model -library_name $library -cell_name $design $view_dir/$library.lib
+    set tables [derate_timing_model $view_dir/$library.lib $late_derate $early_derate]
+    puts "views: $library.lib, $tables delay tables derated by $late_derate late and $early_derate early"
 }
 
 # ---------------------------------------------------------------------------
