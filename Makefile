@@ -478,22 +478,27 @@ MODEL_OF = $(VIEW_DIR)/$(DESIGN)_$$([ $$mode = shift ] && echo shift_)$$corner.l
 check-timing-model:
 	@$(call timing_model,$(CHECK_DIR)/timing_model,$(MODEL_OF),check_timing_model)
 
-# Models of the layout before routing, for func at SS and FF. Shift keeps
-# the routed models.
+# Two bad inputs at SS and FF: func models of the layout before routing,
+# and shift models of the routed layout without derates on their delay
+# arcs. Each must give faults of its own.
 MODEL_BAD_DIR := $(CHECK_DIR)/timing_model_bad
-MODEL_OF_BAD   = $$([ $$mode = shift ] && echo $(VIEW_DIR)/$(DESIGN)_shift_$$corner.lib || echo $(MODEL_BAD_DIR)/$(DESIGN)_$$corner.lib)
+MODEL_OF_BAD   = $(MODEL_BAD_DIR)/$(DESIGN)_$$([ $$mode = shift ] && echo shift_)$$corner.lib
 
 check-timing-model-bad:
 	@mkdir -p $(MODEL_BAD_DIR) $(LOGS)
-	@for corner in SS FF; do \
-	    CHECK_CORNER=$$corner CHECK_MODEL=$(MODEL_BAD_DIR)/$(DESIGN)_$$corner.lib \
-	        $(ROUTER_RUN) tests/cases/timing_model_bad.tcl > $(LOGS)/timing_model_bad_$$corner.log 2>&1 \
-	        || { tail -5 $(LOGS)/timing_model_bad_$$corner.log; exit 1; }; \
+	@for run in func:SS func:FF shift:SS shift:FF; do \
+	    mode=$${run%%:*}; corner=$${run##*:}; \
+	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_MODEL=$(MODEL_OF_BAD) \
+	        $(ROUTER_RUN) tests/cases/timing_model_bad.tcl > $(LOGS)/timing_model_bad_$${mode}_$$corner.log 2>&1 \
+	        || { tail -5 $(LOGS)/timing_model_bad_$${mode}_$$corner.log; exit 1; }; \
 	done
 	@if ( $(call timing_model,$(MODEL_BAD_DIR),$(MODEL_OF_BAD),check_timing_model_bad) ) > /dev/null; then \
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
-	@grep "^FAIL timing_model [0-9]* faults: .* at func SS" $(LOGS)/check_timing_model_bad.log
+	@grep "^FAIL timing_model [0-9]* faults" $(LOGS)/check_timing_model_bad.log
+	@for run in "func SS" "shift SS" "shift FF"; do \
+	    grep -q "^fault .* at $$run:" $(LOGS)/check_timing_model_bad.log || { echo "$@: no fault at $$run"; exit 1; }; \
+	done
 	@echo "$@: failed as expected"
 
 ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad

@@ -121,6 +121,8 @@ def main():
             if high > bounds[1]:
                 failures.append(f"{group} at {mode} {corner}: {high_port} has {high:+.2f} ps")
     print("least and most: the model's slack less the flat slack in ps, setup at SS and hold at FF")
+    for failure in failures:
+        print(f"fault {failure}")
     if failures:
         shown = "; ".join(failures[:6])
         more = f" and {len(failures) - 6} more" if len(failures) > 6 else ""

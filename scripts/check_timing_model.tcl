@@ -29,9 +29,9 @@ foreach file [list $view_dir/$design.v $view_dir/$design.lef $view_dir/${design}
 # 0 and without its reference pin, so that each slack counts from the
 # clock edge at the block's clock pin. The model side keeps only the lines
 # on ports and clocks, since the block's inner pins and cells are not in
-# it. The model's setup and hold arcs hold the block's derates, and its
-# clock to output arcs take the NIC's derates as any cell's delays do, so
-# the model side keeps the derates that name no library cell.
+# it. The model's arcs carry the block's derates, so the model side keeps
+# the global derates, as the NIC has them, and sets the instance's own
+# derates to 1, as the integration notes ask of the NIC.
 set input [open $view_dir/${design}_$mode.sdc]
 set text [read $input]
 close $input
@@ -100,6 +100,11 @@ if {$side eq "flat"} {
     read_verilog $wrapper
     link_design ${design}_model_top
     read_sdc $port_sdc
+    foreach bound {early late} {
+        foreach kind {cell_delay cell_check} {
+            set_timing_derate -$bound -$kind 1.0 [get_cells u_block]
+        }
+    }
 }
 if {[info exists ::env(CHECK_EDIT)]} {
     source $::env(CHECK_EDIT)
