@@ -224,12 +224,32 @@ instances may be joined and every scan link runs through the NIC, so the
 shift model holds the arcs of scan shift at 100 MHz and takes the place of
 the func model in the NIC's shift mode.
 
-The setup and hold arcs include the block's clock insertion and its 5%
-derates. The clock-to-output arcs carry no derate, so the NIC applies its
-own 5% derates to the instances as to any cell. ``make
-check-timing-model`` times every port with the models in this way and
-compares the slacks with flat timing of the routed block. The record of
-run r11 gives the figures.
+Every arc of the models carries the block's on-chip variation derates as
+sign-off applies them, 5% on cells and wires and 10% on the SRAM macros.
+The setup and hold arcs include the block's clock insertion with these
+derates. The delay arcs (clock to output, input to output and the clock
+tree arcs) are 5% longer in their late tables and 5% shorter in their early
+tables, which stand in the timing groups with an ``sdf_cond``. No SRAM
+launches a path to an output, so the macros' 10% enters the setup and hold
+arcs only. The library comment of each model names the two factors.
+
+The NIC must therefore not derate the instances again. It sets a derate of
+1.0 on each instance for cell delays and checks, early and late, which
+overrides its global derates there, as below for an instance ``u_ccc0``.
+
+.. code-block:: tcl
+
+   foreach bound {early late} {
+       foreach kind {cell_delay cell_check} {
+           set_timing_derate -$bound -$kind 1.0 [get_cells u_ccc0]
+       }
+   }
+
+An instance derated a second time is timed with about 5% too much delay on
+its outputs at SS and too little at FF, which costs margin but hides no
+fault. ``make check-timing-model`` times every port with the models in
+this way and compares the slacks with the derated flat timing of the
+routed block. The record of run r13 gives the figures.
 
 The models do not hold the bound of one ``clk`` period on ``rst_n`` and
 ``presetn`` in function mode, which ignores clock latency, and their arcs

@@ -107,8 +107,9 @@ Open and noted:
   the first context-tag pair. Detailed routing is clean.
 - The stock DRC markers (78,860) are not judged by the sign-off command
   and were not read.
-- The timing models' clock-to-output arcs carry no derate, so the NIC
-  applies its own 5% (integration notes). `desc_valid` and `res_ready`
+- The timing models carry the sign-off derates in every arc, so the NIC
+  sets a derate of 1.0 on its two instances (integration notes, run r13).
+  `desc_valid` and `res_ready`
   pass through about 380 ps and 450 ps of credit logic at SS, which the
   integration notes state, while the specification's timing budget
   assumes one register behind each port.
