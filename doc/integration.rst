@@ -245,9 +245,9 @@ overrides its global derates there, as below for an instance ``u_ccc0``.
        }
    }
 
-An instance derated a second time is timed with about 5% too much delay on
-its outputs at SS and too little at FF, which costs margin but hides no
-fault. ``make check-timing-model`` times every port with the models in
+An instance that takes the NIC's 5% on its delays a second time is timed
+about 5% slow on its late arcs and 5% fast on its early ones, which costs
+margin but hides no fault. ``make check-timing-model`` times every port with the models in
 this way and compares the slacks with the derated flat timing of the
 routed block. The record of run r13 gives the figures.
 
