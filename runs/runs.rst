@@ -43,14 +43,14 @@ Run r06 is the build that ``make signoff`` made from a clean checkout of
 commit ``d4505ea``, whose RTL is the frozen RTL of ``0187224``. Run r07 is
 the same tree with the widened M8 and M9 grid. The hand-off views of the
 r07 layout and the check of their timing models are recorded in
-r11_views, and the same models under the sign-off derates in
-r13_views_derate. Run r08 is the first build of the RTL without the registers
+r11_views. Run r08 is the first build of the RTL without the registers
 that were constant from reset or computed twice, made with ``make
 finish``. Run r09 orders the scan
 chains by clock leaf after the tree, which removes most of the shift-mode
 hold cells. Run r10 has the designed pin plan and 559 spare cells, which
 its cell counts include. Run r12 is the release sign-off of all these
-changes together, from a clean checkout. Area is the standard-cell area without the 10,534 um2 of macros.
+changes together, from a clean checkout. The timing models of its views
+under the sign-off derates are recorded in r13_views_derate. Area is the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
 
