@@ -49,7 +49,8 @@ finish``. Run r09 orders the scan
 chains by clock leaf after the tree, which removes most of the shift-mode
 hold cells. Run r10 has the designed pin plan and 559 spare cells, which
 its cell counts include. Run r12 is the release sign-off of all these
-changes together, from a clean checkout. Area is the standard-cell area without the 10,534 um2 of macros.
+changes together, from a clean checkout. The timing models of its views
+under the sign-off derates are recorded in r13_views_derate. Area is the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
 
