@@ -614,7 +614,7 @@ eco-layout: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth.v
 # ---------------------------------------------------------------------------
 # ECO views and checks
 # ---------------------------------------------------------------------------
-$(STAMPS)/eco_views: $(STAMPS)/eco_layout flow/views.tcl $(SETUP) FORCE | $(ECO_OUT)/6_final.gds
+$(STAMPS)/eco_views: $(STAMPS)/eco_layout flow/views.tcl flow/model_derates.tcl $(SETUP) FORCE | $(ECO_OUT)/6_final.gds
 	$(stamp)
 
 $(ECO_OUT)/views/$(DESIGN).lef: $(STAMPS)/eco_views
