@@ -511,10 +511,13 @@ ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
-CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants
+CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants \
+            eco-bench eco-mutants
 
 ci: ci-flow equiv
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
+	$(MAKE) --no-print-directory eco-src eco-bench-bites eco-mutants
+	signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/$(DESIGN)_eco.function
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
@@ -559,7 +562,7 @@ ifeq ($(OUT),$(BUILD)/$(DESIGN))
 ECO_LOGS = $(ECO_OUT)/logs
 ECO_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
 
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-equiv eco-picture signoff-eco
+.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-abstract-bad eco-equiv eco-picture signoff-eco
 
 $(STAMPS)/eco_synth: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
@@ -623,18 +626,39 @@ $(ECO_OUT)/views/$(DESIGN).lef: $(STAMPS)/eco_views
 eco-views: $(ECO_OUT)/views/$(DESIGN).lef
 
 # The abstract of release 1.1 must be that of release 1.0, pins and
-# obstructions alike.
-eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
-	@test -s $(VIEW_DIR)/$(DESIGN).lef && test -s $(ECO_OUT)/views/$(DESIGN).lef
-	@if cmp -s $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef; then \
-	    echo "PASS eco_abstract the 1.1 abstract equals the 1.0 abstract ($$(grep -c '^ *PIN ' $(VIEW_DIR)/$(DESIGN).lef) pins)"; \
-	else \
-	    diff $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef | head -20; \
-	    echo "FAIL eco_abstract the 1.1 abstract differs from the 1.0 abstract"; exit 1; \
-	fi
+# obstructions alike: $(1) the 1.1 abstract, as one shell command.
+define abstract_compare
+test -s $(VIEW_DIR)/$(DESIGN).lef && test -s $(1) || { echo "FAIL eco_abstract an abstract is missing"; exit 1; }; \
+if cmp -s $(VIEW_DIR)/$(DESIGN).lef $(1); then \
+    echo "PASS eco_abstract the 1.1 abstract equals the 1.0 abstract ($$(grep -c '^ *PIN ' $(1)) pins)"; \
+else \
+    diff $(VIEW_DIR)/$(DESIGN).lef $(1) | head -6; \
+    echo "FAIL eco_abstract the 1.1 abstract differs from the 1.0 abstract"; exit 1; \
+fi
+endef
 
-eco-checks: eco-abstract
-	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT)
+eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
+	@$(call abstract_compare,$(ECO_OUT)/views/$(DESIGN).lef)
+
+# One pin of the 1.1 abstract moved up by one track, which must fail
+eco-abstract-bad: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
+	@mkdir -p $(ECO_OUT)/checks
+	@python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
+	    match=re.search(r"(RECT [0-9.]+ )([0-9.]+)( [0-9.]+ )([0-9.]+)", text); \
+	    moved=match.group(1)+"%.3f"%(float(match.group(2))+0.048)+match.group(3)+"%.3f"%(float(match.group(4))+0.048); \
+	    open(sys.argv[2],"w").write(text[:match.start()]+moved+text[match.end():])' \
+	    $(ECO_OUT)/views/$(DESIGN).lef $(ECO_OUT)/checks/abstract_bad.lef
+	@if ( $(call abstract_compare,$(ECO_OUT)/checks/abstract_bad.lef) ) > $(ECO_OUT)/checks/abstract_bad.log 2>&1; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL eco_abstract" $(ECO_OUT)/checks/abstract_bad.log
+	@echo "$@: failed as expected"
+
+# The bad timing model is written from the tree-stage database, which an
+# ECO folder has not, so that bad case runs on the 1.0 build alone.
+eco-checks: eco-abstract eco-abstract-bad
+	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) \
+	    CHECKS_BAD="$(filter-out check-timing-model-bad,$(CHECKS_BAD))"
 
 # The ECO's final netlist proved equal to the patched RTL
 eco-equiv: $(ECO_OUT)/6_final.odb $(ECO_SRC)/applied
