@@ -978,7 +978,7 @@ flag is on no chain. The 12 chains and their lengths (1,227 and 1,228
 flops) are those of release 1.0, and 14,734 registers less the three
 synchronizer stages and this flop are scanned. A stuck-at fault on the
 flag's input or output is then tested only through the functional
-patterns of the ``wrap`` run, not by the scan load.
+patterns of the wrap cases in the ``stag`` run, not by the scan load.
 
 12 Clocking
 ===========
@@ -1534,10 +1534,13 @@ design list is ``eco/design.json`` (``make eco-sim``). In that testbench
 the reference model makes the wrap check between the access and bounds
 checks of the interface specification, section 4.2, and every place that
 takes statuses 2 to 6 as STag check outcomes takes status 7 as well. The
-``stag`` run must see status 7 among its random segments. The design list
-adds the ``wrap`` run at seed 1, which makes thirteen runs.
+``stag`` run must see status 7 among its random segments, and once its
+traffic has drained it takes the directed wrap cases below. The sign-off
+bench allows twelve runs, so the design list keeps the twelve of release
+1.0. ``+test=wrap`` runs the same cases alone, on a block set up for them,
+and serves the checks of section 15.4.
 
-The directed cases of the ``wrap`` run are written from the interface
+The directed wrap cases are written from the interface
 specification and are listed below. Each case has a connection of its own,
 and for an STag check outcome the reference model must give the same
 status. The result's ``STATUS`` must equal the expected one. For a status

@@ -69,7 +69,16 @@
        fail("some STag status was never produced");
  
      // INVAL_BUSY covers a result that used the old entry until it is taken
-@@ -3345,6 +3347,213 @@
+@@ -1604,6 +1606,8 @@
+       wait_cycles(200);
+     end
+     traffic_on = 0;
++    wait_quiet();
++    wrap_cases();
+     final_check();
+   endtask
+ 
+@@ -3345,6 +3349,218 @@
    endtask
  
    // ===========================================================================
@@ -157,6 +166,18 @@
 +  endfunction
 +
 +  task automatic run_wrap();
++    populate(4, 8, 4, 2, 4, 2);
++    power_on();
++    configure(0);
++    warm_hot();
++    wrap_cases();
++    run_traffic(200);
++    final_check();
++  endtask
++
++  // The directed cases of the tagged offset wrap, on a quiet block. The
++  // stag run takes them after its own traffic.
++  task automatic wrap_cases();
 +    int           conn;
 +    int           index;
 +    int           planned;
@@ -165,10 +186,6 @@
 +    logic [127:0] e;
 +    logic [191:0] d;
 +
-+    populate(4, 8, 4, 2, 4, 2);
-+    power_on();
-+    configure(0);
-+    warm_hot();
 +    measure_hits = 0;
 +    phase("wrap: directed cases");
 +    planned = 0;
@@ -273,17 +290,14 @@
 +    $display("wrap: %0d directed cases checked, %0d matched", wrap_checked, wrap_matched);
 +    if (wrap_checked != planned || wrap_matched != wrap_checked)
 +      fail($sformatf("wrap: %0d of %0d directed cases matched", wrap_matched, planned));
-+
 +    measure_hits = 1;
-+    run_traffic(200);
-+    final_check();
 +  endtask
 +
 +  // ===========================================================================
    // Main
    // ===========================================================================
  
-@@ -3379,6 +3588,7 @@
+@@ -3379,6 +3595,7 @@
        "mbist":        begin cycle_limit = 300000; selected_run = 7; end
        "backpressure": begin cycle_limit = 200000; selected_run = 8; end
        "ecc_sweep":    begin cycle_limit = 200000; selected_run = 9; end
@@ -291,7 +305,7 @@
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run();
-@@ -3453,4 +3663,10 @@
+@@ -3453,4 +3670,10 @@
      finish_run();
    end
  
