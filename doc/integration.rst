@@ -217,6 +217,13 @@ File                        View                  Use
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The GDS, database and DEF are copies of the final layout.
 
+Release 1.1 has the same files under ``build/ccc_eco/views/``, from
+``make eco-views`` on the ECO database. Its abstract is byte for byte that
+of release 1.0 (``make eco-abstract``), so a NIC floorplan and routing
+made for 1.0 stand. Its netlist, parasitics and timing models differ from
+1.0's only by the change of section 2.5, four spare cells and nine nets
+inside the block.
+
 3.2 Abstract
 ------------
 

@@ -37,6 +37,7 @@ r10    ec2253e    placement   -68.9      -142       -15.5      .           .    
 r10    ec2253e    routed      +132.4     0          +3.7       0 (32)      0      10,440     67,446  r10_pins
 r12    bd848e8    placement   -92.6      -133       -18.1      .           .      8,818      47,774  r12_release
 r12    bd848e8    routed      +132.2     0          +8.0       0 (20)      0      9,499      54,607  r12_release
+r14    10ef6e5    ECO         +132.0     0          +8.0       .           0      9,499      54,607  r14_eco
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -74,6 +75,10 @@ Picture                      Content
                              on the layout after the clock tree
 ``ccc_drop_vdd.png``         static drop of VDD at the cells, flow estimate
 ``ccc_drop_vss.png``         static drop of VSS at the cells, flow estimate
+``ccc_eco_region.png``       the region of the release 1.1 change in run
+                             r14: used spares, joined cells and rerouted
+                             nets, other wires hidden (``make
+                             eco-picture``)
 ===========================  ==============================================
 
 The drop map is the flow's own estimate, not the sign-off figure. It uses
