@@ -17,3 +17,21 @@ ccc,setup_slack_ns,0.144945
 ccc,synth_cells,44514
 ccc,timed_endpoints,124720
 ccc,wire_length_um,606966
+ccc-eco,bench_hit_interval_cycles,2
+ccc-eco,bench_hit_latency_cycles,6
+ccc-eco,bench_mbist_cycles,6592
+ccc-eco,bench_same_connection_interval_cycles,2
+ccc-eco,cell_area_um2,9498.58
+ccc-eco,core_area_um2,32479.6
+ccc-eco,die_area_um2,34154.5
+ccc-eco,die_aspect,2
+ccc-eco,excepted_endpoints,388
+ccc-eco,exceptions,16
+ccc-eco,hold_slack_ns,0.007156
+ccc-eco,max_delays_ns,1.176
+ccc-eco,period_ns,1.176
+ccc-eco,power_mw,114.99
+ccc-eco,setup_slack_ns,0.144945
+ccc-eco,synth_cells,44348
+ccc-eco,timed_endpoints,124724
+ccc-eco,wire_length_um,607010
