@@ -1670,39 +1670,46 @@ been run yet (section 17).
 15.4 Release 1.1
 ----------------
 
-The checks of release 1.1 were run in the simulator on the sources of
-commit ``13bf22d``, which holds the testbench patch, the make targets
-and the mutants, with four threads. Their results are listed below.
+The checks of release 1.1 are listed below with the run that gave each
+result. CI is the run of ``make ci`` on a clean clone of commit
+``10ef6e5``; r14 is the sign-off of the ECO build from a clean checkout
+of that commit (runs/r14_eco.rst).
 
 =============================  ==============================================
-Command                        Result
+Check                          Result
 =============================  ==============================================
-``make eco-sim``               13 of 13 runs end on ``BENCH PASS``, in 32 to
-                               35 s together, of which the ``wrap`` run takes
-                               under 1 s and 5,270 cycles
+``make eco-sim``               12 of 12 runs end on ``BENCH PASS`` in the
+                               simulator, and the ``stag`` run prints 13 of
+                               13 wrap cases matched (commit ``10ef6e5``)
+sign-off ``design``,           12 runs pass in Verilator, within the bench
+``bench``                      check's limits of twelve runs and 40 s (r14)
+sign-off ``coverage``,         98.7% of lines, 97.6% of branches; 29 of 30
+``mutants``, ``gatesim``       and 19 of 20 mutants caught; every run passes
+                               on the synthesized and the final netlist
+                               (r14)
 ``make eco-bench-bites``       on the RTL of release 1.0 the ``wrap`` run
                                fails at ``wrap``, ``end_exact`` and
                                ``end_largest`` (status 6) and the other ten
-                               cases match, as listed in the target
+                               cases match, as listed in the target (CI)
 ``make eco-bench-bites-bad``   with ``eco/rtl.patch`` applied the ``wrap``
                                run passes, and the check fails as it must
 ``make eco-mutants``           5 of 5 mutants caught, each by both the
-                               ``wrap`` and the ``stag`` run
+                               ``wrap`` and the ``stag`` run (CI)
 ``make eco-mutants-bad``       an equivalent mutant added to the list
                                survives, and the check fails naming it
 =============================  ==============================================
 
 The mutants change the lines of ``ccc_stag.v`` that release 1.1 adds, on
 top of ``eco/rtl.patch``. They are kept in ``tests/cases/eco_mutants/``,
-and the cases of the ``wrap`` run that catch each are listed below.
+and the cases of the ``wrap`` run that catch each, at commit ``10ef6e5``,
+are listed below.
 
 =====================  ======================================  ==============================
 Mutant                 Change                                  Failed cases of ``wrap``
 =====================  ======================================  ==============================
 ``wrap_stuck_low``     ``c1_wrap`` held at 0                   ``wrap``, ``end_exact``,
                                                                ``end_largest``
-``wrap_stuck_high``    ``c1_wrap`` held at 1                   ``end_below``, ``ecc``,
-                                                               ``last_byte``, ``past_end``,
+``wrap_stuck_high``    ``c1_wrap`` held at 1                   ``end_below``, ``past_end``,
                                                                ``upper_half``
 ``wrap_bit_47``        the flag taken from bit 47 of           ``wrap``, ``end_below``,
                        ``TO + LEN``                            ``end_exact``,
@@ -1718,15 +1725,13 @@ The equivalent mutant of ``make eco-mutants-bad`` writes the flag as
 ``TO + LEN`` greater than 2^48 - 1, which is bit 48 in another form.
 
 Beyond the directed cases, the random segments of every run are compared
-with the reference model, and they returned status 7 588 times across the
-thirteen runs.
+with the reference model, and they return status 7 several hundred times
+across the runs (588 times in thirteen runs of an earlier form of the
+bench, in which the wrap cases were a run of their own).
 
-The sign-off bench, coverage and mutant checks were not run, because they
-have no configuration for the ECO's design list yet. The thirteen runs
-have therefore not been timed in Verilator against the 40 s of the bench
-check, and the simulator's 32 to 35 s leave little margin if Verilator is
-slower. The mutant check of sign-off, which draws its own mutants, has not
-seen the change.
+The sign-off command draws its own mutants over the whole RTL, and its
+draw for release 1.1 holds none in the lines that the change adds, so the
+five mutants above stand for them.
 
 16 Model checking of the ordering rules
 =======================================
@@ -1753,12 +1758,18 @@ RTL change after freeze       ``28143c2`` and ``c8484e6``,    from the synthesis
                               and second copies removed
 RTL change after freeze       ``11ba7f0`` and ``78c24e0``,    second review, case
                               stuck-tag write back            S4
+Release 1.1 change            status 7 for a tagged offset    metal-only ECO, run
+                              wrap, ``eco/rtl.patch`` on a    r14
+                              copy of the frozen RTL
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 Cell count                    about 50,000, and 44,533 in     estimate, see below
                               trial synthesis at depth 32
 Cell area                     7,551 um2 synthesized           measured at RTL freeze
-Scan chain length             1,227 to 1,228 flops            measured, run r12
+Scan chain length             1,227 to 1,228 flops            measured, runs r12
+                                                              and r14
+Unscanned registers           3 synchronizer stages, and the  section 11.2
+                              wrap flop in release 1.1
 Macro timing                  typical view with 10% derates   estimate
 Tag path                      about 580 ps                    estimate
 Data path                     about 710 ps                    estimate
