@@ -63,7 +63,7 @@ clean checkout.
 | MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | bench `mbist` |
 | Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops, shifted through; 4 lockup latches between the APB and core branches | the same chains; the wrap flop is on none | `make check-scan-shift` |
 | Verification | self-checking bench, coverage, mutants | 12 runs pass, 98.7% lines, 97.5% branches, 29 of 30 and 19 of 20 mutants caught | 12 runs pass with 13 wrap cases, 98.7% lines, 97.6% branches, 29 of 30 and 19 of 20 caught; 5 of 5 mutants of the change caught | sign-off, `make eco-mutants` |
-| Equivalence | final netlist equal to the RTL | proved against the synthesized netlist; rtl check passes | the same against the patched RTL's netlist; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off, eqcheck |
+| Equivalence | final netlist equal to the RTL | proved against the synthesized netlist; rtl check passes | the same against the patched RTL's netlist; `make eco-equiv` proves the ECO netlist equal to the patched RTL | sign-off, `make eco-equiv` |
 
 The cells that each layout stage adds are listed below for r12, from
 `make cell-count`. Most hold cells are on functional register and macro
