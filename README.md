@@ -192,8 +192,8 @@ It synthesizes and places the block, checks the floorplan and scan targets
 placed design, proves the placed netlist equal to the RTL, and runs the
 testbench with coverage and mutants. It then runs the bench of release
 1.1, its wrap cases on the 1.0 RTL and the mutants of the change. On a
-clean clone of commit `10ef6e5` with an empty HOME it took 20.8 minutes,
-with a sign-off running beside it.
+clean clone of commit `cd080f0` with an empty HOME it took 13.0 minutes
+(20.8 minutes on `10ef6e5` with a sign-off running beside it).
 
 Other targets:
 
