@@ -12,6 +12,7 @@
     "rtl/ccc_fpdu.v",
     "rtl/ccc_inflight.v",
     "rtl/ccc_issue.v",
+    "rtl/ccc_macro_clock_gate.v",
     "rtl/ccc_mbist_collar.v",
     "rtl/ccc_mbist_ctrl.v",
     "rtl/ccc_mem_array.v",
