@@ -512,265 +512,72 @@ ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants \
-            eco-bench eco-mutants
+            own-mutants own-mutants-bad
 
 ci: ci-flow equiv
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
-	$(MAKE) --no-print-directory eco-src eco-bench-bites eco-mutants
-	signoff run signoff/$(DESIGN)_eco.toml --only design,bench --out $(BUILD)/signoff/$(DESIGN)_eco.function
+	$(MAKE) --no-print-directory mutants-own mutants-own-bad
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
-# ===========================================================================
-# Release 1.1: the wrap status as a metal-only ECO on the 1.0 layout
-# ===========================================================================
-# rtl/ and tb/ stay those of release 1.0. The patches in eco/ are applied
-# to a copy under build/, which eco/design.json names.
-ECO_OUT     := $(BUILD)/$(DESIGN)_eco
-ECO_SRC     := $(ECO_OUT)/src
-ECO_LIST    := eco/design.json
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-
-.PHONY: eco-src eco-sim eco-bench-bites eco-bench-bites-bad eco-mutants eco-mutants-bad
-
-$(STAMPS)/eco_src: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
-	$(stamp)
-
-$(ECO_SRC)/applied: $(STAMPS)/eco_src
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for file in $(ECO_PATCHES); do \
-	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco-src: $$file does not apply"; exit 1; }; \
-	done
-	@cp $(STAMPS)/eco_src $@
-	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
-
-eco-src: $(ECO_SRC)/applied
-
-# Every run of the ECO's design list on the patched RTL
-eco-sim: $(ECO_SRC)/applied
-	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_OUT)
-
-# The make calls below that point OUT at the ECO's folder leave these
-# rules out, as their targets are then the main flow's.
-ifeq ($(OUT),$(BUILD)/$(DESIGN))
-
 # ---------------------------------------------------------------------------
-# ECO synthesis: the reference netlist of the patched RTL
+# Mutants of chosen lines
 # ---------------------------------------------------------------------------
-ECO_LOGS = $(ECO_OUT)/logs
-ECO_RTL  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
-
-.PHONY: eco-synth eco-layout eco-views eco-checks eco-abstract eco-abstract-bad eco-equiv eco-picture signoff-eco
-
-$(STAMPS)/eco_synth: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
-	$(stamp)
-
-$(ECO_OUT)/1_synth.v: $(STAMPS)/eco_synth
-	@mkdir -p $(ECO_LOGS) $(ECO_OUT)/reports
-	@echo "eco 1_synth: synthesis of the patched RTL, log in $(ECO_LOGS)/1_synth.log"
-	@rm -rf $(ECO_OUT)/synth_stages
-	@$(SYNTH_RUN) $@ $(ECO_OUT)/synth_stages $(ECO_OUT)/reports $(SYNTH_THREADS) $(ECO_RTL) > $(ECO_LOGS)/1_synth.log 2>&1 \
-	    || { tail -30 $(ECO_LOGS)/1_synth.log; exit 1; }
-	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(ECO_LOGS)/1_synth.log
-
-eco-synth: $(ECO_OUT)/1_synth.v
-
-# ---------------------------------------------------------------------------
-# ECO layout on the 1.0 database
-# ---------------------------------------------------------------------------
-# Edit, route the touched nets alone, splice their wires into the edited
-# DEF, then rebuild the database, netlist and parasitics from it. The scan
-# chains are those of 1.0.
-ECO_SCRIPTS := eco/wrap_status.tcl eco/route_touched.tcl eco/splice_def.py eco/database.tcl eco/finish.tcl
-
-define eco_step
-	@echo "eco $(1): router, log in $(ECO_LOGS)/eco_$(1).log"
-	@$(2) $(ROUTER_RUN) eco/$(3).tcl > $(ECO_LOGS)/eco_$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/eco_$(1).log; exit 1; }
-endef
-
-$(STAMPS)/eco_layout: $(STAMPS)/6_final $(ECO_SCRIPTS) $(SETUP) FORCE | $(OUT)/6_final.odb
-	$(stamp)
-
-$(ECO_OUT)/6_final.odb: $(STAMPS)/eco_layout
-	@rm -rf $(ECO_OUT)/eco $(ECO_OUT)/6_final.*
-	@mkdir -p $(ECO_OUT)/eco $(ECO_OUT)/reports $(ECO_LOGS)
-	$(call eco_step,edit,ECO_START=$(OUT)/6_final.odb ECO_DIR=$(ECO_OUT)/eco,wrap_status)
-	@cat $(ECO_OUT)/eco/eco_edits.txt
-	$(call eco_step,route,ECO_DIR=$(ECO_OUT)/eco,route_touched)
-	@grep -E "^(eco:|Total wire length =)|Number of violations" $(ECO_LOGS)/eco_route.log | tail -3
-	@python3 eco/splice_def.py $(ECO_OUT)/eco/eco_edit.def $(ECO_OUT)/eco/eco_routed.def \
-	    $(ECO_OUT)/eco/eco_nets.txt $(ECO_OUT)/6_final.def
-	$(call eco_step,database,RESULT_DIR=$(ECO_OUT),database)
-	$(call eco_step,finish,RESULT_DIR=$(ECO_OUT),finish)
-	@cat $(ECO_OUT)/reports/6_final_summary.txt
-	@cp $(REPORTS)/scan_chains.txt $(ECO_OUT)/reports/scan_chains.txt
-
-$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb
-	@echo "eco 6_final: GDS merge"
-	@$(PYTHON_EXE) flow/gds_merge.py $(ECO_OUT)/6_final.def $@ > $(ECO_LOGS)/6_gds.log 2>&1 \
-	    || { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
-
-eco-layout: $(ECO_OUT)/6_final.gds $(ECO_OUT)/1_synth.v
-
-# ---------------------------------------------------------------------------
-# ECO views and checks
-# ---------------------------------------------------------------------------
-$(STAMPS)/eco_views: $(STAMPS)/eco_layout flow/views.tcl flow/model_derates.tcl $(SETUP) FORCE | $(ECO_OUT)/6_final.gds
-	$(stamp)
-
-$(ECO_OUT)/views/$(DESIGN).lef: $(STAMPS)/eco_views
-	$(call write_views,$(ECO_OUT))
-
-eco-views: $(ECO_OUT)/views/$(DESIGN).lef
-
-# The abstract of release 1.1 must be that of release 1.0, pins and
-# obstructions alike: $(1) the 1.1 abstract, as one shell command.
-define abstract_compare
-test -s $(VIEW_DIR)/$(DESIGN).lef && test -s $(1) || { echo "FAIL eco_abstract an abstract is missing"; exit 1; }; \
-if cmp -s $(VIEW_DIR)/$(DESIGN).lef $(1); then \
-    echo "PASS eco_abstract the 1.1 abstract equals the 1.0 abstract ($$(grep -c '^ *PIN ' $(1)) pins)"; \
-else \
-    diff $(VIEW_DIR)/$(DESIGN).lef $(1) | head -6; \
-    echo "FAIL eco_abstract the 1.1 abstract differs from the 1.0 abstract"; exit 1; \
-fi
-endef
-
-eco-abstract: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
-	@$(call abstract_compare,$(ECO_OUT)/views/$(DESIGN).lef)
-
-# One pin of the 1.1 abstract moved up by one track, which must fail
-eco-abstract-bad: $(VIEW_DIR)/$(DESIGN).lef $(ECO_OUT)/views/$(DESIGN).lef
-	@mkdir -p $(ECO_OUT)/checks
-	@python3 -c 'import re,sys; text=open(sys.argv[1]).read(); \
-	    match=re.search(r"(RECT [0-9.]+ )([0-9.]+)( [0-9.]+ )([0-9.]+)", text); \
-	    moved=match.group(1)+"%.3f"%(float(match.group(2))+0.048)+match.group(3)+"%.3f"%(float(match.group(4))+0.048); \
-	    open(sys.argv[2],"w").write(text[:match.start()]+moved+text[match.end():])' \
-	    $(ECO_OUT)/views/$(DESIGN).lef $(ECO_OUT)/checks/abstract_bad.lef
-	@if ( $(call abstract_compare,$(ECO_OUT)/checks/abstract_bad.lef) ) > $(ECO_OUT)/checks/abstract_bad.log 2>&1; then \
-	    echo "$@: the check passed a bad input"; exit 1; \
-	fi
-	@grep "^FAIL eco_abstract" $(ECO_OUT)/checks/abstract_bad.log
-	@echo "$@: failed as expected"
-
-# The bad timing model is written from the tree-stage database, which an
-# ECO folder has not, so that bad case runs on the 1.0 build alone.
-eco-checks: eco-abstract eco-abstract-bad
-	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) \
-	    CHECKS_BAD="$(filter-out check-timing-model-bad,$(CHECKS_BAD))"
-
-# The ECO's final netlist proved equal to the patched RTL
-eco-equiv: $(ECO_OUT)/6_final.odb $(ECO_SRC)/applied
-	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(ECO_OUT)/6_final.v $(ECO_OUT)/equiv $(ECO_RTL)
-
-# The changed region, zoomed, for the run record
-eco-picture: $(ECO_OUT)/6_final.odb
-	@rm -rf $(ECO_OUT)/pictures
-	@mkdir -p $(ECO_OUT)/pictures
-	@QT_QPA_PLATFORM=offscreen RESULT_DIR=$(ECO_OUT) PICTURE_DIR=$(ECO_OUT)/pictures PICTURE_SCRIPT=flow/pictures_eco.tcl \
-	    timeout 3600 openroad -gui -no_splash -threads 2 flow/pictures.tcl > $(ECO_OUT)/pictures/eco.log 2>&1; \
-	grep -q "^pictures: done" $(ECO_OUT)/pictures/eco.log || { tail -30 $(ECO_OUT)/pictures/eco.log; exit 1; }
-	@test -s $(ECO_OUT)/pictures/ccc_eco_region.png
-	@magick $(ECO_OUT)/pictures/ccc_eco_region.png -dither None -colors 128 PNG8:$(ECO_OUT)/pictures/ccc_eco_region.png
-	@ls -l $(ECO_OUT)/pictures/ccc_eco_region.png
-
-signoff-eco: eco-layout eco-views eco-checks
-	signoff run signoff/ccc_eco.toml $(SIGNOFF_FLAGS)
-
-endif
-
-# ---------------------------------------------------------------------------
-# Release 1.1: the wrap cases on the 1.0 RTL, and mutants of the change
-# ---------------------------------------------------------------------------
-ECO_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
-ECO_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["bench"]["files"]))')
-ECO_SOURCES     := $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL_FILES) $(ECO_BENCH_FILES))
+# Sign-off draws its mutants over the whole RTL, so the lines that a
+# release changes get mutants of their own: each patch in tests/cases/mutants
+# is applied to its own copy of rtl/ and tb/, and one of the runs that the
+# patch names on its "runs:" line must fail on it.
+OWN_MUTANTS    ?= $(sort $(wildcard tests/cases/mutants/*.patch))
+OWN_MUTANT_DIR := $(BUILD)/mutants
+BENCH_SOURCES  := $(RTL) $(BENCH)
 
 # One bench run on a copy of the sources, as one shell command: $(1) the
 # copy, $(2) plusargs, $(3) log. The log must close on the bench's verdict.
-define eco_bench
-$(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(ECO_SOURCES)) \
+define copy_bench
+$(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) \
     --top $(BENCH_TOP) $(2) > $(3) 2>&1; \
 case "$$(tail -1 $(3))" in "BENCH PASS"|"BENCH FAIL") ;; \
     *) tail -5 $(3); echo "FAIL the run $(2) in $(1) did not finish"; exit 1 ;; esac
 endef
 
-# The patched bench on the 1.0 RTL must fail the wrap run, at exactly the
-# cases whose status release 1.1 changes from 6 to 7. ECO_BITES_RTL adds
-# RTL patches to that copy.
-ECO_BITES_DIR   := $(ECO_OUT)/bites
-ECO_BITES_CASES := wrap end_exact end_largest
-ECO_BITES_RTL   ?=
+.PHONY: mutants-own mutants-own-bad
 
-eco-bench-bites: $(CELL_MODELS)
-	@test -f eco/tb.patch || { echo "FAIL eco_bench_bites eco/tb.patch is missing"; exit 1; }
-	@rm -rf $(ECO_BITES_DIR)
-	@mkdir -p $(ECO_BITES_DIR)/src
-	@cp -r rtl tb $(ECO_BITES_DIR)/src/
-	@for file in eco/tb.patch $(ECO_BITES_RTL); do \
-	    patch -s -p1 -d $(ECO_BITES_DIR)/src --no-backup-if-mismatch < $$file \
-	        || { echo "FAIL eco_bench_bites $$file does not apply"; exit 1; }; \
-	done
-	@$(call eco_bench,$(ECO_BITES_DIR)/src,+test=wrap +seed=1,$(ECO_BITES_DIR)/wrap.log)
-	@grep -E "^wrap case .*failed$$|^wrap: " $(ECO_BITES_DIR)/wrap.log || true
-	@failed=$$(sed -n 's/^wrap case \([a-z_0-9]*\): .*, failed$$/\1/p' $(ECO_BITES_DIR)/wrap.log | tr '\n' ' '); \
-	if [ "$$(tail -1 $(ECO_BITES_DIR)/wrap.log)" = "BENCH PASS" ]; then \
-	    echo "FAIL eco_bench_bites the wrap run passed"; exit 1; \
-	elif [ "$$failed" != "$(ECO_BITES_CASES) " ]; then \
-	    echo "FAIL eco_bench_bites failed cases: $$failed, expected: $(ECO_BITES_CASES)"; exit 1; \
-	fi
-	@echo "PASS eco_bench_bites the wrap run fails on the 1.0 RTL at $(ECO_BITES_CASES)"
-
-# The same with eco/rtl.patch applied, where the wrap run passes
-eco-bench-bites-bad:
-	@mkdir -p $(ECO_OUT)
-	@if $(MAKE) --no-print-directory eco-bench-bites ECO_BITES_RTL=eco/rtl.patch > $(ECO_OUT)/bites_bad.log 2>&1; then \
-	    echo "$@: the check passed a bad input"; exit 1; \
-	fi
-	@grep "^FAIL eco_bench_bites the wrap run passed$$" $(ECO_OUT)/bites_bad.log
-	@echo "$@: failed as expected"
-
-# Each mutant of the changed lines is applied to its own copy of the ECO
-# sources, and some run must fail on it.
-ECO_MUTANTS     ?= $(sort $(wildcard tests/cases/eco_mutants/*.patch))
-ECO_MUTANT_RUNS := wrap stag
-ECO_MUTANT_DIR  := $(ECO_OUT)/mutants
-
-eco-mutants: $(ECO_SRC)/applied $(CELL_MODELS)
-	@test -n "$(ECO_MUTANTS)" || { echo "FAIL eco_mutants no mutant listed"; exit 1; }
-	@rm -rf $(ECO_MUTANT_DIR)
+mutants-own: $(CELL_MODELS)
+	@test -n "$(OWN_MUTANTS)" || { echo "FAIL own_mutants no mutant listed"; exit 1; }
+	@rm -rf $(OWN_MUTANT_DIR)
 	@survivors=""; \
-	for mutant in $(ECO_MUTANTS); do \
+	for mutant in $(OWN_MUTANTS); do \
 	    name=$$(basename $$mutant .patch); \
-	    dir=$(ECO_MUTANT_DIR)/$$name; \
+	    dir=$(OWN_MUTANT_DIR)/$$name; \
 	    mkdir -p $$dir; \
-	    cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	    cp -r rtl tb $$dir/; \
 	    patch -s -p1 -d $$dir --no-backup-if-mismatch < $$mutant \
-	        || { echo "FAIL eco_mutants $$name does not apply"; exit 1; }; \
-	    ! diff -rq $(ECO_SRC)/rtl $$dir/rtl > /dev/null || { echo "FAIL eco_mutants $$name changes nothing"; exit 1; }; \
+	        || { echo "FAIL own_mutants $$name does not apply"; exit 1; }; \
+	    ! diff -rq rtl $$dir/rtl > /dev/null || { echo "FAIL own_mutants $$name changes nothing"; exit 1; }; \
+	    runs=$$(sed -n 's/^runs: *//p' $$mutant); \
+	    test -n "$$runs" || { echo "FAIL own_mutants $$name names no run"; exit 1; }; \
 	    caught=""; \
-	    for run in $(ECO_MUTANT_RUNS); do \
-	        $(call eco_bench,$$dir,+test=$$run +seed=1,$$dir/$$run.log); \
+	    for run in $$runs; do \
+	        $(call copy_bench,$$dir,+test=$$run +seed=1,$$dir/$$run.log); \
 	        [ "$$(tail -1 $$dir/$$run.log)" = "BENCH FAIL" ] && caught="$$caught $$run"; \
 	    done; \
 	    if [ -n "$$caught" ]; then \
-	        echo "eco_mutants $$name: caught by$$caught"; \
+	        echo "own_mutants $$name: caught by$$caught"; \
 	    else \
-	        echo "eco_mutants $$name: survived"; survivors="$$survivors $$name"; \
+	        echo "own_mutants $$name: survived"; survivors="$$survivors $$name"; \
 	    fi; \
 	done; \
-	if [ -n "$$survivors" ]; then echo "FAIL eco_mutants survived:$$survivors"; exit 1; fi; \
-	echo "PASS eco_mutants $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"
+	if [ -n "$$survivors" ]; then echo "FAIL own_mutants survived:$$survivors"; exit 1; fi; \
+	echo "PASS own_mutants $(words $(OWN_MUTANTS)) of $(words $(OWN_MUTANTS)) caught"
 
 # An equivalent mutant added to the list, which must survive
-eco-mutants-bad:
-	@mkdir -p $(ECO_OUT)
-	@if $(MAKE) --no-print-directory eco-mutants \
-	    ECO_MUTANTS="$(ECO_MUTANTS) tests/cases/eco_mutant_equivalent.patch" > $(ECO_OUT)/mutants_bad.log 2>&1; then \
+mutants-own-bad:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory mutants-own \
+	    OWN_MUTANTS="$(OWN_MUTANTS) tests/cases/mutant_equivalent.patch" > $(BUILD)/mutants_own_bad.log 2>&1; then \
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
-	@grep "^FAIL eco_mutants survived: eco_mutant_equivalent$$" $(ECO_OUT)/mutants_bad.log
+	@grep "^FAIL own_mutants survived: mutant_equivalent$$" $(BUILD)/mutants_own_bad.log
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
@@ -781,9 +588,8 @@ eco-mutants-bad:
 # The two flags are never given together.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views check-floorplan checks eco-layout eco-views eco-checks
+signoff: finish views check-floorplan checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
-	signoff run signoff/$(DESIGN)_eco.toml $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(OUT)

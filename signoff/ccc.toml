@@ -10,3 +10,7 @@ synth = "build/ccc/1_synth.v"
 def   = "build/ccc/6_final.def"
 gds   = "build/ccc/6_final.gds"
 
+
+# Power and drop at the functional workload
+[power]
+mode = "func"
