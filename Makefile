@@ -32,7 +32,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count \
+.PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace \
         equiv ci ci-flow check-floorplan check-floorplan-bad signoff clean FORCE
 
 all: finish
@@ -228,6 +228,21 @@ cell-count:
 	done; \
 	python3 scripts/cell_count.py $(REPORTS)/synth_results.txt $$lists > $(REPORTS)/cell_count.rst
 	@cat $(REPORTS)/cell_count.rst
+
+# Hold-repaired endpoints timed before and after their repair. The final
+# view lists the endpoints, so it runs first.
+HOLD_TRACE_BUILD ?= $(OUT)
+
+hold-trace:
+	@mkdir -p $(HOLD_TRACE_BUILD)/reports $(HOLD_TRACE_BUILD)/logs
+	@for view in final tree route; do \
+	    echo "hold trace: $$view, log in $(HOLD_TRACE_BUILD)/logs/hold_trace_$$view.log"; \
+	    HOLD_TRACE_BUILD=$(HOLD_TRACE_BUILD) HOLD_TRACE_VIEW=$$view $(ROUTER_RUN) scripts/hold_trace.tcl \
+	        > $(HOLD_TRACE_BUILD)/logs/hold_trace_$$view.log 2>&1 \
+	        || { tail -20 $(HOLD_TRACE_BUILD)/logs/hold_trace_$$view.log; exit 1; }; \
+	done
+	python3 scripts/hold_trace.py $(HOLD_TRACE_BUILD)/reports/hold_trace > $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
+	@cat $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
 
 # ---------------------------------------------------------------------------
 # Simulation, protocol models and equivalence
