@@ -105,39 +105,40 @@ like a hit. Section 6 gives the rules that keep this ordered.
 
 The RTL is Verilog, one module per file. The units are listed below.
 
-======================  ====================================================
-Module                  Function
-======================  ====================================================
-``ccc``                 top level
-``ccc_desc_in``         descriptor port register
-``ccc_inflight``        in-flight table, connection order and replay
-                        selection
-``ccc_issue``           operation select, slot schedule, stage control and
-                        victim choice
-``ccc_ctx_tags``        context tag compare, hit way and tag writes
-``ccc_ctx_data``        context way select, correction, bypass and
-                        write-back
-``ccc_stag``            STag lookup, key, protection domain, wrap and
-                        bounds checks
-``ccc_fpdu``            marker positions and next FPDU start
-``ccc_result``          status, result word and output buffer
-``ccc_miss``            AXI4 master, fill buffers and eviction buffer
-``ccc_mode``            initialization walk, whole-cache flush and BIST
-                        sequence
-``ccc_events``          ECC event counts, error log and error injection
-``ccc_secded_*``        SEC-DED encoders and decoders of 32-bit and 64-bit
-                        words
-``ccc_regs``            register file on ``clk``
-``ccc_apb_bridge``      APB slave and its handshake to the register file
-``ccc_mem_array``       the 18 collared macros and the four BIST controllers
-``ccc_mbist_ctrl``      March C- controller of one macro group
-``ccc_mbist_collar``    macro wrapper with BIST mux and compare
-``ccc_sram_*``          single-port macro wrappers
-``ccc_clock_gate``      integrated clock gate with test enable
-``ccc_clock_mux``       APB clock select
-``ccc_sync``            two-flop synchronizer
-``ccc_reset_sync``      reset synchronizer with test bypass
-======================  ====================================================
+==========================  ====================================================
+Module                      Function
+==========================  ====================================================
+``ccc``                     top level
+``ccc_desc_in``             descriptor port register
+``ccc_inflight``            in-flight table, connection order and replay
+                            selection
+``ccc_issue``               operation select, slot schedule, stage control and
+                            victim choice
+``ccc_ctx_tags``            context tag compare, hit way and tag writes
+``ccc_ctx_data``            context way select, correction, bypass and
+                            write-back
+``ccc_stag``                STag lookup, key, protection domain, wrap and
+                            bounds checks
+``ccc_fpdu``                marker positions and next FPDU start
+``ccc_result``              status, result word and output buffer
+``ccc_miss``                AXI4 master, fill buffers and eviction buffer
+``ccc_mode``                initialization walk, whole-cache flush and BIST
+                            sequence
+``ccc_events``              ECC event counts, error log and error injection
+``ccc_secded_*``            SEC-DED encoders and decoders of 32-bit and 64-bit
+                            words
+``ccc_regs``                register file on ``clk``
+``ccc_apb_bridge``          APB slave and its handshake to the register file
+``ccc_mem_array``           the 18 collared macros and the four BIST controllers
+``ccc_mbist_ctrl``          March C- controller of one macro group
+``ccc_mbist_collar``        macro wrapper with BIST mux and compare
+``ccc_sram_*``              single-port macro wrappers
+``ccc_clock_gate``          integrated clock gate with test enable
+``ccc_macro_clock_gate``    x4 clock gate in front of one macro
+``ccc_clock_mux``           APB clock select
+``ccc_sync``                two-flop synchronizer
+``ccc_reset_sync``          reset synchronizer with test bypass
+==========================  ====================================================
 
 3 Pipeline and slot schedule
 ============================
@@ -897,6 +898,8 @@ nearby flop, and puts one mux level in front of the macro's address, data
 and enable pins. The mux is selected by the collar's own ``active`` flop,
 which case analysis holds at 0 in ``func`` and at 1 in ``mbist``. The
 expected data is compared with every read bit in the cycle after the read.
+From release 1.2 a clock gate in front of the macro passes an edge only in
+cycles with an access, function or BIST (section 12.4).
 The mux and the compare sit on the same pins as the functional paths,
 which is why every macro path keeps 60 ps of setup slack after routing
 (section 14).
@@ -958,7 +961,9 @@ links between leaves, about one in eleven, depend on the skew of the tree.
 Clock gates with a test enable (``ccc_clock_gate``, enabled by
 ``scan_en``) gate the in-flight entries, the pipeline data registers, the
 output buffer, the fill and eviction buffers and the configuration
-registers.
+registers. From release 1.2 they also gate the same-connection flags, and
+``ccc_macro_clock_gate`` gates each macro's clock, with the same test
+enable (section 12.4).
 
 In test mode the APB domain runs on ``clk`` through the clock mux, so every
 chain is on one clock. The APB branch of the tree still reaches its flops
@@ -1026,6 +1031,112 @@ The tree is routed on M4 to M7 and estimated with M5 wire parasitics. The
 port registers of each interface are kept within the sign-off limit on
 port register skew, because the port budgets of section 14.4 count from
 their mean clock arrival.
+
+12.4 Clock gates of release 1.2
+-------------------------------
+
+Release 1.2 has the function of release 1.1 and stops two clocks in the
+cycles in which their registers cannot change. Each of the 18 BIST
+collars has a gate in front of its macro's clock pin, and each of the 32
+in-flight entries has a gate on its same-connection flags. The gates are
+listed below.
+
+================  ===============================  ==================================  ===========
+Gate              Instance and cell                Enable                              Test enable
+================  ===============================  ==================================  ===========
+Macro gate        ``u_macro_gate`` in each         ``macro_ce``, the chip enable       ``scan_en``
+                  collar, ``ICGx4`` beside the     that the macro takes in that
+                  macro's clock pin                cycle
+Same-flag gate    ``u_same_gate`` in each          ``~rst_n | alloc_sel[e] |           ``scan_en``
+                  entry, ``ICGx1``                 freeing[e] | (|(same_q &
+                                                   freeing))``
+================  ===============================  ==================================  ===========
+
+The macro gate's enable is the output of the collar's mux, so it is the
+function chip enable while the collar's ``active`` flop is 0 and the BIST
+chip enable (``test_ce``) while it is 1. Every access, read or write,
+therefore gets its clock edge, and no edge comes without one. The gates
+act in the four modes of section 9 as follows.
+
+===========  ===========  =====================================  =============================
+Mode         ``scan_en``  Macro gate                             Same-flag gate
+===========  ===========  =====================================  =============================
+``func``     0            follows the function chip enable       follows its enable
+``shift``    1            open in every cycle                    open in every cycle
+``capture``  0            follows the chip enable that the       follows its enable
+                          loaded state gives
+``mbist``    0            follows the BIST chip enable           follows its enable, closed
+                                                                 while the table is drained
+===========  ===========  =====================================  =============================
+
+In ``mbist`` every March C- operation has the chip enable, so the gates
+remove no BIST cycle and the count of section 14.6 is unchanged. The
+``mbist`` run printed 6,590 cycles at seed 1 in the simulator both with
+the gates and with the macro gates held open (run r15x). The sign-off
+bench check gives (run r15x).
+
+A stopped macro gets no edge and holds the read data of its last access.
+The macros' own models make their read data unknown after an edge without
+a chip enable. Release 1.1 ran the macros on the free clock, so its runs,
+and those of the macro gates held open, already showed that no consumer
+reads macro data later than the cycle after its access. The consumers in
+the RTL were also read for this, as listed below.
+
+=========================  ==================================================
+Consumer                   Read of the macro data
+=========================  ==================================================
+``ccc_ctx_tags``           tag compare, dirty-bit write enable and syndrome,
+                           each qualified by ``i_read`` in the cycle after
+                           the read edge, and the T register, which loads at
+                           the end of that cycle
+``ccc_ctx_data``           way select into the R register, whose gate opens
+                           in the issue cycle that follows the read edge,
+                           with the way taken at the read edge
+``ccc_stag``               tag compare qualified by ``i_read``, and the way
+                           select of words A and B into the R register, both
+                           in the cycle after the read edge
+Collar compare             ``compare`` is loaded at the read edge from
+                           ``test_ce``, ``test_we`` and ``test_check``, so
+                           the read bits are compared in the next cycle
+=========================  ==================================================
+
+The same-connection flags of an entry change only on its allocation, which
+loads them, on its release, which clears them, and on the release of an
+entry that they mark, which clears that bit. The gate's enable is the OR of
+these three cases and of reset, so every edge that it removes would have
+reloaded the flags with their own value. Reset is kept in the enable so
+that the flags start known. The flags are read only through the entry's
+block term, which is qualified by its valid flag.
+
+The macro gate's enable is the macro's chip enable, and for the data ways
+that follows the tag compare in the same cycle (section 14.2), as does the
+dirty-bit write of the tag ways. The tag path therefore ends at the gate's
+enable pin, whose clock arrives earlier than the macro's by the gate's own
+delay. The routed slack of these enables is (run r15x).
+
+The power saved rests on two parts of different standing. The physical
+part is the charge of each macro's clock pin (25 fF) and of the short wire
+from its gate, which no longer switch in idle cycles, and the smaller load
+on each pair's clock buffer, which now drives two gate clock pins instead
+of two macro pins. The wire from that buffer to each gate and the gate's
+own clock pin still switch in every cycle. At 0.7 V and 850 MHz a 25 fF pin
+takes about 10 uW, so this part is at most about 0.19 mW for all 18 macros.
+The macro views charge a fixed energy on every edge of the clock pin
+whatever the chip enable, which a compiled SRAM does not, and the power
+analysis therefore counts an access in every idle cycle of a free-running
+macro. The part of the saving that the views report beyond the pin's load
+is an estimate that holds only for those views. The saving of the
+same-flag gates is in standard cells and is physical.
+
+The power figures are listed below.
+
+===============================  ==========  ======================================
+Figure                           Value       Basis
+===============================  ==========  ======================================
+Cell power at the workload, TT   (run r15x)  release 1.1: 8.3 mW, run r12
+Macro power at the workload, TT  (run r15x)  macro views, estimate
+Macro gates held open            (run r15x)  ``gate_always_on`` patch, estimate
+===============================  ==========  ======================================
 
 13 Floorplan
 ============
@@ -1761,6 +1872,8 @@ RTL change after freeze       ``11ba7f0`` and ``78c24e0``,    second review, cas
 Release 1.1 change            status 7 for a tagged offset    metal-only ECO, run
                               wrap, ``eco/rtl.patch`` on a    r14
                               copy of the frozen RTL
+Release 1.2 change            clock gates of the macros and   RTL, section 12.4
+                              of the same-connection flags
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 Cell count                    about 50,000, and 44,533 in     estimate, see below
@@ -1778,6 +1891,8 @@ BIST start to done            about 6,200 to 15,500 cycles    computed, 6,592
 Macro power                   63 mW                           figures of the
                                                               specification
 Cell power                    8.3 mW at the workload, TT      measured, run r12
+Release 1.2 power saving      (run r15x)                      estimate for the
+                                                              macros, section 12.4
 Scan shift simulation         ``make check-scan-shift``       passes, run r12
 Four-state reset simulation   ``make check-reset-sim``        passes, run r12
 ============================  ==============================  ======================
