@@ -13,10 +13,11 @@ The architecture of ``ccc`` was reviewed twice before its RTL was written.
 Each review worked concrete cases through the design step by step,
 recomputed its budgets, and reported only the faults that it could show
 with a failing case. The first review found R1 to R14, and the second S1
-to S6. The models of the ordering rules then found M1 and M2. Every fix is
-part of the *Samaipata-CCC specification*, and the rules and sections
-named below are that document's. Later work that changes the architecture
-is reviewed the same way, and its findings are added here.
+to S6. The models of the ordering rules then found M1 and M2. G1 is a
+timing risk of the clock gates of release 1.2, listed in the same form.
+Every fix is part of the *Samaipata-CCC specification*, and the rules and
+sections named below are that document's. Later work that changes the
+architecture is reviewed the same way, and its findings are added here.
 
 A serious fault gives a wrong result, loses data, hangs the block or
 misses a limit in ordinary use. A minor fault needs an error outside the
@@ -143,6 +144,16 @@ S6   Scan capture clocks both       serious  A fourth timing mode,           Tim
      timing mode timed the paths             on ``clk`` at 10 ns, timed for  flow and at sign-off. Open
      between them, so their hold             setup and hold at both corners  until routed timing.
      misses went unseen.                     (section 9).
+G1   The macro clock gate of        serious  The gate is the x4 cell placed  Routed setup slack at the        open
+     release 1.2 takes the chip              beside the macro's clock pin,   macro gate enables in ``func``
+     enable, which for the data              and the tag path ends at its    and ``mbist`` at SS, run r15x.
+     ways and the tag dirty-bit              enable (sections 12.4 and
+     write follows the tag compare           14.2).
+     in the same cycle. The gate
+     checks it at its own clock
+     pin, earlier than the macro's
+     by the gate's delay, so the
+     tag path loses that delay.
 ===  =============================  =======  ==============================  ===============================  ======
 
 3 Model findings and cases
