@@ -18,6 +18,11 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $c
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Macro clocks ahead of the registers
+# ---------------------------------------------------------------------------
+source flow/macro_clock.tcl
+
+# ---------------------------------------------------------------------------
 # Scan chains by clock leaf
 # ---------------------------------------------------------------------------
 source flow/scan_order.tcl

@@ -290,36 +290,48 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
     -halo_width_x $row_keepout -halo_width_y $row_keepout
 
 # ---------------------------------------------------------------------------
-# Macro clock buffers
+# Macro clock gates
 # ---------------------------------------------------------------------------
-# A macro clock pin loads as much as 50 flops, so each facing pair gets
-# its own buffer at the clock end of its channel, a sink of the register
-# tree from the start. Nothing else hangs on its net, and it is kept from
-# repair and resizing.
-set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+# Each macro's clock comes through the clock gate of its collar, which
+# drives that one clock pin and nothing else. The gate stands beside the
+# pin, in the pair's pin channel just clear of the row keep-out. Clock
+# gates are barred from synthesis and repair, so none is resized. The tree
+# reaches each as a sink, and flow/macro_clock.tcl then moves it up the tree.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "net [$net getName] has no driver"
+}
+
+set macro_gates {}
 foreach {west east} [concat $north_names $members(ctx_data)] {
     set west_inst [$block findInst $west]
     set east_inst [$block findInst $east]
-    set west_clock [$west_inst findITerm clk]
-    set east_clock [$east_inst findITerm clk]
-    set root_net [$west_clock getNet]
-    set pair [lindex [split $west .] 1]
-    set net [odb::dbNet_create $block clk_macro_$pair]
-    set buffer [odb::dbInst_create $block $buffer_master clk_macro_buffer_$pair]
-    [$buffer findITerm A] connect $root_net
-    [$buffer findITerm Y] connect $net
-    $west_clock disconnect
-    $east_clock disconnect
-    $west_clock connect $net
-    $east_clock connect $net
-
-    set channel_x [expr {([[$west_inst getBBox] xMax] + [[$east_inst getBBox] xMin]) / 2 - [$buffer_master getWidth] / 2}]
-    set clock_y [lindex [$west_clock getAvgXY] 2]
-    set clock_y [expr {min($clock_y, round(($core_y1 - $row_height) * $dbu))}]
-    $buffer setLocation $channel_x $clock_y
-    $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
+    set channel_x0 [expr {[[$west_inst getBBox] xMax] + round($row_keepout * $dbu)}]
+    set channel_x1 [expr {[[$east_inst getBBox] xMin] - round($row_keepout * $dbu)}]
+    foreach inst [list $west_inst $east_inst] side {west east} {
+        set clock [$inst findITerm clk]
+        set gate [net_driver [$clock getNet]]
+        set master [$gate getMaster]
+        if {![string match ICG* [$master getName]]} {
+            error "the clock pin of [$inst getName] is driven by [$gate getName] ([$master getName]), not a clock gate"
+        }
+        if {$side eq "west"} {
+            set x $channel_x0
+        } else {
+            set x [expr {$channel_x1 - [$master getWidth]}]
+        }
+        set y [lindex [$clock getAvgXY] 2]
+        set y [expr {min($y, round(($core_y1 - $row_height) * $dbu))}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        lappend macro_gates [$gate getName]
+    }
 }
+puts "macro clock gates placed: [llength $macro_gates]"
 
 # ---------------------------------------------------------------------------
 # Scan flops and power grid

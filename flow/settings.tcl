@@ -134,13 +134,25 @@ set lockup_skew       30
 # ---------------------------------------------------------------------------
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root         BUFx12_ASAP7_75t_L
-set macro_clock_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer   M5
+
+# Each macro's clock gate hangs on the free tree net, within reach um of
+# it, that puts the macro clock pin advance ps ahead of the mean register
+# clock at FF (flow/macro_clock.tcl).
+set macro_clock_advance 40
+set macro_clock_reach   80
 
 # Skew and repair margins, in ps
 set clock_max_skew     30
 set setup_margin       0
 set hold_margin        10
+
+# Hold repair on global routes aims only at the shift from global-route
+# estimates to extracted parasitics (+2.2 ps mean, 4.2 ps sigma, run r15),
+# as the tree stage's margin was paid once already. At 10 ps here too the
+# route stage added 2,081 hold cells (run r16a), at 5 ps 69 (run r16b).
+# Neither stage pads ends that meet its margin (-hold_missed_only).
+set hold_margin_route  5
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -131,14 +131,16 @@ foreach {group spec} $port_groups {
 # ---------------------------------------------------------------------------
 # Macro clock pins
 # ---------------------------------------------------------------------------
-# Each facing pair of macros hangs on its own buffer, a sink of the
-# register tree that is balanced to the registers that talk to the pair.
-# Its clock pins must lie within the tree's skew target of the mean
-# arrival at those registers, at both corners.
+# Each macro's clock gate hangs on the free tree where the macro clock pin
+# comes macro_clock_advance ps ahead of the registers at FF
+# (flow/macro_clock.tcl). Each pin must lie in the window from that advance
+# plus the tree's skew target ahead of the mean arrival at its registers to
+# the skew target behind it. At SS the window scales with the tree's
+# latency, the ratio of the registers' mean arrivals at SS and FF.
 set bound $clock_max_skew
 puts ""
 puts "Macro clock pins against the mean of the registers on their paths"
-puts [format "%-48s %-5s %8s %6s %8s %8s %8s" macro scene latency regs "reg mean" offset bound]
+puts [format "%-48s %-5s %8s %6s %8s %8s %8s %8s" macro scene latency regs "reg mean" offset low high]
 set worst {}
 foreach macro $macros {
     set inputs {}
@@ -155,14 +157,23 @@ foreach macro $macros {
     set macro_clock [get_pins $macro/clk]
     foreach scene {SS FF} {
         set values [lmap inst $registers { latency [dict get $clock_pin $inst] $scene }]
-        set mean [lindex [statistics $values] 2]
+        set reg_mean($scene) [lindex [statistics $values] 2]
+    }
+    set ratio [expr {$reg_mean(SS) / $reg_mean(FF)}]
+    foreach scene {SS FF} {
+        set scale [expr {$scene eq "SS" ? $ratio : 1.0}]
+        set low  [expr {-($macro_clock_advance + $bound) * $scale}]
+        set high [expr {$bound * $scale}]
         set arrival [latency $macro_clock $scene]
-        set offset [expr {$arrival - $mean}]
-        puts [format "%-48s %-5s %8.1f %6d %8.1f %+8.1f %8.1f" $macro $scene $arrival [llength $values] $mean $offset $bound]
-        if {$worst eq {} || abs($offset) > abs([lindex $worst 0])} {
-            set worst [list $offset $macro $scene]
+        set offset [expr {$arrival - $reg_mean($scene)}]
+        puts [format "%-48s %-5s %8.1f %6d %8.1f %+8.1f %+8.1f %+8.1f" $macro $scene $arrival [llength $values] \
+            $reg_mean($scene) $offset $low $high]
+        # The worst is the pin nearest an edge of its window, by its share.
+        set margin [expr {min($offset - $low, $high - $offset) / $scale}]
+        if {$worst eq {} || $margin < [lindex $worst 0]} {
+            set worst [list $margin $offset $macro $scene $low $high]
         }
-        if {abs($offset) > $bound} {
+        if {$offset < $low || $offset > $high} {
             lappend failures [format "%s at %s %+.1f ps" $macro $scene $offset]
         }
     }
@@ -175,9 +186,9 @@ if {$worst eq {}} {
     puts "FAIL clock_latency no macro clock pin was measured: [lrange $failures 0 3]"
     exit 1
 }
-lassign $worst offset macro scene
+lassign $worst margin offset macro scene low high
 set verdict [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]
-puts [format "%s clock_latency worst macro clock offset %+.1f ps from its registers' mean, %s at %s (bound %.0f ps)%s" \
-    $verdict $offset $macro $scene $bound \
+puts [format "%s clock_latency macro clock offset nearest its window %+.1f ps, %s at %s (window %+.1f to %+.1f ps)%s" \
+    $verdict $offset $macro $scene $low $high \
     [expr {[llength $failures] ? ", outside: [lrange $failures 0 3]" : ""}]]
 exit [expr {$verdict eq "PASS" ? 0 : 1}]

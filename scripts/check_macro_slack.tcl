@@ -32,11 +32,12 @@ if {[info exists ::env(CHECK_EDIT)]} {
 # ---------------------------------------------------------------------------
 # Paths at every macro pin
 # ---------------------------------------------------------------------------
-# One path per input pin, the worst at SS in function, and the worst path
-# through each read data pin. A pin without a timed path fails, as its
-# slack is unknown.
+# One path per input pin, the worst at SS in function, the worst path
+# through each read data pin, and the worst path into the enable of the
+# macro's clock gate. A pin without a timed path fails, as its slack is
+# unknown.
 set scene SS
-set pin_groups {addr_in wd_in we_in ce_in rd_out}
+set pin_groups {addr_in wd_in we_in ce_in rd_out gate_en}
 set macros {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -70,6 +71,48 @@ foreach macro $macros {
             lappend untimed [get_full_name $pin]
         }
     }
+    # The clock gate in front of the macro, through any buffer
+    set driver [[ord::get_db_block] findInst $macro]
+    set gate {}
+    while {$gate eq {}} {
+        set net [[$driver findITerm [expr {[[$driver getMaster] isBlock] ? "clk" : "A"}]] getNet]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq {} || [string match ICG* [[$driver getMaster] getName]]} {
+            set gate $driver
+            break
+        }
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+    }
+    if {$gate eq {}} {
+        lappend untimed "$macro/clk (no clock gate)"
+    } else {
+        set enable [get_pins [$gate getName]/ENA]
+        set path [lindex [find_timing_paths -to $enable -scenes $scene -path_delay max] 0]
+        if {$path eq {}} {
+            lappend untimed [get_full_name $enable]
+        } else {
+            set worst($macro,gate_en) [list [get_property $path slack] \
+                [get_full_name [get_property $path startpoint]] [get_full_name $enable]]
+        }
+        # The enable's two sources: a macro read (the tag compare, for the
+        # data ways) and registers alone, which stands for an enable known
+        # a cycle earlier.
+        foreach kind {macro register} {
+            set worst($macro,en_$kind) {}
+        }
+        foreach path [find_timing_paths -to $enable -scenes $scene -path_delay max -group_path_count 1000 -endpoint_path_count 1000] {
+            set start [get_property $path startpoint]
+            set start_inst [[ord::get_db_block] findInst [get_full_name [get_property $start instance]]]
+            set kind [expr {$start_inst ne "NULL" && [[$start_inst getMaster] isBlock] ? "macro" : "register"}]
+            set slack [get_property $path slack]
+            if {$worst($macro,en_$kind) eq {} || $slack < $worst($macro,en_$kind)} {
+                set worst($macro,en_$kind) $slack
+            }
+        }
+    }
     foreach pin [get_pins $macro/rd_out*] {
         set path [lindex [find_timing_paths -through $pin -scenes $scene -path_delay max] 0]
         if {$path eq {}} {
@@ -87,13 +130,24 @@ foreach macro $macros {
 # Report
 # ---------------------------------------------------------------------------
 puts "Worst setup slack in ps, func mode at $scene, parasitics $parasitics"
-puts [format "%-52s %9s %9s %9s %9s %9s" macro {*}$pin_groups]
+puts [format "%-52s %9s %9s %9s %9s %9s %9s" macro {*}$pin_groups]
 foreach macro $macros {
     set row {}
     foreach group $pin_groups {
         lappend row [expr {$worst($macro,$group) eq {} ? "none" : [format %.1f [lindex $worst($macro,$group) 0]]}]
     }
-    puts [format "%-52s %9s %9s %9s %9s %9s" $macro {*}$row]
+    puts [format "%-52s %9s %9s %9s %9s %9s %9s" $macro {*}$row]
+}
+puts ""
+puts "Clock gate enables by source: from a macro read (the tag compare) and from registers alone"
+puts [format "%-52s %12s %12s" macro from_macro from_register]
+foreach macro $macros {
+    set row {}
+    foreach kind {macro register} {
+        set value [expr {[info exists worst($macro,en_$kind)] ? $worst($macro,en_$kind) : {}}]
+        lappend row [expr {$value eq {} ? "none" : [format %.1f $value]}]
+    }
+    puts [format "%-52s %12s %12s" $macro {*}$row]
 }
 
 set overall {}

@@ -1,9 +1,11 @@
 # ===========================================================================
-# clock_latency_bad.tcl : a delay cell as one macro pair's clock buffer
+# clock_latency_bad.tcl : a delay cell on one macro's clock
 # ===========================================================================
 
-# The clock buffer of one context data pair becomes a delay cell, as a
-# hold repair that passed over its dont-touch would leave it.
-set buffer [[ord::get_db_block] findInst clk_macro_buffer_u_ctx_data4]
-$buffer setDoNotTouch 0
-$buffer swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+# A delay cell between one context data macro and its clock gate, as a
+# hold repair that passed over the clock net would leave it. The macro
+# clock then lags its registers.
+set macro_pin [get_pins u_mem_array.u_ctx_data4.g_macro.u_sram.u_macro/clk]
+set net [get_full_name [get_nets -of_objects $macro_pin]]
+insert_buffer -net $net -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name clock_latency_bad_delay \
+    -net_name clock_latency_bad_net
