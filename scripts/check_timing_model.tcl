@@ -1,8 +1,8 @@
 # ===========================================================================
 # check_timing_model.tcl : port slacks of the flat block or its model
 # ===========================================================================
-# CHECK_SIDE is flat or model, CHECK_CORNER SS or FF, CHECK_MODE func or
-# shift. CHECK_VIEWS names the views folder, CHECK_MODEL the Liberty model
+# CHECK_SIDE is flat or model, CHECK_CORNER SS, TT or FF, CHECK_MODE func
+# or shift. CHECK_VIEWS names the views folder, CHECK_MODEL the Liberty model
 # (model side) and CHECK_TABLE the table to write. CHECK_EDIT, if set,
 # names a script that runs before the table is written.
 
@@ -113,34 +113,38 @@ if {[info exists ::env(CHECK_EDIT)]} {
 # ---------------------------------------------------------------------------
 # Slack at every port
 # ---------------------------------------------------------------------------
-# Setup is read at SS and hold at FF. For an input the slack holds the
-# model's setup or hold arc, for an output its clock to output delay.
-set check [expr {$corner eq "SS" ? "max" : "min"}]
+# Setup is read at SS, hold at FF and both at TT. For an input the slack
+# holds the model's setup or hold arc, for an output its clock to output
+# delay.
+array set corner_checks {SS max TT {max min} FF min}
+set checks $corner_checks($corner)
 set output [open $table w]
 puts $output "# port direction check slack_ps, $side, $mode at $corner"
 set count 0
 set named [lmap object [get_ports *] { list [get_full_name $object] $object }]
-foreach entry [lsort -dictionary -index 0 $named] {
-    lassign $entry port object
-    set direction [get_property $object direction]
-    if {$port in {clk pclk} || $direction ni {input output}} continue
-    if {$direction eq "input"} {
-        set paths [find_timing_paths -from $object -path_delay $check -group_path_count 1 -endpoint_path_count 1]
-    } else {
-        set paths [find_timing_paths -to $object -path_delay $check -group_path_count 1 -endpoint_path_count 1]
-    }
-    set slack none
-    foreach path $paths {
-        set value [get_property $path slack]
-        if {$slack eq "none" || $value < $slack} {
-            set slack $value
+foreach check $checks {
+    foreach entry [lsort -dictionary -index 0 $named] {
+        lassign $entry port object
+        set direction [get_property $object direction]
+        if {$port in {clk pclk} || $direction ni {input output}} continue
+        if {$direction eq "input"} {
+            set paths [find_timing_paths -from $object -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+        } else {
+            set paths [find_timing_paths -to $object -path_delay $check -group_path_count 1 -endpoint_path_count 1]
         }
+        set slack none
+        foreach path $paths {
+            set value [get_property $path slack]
+            if {$slack eq "none" || $value < $slack} {
+                set slack $value
+            }
+        }
+        if {$slack ne "none"} {
+            set slack [format %.2f $slack]
+        }
+        puts $output "$port $direction $check $slack"
+        incr count
     }
-    if {$slack ne "none"} {
-        set slack [format %.2f $slack]
-    }
-    puts $output "$port $direction $check $slack"
-    incr count
 }
 close $output
-puts "wrote $table, $count ports"
+puts "wrote $table, $count slacks"
