@@ -477,11 +477,13 @@ check-views-sdc-bad:
 SDC_BAD := constraints/ccc_func.sdc
 
 # Port slacks of each timing model against flat timing with the same
-# parasitics, setup at SS and hold at FF, in func and shift: $(1) folder
-# of the tables, $(2) model of a mode and corner, $(3) log name
+# parasitics, setup at SS, both at TT and hold at FF, in func and shift:
+# $(1) folder of the tables, $(2) model of a mode and corner, $(3) log name
+MODEL_RUNS := func:SS func:TT func:FF shift:SS shift:TT shift:FF
+
 define timing_model
 mkdir -p $(1) $(LOGS); \
-for run in func:SS func:FF shift:SS shift:FF; do \
+for run in $(MODEL_RUNS); do \
     mode=$${run%%:*}; corner=$${run##*:}; \
     for side in flat model; do \
         CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_VIEWS=$(VIEW_DIR) CHECK_MODEL=$(2) \
@@ -498,15 +500,15 @@ MODEL_OF = $(VIEW_DIR)/$(DESIGN)_$$([ $$mode = shift ] && echo shift_)$$corner.l
 check-timing-model:
 	@$(call timing_model,$(CHECK_DIR)/timing_model,$(MODEL_OF),check_timing_model)
 
-# Two bad inputs at SS and FF: func models of the layout before routing,
-# and shift models of the routed layout without derates on their delay
-# arcs. Each must give faults of its own.
+# Two bad inputs at every corner: func models of the layout before
+# routing, and shift models of the routed layout without derates on their
+# delay arcs. Each must give faults of its own, at TT in setup and hold.
 MODEL_BAD_DIR := $(CHECK_DIR)/timing_model_bad
 MODEL_OF_BAD   = $(MODEL_BAD_DIR)/$(DESIGN)_$$([ $$mode = shift ] && echo shift_)$$corner.lib
 
 check-timing-model-bad:
 	@mkdir -p $(MODEL_BAD_DIR) $(LOGS)
-	@for run in func:SS func:FF shift:SS shift:FF; do \
+	@for run in $(MODEL_RUNS); do \
 	    mode=$${run%%:*}; corner=$${run##*:}; \
 	    CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_MODEL=$(MODEL_OF_BAD) \
 	        $(ROUTER_RUN) tests/cases/timing_model_bad.tcl > $(LOGS)/timing_model_bad_$${mode}_$$corner.log 2>&1 \
@@ -516,7 +518,7 @@ check-timing-model-bad:
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
 	@grep "^FAIL timing_model [0-9]* faults" $(LOGS)/check_timing_model_bad.log
-	@for run in "func SS" "shift SS" "shift FF"; do \
+	@for run in "func SS setup" "func TT setup" "func TT hold" "shift SS setup" "shift TT setup" "shift TT hold" "shift FF hold"; do \
 	    grep -q "^fault .* at $$run:" $(LOGS)/check_timing_model_bad.log || { echo "$@: no fault at $$run"; exit 1; }; \
 	done
 	@echo "$@: failed as expected"
