@@ -268,9 +268,14 @@ overrides its global derates there, as below for an instance ``u_ccc0``.
 
 An instance that takes the NIC's 5% on its delays a second time is timed
 about 5% slow on its late arcs and 5% fast on its early ones, which costs
-margin but hides no fault. ``make check-timing-model`` times every port with the models in
-this way and compares the slacks with the derated flat timing of the
-routed block. The record of run r13 gives the figures.
+margin but hides no fault. ``make check-timing-model`` times every port
+with the models in this way and compares the slacks with the derated flat
+timing of the routed block, setup at SS, hold at FF and both at TT, in
+function and shift mode. The TT models carry the same derates as the
+others, since sign-off has no variation corner of its own at TT, and are
+held to the bounds of SS in setup and of FF in hold. The record of run r13
+gives the figures at SS and FF, and that of the release run r17 gives them
+at every corner.
 
 The models do not hold the bound of one ``clk`` period on ``rst_n`` and
 ``presetn`` in function mode, which ignores clock latency, and their arcs

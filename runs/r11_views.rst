@@ -115,8 +115,9 @@ SS and FF, so the func model serves MBIST too.
 Not checked
 ===========
 
-The TT models were written but not compared. The LEF was not read by a
-router at the NIC's level, and the GDS was not compared with the LEF. The
+The TT models were written but not compared (``make check-timing-model``
+compares them from run r17 on). The LEF was not read by a router at the
+NIC's level, and the GDS was not compared with the LEF. The
 SDC's reference pins were chosen at SS and may differ from those that
 sign-off chooses at FF. The views rest on the r07 layout, which has had
 no whole sign-off, and on typical-only SRAM views.

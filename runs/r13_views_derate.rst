@@ -129,8 +129,9 @@ derates on their delay arcs, gave 10 faults at SS and 10 at FF, up to
 Not checked
 ===========
 
-The TT models were derated but not compared. A model derated twice would
-be timed up to about 36 ps pessimistic at SS, within the 35 ps bound of
-the check for most ports, so the check does not reliably catch it. The
+The TT models were derated but not compared here (``make
+check-timing-model`` compares them from run r17 on). A model derated twice
+would be timed up to about 36 ps pessimistic at SS, within the 35 ps bound
+of the check for most ports, so the check does not reliably catch it. The
 NIC's own setting of the instance derates was not timed at the NIC's
 level.

@@ -176,7 +176,8 @@ Open and noted:
   and were not read.
 - The timing models now carry the derates, so the NIC must time the two
   instances with a derate of 1.0 on them (integration notes, section
-  3.3). The TT models were not compared with flat timing. `desc_valid`
+  3.3). `check-timing-model` compares the TT models with flat timing too,
+  in setup and hold, and run r17 gives their figures. `desc_valid`
   and `res_ready` pass through about 380 ps and 450 ps of credit logic at
   SS, which the integration notes state, while the specification's timing
   budget assumes one register behind each port.
