@@ -605,8 +605,15 @@ mutants-own-bad:
 # The two flags are never given together.
 SIGNOFF_FLAGS ?=
 
-signoff: finish views check-floorplan checks
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+# The project's checks run first. One that fails stays listed in
+# $(REPORTS)/checks.log, and sign-off still runs, so that a known miss hides
+# nothing else; the target then fails.
+signoff: finish views check-floorplan
+	@status=0; \
+	$(MAKE) --no-print-directory checks > $(REPORTS)/checks.log 2>&1 || status=1; \
+	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(OUT)

@@ -1020,12 +1020,25 @@ and ``test_mode`` changes only while both resets are asserted.
 ---------------
 
 The clock enters on the north edge. A macro clock pin loads 25 fF, as much
-as 50 flops. Each facing pair of macros therefore has its own clock buffer
-at the clock-pin end of its channel, nine buffers in all. These buffers are
-sinks of the register tree from the start, balanced to the registers that
-talk to the macros, and no port register hangs on their branches. Without
-them a leaf buffer sized for its flops would reach about 99 ps of slew at
-the typical corner, against the limit of 60 ps.
+as 50 flops. From release 1.2 each macro is clocked through its collar's
+clock gate (section 12.4), an ``ICGx4`` that drives that one pin and stands
+beside it in the pair's pin channel. In releases 1.0 and 1.1 each facing
+pair had a clock buffer there instead, nine in all. Without either a leaf
+buffer sized for its flops would reach about 99 ps of slew at the typical
+corner, against the limit of 60 ps.
+
+Every macro input needs 55 ps of hold after the macro clock (50 ps in the
+macro views and the 10% check derate), while the registers that drive it
+change 20 to 40 ps after their own clock at FF. With the macros clocked
+with the registers, nearly every macro input took a hold cell in release
+1.0 (906 cells on 1,158 pins, run r15). After the tree is built, the layout
+therefore takes out any tree buffer between a gate and its macro and hangs
+the gate on the free (ungated) tree net, within 80 um of it, that puts the
+macro clock pin nearest 40 ps ahead of the registers' mean arrival at FF.
+The macro inputs and gate enables pay that time in setup, which they have,
+and the read paths, the block's longest, gain it. ``make
+check-clock-latency`` holds each macro clock pin within the tree's 30 ps
+skew target of that window at FF, scaled by the tree's latency at SS.
 
 The tree is routed on M4 to M7 and estimated with M5 wire parasitics. The
 port registers of each interface are kept within the sign-off limit on
@@ -1116,10 +1129,9 @@ delay. The routed slack of these enables is (run r15x).
 
 The power saved rests on two parts of different standing. The physical
 part is the charge of each macro's clock pin (25 fF) and of the short wire
-from its gate, which no longer switch in idle cycles, and the smaller load
-on each pair's clock buffer, which now drives two gate clock pins instead
-of two macro pins. The wire from that buffer to each gate and the gate's
-own clock pin still switch in every cycle. At 0.7 V and 850 MHz a 25 fF pin
+from its gate, which no longer switch in idle cycles. The wire from the
+tree to each gate and the gate's own clock pin still switch in every
+cycle. At 0.7 V and 850 MHz a 25 fF pin
 takes about 10 uW, so this part is at most about 0.19 mW for all 18 macros.
 The macro views charge a fixed energy on every edge of the clock pin
 whatever the chip enable, which a compiled SRAM does not, and the power

@@ -1,5 +1,5 @@
 =====================================================================
-r15x_hold_trace : hold repair of release 1.0 traced to its causes
+r15_hold_trace : hold repair of release 1.0 traced to its causes
 =====================================================================
 
 1. Method
@@ -12,7 +12,7 @@ tree stage, and 4_cts.odb after a scratch global route with global-route
 estimates for the route stage. The same pins were timed on 6_final.odb
 with placement estimates, global-route estimates and 6_final.spef, and
 the SS scenes were timed as well. All figures come from
-``make hold-trace HOLD_TRACE_BUILD=<copy of the r12 build>`` (run r15x),
+``make hold-trace HOLD_TRACE_BUILD=<copy of the r12 build>`` (run r15),
 whose generated report ``reports/hold_trace.rst`` also holds the 30
 sample paths (in each endpoint kind and stage, the three endpoints with
 the most cells and two drawn with seed 1) and the table by macro clock
