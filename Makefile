@@ -598,6 +598,29 @@ mutants-own-bad:
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
+# Power with the macro gates held open
+# ---------------------------------------------------------------------------
+# Release 1.2 with every macro gate enable tied to 1, which is equivalent in
+# function, built through the whole flow and measured as the release is.
+# The RTL and the bench are copied, and the design list is rewritten to
+# point into the copy, so the variant gets stamps of its own.
+GATES_OPEN_DIR   := $(BUILD)/gates_open
+GATES_OPEN_OUT   := $(BUILD)/ccc_gates_open
+GATES_OPEN_PATCH := tests/cases/gate_always_on.patch
+
+.PHONY: gates-open-power
+
+gates-open-power:
+	@rm -rf $(GATES_OPEN_DIR)
+	@mkdir -p $(GATES_OPEN_DIR)/src
+	@cp -r rtl tb $(GATES_OPEN_DIR)/src/
+	@patch -s -p1 --forward -d $(GATES_OPEN_DIR)/src --no-backup-if-mismatch < $(GATES_OPEN_PATCH) \
+	    || { echo "FAIL gates_open $(GATES_OPEN_PATCH) does not apply"; exit 1; }
+	@sed -E 's#"(rtl|tb)/#"$(GATES_OPEN_DIR)/src/\1/#' design.json > $(GATES_OPEN_DIR)/design.json
+	$(MAKE) --no-print-directory finish OUT=$(GATES_OPEN_OUT) DESIGN_LIST=$(GATES_OPEN_DIR)/design.json
+	signoff run signoff/ccc_gates_open.toml --only power --out $(BUILD)/signoff/ccc_gates_open
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run, and
