@@ -215,6 +215,10 @@ Other targets:
     make eco-views   hand-off views of release 1.1 (make eco-checks checks them)
     make eco-picture the region of the release 1.1 change
     make signoff-eco the sign-off command on release 1.1 alone
+    make gates-open-power
+                     release 1.2 with its macro gates held open, built under
+                     build/ccc_gates_open and measured by the sign-off power check
+                     (stops in the floorplan for now, run r16g)
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
@@ -241,7 +245,7 @@ each runs, in `tools/README.rst`.
 | `flow/` | Tcl flow: setup, floorplan, grid, scan, placement, clock tree, routing, finish, ECO, views |
 | `scripts/` | own checks of the layout and the bump feed points |
 | `tools/` | tool commands, synthesis script, versions |
-| `signoff/` | sign-off configurations of both releases, locked limits, open items |
+| `signoff/` | sign-off configurations of both releases and of the gates-open power run, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes, BIST programming note |
 | `runs/` | run table, run records, layout pictures |
 
