@@ -606,7 +606,7 @@ mutants-own-bad:
 # point into the copy, so the variant gets stamps of its own.
 GATES_OPEN_DIR   := $(BUILD)/gates_open
 GATES_OPEN_OUT   := $(BUILD)/ccc_gates_open
-GATES_OPEN_PATCH := tests/cases/gate_always_on.patch
+GATES_OPEN_PATCH := tests/cases/gates_open_power.patch
 
 .PHONY: gates-open-power
 
