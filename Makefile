@@ -230,6 +230,36 @@ cell-count:
 	@cat $(REPORTS)/cell_count.rst
 
 # ---------------------------------------------------------------------------
+# Power by group
+# ---------------------------------------------------------------------------
+# POWER_RUN is a sign-off output folder that holds the power check. The bad
+# input is a copy of it whose instance table is cut short by a broken line,
+# and a copy with no instance table at all.
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_BAD := $(BUILD)/power_groups_bad
+
+.PHONY: power-groups power-groups-bad
+
+power-groups:
+	@python3 scripts/power_groups.py $(POWER_RUN)
+
+power-groups-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power $(POWER_BAD)/layout
+	@cp $(POWER_RUN)/report.json $(POWER_BAD)/
+	@ln -s $(abspath $(POWER_RUN))/layout/final.v $(POWER_BAD)/layout/final.v
+	@if python3 scripts/power_groups.py $(POWER_BAD) > $(POWER_BAD)/missing.log 2>&1; then \
+	    echo "$@: the generator passed a folder with no instance table"; exit 1; \
+	fi
+	@grep "^power_groups: .*instances.tsv: .*No such file" $(POWER_BAD)/missing.log
+	@head -1000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@printf 'u_cut\tSDFHx1_ASAP7_75t_L\t0.0\n' >> $(POWER_BAD)/power/instances.tsv
+	@if python3 scripts/power_groups.py $(POWER_BAD) > $(POWER_BAD)/cut.log 2>&1; then \
+	    echo "$@: the generator passed a broken instance table"; exit 1; \
+	fi
+	@grep "^power_groups: .*instances.tsv:1001: unparsed line" $(POWER_BAD)/cut.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # Simulation, protocol models and equivalence
 # ---------------------------------------------------------------------------
 # The kit ships its cell models in RVT only. The RTL's few kit cells are
