@@ -33,7 +33,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count \
-        equiv ci ci-flow check-floorplan check-floorplan-bad signoff clean FORCE
+        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-mbist-power clean FORCE
 
 all: finish
 
@@ -620,6 +620,10 @@ SIGNOFF_FLAGS ?=
 
 signoff: finish views check-floorplan checks
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+
+# Power and static drop in memory BIST, on the layout already in $(OUT)
+signoff-mbist-power:
+	signoff run signoff/$(DESIGN)_mbist_power.toml --only power,ir --out $(BUILD)/signoff/$(DESIGN)_mbist_power
 
 clean:
 	rm -rf $(OUT)
