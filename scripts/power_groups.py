@@ -246,8 +246,8 @@ def main():
     cell_power = figures["power_mw"] - figures["macro_power_mw"]
 
     # Group table
-    print(f"Read from ``{os.path.abspath(folder)}`` (sign-off of {report['name']}):")
-    print(f"{report['run']}.")
+    print(f"Read from ``{os.path.abspath(folder)}``, the sign-off output of {report['name']},")
+    print(f"whose power check reads: {report['run']}.")
     print()
     print(".. table:: Power by group")
     print()
@@ -282,6 +282,10 @@ def main():
 
     # Register groups
     ranked = sorted(registers.items(), key=lambda item: -item[1][1])[:top]
+    print("Registers are grouped by their RTL name, with generate indices folded to")
+    print("``[*]``. A register is gated when a clock gate stands between it and the")
+    print("clock port.")
+    print()
     print(f".. table:: The {len(ranked)} register groups of most power")
     print()
     widths = (56, 6, 14, 10)
