@@ -222,7 +222,7 @@ def main():
             registers[key][1] += total
             gate = gates.get(name)
             registers[key][2].add("free-running" if gate is None and name in gates
-                                  else "gated" if gate else "no clock")
+                                  else "gated" if gate else "unclocked")
         elif HOLD.match(name.replace("/", ".").rsplit(".", 1)[-1]):
             group = "hold-repair cells"
         else:
@@ -282,9 +282,15 @@ def main():
 
     # Register groups
     ranked = sorted(registers.items(), key=lambda item: -item[1][1])[:top]
+    clocking = defaultdict(lambda: [0, 0.0])
+    for bits, total, kinds in registers.values():
+        kind = next(iter(kinds)) if len(kinds) == 1 else "mixed"
+        clocking[kind][0] += bits
+        clocking[kind][1] += total
     print("Registers are grouped by their RTL name, with generate indices folded to")
     print("``[*]``. A register is gated when a clock gate stands between it and the")
-    print("clock port.")
+    print("clock port. In all, " + ", ".join(
+        f"{bits:,} {kind} registers take {total:.3f} mW" for kind, (bits, total) in sorted(clocking.items())) + ".")
     print()
     print(f".. table:: The {len(ranked)} register groups of most power")
     print()
