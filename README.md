@@ -167,8 +167,11 @@ Open and noted:
   them.
 - The macro timing rests on typical-only SRAM views with derates, so the
   macro path slacks are estimates.
-- The macro power at the workload, 106.7 mW from the macro views, is above
-  the 63 mW of the specification's per-macro figures.
+- The macro power at the workload, 106.7 mW, is the 63.0 mW of the
+  specification's per-macro figures, which sign-off adds, and 43.7 mW of
+  the macro views' own Liberty power, which charge 1.345 pJ on every clock
+  edge whether or not a macro is enabled. The static drop is judged at that
+  sum (record r15).
 - Global routing leaves 20 gcell edges over the adjusted capacity (none
   over the physical one) in one column of the band at x = 110 um, beside
   the first context-tag pair. Detailed routing is clean.
@@ -214,6 +217,8 @@ Other targets:
     make eco-views   hand-off views of release 1.1 (make eco-checks checks them)
     make eco-picture the region of the release 1.1 change
     make signoff-eco the sign-off command on release 1.1 alone
+    make signoff-mbist-power  power and static drop of the BIST run on build/ccc
+    make power-groups  power of a sign-off output by cell and register group (POWER_RUN)
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
