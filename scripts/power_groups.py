@@ -65,10 +65,9 @@ def read_report(folder):
             drops[match.group(1)] = (float(value.group(1)), item["status"], item["text"])
         elif match:
             fail(f"{path}: unparsed ir item: {item.get('text')}")
-    clocks = [key[len("period_"):-len("_ns")] for key in report.get("figures", {})
-              if re.match(r"period_\w+_ns$", key) and key != "period_ns"]
+    clocks = [name[len("period/"):] for name in items if name.startswith("period/")]
     if not clocks:
-        fail(f"{path}: no clock periods among the figures")
+        fail(f"{path}: no period items in the power check")
     return {"name": report.get("name"), "power": power, "figures": figures,
             "run": items["total"]["text"], "drops": drops, "clocks": clocks}
 
