@@ -150,3 +150,31 @@ functional side of that mux is not tested. In the testbench only stuck
 cells were injected, one type of macro at a time, so the detection of the
 other fault types rests on the algorithm, and a swap of ``BIST_FAIL`` bits
 between two macros of one type and group would not have been seen there.
+
+7 Power and supply drop
+=======================
+
+The power and static drop of one instance while all four groups run
+together are listed below, at the typical corner. They come from the
+testbench's ``mbist`` run on the routed netlist, counted from the start by
+``test_bist_start`` to ``test_bist_done``, and include the specification's
+macro figures (63.0 mW for all 18 macros), which sign-off adds to the
+macro views' own power.
+
+=========================  ================  ===========
+Figure                     BIST, all groups  Run
+=========================  ================  ===========
+Power (power_mw)           115.1 mW          r15x
+Macros (macro_power_mw)    107.0 mW          r15x
+Static drop on ``VDD``     1.43%             r15x
+Static drop on ``VSS``     1.57%             r15x
+=========================  ================  ===========
+
+Both rails stay within the limit of 2.5% of the supply, so the test
+program can start all four groups at once, from APB or from the pin.
+Should a later layout exceed it, the groups can be started one at a time
+by writing a single bit of ``BIST_CTRL`` (the pin always starts all four).
+Each such start repeats the flush, and the testbench's ``mbist`` run took
+between 6,973 and 7,329 cycles a group with APB polling, about 28,350
+cycles for all four against 6,592 for one start from the pin, which is
+still within the limit of 40,000 cycles for a clean cache.

@@ -378,22 +378,35 @@ no NIC wire may cross it.
 ----------------------
 
 The supply pins (``VDD`` and ``VSS``) are the block's M9 straps. The power
-of one instance is listed below, at the typical corner. The workload
-figures are those of sign-off run r12, from the ``workload`` run of the
-testbench on the routed netlist, with the macros' share as its power check
-gave it. The specification's figures are 4.0 mW for each ``fakeram_256x64``
-and 2.5 mW for each ``fakeram7_256x32``.
+of one instance is listed below, at the typical corner. Sign-off adds the
+specification's figures of 4.0 mW for each ``fakeram_256x64`` and 2.5 mW
+for each ``fakeram7_256x32``, 63.0 mW for all 18, to the macros' own
+Liberty power. The kit's macro views charge 1.345 pJ on every edge of
+``clk`` whether or not the macro is enabled, which is about 2.4 mW a macro
+with its leakage, and 43.7 mW for the 18. The workload figures are those
+of sign-off run r12, from the ``workload`` run of the testbench on the
+routed netlist.
 
-=========================================  ==========  ==========  ===============
-Case                                       Macros      Cells       One instance
-=========================================  ==========  ==========  ===============
-Workload, r12                              106.7 mW    8.3 mW      115.0 mW
-Macros at the specification's figures      63.0 mW     8.3 mW      71.3 mW
-=========================================  ==========  ==========  ===============
+=========================================  ================  ==========  ==========  ===============
+Case                                       Specification's   Macro       Cells       One instance
+                                           macro figures     views
+=========================================  ================  ==========  ==========  ===============
+Workload, r12                              63.0 mW           43.7 mW     8.3 mW      115.0 mW
+BIST of all four groups, r15x              63.0 mW           44.0 mW     8.1 mW      115.1 mW
+=========================================  ================  ==========  ==========  ===============
 
-Two instances therefore take 230.0 mW at the workload, or 142.6 mW with the
-specification's macro figures. During BIST every macro is accessed in
-every cycle, and that power has not been measured.
+Two instances therefore take 230.0 mW at the workload. Without the views'
+own power they would take 142.6 mW.
+
+During BIST every macro of a started group is accessed in every cycle.
+The BIST row is from run r15x (``make signoff-mbist-power``), which counts
+the activity of the testbench's ``mbist`` run while all four groups run
+from ``test_bist_start``, on the release 1.1 layout. Its static drop is
+1.43% on ``VDD`` and 1.57% on ``VSS``, the same as at the workload and
+within the 2.5% of the specification, so the four groups can run together.
+In this layout every macro's clock runs in every cycle, so the macro
+columns hardly change with the mode. A layout that stops idle macro clocks
+changes both rows, and the run named in each row is the one to repeat.
 
 6.2 Bumps and supply drop
 -------------------------
@@ -417,9 +430,9 @@ path. With the bumps as above, the block's own drop is the whole drop
 within the chip. Run r12 read 1.43% on VDD and 1.57% on VSS, which leaves
 the NIC 1.07% on VDD and 0.93% on VSS, about 7.5 mV and 6.5 mV at 0.7 V,
 for the grid between its bumps and the block's straps where its bumps stand
-elsewhere. The block's figures rest on the specification's macro power and
-typical SRAM views, so they are estimates. At the workload's macro power
-the block's share would be larger, and it has not been judged there. An MX
+elsewhere. The drop is judged at the whole power of 6.1, with both the
+specification's macro figures and the views' own power, and it rests on
+typical SRAM views, so the figures are estimates. An MX
 instance needs the bump rows mirrored with it (y becomes 130.68 um less y)
 to keep the same figures.
 
