@@ -157,7 +157,7 @@ between two macros of one type and group would not have been seen there.
 The power and static drop of one instance while all four groups run
 together are listed below, at the typical corner. They come from the
 testbench's ``mbist`` run on the routed netlist, counted from the start by
-``test_bist_start`` to ``test_bist_done``, and include the specification's
+``test_bist_start`` to ``test_bist_done`` (the flush and March C-), and include the specification's
 macro figures (63.0 mW for all 18 macros), which sign-off adds to the
 macro views' own power.
 

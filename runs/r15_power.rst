@@ -116,9 +116,12 @@ routed netlist. The activity is counted from 42,800 ns to 50,500 ns,
 cycles 36,394 to 42,942 of that run, while all four groups run from
 ``test_bist_start``. The bench prints the start of that phase at cycle
 36,366 and 6,592 cycles from the pin to ``test_bist_done``, the same on the
-RTL and on the netlist, so the window holds March C- of all 18 macros and
-leaves out the flush ahead of it and the last few cycles. The one-group
-starts over APB earlier in the run are outside it.
+RTL and on the netlist. The window therefore holds the flush that the
+start makes, about 1,450 cycles, and March C- of all 18 macros, 5,126
+cycles, less 28 cycles at the start and 16 at the end. The one-group
+starts over APB earlier in the run are outside it. A window on March C-
+alone would start at about 44,500 ns; in this layout the macros' power
+does not depend on access, so the flush cycles lower the average by little.
 
 The target was first run with the 1.0 build in ``build/ccc``. It ended in
 SIGNOFF FAIL, because the bench is that of release 1.1 and the 1.0
