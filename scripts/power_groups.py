@@ -245,7 +245,7 @@ def main():
     cell_power = figures["power_mw"] - figures["macro_power_mw"]
 
     # Group table
-    print(f"Read from ``{os.path.abspath(folder)}``, the sign-off output of {report['name']},")
+    print(f"Read from ``{os.path.normpath(folder)}``, the sign-off output of {report['name']},")
     print(f"whose power check reads: {report['run']}.")
     print()
     print(".. table:: Power by group")
