@@ -112,16 +112,13 @@ view power does not change between the workload and BIST.
 ``make signoff-mbist-power`` runs the power and drop checks of
 ``signoff/ccc_mbist_power.toml`` on the layout in ``build/ccc``, in mode
 mbist, with the activity of the testbench's ``mbist`` run (seed 1) on the
-routed netlist. The activity is counted from 42,800 ns to 50,500 ns,
-cycles 36,394 to 42,942 of that run, while all four groups run from
-``test_bist_start``. The bench prints the start of that phase at cycle
-36,366 and 6,592 cycles from the pin to ``test_bist_done``, the same on the
-RTL and on the netlist. The window therefore holds the flush that the
-start makes, about 1,450 cycles, and March C- of all 18 macros, 5,126
-cycles, less 28 cycles at the start and 16 at the end. The one-group
-starts over APB earlier in the run are outside it. A window on March C-
-alone would start at about 44,500 ns; in this layout the macros' power
-does not depend on access, so the flush cycles lower the average by little.
+routed netlist. The bench prints the start of all four groups from
+``test_bist_start`` at cycle 36,366 and 6,592 cycles from the pin to
+``test_bist_done``, the same on the RTL and on the netlist. The flush
+that the start makes takes about the first 1,450 of them, and March C- of
+all 18 macros the last 5,126. The activity is counted from 44,520 ns to
+50,500 ns, cycles 37,857 to 42,942, which is March C- less a few cycles at
+each end. The one-group starts over APB earlier in the run are outside it.
 
 The target was first run with the 1.0 build in ``build/ccc``. It ended in
 SIGNOFF FAIL, because the bench is that of release 1.1 and the 1.0
@@ -136,95 +133,97 @@ netlist returns status 6 where the bench expects 7, as shown below.
 The figures below are therefore from the release 1.1 layout, the 1.0
 layout with four spare cells rewired (run r14), copied into ``build/ccc``.
 At the workload the two layouts differ by 0.0001 mW of power and not at
-all in drop. The run took 21 minutes and ended as shown below.
+all in drop. A first run counted from 42,800 ns, so its window also held
+the flush. The run with the March C- window took 17 minutes and ended as
+shown below.
 
 .. code-block:: text
 
-   PASS  power        4 of 4 items passed, 875 s
-           note: activity is counted from 42800 to 50500 ns of the run's 67787.3
-   PASS  ir           2 of 2 items passed, 1164 s
-   figures: power_mw=115.06
+   PASS  power        4 of 4 items passed, 572 s
+           note: activity is counted from 44520 to 50500 ns of the run's 67787.3
+   PASS  ir           2 of 2 items passed, 743 s
+   figures: power_mw=115.53
    SIGNOFF PARTIAL ccc_mbist_power (not signed off): 2 passed; not run: lock, design, ...
 
 The drop items read as follows.
 
 .. code-block:: text
 
-   drop/VDD  1.4293 % (at most 2.5), 10 mV at u_mem_array.u_ctx_tag3.g_macro.u_sram.u_macro (138.424, 107.568)
-   drop/VSS  1.5691 % (at most 2.5), 11 mV at u_mem_array.u_ctx_tag1.g_macro.u_sram.u_macro (110.722, 107.184)
+   drop/VDD  1.4309 % (at most 2.5), 10 mV at u_mem_array.u_ctx_tag3.g_macro.u_sram.u_macro (138.424, 107.568)
+   drop/VSS  1.5724 % (at most 2.5), 11 mV at u_mem_array.u_ctx_tag1.g_macro.u_sram.u_macro (110.722, 107.184)
 
 The tables below were made with ``make power-groups
 POWER_RUN=build/signoff/ccc_mbist_power`` from that output, and are its
 output as printed.
 
-Read from ``/work/wt-mbist-power/build/signoff/ccc_mbist_power``, the sign-off output of ccc_mbist_power,
-whose power check reads: 115.1 mW on the run test=mbist,seed=1, mode mbist, corner TT.
+Read from ``build/signoff/ccc_mbist_power``, the sign-off output of ccc_mbist_power,
+whose power check reads: 115.5 mW on the run test=mbist,seed=1, mode mbist, corner TT.
 
 .. table:: Power by group
 
    ========================================  =========  ============  ============  ============  ============
    Group                                     Cells      Internal      Switching     Leakage       Total mW
    ========================================  =========  ============  ============  ============  ============
-   clock network                             1,466      0.937         1.365         0.007         2.308
-   sequential                                14,780     3.206         0.102         0.047         3.355
-   combinational                             34,686     0.714         1.202         0.057         1.974
-   hold-repair cells                         3,675      0.124         0.338         0.001         0.464
+   clock network                             1,466      0.918         1.338         0.007         2.263
+   sequential                                14,780     3.178         0.117         0.047         3.343
+   combinational                             34,686     0.841         1.396         0.058         2.295
+   hold-repair cells                         3,675      0.148         0.418         0.001         0.568
    physical (tap, fill, decap)               79,368     0.000         0.000         0.000         0.000
-   macro views                               18         41.309        0.333         2.320         43.962
+   macro views                               18         41.334        0.407         2.320         44.061
    macro figures added by the configuration                                                       63.000
-   total (power_mw)                                                                               115.063
-   macros (macro_power_mw)                                                                        106.962
-   cell power (power_mw - macro_power_mw)                                                         8.101
+   total (power_mw)                                                                               115.530
+   macros (macro_power_mw)                                                                        107.061
+   cell power (power_mw - macro_power_mw)                                                         8.469
    ========================================  =========  ============  ============  ============  ============
 
-The sign-off figures of the same run are clock_power_mw 2.310, sequential_power_mw 3.355 and combinational_power_mw 2.436.
+The sign-off figures of the same run are clock_power_mw 2.265, sequential_power_mw 3.343 and combinational_power_mw 2.862.
 Static drop at this power: VDD 1.43% (pass), VSS 1.57% (pass).
 
 Registers are grouped by their RTL name, with generate indices folded to
 ``[*]``. A register is gated when a clock gate stands between it and the
-clock port. In all, 2,239 free-running registers take 2.407 mW, 12,494 gated registers take 0.946 mW, 47 mixed registers take 0.002 mW.
+clock port. In all, 2,239 free-running registers take 2.407 mW, 12,494 gated registers take 0.933 mW, 47 mixed registers take 0.002 mW.
 
 .. table:: The 15 register groups of most power
 
    ========================================================  ======  ==============  ==========
    Register group                                            Bits    Clock           mW
    ========================================================  ======  ==============  ==========
-   ``u_inflight.g_entry[*].same_q``                          1,024   free-running    1.093
+   ``u_inflight.g_entry[*].same_q``                          1,024   free-running    1.094
    ``u_inflight.g_entry[*].state_q``                         96      free-running    0.102
    ``u_miss.g_fill[*].id_q``                                 96      free-running    0.102
-   ``u_ctx_tags.wdata_q``                                    128     gated           0.071
+   ``u_ctx_tags.wdata_q``                                    128     gated           0.069
    ``u_inflight.g_entry[*].fill_buf_q``                      64      free-running    0.068
    ``u_inflight.g_entry[*].force_q``                         64      free-running    0.068
    ``u_issue.walk_tags``                                     64      free-running    0.068
-   ``u_miss.g_evict[*].conn_q``                              48      free-running    0.050
+   ``u_miss.g_evict[*].conn_q``                              48      free-running    0.051
    ``u_miss.araddr_q``                                       36      free-running    0.044
    ``u_miss.awaddr_q``                                       36      free-running    0.044
-   ``u_stag.tag_wdata_q``                                    64      gated           0.035
+   ``u_stag.tag_wdata_q``                                    64      gated           0.034
    ``u_inflight.g_entry[*].valid_q``                         32      free-running    0.034
    ``u_inflight.g_entry[*].retry_q``                         32      free-running    0.034
    ``u_inflight.g_entry[*].flush_q``                         32      free-running    0.034
-   ``u_inflight.rotate_mask``                                32      free-running    0.034
+   ``u_inflight.candidate_hot``                              32      free-running    0.034
    ========================================================  ======  ==============  ==========
 
-The workload and BIST are compared below.
+The workload and both BIST windows are compared below.
 
-====================  ===============  ===============
-Figure                Workload, r12    BIST, r15x
-====================  ===============  ===============
-power_mw              114.99           115.06
-macro_power_mw        106.70           106.96
-Cell power            8.29             8.10
-Drop on VDD           1.43%            1.43%
-Drop on VSS           1.57%            1.57%
-====================  ===============  ===============
+====================  ===============  ================  ===============
+Figure                Workload, r12    Flush and March   March C-, r15x
+====================  ===============  ================  ===============
+power_mw              114.99           115.06            115.53
+macro_power_mw        106.70           106.96            107.06
+Cell power            8.29             8.10              8.47
+Drop on VDD           1.43%            1.43%             1.43%
+Drop on VSS           1.57%            1.57%             1.57%
+====================  ===============  ================  ===============
 
 BIST of all four groups at once stays within the specification's 2.5% on
 both rails, with 1.07% left on VDD and 0.93% on VSS. The drop hardly moves
 because it is set by the macros: the 63.0 mW that sign-off adds is the
 same in every mode, and the views charge their clock edges in every cycle
-whether a macro is accessed or not. March C- adds only 0.27 mW of pin
-power in the views, and the cells take 0.19 mW less than at the workload.
-The worst point of each rail is at the same macro in both runs.
+whether a macro is accessed or not. March C- adds 0.37 mW of pin power in
+the views and 0.18 mW in the cells over the workload. The worst point of
+each rail is at the same macro in every run.
 
 4 Not checked
 =============
@@ -236,5 +235,7 @@ will change the view power of both runs, so these figures must be read
 again on its layout with the same targets. The window was set from the
 cycle numbers of the bench log and must be checked against the log of any
 later run (``activity/run.log`` of the output). The drop of a single group
-over APB was not measured, since all groups together pass. Glitch power is
+over APB was not measured, since all groups together pass. The
+figures of the first window were read from its output alone and are not
+kept in the project. Glitch power is
 not counted.

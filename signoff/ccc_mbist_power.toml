@@ -15,9 +15,11 @@ gds   = "build/ccc/6_final.gds"
 [power]
 mode     = "mbist"
 workload = "test=mbist,seed=1"
-# The window is the start of every group from test_bist_start, flush and
-# March C-, cycles 36,366 to 42,958 of the run at 1.176 ns a cycle, less a
-# few cycles at each end. The bench prints the cycle of each phase, so check these two
-# times against its log after any change to the run or to the BIST.
-from_ns  = 42800
+# The window is March C- of all four groups after their start from
+# test_bist_start. The bench prints the start at cycle 36,366 and done
+# 6,592 cycles later, and March C- is the last 5,126 of them, so it runs
+# from about cycle 37,832 to 42,958 at 1.176 ns a cycle. The window keeps a
+# few cycles inside both ends. Check it against the bench log after any
+# change to the run or to the BIST.
+from_ns  = 44520
 to_ns    = 50500
