@@ -156,16 +156,16 @@ between two macros of one type and group would not have been seen there.
 
 The power and static drop of one instance while all four groups run
 together are listed below, at the typical corner. They come from the
-testbench's ``mbist`` run on the routed netlist, counted from the start by
-``test_bist_start`` to ``test_bist_done`` (the flush and March C-), and include the specification's
-macro figures (63.0 mW for all 18 macros), which sign-off adds to the
-macro views' own power.
+testbench's ``mbist`` run on the routed netlist, counted over the 5,126
+cycles of March C- after a start by ``test_bist_start``, and include the
+specification's macro figures (63.0 mW for all 18 macros), which sign-off
+adds to the macro views' own power.
 
 =========================  ================  ===========
 Figure                     BIST, all groups  Run
 =========================  ================  ===========
-Power (power_mw)           115.1 mW          r15x
-Macros (macro_power_mw)    107.0 mW          r15x
+Power (power_mw)           115.5 mW          r15x
+Macros (macro_power_mw)    107.1 mW          r15x
 Static drop on ``VDD``     1.43%             r15x
 Static drop on ``VSS``     1.57%             r15x
 =========================  ================  ===========
