@@ -33,7 +33,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace \
-        equiv ci ci-flow check-floorplan check-floorplan-bad signoff clean FORCE
+        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-mbist-power clean FORCE
 
 all: finish
 
@@ -243,6 +243,36 @@ hold-trace:
 	done
 	python3 scripts/hold_trace.py $(HOLD_TRACE_BUILD)/reports/hold_trace > $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
 	@cat $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
+
+# ---------------------------------------------------------------------------
+# Power by group
+# ---------------------------------------------------------------------------
+# POWER_RUN is a sign-off output folder that holds the power check. The bad
+# input is a copy of it whose instance table is cut short by a broken line,
+# and a copy with no instance table at all.
+POWER_RUN ?= $(BUILD)/signoff/$(DESIGN)
+POWER_BAD := $(BUILD)/power_groups_bad
+
+.PHONY: power-groups power-groups-bad
+
+power-groups:
+	@python3 scripts/power_groups.py $(POWER_RUN)
+
+power-groups-bad:
+	@rm -rf $(POWER_BAD) && mkdir -p $(POWER_BAD)/power $(POWER_BAD)/layout
+	@cp $(POWER_RUN)/report.json $(POWER_BAD)/
+	@ln -s $(abspath $(POWER_RUN))/layout/final.v $(POWER_BAD)/layout/final.v
+	@if python3 scripts/power_groups.py $(POWER_BAD) > $(POWER_BAD)/missing.log 2>&1; then \
+	    echo "$@: the generator passed a folder with no instance table"; exit 1; \
+	fi
+	@grep "^power_groups: .*instances.tsv: .*No such file" $(POWER_BAD)/missing.log
+	@head -1000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	@printf 'u_cut\tSDFHx1_ASAP7_75t_L\t0.0\n' >> $(POWER_BAD)/power/instances.tsv
+	@if python3 scripts/power_groups.py $(POWER_BAD) > $(POWER_BAD)/cut.log 2>&1; then \
+	    echo "$@: the generator passed a broken instance table"; exit 1; \
+	fi
+	@grep "^power_groups: .*instances.tsv:1001: unparsed line" $(POWER_BAD)/cut.log
+	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
 # Simulation, protocol models and equivalence
@@ -637,6 +667,10 @@ signoff: finish views check-floorplan
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# Power and static drop in memory BIST, on the layout already in $(OUT)
+signoff-mbist-power:
+	signoff run signoff/$(DESIGN)_mbist_power.toml --only power,ir --out $(BUILD)/signoff/$(DESIGN)_mbist_power
 
 clean:
 	rm -rf $(OUT)
