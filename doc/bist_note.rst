@@ -164,10 +164,10 @@ adds to the macro views' own power.
 =========================  ================  ===========
 Figure                     BIST, all groups  Run
 =========================  ================  ===========
-Power (power_mw)           115.5 mW          r15x
-Macros (macro_power_mw)    107.1 mW          r15x
-Static drop on ``VDD``     1.43%             r15x
-Static drop on ``VSS``     1.57%             r15x
+Power (power_mw)           115.5 mW          r15
+Macros (macro_power_mw)    107.1 mW          r15
+Static drop on ``VDD``     1.43%             r15
+Static drop on ``VSS``     1.57%             r15
 =========================  ================  ===========
 
 Both rails stay within the limit of 2.5% of the supply, so the test

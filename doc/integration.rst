@@ -397,14 +397,14 @@ Case                                       Specification's   Macro       Cells  
                                            macro figures     views
 =========================================  ================  ==========  ==========  ===============
 Workload, r12                              63.0 mW           43.7 mW     8.3 mW      115.0 mW
-BIST of all four groups, r15x              63.0 mW           44.1 mW     8.5 mW      115.5 mW
+BIST of all four groups, r15              63.0 mW           44.1 mW     8.5 mW      115.5 mW
 =========================================  ================  ==========  ==========  ===============
 
 Two instances therefore take 230.0 mW at the workload. Without the views'
 own power they would take 142.6 mW.
 
 During BIST every macro of a started group is accessed in every cycle.
-The BIST row is from run r15x (``make signoff-mbist-power``), which counts
+The BIST row is from run r15 (``make signoff-mbist-power``), which counts
 the activity of the testbench's ``mbist`` run during March C- of all four
 groups started from ``test_bist_start``, on the release 1.1 layout. Its static drop is
 1.43% on ``VDD`` and 1.57% on ``VSS``, the same as at the workload and

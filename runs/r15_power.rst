@@ -3,10 +3,10 @@
 .. ===========================================================================
 
 ===========================================================
-Run r15x: power by group, and power and drop in memory BIST
+Run r15: power by group, and power and drop in memory BIST
 ===========================================================
 
-Run r15x reads the power of the release 1.0 layout by cell group, shows
+Run r15 reads the power of the release 1.0 layout by cell group, shows
 where the macro power of the sign-off figures comes from, and measures the
 power and static drop while all four BIST groups run together.
 
@@ -208,7 +208,7 @@ clock port. In all, 2,239 free-running registers take 2.407 mW, 12,494 gated reg
 The workload and both BIST windows are compared below.
 
 ====================  ===============  ================  ===============
-Figure                Workload, r12    Flush and March   March C-, r15x
+Figure                Workload, r12    Flush and March   March C-, r15
 ====================  ===============  ================  ===============
 power_mw              114.99           115.06            115.53
 macro_power_mw        106.70           106.96            107.06

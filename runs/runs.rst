@@ -53,7 +53,7 @@ its cell counts include. Run r12 is the release sign-off of all these
 changes together, from a clean checkout. The timing models of its views
 under the sign-off derates are recorded in r13_views_derate. Record
 r15_power splits the power of r12 by cell group and gives the power and
-drop of the release 1.1 layout while every BIST group runs (run r15x). Area is the standard-cell area without the 10,534 um2 of macros.
+drop of the release 1.1 layout while every BIST group runs (run r15). Area is the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
 
