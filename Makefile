@@ -329,7 +329,7 @@ check-floorplan-bad: $(OUT)/3_place.odb
 # They judge the databases as built and never start a flow stage, so a
 # missing database fails them. Each has a bad input that it must fail.
 CHECKS     := check-scan-shift check-reset-sim check-macro-slack check-slvt check-clock-latency \
-              check-views-lef check-views-sdc check-timing-model
+              check-views-lef check-views-sdc check-timing-model check-abstract-pins
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
 .PHONY: checks $(CHECKS) $(CHECKS_BAD)
@@ -477,6 +477,23 @@ check-views-lef-bad:
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
 	@grep "^FAIL views_lef .*pin desc_data\[0\] shapes differ" $(LOGS)/check_views_lef_bad.log
+	@echo "$@: failed as expected"
+
+# The abstract's outline and pins against those of release 1.0, whose
+# table scripts/abstract_pins.py wrote from the r12 views
+ABSTRACT_PINS_REF := runs/abstract_pins_r12.txt
+
+check-abstract-pins:
+	@python3 scripts/abstract_pins.py $(VIEW_DIR)/$(DESIGN).lef $(ABSTRACT_PINS_REF)
+
+# One pin moved by a track
+check-abstract-pins-bad:
+	@mkdir -p $(CHECK_DIR) $(LOGS)
+	@python3 tests/cases/views_lef_bad.py $(VIEW_DIR)/$(DESIGN).lef $(CHECK_DIR)/abstract_pins_bad.lef
+	@if python3 scripts/abstract_pins.py $(CHECK_DIR)/abstract_pins_bad.lef $(ABSTRACT_PINS_REF) > $(LOGS)/check_abstract_pins_bad.log; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL abstract_pins " $(LOGS)/check_abstract_pins_bad.log
 	@echo "$@: failed as expected"
 
 # Each mode's SDC read alone against the views' netlist, as one shell
