@@ -277,6 +277,19 @@ held to the bounds of SS in setup and of FF in hold. The record of run r13
 gives the figures at SS and FF, and that of the release run r17 gives them
 at every corner.
 
+In release 1.2 one port misses that comparison. The setup arc of
+``res_ready`` is 17.55 ps optimistic at SS (10.89 ps at TT) in both modes,
+against a bound of 17.5 ps. Its worst path runs through the full adders of
+the credit counter, whose sum output the kit's Liberty times from the carry
+output (``FAx1``, ``CON`` to ``SN``). The model writer follows no arc from
+one output of a cell to another, and flat timing with those arcs disabled
+gives the model's slack exactly. The NIC should take the ``res_ready``
+setup arc as 17.6 ps longer at SS and 10.9 ps longer at TT than the model
+states. Inside the block that path has 158.8 ps of setup slack at SS
+with its 470 ps input budget (the layout's own timing on the extracted
+parasitics of the release layout), and no other port differs by more than
+0.01 ps on the optimistic side.
+
 The models do not hold the bound of one ``clk`` period on ``rst_n`` and
 ``presetn`` in function mode, which ignores clock latency, and their arcs
 for these two pins differ there from flat timing by up to 260 ps. The NIC
@@ -386,32 +399,36 @@ The supply pins (``VDD`` and ``VSS``) are the block's M9 straps. The power
 of one instance is listed below, at the typical corner. Sign-off adds the
 specification's figures of 4.0 mW for each ``fakeram_256x64`` and 2.5 mW
 for each ``fakeram7_256x32``, 63.0 mW for all 18, to the macros' own
-Liberty power. The kit's macro views charge 1.345 pJ on every edge of
-``clk`` whether or not the macro is enabled, which is about 2.4 mW a macro
-with its leakage, and 43.7 mW for the 18. The workload figures are those
-of sign-off run r12, from the ``workload`` run of the testbench on the
-routed netlist.
+Liberty power. The kit's macro views charge 1.345 pJ on every edge of the
+macro's clock pin whether or not the macro is enabled, which is about 2.4
+mW a macro with its leakage when the clock runs in every cycle. From
+release 1.2 each macro's clock stops in cycles without an access, so the
+views' share falls with the access rate. The workload figures are those of
+sign-off, from the ``workload`` run of the testbench on the routed netlist.
 
 =========================================  ================  ==========  ==========  ===============
 Case                                       Specification's   Macro       Cells       One instance
                                            macro figures     views
 =========================================  ================  ==========  ==========  ===============
-Workload, r12                              63.0 mW           43.7 mW     8.3 mW      115.0 mW
-BIST of all four groups, r15              63.0 mW           44.1 mW     8.5 mW      115.5 mW
+Release 1.0 and 1.1, workload, r12         63.0 mW           43.7 mW     8.3 mW      115.0 mW
+Release 1.1, BIST of all four groups, r15  63.0 mW           44.1 mW     8.5 mW      115.5 mW
+Release 1.2, workload, r17                 63.0 mW           @V12@ mW     @C12@ mW      @P12@ mW
+Release 1.2, BIST of all four groups, r17  63.0 mW           @VB12@ mW     @CB12@ mW      @PB12@ mW
 =========================================  ================  ==========  ==========  ===============
 
-Two instances therefore take 230.0 mW at the workload. Without the views'
-own power they would take 142.6 mW.
+Two instances of release 1.2 therefore take @P12X2@ mW at the workload.
+The part of the views' power that idle macros no longer draw rests on views
+that charge access energy on idle edges, which a compiled SRAM does not,
+so that part of the saving is an estimate; the physical part is each macro
+clock pin's charge (25 fF) and the wire from its gate, about 0.19 mW for
+all 18 (specification, section 12.4).
 
-During BIST every macro of a started group is accessed in every cycle.
-The BIST row is from run r15 (``make signoff-mbist-power``), which counts
-the activity of the testbench's ``mbist`` run during March C- of all four
-groups started from ``test_bist_start``, on the release 1.1 layout. Its static drop is
-1.43% on ``VDD`` and 1.57% on ``VSS``, the same as at the workload and
-within the 2.5% of the specification, so the four groups can run together.
-In this layout every macro's clock runs in every cycle, so the macro
-columns hardly change with the mode. A layout that stops idle macro clocks
-changes both rows, and the run named in each row is the one to repeat.
+During BIST every macro of a started group is accessed in every cycle, so
+its clock runs in every cycle as before. The BIST rows are from ``make
+signoff-mbist-power``, which counts the activity of the testbench's
+``mbist`` run during March C- of all four groups started from
+``test_bist_start``. On release 1.2 its static drop is @IRB12@, within the
+2.5% of the specification, so the four groups can run together.
 
 6.2 Bumps and supply drop
 -------------------------
@@ -432,8 +449,8 @@ VSS     37.5, 87.5, 137.5, 187.5, 237.5     37.5, 87.5          10
 The limit of 2.5% of the supply holds for each rail from the bump to the
 cell, and the drops of the NIC's grid and of the block's grid add on that
 path. With the bumps as above, the block's own drop is the whole drop
-within the chip. Run r12 read 1.43% on VDD and 1.57% on VSS, which leaves
-the NIC 1.07% on VDD and 0.93% on VSS, about 7.5 mV and 6.5 mV at 0.7 V,
+within the chip. Run r17 read @IR12@ in release 1.2 (1.43% and 1.57% in
+run r12 for release 1.0), which leaves the NIC @IRLEFT@,
 for the grid between its bumps and the block's straps where its bumps stand
 elsewhere. The drop is judged at the whole power of 6.1, with both the
 specification's macro figures and the views' own power, and it rests on

@@ -1085,8 +1085,9 @@ Mode         ``scan_en``  Macro gate                             Same-flag gate
 In ``mbist`` every March C- operation has the chip enable, so the gates
 remove no BIST cycle and the count of section 14.6 is unchanged. The
 ``mbist`` run printed 6,590 cycles at seed 1 in the simulator both with
-the gates and with the macro gates held open (run r15x). The sign-off
-bench check gives (run r15x).
+the gates and with the macro gates held open (run r16). The sign-off
+bench check, which runs the bench in Verilator, gives @MBIST@ cycles (run
+r17), as in release 1.0.
 
 A stopped macro gets no edge and holds the read data of its last access.
 The macros' own models make their read data unknown after an edge without
@@ -1125,7 +1126,13 @@ The macro gate's enable is the macro's chip enable, and for the data ways
 that follows the tag compare in the same cycle (section 14.2), as does the
 dirty-bit write of the tag ways. The tag path therefore ends at the gate's
 enable pin, whose clock arrives earlier than the macro's by the gate's own
-delay. The routed slack of these enables is (run r15x).
+delay. The routed setup slack of these enables at SS is at worst 228.9 ps
+(``make check-macro-slack``, run r17). The worst of them comes from the
+segment's connection register through the tag compare; the paths that
+start at a tag macro's read have at least 344.3 ps. An enable known a
+cycle earlier, from a register alone, as the STag tag gates have, shows
+728.4 ps or more, so the exact enable stands and no earlier one was
+needed.
 
 The power saved rests on two parts of different standing. The physical
 part is the charge of each macro's clock pin (25 fF) and of the short wire
@@ -1145,9 +1152,11 @@ The power figures are listed below.
 ===============================  ==========  ======================================
 Figure                           Value       Basis
 ===============================  ==========  ======================================
-Cell power at the workload, TT   (run r15x)  release 1.1: 8.3 mW, run r12
-Macro power at the workload, TT  (run r15x)  macro views, estimate
-Macro gates held open            (run r15x)  ``gate_always_on`` patch, estimate
+Cell power at the workload, TT   @C12@ mW    run r17; release 1.1: 8.3 mW, run r12
+Macro power at the workload, TT  @M12@ mW    run r17: 63.0 mW of per-macro figures
+                                             and the views' own, an estimate
+Power with macro gates open      @GO@ mW     run r16g, ``make gates-open-power``;
+                                             estimate
 ===============================  ==========  ======================================
 
 13 Floorplan
@@ -1903,7 +1912,8 @@ BIST start to done            about 6,200 to 15,500 cycles    computed, 6,592
 Macro power                   63 mW                           figures of the
                                                               specification
 Cell power                    8.3 mW at the workload, TT      measured, run r12
-Release 1.2 power saving      (run r15x)                      estimate for the
+Release 1.2 power             @P12@ mW at the workload, TT    measured, run r17;
+                              (cells @C12@ mW)                estimate for the
                                                               macros, section 12.4
 Scan shift simulation         ``make check-scan-shift``       passes, run r12
 Four-state reset simulation   ``make check-reset-sim``        passes, run r12
