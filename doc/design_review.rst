@@ -97,13 +97,13 @@ R11  A fill whose read response     minor    Nothing is installed and the    ``f
 R12  APB ports had 40% of the       minor    APB ports keep 45% in every     Shift and capture constraints,   passes
      period in shift mode, against           mode (section 9).               sign-off constraint check.
      45% in the limits.
-R13  Macro clock pins of 25 fF on   serious  Each facing pair has its own    Clock tree report and sign-off   passes
+R13  Macro clock pins of 25 fF on   serious  Each facing pair had its own    Clock tree report and sign-off   passes
      register-tree leaves raised             clock buffer at the clock end   clock check. Open until the
      leaf slew from about 49 ps to           of its channel, with no port    tree is built.
-     99 ps at the typical corner,            register on its branch
-     over the 60 ps limit, and               (section 12.3).
-     delayed the port registers
-     there.
+     99 ps at the typical corner,            register on its branch; from
+     over the 60 ps limit, and               release 1.2 each macro's own
+     delayed the port registers              clock gate drives its pin
+     there.                                  (section 12.3).
 R14  The macro pin side was stated  minor    Both rows stand R0 and MY with  Placed and routed timing of the  passes
      wrongly, and pins about 40 um           the tag read data and data      macro paths with 60 ps of
      from the band had no wire in            enables facing the band, and    slack. Open until routing.
@@ -144,9 +144,9 @@ S6   Scan capture clocks both       serious  A fourth timing mode,           Tim
      timing mode timed the paths             on ``clk`` at 10 ns, timed for  flow and at sign-off. Open
      between them, so their hold             setup and hold at both corners  until routed timing.
      misses went unseen.                     (section 9).
-G1   The macro clock gate of        serious  The gate is the x4 cell placed  Routed setup slack at the        open
+G1   The macro clock gate of        serious  The gate is the x4 cell placed  Routed setup slack at the        passes
      release 1.2 takes the chip              beside the macro's clock pin,   macro gate enables in ``func``
-     enable, which for the data              and the tag path ends at its    and ``mbist`` at SS, run r15x.
+     enable, which for the data              and the tag path ends at its    and ``mbist`` at SS, run r17.
      ways and the tag dirty-bit              enable (sections 12.4 and
      write follows the tag compare           14.2).
      in the same cycle. The gate
@@ -268,4 +268,8 @@ R14    routed setup slack of 187.3 ps at the macro pins
        (``make check-macro-slack``, an estimate on typical-only SRAM views)
 S6     routed setup and hold in ``capture`` at SS, TT and FF (slack, 90 of
        90, hold +3.9 ps)
+G1     routed setup slack of the macro gate enables at SS, 228.9 ps at
+       worst, 344.3 ps on the paths from a tag macro's read (``make
+       check-macro-slack``, run r17); sign-off slack in ``func`` and
+       ``mbist`` at SS, TT and FF (run r17)
 =====  ====================================================================

@@ -107,10 +107,71 @@ The cells that each layout stage adds are listed below for r17, from
 ## Status
 
 Closed:
-@CLOSED@
+- The RTL of every unit, the reference model and the self-checking
+  testbench (12 runs, the coverage and mutant figures above). The two
+  surviving sign-off mutants of release 1.0 are judged equivalent by
+  reading the RTL (specification, section 15.2); neither is proved.
+- The Murphi models of the miss protocol and the pipeline (`make model`).
+- RTL freeze at commit `0187224`, with the outline fixed there, and the
+  changes after it, each with its reason in the specification's freeze
+  note: the removal of 250 constant or twice-loaded registers (run r08),
+  the write back under a corrected tag (case S4), the wrap status of
+  release 1.1, and the clock gates of release 1.2.
+- Constraints for func, shift, mbist and capture, the layout flow to GDS
+  with a designed pin plan, spare cells, scan chains ordered by clock leaf,
+  macro clocks ahead of the registers, and the ECO stage.
+- Hand-off views of release 1.2 with every view check (run r17); the SS,
+  TT and FF timing models compared with derated flat timing, with the one
+  miss below; the integration notes and the BIST programming note.
+- Release 1.2: the macro and same-flag clock gates, their specification
+  (sections 12.3 and 12.4), eleven own mutants of the changed lines (`make
+  mutants-own`), power by group before and after (runs r15 and r17), the
+  hold repair traced (run r15) and reduced to 1,288 cells (run r16), the
+  power and drop of MBIST (`make signoff-mbist-power`), the power with the
+  macro gates held open (run r16g), and its whole sign-off with the
+  release bars and its record in `runs/signoff.csv` (run r17).
+- Releases 1.0 (run r12) and 1.1 (run r14), each signed off from its own
+  commit.
 
 Open and noted:
-@OPEN@
+- Nothing is open in `signoff/pending`.
+- `make check-timing-model` fails on one port: the model's setup arc of
+  `res_ready` is 17.55 ps optimistic at SS (bound 17.5 ps; 10.89 ps at
+  TT). Its worst path runs through the credit counter's full adders, whose
+  sum the kit's Liberty times from the carry output (`FAx1`, `CON` to
+  `SN`), and the model writer follows no arc from one output of a cell to
+  another: flat timing with those arcs disabled gives the model's slack
+  exactly. The integration notes (section 3.3) give the NIC the amount.
+  `make signoff` lists the miss and still runs the sign-off command.
+- Macro gates: of the eleven own mutants, three more are judged
+  equivalent and stay out of the list (`tests/cases/mutants_survivors.rst`):
+  the same-flag gate without its reset or own-release term, and the macro
+  gate's test enable tied low, which the bench cannot see since it never
+  shifts scan. None is proved. The gate held open is equivalent in
+  function and shows only in power (@GO@ mW against @P12@ mW, run r16g).
+- The part of the macro power saving that rests on the views' charge on
+  idle clock edges is an estimate: a compiled SRAM draws no access energy
+  on an edge without a chip enable. The physical part is about 0.19 mW
+  (specification, section 12.4).
+- Setup after the clock tree reads -333.6 ps at SS (release 1.0: -142.5
+  ps), on the enables of the same-flag gates, which the tree reaches about
+  110 ps before the registers; the repair closes it with 2,055 setup
+  cells. Placed setup is -251.1 ps (run r16).
+- The scan lockup rule compares latencies without derates; run r15 found
+  225 repaired links whose derated FF skew exceeds 30 ps. The scan links
+  carry 150 hold cells.
+- The wrap flop is on no scan chain (specification, section 11.2).
+- The macro timing rests on typical-only SRAM views with derates, so the
+  macro path slacks are estimates. Macro power is the specification's 63.0
+  mW, which sign-off adds, plus the views' own Liberty power; the static
+  drop is judged at that sum, with both figures.
+- Global routing leaves 17 gcell edges over the adjusted capacity (none
+  over the physical one). Detailed routing is clean.
+- The stock DRC markers are not judged by the sign-off command and were
+  not read.
+- The timing models carry the derates, so the NIC must time the two
+  instances with a derate of 1.0 on them (integration notes, section
+  3.3).
 
 ## Use
 
@@ -121,10 +182,9 @@ The test command, which `.ci/run` calls, is:
 It synthesizes and places the block, checks the floorplan and scan targets
 (and that the check fails on a bad layout), runs the early sign-off on the
 placed design, proves the placed netlist equal to the RTL, and runs the
-testbench with coverage and mutants. It then runs the bench of release
-1.1, its wrap cases on the 1.0 RTL and the mutants of the change. On a
-clean clone of commit `cd080f0` with an empty HOME it took 13.0 minutes
-(20.8 minutes on `10ef6e5` with a sign-off running beside it).
+testbench with coverage and mutants. It then runs the project's own
+mutants of the lines that releases 1.1 and 1.2 changed, and their bad
+input. @CITIME@
 
 Other targets:
 
@@ -140,11 +200,8 @@ Other targets:
                      applies the release bars)
     make cell-count  cells added at each layout stage, by class
     make eco         a scripted change on the routed database (ECO_SCRIPT, ECO_METAL_ONLY)
-    make eco-sim     every bench run on the sources of release 1.1
-    make eco-layout  release 1.1 on the 1.0 database, under build/ccc_eco
-    make eco-views   hand-off views of release 1.1 (make eco-checks checks them)
-    make eco-picture the region of the release 1.1 change
-    make signoff-eco the sign-off command on release 1.1 alone
+    make mutants-own the project's mutants of chosen lines (tests/cases/mutants)
+    make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
                      release 1.2 with its macro gates held open, built under
                      build/ccc_gates_open and measured by the sign-off power check
@@ -169,14 +226,13 @@ each runs, in `tools/README.rst`.
 |---|---|
 | `rtl/` | Verilog, one module per file |
 | `tb/` | testbench, reference model, AXI slave model, macro models |
-| `eco/` | release 1.1: RTL and bench patches, design list, ECO scripts |
-| `tests/` | gate-level harnesses of the own checks and their bad inputs |
+| `tests/` | gate-level harnesses of the own checks, their bad inputs, own mutants and measurement patches |
 | `model/` | Murphi models of the protocol and the pipeline |
 | `constraints/` | SDC by mode |
 | `flow/` | Tcl flow: setup, floorplan, grid, scan, placement, clock tree, routing, finish, ECO, views |
 | `scripts/` | own checks of the layout and the bump feed points |
 | `tools/` | tool commands, synthesis script, versions |
-| `signoff/` | sign-off configurations of both releases and of the gates-open power run, locked limits, open items |
+| `signoff/` | sign-off configuration of the block, of the BIST power run and of the gates-open power run, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes, BIST programming note |
 | `runs/` | run table, run records, layout pictures |
 
@@ -192,5 +248,6 @@ each runs, in `tools/README.rst`.
 | Protocol models | `doc/spec_model.rst`, `model/` |
 | Run table, run records and pictures | `runs/runs.rst`, `runs/r*.rst`, `runs/*.png` |
 | Sign-off record | `runs/signoff.csv` |
-| Hand-off views | `make views` and `make eco-views`, written to `build/ccc/views/` and `build/ccc_eco/views/` |
-| Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, `signoff/ccc_eco.toml` |
+| Hand-off views | `make views`, written to `build/ccc/views/` |
+| Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
+| Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
