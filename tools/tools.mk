@@ -17,7 +17,8 @@ SYNTH_RUN     = gatesyn tools/synth.tcl
 # Layout: laypnr, which takes OpenROAD's commands
 # ---------------------------------------------------------------------------
 ROUTER_VERSION = laypnr -version
-ROUTER_RUN     = laypnr -no_splash -exit -threads $(ROUTER_THREADS)
+ROUTER_HOOKS   = tools/router_hooks.tcl
+ROUTER_RUN     = ROUTER_HOOKS=$(ROUTER_HOOKS) laypnr -no_splash -exit -threads $(ROUTER_THREADS)
 
 # ---------------------------------------------------------------------------
 # Simulation: poppy
