@@ -30,7 +30,7 @@ endif
 MODELS := $(sort $(wildcard tb/models/*.v))
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(CONSTRAINTS)
+SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace \
         equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-mbist-power clean FORCE

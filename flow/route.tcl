@@ -28,7 +28,7 @@ report_stage 5_global
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin_route -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin_route {*}[hold_repair_options]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
 check_placement -verbose

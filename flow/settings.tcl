@@ -151,7 +151,7 @@ set hold_margin        10
 # estimates to extracted parasitics (+2.2 ps mean, 4.2 ps sigma, run r15),
 # as the tree stage's margin was paid once already. At 10 ps here too the
 # route stage added 2,081 hold cells (run r16a), at 5 ps 69 (run r16b).
-# Neither stage pads ends that meet its margin (-hold_missed_only).
+# Neither stage pads ends that meet its margin (hold_repair_options).
 set hold_margin_route  5
 
 # ---------------------------------------------------------------------------

@@ -53,5 +53,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 
+# Options of the router's own reach the layout scripts through a hook file
+# that ROUTER_HOOKS names. Without it they run with OpenROAD's alone.
+proc hold_repair_options {} {
+    return {}
+}
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+    source $::env(ROUTER_HOOKS)
+}
+
 file mkdir $report_dir
 source flow/report.tcl

@@ -25,7 +25,8 @@ r16a        macro gates placed in the pin channels in place of the nine pair
 r16b        the buffers between gate and macro taken out; route-stage hold
             margin 5 ps
 r16c, r16d  neither repair pads ends that meet its margin
-            (``-hold_missed_only``); gates may reach 80 um up the tree
+            (the router option in its hook file); gates may reach 80 um up
+            the tree
 ==========  =================================================================
 
 2. Results
