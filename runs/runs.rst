@@ -38,6 +38,12 @@ r10    ec2253e    routed      +132.4     0          +3.7       0 (32)      0    
 r12    bd848e8    placement   -92.6      -133       -18.1      .           .      8,818      47,774  r12_release
 r12    bd848e8    routed      +132.2     0          +8.0       0 (20)      0      9,499      54,607  r12_release
 r14    10ef6e5    ECO         +132.0     0          +8.0       .           0      9,499      54,607  r14_eco
+r16a   538bdde    placement   -251.1     -15,489    +7.4       .           .      .          48,283  r16_release12_layout
+r16a   538bdde    routed      +61.2      0          +6.0       0           0      9,581      55,318  r16_release12_layout
+r16b   538bdde    routed      +95.4      0          +6.5       0           0      9,449      53,192  r16_release12_layout
+r16d   e93bd25    placement   -251.1     -15,489    +7.4       .           .      .          48,283  r16_release12_layout
+r16d   e93bd25    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r16_release12_layout
+r17    f2ab4c2    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r17_release
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -53,16 +59,21 @@ its cell counts include. Run r12 is the release sign-off of all these
 changes together, from a clean checkout. The timing models of its views
 under the sign-off derates are recorded in r13_views_derate. Record
 r15_power splits the power of r12 by cell group and gives the power and
-drop of the release 1.1 layout while every BIST group runs (run r15). Area is the standard-cell area without the 10,534 um2 of macros.
+drop of the release 1.1 layout while every BIST group runs (run r15);
+record r15_hold_trace traces release 1.0's hold cells to their causes.
+Runs r16a to r16d lay out release 1.2 one flow change at a time (r16c,
+made at six threads, gave the databases of r16d), and run r17 is its
+release sign-off from a clean checkout. Area is the standard-cell area
+without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
 
 Pictures
 ========
 
-The pictures in this folder were drawn by ``make pictures`` from the
-layout of run r12, whose final DEF was built from the design files of
-commit ``bd848e8``. They are listed below.
+The pictures in this folder but one were drawn by ``make pictures`` from
+the layout of run r17, whose final DEF was built from the design files of
+commit ``f2ab4c2`` (the same DEF as r16d). They are listed below.
 
 ===========================  ==============================================
 Picture                      Content
@@ -79,13 +90,13 @@ Picture                      Content
 ``ccc_drop_vss.png``         static drop of VSS at the cells, flow estimate
 ``ccc_eco_region.png``       the region of the release 1.1 change in run
                              r14: used spares, joined cells and rerouted
-                             nets, other wires hidden (``make
-                             eco-picture``)
+                             nets, other wires hidden (drawn by ``make
+                             eco-picture`` of commit ``559f2a6``)
 ===========================  ==============================================
 
 The drop map is the flow's own estimate, not the sign-off figure. It uses
 the typical libraries at 0.7 V, the extracted parasitics, a toggle rate of
 20% of clock cycles on every signal, the macro power of the specification
 and sign-off's bump feed points, with M8 and M9 at 8.4 and 8.9 mohm a
-square. It reads 1.41% on VDD and 1.56% on VSS, against 1.43% and 1.57% in
-the sign-off of r12.
+square. It reads 1.40% on VDD and 1.55% on VSS, against 1.03% and 1.14% in
+the sign-off of r17.
