@@ -1,7 +1,7 @@
 # ===========================================================================
 # ccc_gates_open.toml : power of ccc with the macro gates held open
 # ===========================================================================
-# A measurement of one equivalent variant (gate_always_on patch), taken the
+# A measurement of one equivalent variant (gates_open_power patch), taken the
 # same way as the release's power. It signs off nothing of the release.
 include = ["signoff/ccc.limits.toml", "signoff/ccc_common.toml"]
 design  = "build/gates_open/design.json"
