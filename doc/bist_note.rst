@@ -161,14 +161,23 @@ cycles of March C- after a start by ``test_bist_start``, and include the
 specification's macro figures (63.0 mW for all 18 macros), which sign-off
 adds to the macro views' own power.
 
-=========================  ================  ===========
-Figure                     BIST, all groups  Run
-=========================  ================  ===========
-Power (power_mw)           115.5 mW          r15
-Macros (macro_power_mw)    107.1 mW          r15
-Static drop on ``VDD``     1.43%             r15
-Static drop on ``VSS``     1.57%             r15
-=========================  ================  ===========
+==========================  ==================  ==================
+Figure                      Release 1.1, r15    Release 1.2, r17
+==========================  ==================  ==================
+Power (power_mw)            115.5 mW            114.0 mW
+Macros (macro_power_mw)     107.1 mW            107.2 mW
+Standard cells              8.5 mW              6.8 mW
+Static drop on ``VDD``      1.43%               1.42%
+Static drop on ``VSS``      1.57%               1.56%
+==========================  ==================  ==================
+
+The release 1.2 figures come from ``make signoff-mbist-power`` on the
+layout of run r17. Its macro clock gates open in every cycle that a
+macro is accessed, and March C- accesses every macro of a started group in
+every cycle, so the macro power in BIST is within 0.1 mW of release 1.1's, while the
+cells take less (the same-connection flags of the in-flight table no
+longer clock). At the workload release 1.2 takes far less than in BIST
+(specification, section 12.4), so BIST is the mode of highest power.
 
 Both rails stay within the limit of 2.5% of the supply, so the test
 program can start all four groups at once, from APB or from the pin.

@@ -263,7 +263,9 @@ R12    the sign-off constraint check in ``shift`` and ``capture`` (sdc, 39
        of 39)
 R13    the sign-off clock check (clocks, 26 of 26, clock slew 23.5 ps) and
        the macro clock offsets of ``make check-clock-latency`` (worst 20.5
-       ps)
+       ps); in release 1.2, where each macro's gate drives its pin, clocks
+       26 of 26 with a clock slew of 26.2 ps, and every macro clock offset
+       within its window (run r17)
 R14    routed setup slack of 187.3 ps at the macro pins
        (``make check-macro-slack``, an estimate on typical-only SRAM views)
 S6     routed setup and hold in ``capture`` at SS, TT and FF (slack, 90 of

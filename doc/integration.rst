@@ -412,11 +412,11 @@ Case                                       Specification's   Macro       Cells  
 =========================================  ================  ==========  ==========  ===============
 Release 1.0 and 1.1, workload, r12         63.0 mW           43.7 mW     8.3 mW      115.0 mW
 Release 1.1, BIST of all four groups, r15  63.0 mW           44.1 mW     8.5 mW      115.5 mW
-Release 1.2, workload, r17                 63.0 mW           @V12@ mW     @C12@ mW      @P12@ mW
-Release 1.2, BIST of all four groups, r17  63.0 mW           @VB12@ mW     @CB12@ mW      @PB12@ mW
+Release 1.2, workload, r17                 63.0 mW           8.3 mW      6.4 mW      77.8 mW
+Release 1.2, BIST of all four groups, r17  63.0 mW           44.2 mW     6.8 mW      114.0 mW
 =========================================  ================  ==========  ==========  ===============
 
-Two instances of release 1.2 therefore take @P12X2@ mW at the workload.
+Two instances of release 1.2 therefore take 155.5 mW at the workload.
 The part of the views' power that idle macros no longer draw rests on views
 that charge access energy on idle edges, which a compiled SRAM does not,
 so that part of the saving is an estimate; the physical part is each macro
@@ -427,8 +427,11 @@ During BIST every macro of a started group is accessed in every cycle, so
 its clock runs in every cycle as before. The BIST rows are from ``make
 signoff-mbist-power``, which counts the activity of the testbench's
 ``mbist`` run during March C- of all four groups started from
-``test_bist_start``. On release 1.2 its static drop is @IRB12@, within the
-2.5% of the specification, so the four groups can run together.
+``test_bist_start``. On release 1.2 its static drop is 1.42% on VDD and
+1.56% on VSS, within the 2.5% of the specification, so the four groups
+can run together. BIST is the mode of highest power in release 1.2
+(114.0 mW against 77.8 mW at the workload), and the NIC's supply budget
+for the block is set by it.
 
 6.2 Bumps and supply drop
 -------------------------
@@ -449,8 +452,8 @@ VSS     37.5, 87.5, 137.5, 187.5, 237.5     37.5, 87.5          10
 The limit of 2.5% of the supply holds for each rail from the bump to the
 cell, and the drops of the NIC's grid and of the block's grid add on that
 path. With the bumps as above, the block's own drop is the whole drop
-within the chip. Run r17 read @IR12@ in release 1.2 (1.43% and 1.57% in
-run r12 for release 1.0), which leaves the NIC @IRLEFT@,
+within the chip. Run r17 read 1.03% on VDD and 1.14% on VSS in release 1.2 (1.43% and 1.57% in
+run r12 for release 1.0), which leaves the NIC 1.47% on VDD and 1.36% on VSS,
 for the grid between its bumps and the block's straps where its bumps stand
 elsewhere. The drop is judged at the whole power of 6.1, with both the
 specification's macro figures and the views' own power, and it rests on

@@ -1086,7 +1086,7 @@ In ``mbist`` every March C- operation has the chip enable, so the gates
 remove no BIST cycle and the count of section 14.6 is unchanged. The
 ``mbist`` run printed 6,590 cycles at seed 1 in the simulator both with
 the gates and with the macro gates held open (run r16). The sign-off
-bench check, which runs the bench in Verilator, gives @MBIST@ cycles (run
+bench check, which runs the bench in Verilator, gives 6,592 cycles (run
 r17), as in release 1.0.
 
 A stopped macro gets no edge and holds the read data of its last access.
@@ -1152,10 +1152,10 @@ The power figures are listed below.
 ===============================  ==========  ======================================
 Figure                           Value       Basis
 ===============================  ==========  ======================================
-Cell power at the workload, TT   @C12@ mW    run r17; release 1.1: 8.3 mW, run r12
-Macro power at the workload, TT  @M12@ mW    run r17: 63.0 mW of per-macro figures
+Cell power at the workload, TT   6.45 mW     run r17; release 1.1: 8.3 mW, run r12
+Macro power at the workload, TT  71.32 mW    run r17: 63.0 mW of per-macro figures
                                              and the views' own, an estimate
-Power with macro gates open      @GO@ mW     run r16g, ``make gates-open-power``;
+Power with macro gates open      113.60 mW   run r16g, ``make gates-open-power``;
                                              estimate
 ===============================  ==========  ======================================
 
@@ -1759,7 +1759,9 @@ the testbench lacked. Each now has a directed case.
 With both cases the check caught 29 of 30 and 19 of 20 (sign-off bench,
 coverage and mutants checks on commit ``539e823``). The two survivors left
 are judged equivalent, though not proved so, for the reasons in the table
-below. Both stay in the draw, inside its bars.
+below. Both stay in the draw, inside its bars. The release 1.2 sign-off
+(run r17) drew the same two survivors, the first now at line 210 of
+``ccc_inflight.v``, and caught 29 of 30 and 19 of 20.
 
 ========================  ==================================  ==================================
 Place                     Change                              Reason
@@ -1912,11 +1914,13 @@ BIST start to done            about 6,200 to 15,500 cycles    computed, 6,592
 Macro power                   63 mW                           figures of the
                                                               specification
 Cell power                    8.3 mW at the workload, TT      measured, run r12
-Release 1.2 power             @P12@ mW at the workload, TT    measured, run r17;
-                              (cells @C12@ mW)                estimate for the
+Release 1.2 power             77.77 mW at the workload, TT    measured, run r17;
+                              (cells 6.45 mW)                 estimate for the
                                                               macros, section 12.4
-Scan shift simulation         ``make check-scan-shift``       passes, run r12
-Four-state reset simulation   ``make check-reset-sim``        passes, run r12
+Scan shift simulation         ``make check-scan-shift``       passes, runs r12
+                                                              and r17
+Four-state reset simulation   ``make check-reset-sim``        passes, runs r12
+                                                              and r17
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL
