@@ -23,54 +23,79 @@ tree ahead of the registers, and neither repair pads ends that already
 meet its margin, nor asks the tree stage's margin again on global routes.
 Hold-repair cells fell from 3,675 to 1,288.
 
-The design files of release 1.2 are those of commit `@COMMIT@`. From a
+The design files of release 1.2 are those of commit `f2ab4c2`. From a
 clean checkout of it, `make signoff SIGNOFF_FLAGS=--record` built the
 block, its views and the project's checks, and the sign-off command wrote
-`runs/signoff.csv` (**@RECORD_VERDICT@**, run r17). With the release bars
-(`--release`) against that record the command ended in
-**@RELEASE_VERDICT@** (run r17). One project check is a listed miss: the
-timing model of `res_ready` is 17.55 ps optimistic at SS, because the
-model writer leaves out the full adder's output-to-output arc (see Open).
-Nothing is open in `signoff/pending`. Releases 1.0 and 1.1 rebuild from
-their own commits (below).
+`runs/signoff.csv` (**SIGNOFF PASS**, 28 checks passed, run r17). With the
+release bars (`--release`) against that record the command ended in
+**SIGNOFF PASS** (29 checks passed, the record among them, run r17). One
+project check is a listed miss: the timing model of `res_ready` is 17.55
+ps optimistic at SS, because the model writer leaves out the full adder's
+output-to-output arc (see Open). Nothing is open in `signoff/pending`.
+Releases 1.0 and 1.1 rebuild from their own commits (below). Run record
+`runs/r17_release.rst` gives the figures before and after.
 
 ## Targets and results
 
 Release 1.0 figures come from run r12 (commit `bd848e8`), release 1.1
 figures from run r14 (commit `10ef6e5`) and release 1.2 figures from run
-r17 (commit `@COMMIT@`), each a whole sign-off of a clean checkout.
+r17 (commit `f2ab4c2`), each a whole sign-off of a clean checkout.
 
 | Target | Specification | Release 1.0 (r12) | Release 1.1 (r14) | Release 1.2 (r17) | Source |
 |---|---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +144.9 ps in func and mbist | the same | @SETUP@ | sign-off |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | @HOLD@ | sign-off |
+| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +144.9 ps in func and mbist | the same | +147.5 ps in func and mbist | sign-off |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | sign-off |
 | Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | sign-off |
-| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | @SKEW@ | sign-off |
-| Power at the workload, TT | at most 95.0 mW (release 1.2 goal) | 114.99 mW | 114.99 mW | @POWER@ | sign-off goals |
-| Standard-cell power (power less macro power) | at most 7.5 mW (goal) | 8.29 mW | the same | @CELLPOWER@ | sign-off goals |
-| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | @MACROPOWER@ | sign-off |
-| Standard-cell area | at most 9,498.6 um2 (goal) | 9,498.6 um2 | the same | @AREA@ | sign-off goals |
+| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | sign-off |
+| Power at the workload, TT | at most 95.0 mW (release 1.2 goal) | 114.99 mW | 114.99 mW | 77.77 mW | sign-off goals |
+| Standard-cell power (power less macro power) | at most 7.5 mW (goal) | 8.29 mW | the same | 6.45 mW | sign-off goals |
+| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | sign-off |
+| Standard-cell area | at most 9,498.6 um2 (goal) | 9,498.6 um2 | the same | 9,478.1 um2 | sign-off goals |
 | Hold-repair cells | at most 1,840 (half of 1.0's) | 3,675 | the same | 1,288 | `make cell-count` |
 | Macro paths after routing | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | `make check-macro-slack` |
 | SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | `make check-slvt` |
-| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | @IR@ | sign-off |
-| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | @IRBIST@ | sign-off, `signoff/ccc_mbist_power.toml` |
+| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | sign-off |
+| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | sign-off, `signoff/ccc_mbist_power.toml` |
 | Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | sign-off goals |
 | Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | `make check-floorplan`, `make check-abstract-pins` |
-| Routing layers | signals M1 to M7, M8 and M9 power | 0 router and 0 DRC violations | the same | @ROUTING@ | sign-off |
-| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | @CELLS@ | sign-off |
-| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | @HIT@ | bench `workload` |
-| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | @SAME@ | bench `workload` |
-| Hit latency | <= 8 cycles | 6 | 6 | @LAT@ | every bench run |
-| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | @MBIST@ | bench `mbist` |
+| Routing layers | signals M1 to M7, M8 and M9 power | 0 router and 0 DRC violations | the same | 0 router and 0 DRC violations | sign-off |
+| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | 45,078 synthesized; 53,065 after routing, 559 spares | sign-off |
+| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Hit latency | <= 8 cycles | 6 | 6 | 6 | every bench run |
+| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | bench `mbist` |
 | Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | `make check-scan-shift` |
-| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | @COVERAGE@; 11 of 11 own mutants of the changed lines | sign-off, `make mutants-own` |
-| Equivalence | final netlist equal to the RTL | proved | proved | @EQUIV@ | sign-off |
+| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants of the changed lines | sign-off, `make mutants-own` |
+| Equivalence | final netlist equal to the RTL | proved | proved | proved | sign-off |
 
 The cells that each layout stage adds are listed below for r17, from
 `make cell-count` (release 1.0's are in record r12).
 
-@CELLTABLE@
+```
+======================  ===========  ===========  ===========  ===========  ===========  ===========
+Class                     floorplan        place         tree       repair        route        final
+======================  ===========  ===========  ===========  ===========  ===========  ===========
+netlist or other             44,970            0            0            0            0            0
+tie cell                        108            2            0            0            0            0
+port buffer                       0          853            0            0            0            0
+scan_en tree                      0          649            0            0            0            0
+scan lockup                       0            0            4            0            0            0
+spare                             0          559            0            0            0            0
+clock tree                        0            0        1,541            0            0            0
+slew and load                     0        1,154            0           80            0            0
+setup                             0            0            0        2,055            0            0
+hold: scan link                   0            0            0          122           28            0
+hold: macro input                 0            0            0          135           11            0
+hold: register                    0            0            0          875           63            0
+hold: logic                       0            0            0           38           13            0
+hold: unloaded                    0            0            0            3            0            0
+physical                      5,333            0            0            0            0       74,252
+removed                           0          -12            0         -186            0            0
+======================  ===========  ===========  ===========  ===========  ===========  ===========
+standard cells               45,078       48,283       49,828       52,950       53,065       53,065
+======================  ===========  ===========  ===========  ===========  ===========  ===========
+Synthesized cells: 45,078 standard cells and 18 macros. The synthesis report's count of 45,096 takes both. The first stage's added count includes the netlist.
+```
 
 ## Changes from release 1.1
 
@@ -95,10 +120,14 @@ The cells that each layout stage adds are listed below for r17, from
   `check-timing-model` compares the TT models too; `check-macro-slack`
   times the gate enables; `check-clock-latency` judges the macro clocks
   against the designed advance.
+- The sign-off configuration no longer lists a crossing from the APB
+  bridge registers to `scan_out`: no scan chain of the new layout ends on
+  such a register, and sign-off fails an entry that matches nothing (run
+  r17).
 
 ## Rebuilding each release
 
-- Release 1.2: a checkout of `@COMMIT@` (or later), `make signoff`
+- Release 1.2: a checkout of `f2ab4c2` (or later), `make signoff`
   (or `make finish views` for the layout and views alone).
 - Release 1.1: a checkout of `559f2a6`, `make signoff`, which builds
   release 1.0 and the metal-only ECO on it under `build/ccc_eco`.
@@ -148,7 +177,7 @@ Open and noted:
   the same-flag gate without its reset or own-release term, and the macro
   gate's test enable tied low, which the bench cannot see since it never
   shifts scan. None is proved. The gate held open is equivalent in
-  function and shows only in power (@GO@ mW against @P12@ mW, run r16g).
+  function and shows only in power (113.60 mW against 77.77 mW, run r16g).
 - The part of the macro power saving that rests on the views' charge on
   idle clock edges is an estimate: a compiled SRAM draws no access energy
   on an edge without a chip enable. The physical part is about 0.19 mW
@@ -165,6 +194,10 @@ Open and noted:
   macro path slacks are estimates. Macro power is the specification's 63.0
   mW, which sign-off adds, plus the views' own Liberty power; the static
   drop is judged at that sum, with both figures.
+- Hold at FF is +3.4 ps (release 1.0: +7.2 ps), since the repair no
+  longer pads ends that meet its margin. Clock skew rose from 42.5 to
+  64.1 ps and wire length by 6% (run r17); neither rise was traced to its
+  causes.
 - Global routing leaves 17 gcell edges over the adjusted capacity (none
   over the physical one). Detailed routing is clean.
 - The stock DRC markers are not judged by the sign-off command and were
@@ -184,7 +217,8 @@ It synthesizes and places the block, checks the floorplan and scan targets
 placed design, proves the placed netlist equal to the RTL, and runs the
 testbench with coverage and mutants. It then runs the project's own
 mutants of the lines that releases 1.1 and 1.2 changed, and their bad
-input. @CITIME@
+input. On a clean clone of commit `7cebd05` with an empty HOME,
+`.ci/run` passed its 8 steps in 13.5 minutes.
 
 Other targets:
 
