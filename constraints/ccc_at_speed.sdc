@@ -1,5 +1,5 @@
 # ===========================================================================
-# ccc_at_speed.sdc : port budgets and crossings at 850 MHz
+# ccc_at_speed.sdc : port budgets and crossings at 1.0 GHz
 # ===========================================================================
 
 source /opt/signoff/sdc.tcl

@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-set clk_period  1176
+set clk_period  1000
 set pclk_period 10000
 
 create_clock -name clk  -period $clk_period  [get_ports clk]
@@ -22,6 +22,10 @@ set_case_analysis 0 [get_ports test_mode]
 # so that the shift paths get their hold repair in the same runs.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Layout only: scan_en changes during shift alone, whose 10 ns setup the
+    # shift mode checks. Held to the main clock here it took setup repair.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Collars in function: the BIST select flop of every collar is held off. The

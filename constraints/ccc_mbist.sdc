@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-set clk_period  1176
+set clk_period  1000
 set pclk_period 10000
 
 create_clock -name clk  -period $clk_period  [get_ports clk]

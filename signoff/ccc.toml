@@ -13,23 +13,29 @@ gds   = "build/ccc/6_final.gds"
 
 # Power and drop at the functional workload
 [power]
-mode = "func"
+mode     = "func"
+workload = "test=workload,period_ns=1.0"
 
 # ---------------------------------------------------------------------------
-# Goals of release 1.2: power and area at the targets of release 1.0
+# Goals of release 1.3: the 1.0 GHz speed grade
 # ---------------------------------------------------------------------------
-# Power at the functional workload, TT (release 1.0: 114.99 mW, run r12)
+# Main clock in function (the specification's longest is 1.176 ns)
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+# Power at the functional workload, TT, at the signed-off period
 [[goal]]
 figure = "power_mw"
 max = 95.0
 
-# Standard-cell power, macros left out (release 1.0: 8.3 mW)
+# Standard-cell energy per cycle: release 1.2's 7.5 mW at 1.176 ns
 [[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 7.5
+figure = "cell_energy_pj"
+value = "(power_mw - macro_power_mw) * period_ns"
+max = 8.82
 
-# Standard-cell area no larger than release 1.0's, the clock gates in
+# Standard-cell area: release 1.2's 9,478.1 um2 plus 5%
 [[goal]]
 figure = "cell_area_um2"
-max = 9498.6
+max = 9950.0

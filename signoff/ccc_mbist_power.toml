@@ -14,12 +14,12 @@ gds   = "build/ccc/6_final.gds"
 # Power and drop while all four BIST groups run together
 [power]
 mode     = "mbist"
-workload = "test=mbist,seed=1"
+workload = "test=mbist,seed=1,period_ns=1.0"
 # The window is March C- of all four groups after their start from
-# test_bist_start. The bench prints the start at cycle 36,366 and done
-# 6,592 cycles later, and March C- is the last 5,126 of them, so it runs
-# from about cycle 37,832 to 42,958 at 1.176 ns a cycle. The window keeps a
-# few cycles inside both ends. Check it against the bench log after any
-# change to the run or to the BIST.
-from_ns  = 44520
-to_ns    = 50500
+# test_bist_start. At 1.0 ns the bench prints the start at cycle 36,566 and
+# done 6,668 cycles later, and March C- is the last 5,126 of them, so it
+# runs from about cycle 38,108 to 43,234 at 1.0 ns a cycle. The window keeps
+# a few cycles inside both ends. Check it against the bench log after any
+# change to the run, to the BIST or to the clock period.
+from_ns  = 38150
+to_ns    = 43200
