@@ -20,7 +20,9 @@ estimate_parasitics -placement
 report_stage 4_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

@@ -47,8 +47,10 @@ foreach corner {SS TT FF} {
 # are placed by the flow or the RTL alone.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF* ICG*}
 
-# Layout frees the delay cells, which the xp pattern bars, for hold repair.
-# One of them replaces several buffers on a scan link.
+# The hold repair alone frees the delay cells, which the xp pattern bars.
+# One of them replaces several buffers on a scan link. Slew repair took
+# them as load buffers too, and one such HB1xp67 on the issue_cycle net
+# held the same-flag gate enables back by about 120 ps (run r18).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ---------------------------------------------------------------------------

@@ -51,7 +51,6 @@ set_mode func
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells
-unset_dont_use $hold_cells
 
 # Options of the router's own reach the layout scripts through a hook file
 # that ROUTER_HOOKS names. Without it they run with OpenROAD's alone.
