@@ -329,7 +329,7 @@ check-floorplan-bad: $(OUT)/3_place.odb
 # They judge the databases as built and never start a flow stage, so a
 # missing database fails them. Each has a bad input that it must fail.
 CHECKS     := check-scan-shift check-reset-sim check-macro-slack check-slvt check-clock-latency \
-              check-views-lef check-views-sdc check-timing-model check-abstract-pins
+              check-scan-links check-views-lef check-views-sdc check-timing-model check-abstract-pins
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
 .PHONY: checks $(CHECKS) $(CHECKS_BAD)
@@ -455,6 +455,12 @@ check-slvt:
 
 check-slvt-bad:
 	$(call router_check_bad,CHECK_DB=$(OUT)/$(CHECK_STAGE).odb,check_slvt,check_slvt_bad,slvt_bad)
+
+check-scan-links:
+	$(call router_check,$(CHECK_INPUTS),check_scan_links,check_scan_links)
+
+check-scan-links-bad:
+	$(call router_check_bad,$(CHECK_INPUTS),check_scan_links,check_scan_links_bad,scan_links_bad)
 
 check-clock-latency:
 	$(call router_check,$(CHECK_INPUTS),check_clock_latency,check_clock_latency)
