@@ -26,6 +26,11 @@ ROUTER_RUN     = ROUTER_HOOKS=$(ROUTER_HOOKS) laypnr -no_splash -exit -threads $
 SIM_VERSION = poppy --version
 SIM_RUN     = poppy sim -nospecify --timescale 1ns/1ps
 SIM_LIBRARY = -v
+# Every instance of module $(1) in two states, starting from a state drawn
+# from seed $(2); the rest of the simulation keeps four states.
+SIM_RANDOM_START = --two-state=random:$(2) --two-state-module $(1)
+# At most $(1) threads for one simulation
+SIM_THREADS = --threads $(1)
 
 # ---------------------------------------------------------------------------
 # Equivalence: eqcheck against a gatesyn reference
