@@ -328,7 +328,7 @@ check-floorplan-bad: $(OUT)/3_place.odb
 # The project's own checks of the targets that sign-off does not measure.
 # They judge the databases as built and never start a flow stage, so a
 # missing database fails them. Each has a bad input that it must fail.
-CHECKS     := check-scan-shift check-reset-sim check-macro-slack check-slvt check-clock-latency \
+CHECKS     := check-scan-shift check-reset-sim check-macro-gate check-macro-slack check-slvt check-clock-latency \
               check-views-lef check-views-sdc check-timing-model check-abstract-pins
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
@@ -412,6 +412,22 @@ python3 scripts/check_reset_sim.py $(LOGS)/$(2).sim.log > $(LOGS)/$(2).log; \
 status=$$?; cat $(LOGS)/$(2).log; exit $$status
 endef
 
+# The macro clock gates in shift, capture, function and memory BIST, as one
+# shell command: $(1) netlist, $(2) log path without its extension, $(3)
+# plusargs of the bench. The simulation starts from a drawn state of the
+# design and has MACRO_GATE_TIMEOUT seconds.
+MACRO_GATE_SEED    ?= 1
+MACRO_GATE_TIMEOUT ?= 1800
+
+define macro_gate
+test -f $(1) || { echo "FAIL check_macro_gate $(1) is missing"; exit 1; }; \
+timeout $(MACRO_GATE_TIMEOUT) $(GATE_SIM) $(1) tests/gate/ccc_macro_gate_tb.sv --top ccc_macro_gate_tb \
+    $(call SIM_RANDOM_START,$(DESIGN),$(MACRO_GATE_SEED)) $(call SIM_THREADS,1) $(3) > $(2).sim.log 2>&1 \
+    || { tail -20 $(2).sim.log; echo "FAIL check_macro_gate the simulation failed or timed out, log in $(2).sim.log"; exit 1; }; \
+python3 scripts/check_macro_gate.py $(2).sim.log $(1) > $(2).log; \
+status=$$?; cat $(2).log; exit $$status
+endef
+
 check-scan-shift: $(GATE_MODELS)
 	@mkdir -p $(LOGS)
 	@$(call scan_shift,$(GATE_NETLIST),check_scan_shift)
@@ -443,6 +459,24 @@ check-reset-sim-bad: $(GATE_MODELS)
 	fi
 	@grep -q "^FAIL reset_sim .*res_valid" $(LOGS)/check_reset_sim_bad.log
 	@echo "check-reset-sim-bad: failed as expected"
+
+check-macro-gate: $(GATE_MODELS)
+	@mkdir -p $(LOGS)
+	@$(call macro_gate,$(GATE_NETLIST),$(LOGS)/check_macro_gate,)
+
+# The test enable of one macro gate tied low. The check must fail on that
+# macro alone, for the edges that shift lost.
+MACRO_GATE_BAD := u_mem_array.u_stag_tag1
+
+check-macro-gate-bad: $(GATE_MODELS)
+	@mkdir -p $(LOGS) $(CHECK_DIR)
+	@python3 tests/cases/macro_gate_bad.py $(GATE_NETLIST) $(CHECK_DIR)/macro_gate_bad.v $(MACRO_GATE_BAD)
+	@if ( $(call macro_gate,$(CHECK_DIR)/macro_gate_bad.v,$(LOGS)/check_macro_gate_bad,) ); then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "^FAIL check_macro_gate 1 faults: shift $(MACRO_GATE_BAD)\.g_macro\.u_sram\.u_macro: [0-9]* missing edges" \
+	    $(LOGS)/check_macro_gate_bad.log || { echo "$@: not failed on $(MACRO_GATE_BAD) alone"; exit 1; }
+	@echo "$@: failed as expected"
 
 check-macro-slack:
 	$(call router_check,$(CHECK_INPUTS),check_macro_slack,check_macro_slack)
