@@ -679,6 +679,85 @@ mutants-own-bad:
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
+# Mutants seen at gate level
+# ---------------------------------------------------------------------------
+# Some mutants pass every bench run and differ only in a mode that the bench
+# never enters, such as scan shift. Each patch in tests/cases/mutants_gate is
+# applied to its own copy of rtl/, the copy is synthesized as 1_synth is,
+# and the macro gate check must fail on its netlist by its own verdict. The
+# unchanged RTL is synthesized and checked in the same way, and must pass,
+# so that a check that fails on every netlist is caught. The netlists have
+# no scan chains, so the bench's shift runs their logic with every clock
+# gate open. BIST is judged for its first OWN_GATE_BIST_WINDOW cycles.
+OWN_GATE_MUTANTS     ?= $(sort $(wildcard tests/cases/mutants_gate/*.patch))
+OWN_GATE_MUTANT_DIR  := $(BUILD)/mutants_gate
+OWN_GATE_JOBS        ?= 2
+OWN_GATE_BIST_WINDOW ?= 1500
+OWN_GATE_NAMES        = reference $(notdir $(basename $(OWN_GATE_MUTANTS)))
+
+.PHONY: mutants-own-gate mutants-own-gate-bad
+
+# The copy in the folder of a verdict is synthesized with SYNTH_THREADS
+# shared among the jobs, then checked. The verdict file holds the check's
+# exit status; a synthesis that fails stops the target.
+$(OWN_GATE_MUTANT_DIR)/%/verdict: $(GATE_MODELS)
+	@$(SYNTH_RUN) $(@D)/1_synth.v $(@D)/synth_stages $(@D)/reports \
+	    $$(( ($(SYNTH_THREADS) + $(OWN_GATE_JOBS) - 1) / $(OWN_GATE_JOBS) )) $(addprefix $(@D)/,$(RTL)) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; echo "FAIL own_gate_mutants synthesis of $* failed"; exit 1; }
+	@( $(call macro_gate,$(@D)/1_synth.v,$(@D)/macro_gate,+mbist_window=$(OWN_GATE_BIST_WINDOW)) ) > $(@D)/check.log 2>&1; \
+	echo $$? > $@
+
+mutants-own-gate: $(GATE_MODELS)
+	@test -n "$(OWN_GATE_MUTANTS)" || { echo "FAIL own_gate_mutants no mutant listed"; exit 1; }
+	@rm -rf $(OWN_GATE_MUTANT_DIR)
+	@for mutant in reference $(OWN_GATE_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); \
+	    dir=$(OWN_GATE_MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir; \
+	    cp -r rtl $$dir/; \
+	    [ $$mutant = reference ] && continue; \
+	    patch -s -p1 -d $$dir --no-backup-if-mismatch < $$mutant \
+	        || { echo "FAIL own_gate_mutants $$name does not apply"; exit 1; }; \
+	    ! diff -rq rtl $$dir/rtl > /dev/null || { echo "FAIL own_gate_mutants $$name changes nothing"; exit 1; }; \
+	done
+	@echo "own_gate_mutants: synthesis and macro gate check of $(OWN_GATE_NAMES), logs in $(OWN_GATE_MUTANT_DIR)"
+	@$(MAKE) --no-print-directory -j $(OWN_GATE_JOBS) $(addprefix $(OWN_GATE_MUTANT_DIR)/,$(addsuffix /verdict,$(OWN_GATE_NAMES)))
+	@log=$(OWN_GATE_MUTANT_DIR)/reference/check.log; \
+	if [ "$$(cat $(OWN_GATE_MUTANT_DIR)/reference/verdict)" != 0 ] || ! grep -q "^PASS check_macro_gate " $$log; then \
+	    tail -1 $$log; echo "FAIL own_gate_mutants the check fails on the unchanged RTL"; exit 1; \
+	fi; \
+	echo "own_gate_mutants reference: $$(tail -1 $$log)"
+	@survivors=""; \
+	for name in $(notdir $(basename $(OWN_GATE_MUTANTS))); do \
+	    log=$(OWN_GATE_MUTANT_DIR)/$$name/check.log; \
+	    if [ "$$(cat $(OWN_GATE_MUTANT_DIR)/$$name/verdict)" != 0 ] && grep -q "^FAIL check_macro_gate [0-9]* faults: " $$log; then \
+	        echo "own_gate_mutants $$name: caught by check_macro_gate, $$(grep -o '[0-9]* faults: [^;]*' $$log)"; \
+	    elif [ "$$(cat $(OWN_GATE_MUTANT_DIR)/$$name/verdict)" != 0 ]; then \
+	        tail -3 $$log; echo "FAIL own_gate_mutants $$name: the check gave no verdict"; exit 1; \
+	    else \
+	        echo "own_gate_mutants $$name: survived"; survivors="$$survivors $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "FAIL own_gate_mutants survived:$$survivors"; exit 1; fi; \
+	echo "PASS own_gate_mutants $(words $(OWN_GATE_MUTANTS)) of $(words $(OWN_GATE_MUTANTS)) caught, the unchanged RTL passed"
+
+# Two bad inputs: an equivalent mutant, which must survive, and a BIST
+# window shorter than the check accepts, on which the unchanged RTL fails
+mutants-own-gate-bad:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory mutants-own-gate \
+	    OWN_GATE_MUTANTS=tests/cases/mutant_gate_equivalent.patch > $(BUILD)/mutants_own_gate_bad.log 2>&1; then \
+	    echo "$@: the check passed an equivalent mutant"; exit 1; \
+	fi
+	@grep "^FAIL own_gate_mutants survived: mutant_gate_equivalent$$" $(BUILD)/mutants_own_gate_bad.log
+	@if $(MAKE) --no-print-directory mutants-own-gate \
+	    OWN_GATE_BIST_WINDOW=500 > $(BUILD)/mutants_own_gate_short.log 2>&1; then \
+	    echo "$@: the check passed a BIST window that it does not accept"; exit 1; \
+	fi
+	@grep "^FAIL own_gate_mutants the check fails on the unchanged RTL$$" $(BUILD)/mutants_own_gate_short.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # Power with the macro gates held open
 # ---------------------------------------------------------------------------
 # Release 1.2 with every macro gate enable tied to 1, which is equivalent in
