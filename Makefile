@@ -609,12 +609,14 @@ ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
+# The gate-level mutants add about a minute and a half; their bad input,
+# about three more, is left to a run by hand.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants \
-            own-mutants own-mutants-bad
+            own-mutants own-mutants-bad own-gate-mutants
 
 ci: ci-flow equiv
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
-	$(MAKE) --no-print-directory mutants-own mutants-own-bad
+	$(MAKE) --no-print-directory mutants-own mutants-own-bad mutants-own-gate
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
