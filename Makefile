@@ -328,7 +328,7 @@ check-floorplan-bad: $(OUT)/3_place.odb
 # The project's own checks of the targets that sign-off does not measure.
 # They judge the databases as built and never start a flow stage, so a
 # missing database fails them. Each has a bad input that it must fail.
-CHECKS     := check-scan-shift check-reset-sim check-macro-slack check-slvt check-clock-latency \
+CHECKS     := check-scan-shift check-reset-sim check-macro-gate check-macro-slack check-slvt check-clock-latency \
               check-scan-links check-views-lef check-views-sdc check-timing-model check-abstract-pins
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
@@ -412,6 +412,22 @@ python3 scripts/check_reset_sim.py $(LOGS)/$(2).sim.log > $(LOGS)/$(2).log; \
 status=$$?; cat $(LOGS)/$(2).log; exit $$status
 endef
 
+# The macro clock gates in shift, capture, function and memory BIST, as one
+# shell command: $(1) netlist, $(2) log path without its extension, $(3)
+# plusargs of the bench. The simulation starts from a drawn state of the
+# design and has MACRO_GATE_TIMEOUT seconds.
+MACRO_GATE_SEED    ?= 1
+MACRO_GATE_TIMEOUT ?= 1800
+
+define macro_gate
+test -f $(1) || { echo "FAIL check_macro_gate $(1) is missing"; exit 1; }; \
+timeout $(MACRO_GATE_TIMEOUT) $(GATE_SIM) $(1) tests/gate/ccc_macro_gate_tb.sv --top ccc_macro_gate_tb \
+    $(call SIM_RANDOM_START,$(DESIGN),$(MACRO_GATE_SEED)) $(call SIM_THREADS,1) $(3) > $(2).sim.log 2>&1 \
+    || { tail -20 $(2).sim.log; echo "FAIL check_macro_gate the simulation failed or timed out, log in $(2).sim.log"; exit 1; }; \
+python3 scripts/check_macro_gate.py $(2).sim.log $(1) > $(2).log; \
+status=$$?; cat $(2).log; exit $$status
+endef
+
 check-scan-shift: $(GATE_MODELS)
 	@mkdir -p $(LOGS)
 	@$(call scan_shift,$(GATE_NETLIST),check_scan_shift)
@@ -443,6 +459,24 @@ check-reset-sim-bad: $(GATE_MODELS)
 	fi
 	@grep -q "^FAIL reset_sim .*res_valid" $(LOGS)/check_reset_sim_bad.log
 	@echo "check-reset-sim-bad: failed as expected"
+
+check-macro-gate: $(GATE_MODELS)
+	@mkdir -p $(LOGS)
+	@$(call macro_gate,$(GATE_NETLIST),$(LOGS)/check_macro_gate,)
+
+# The test enable of one macro gate tied low. The check must fail on that
+# macro alone, for the edges that shift lost.
+MACRO_GATE_BAD := u_mem_array.u_stag_tag1
+
+check-macro-gate-bad: $(GATE_MODELS)
+	@mkdir -p $(LOGS) $(CHECK_DIR)
+	@python3 tests/cases/macro_gate_bad.py $(GATE_NETLIST) $(CHECK_DIR)/macro_gate_bad.v $(MACRO_GATE_BAD)
+	@if ( $(call macro_gate,$(CHECK_DIR)/macro_gate_bad.v,$(LOGS)/check_macro_gate_bad,) ); then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep -q "^FAIL check_macro_gate 1 faults: shift $(MACRO_GATE_BAD)\.g_macro\.u_sram\.u_macro: [0-9]* missing edges" \
+	    $(LOGS)/check_macro_gate_bad.log || { echo "$@: not failed on $(MACRO_GATE_BAD) alone"; exit 1; }
+	@echo "$@: failed as expected"
 
 check-macro-slack:
 	$(call router_check,$(CHECK_INPUTS),check_macro_slack,check_macro_slack)
@@ -581,12 +615,14 @@ ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
+# The gate-level mutants add about a minute and a half; their bad input,
+# about three more, is left to a run by hand.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants \
-            own-mutants own-mutants-bad
+            own-mutants own-mutants-bad own-gate-mutants
 
 ci: ci-flow equiv
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
-	$(MAKE) --no-print-directory mutants-own mutants-own-bad
+	$(MAKE) --no-print-directory mutants-own mutants-own-bad mutants-own-gate
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
@@ -648,6 +684,85 @@ mutants-own-bad:
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
 	@grep "^FAIL own_mutants survived: mutant_equivalent$$" $(BUILD)/mutants_own_bad.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Mutants seen at gate level
+# ---------------------------------------------------------------------------
+# Some mutants pass every bench run and differ only in a mode that the bench
+# never enters, such as scan shift. Each patch in tests/cases/mutants_gate is
+# applied to its own copy of rtl/, the copy is synthesized as 1_synth is,
+# and the macro gate check must fail on its netlist by its own verdict. The
+# unchanged RTL is synthesized and checked in the same way, and must pass,
+# so that a check that fails on every netlist is caught. The netlists have
+# no scan chains, so the bench's shift runs their logic with every clock
+# gate open. BIST is judged for its first OWN_GATE_BIST_WINDOW cycles.
+OWN_GATE_MUTANTS     ?= $(sort $(wildcard tests/cases/mutants_gate/*.patch))
+OWN_GATE_MUTANT_DIR  := $(BUILD)/mutants_gate
+OWN_GATE_JOBS        ?= 2
+OWN_GATE_BIST_WINDOW ?= 1500
+OWN_GATE_NAMES        = reference $(notdir $(basename $(OWN_GATE_MUTANTS)))
+
+.PHONY: mutants-own-gate mutants-own-gate-bad
+
+# The copy in the folder of a verdict is synthesized with SYNTH_THREADS
+# shared among the jobs, then checked. The verdict file holds the check's
+# exit status; a synthesis that fails stops the target.
+$(OWN_GATE_MUTANT_DIR)/%/verdict: $(GATE_MODELS)
+	@$(SYNTH_RUN) $(@D)/1_synth.v $(@D)/synth_stages $(@D)/reports \
+	    $$(( ($(SYNTH_THREADS) + $(OWN_GATE_JOBS) - 1) / $(OWN_GATE_JOBS) )) $(addprefix $(@D)/,$(RTL)) \
+	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; echo "FAIL own_gate_mutants synthesis of $* failed"; exit 1; }
+	@( $(call macro_gate,$(@D)/1_synth.v,$(@D)/macro_gate,+mbist_window=$(OWN_GATE_BIST_WINDOW)) ) > $(@D)/check.log 2>&1; \
+	echo $$? > $@
+
+mutants-own-gate: $(GATE_MODELS)
+	@test -n "$(OWN_GATE_MUTANTS)" || { echo "FAIL own_gate_mutants no mutant listed"; exit 1; }
+	@rm -rf $(OWN_GATE_MUTANT_DIR)
+	@for mutant in reference $(OWN_GATE_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); \
+	    dir=$(OWN_GATE_MUTANT_DIR)/$$name; \
+	    mkdir -p $$dir; \
+	    cp -r rtl $$dir/; \
+	    [ $$mutant = reference ] && continue; \
+	    patch -s -p1 -d $$dir --no-backup-if-mismatch < $$mutant \
+	        || { echo "FAIL own_gate_mutants $$name does not apply"; exit 1; }; \
+	    ! diff -rq rtl $$dir/rtl > /dev/null || { echo "FAIL own_gate_mutants $$name changes nothing"; exit 1; }; \
+	done
+	@echo "own_gate_mutants: synthesis and macro gate check of $(OWN_GATE_NAMES), logs in $(OWN_GATE_MUTANT_DIR)"
+	@$(MAKE) --no-print-directory -j $(OWN_GATE_JOBS) $(addprefix $(OWN_GATE_MUTANT_DIR)/,$(addsuffix /verdict,$(OWN_GATE_NAMES)))
+	@log=$(OWN_GATE_MUTANT_DIR)/reference/check.log; \
+	if [ "$$(cat $(OWN_GATE_MUTANT_DIR)/reference/verdict)" != 0 ] || ! grep -q "^PASS check_macro_gate " $$log; then \
+	    tail -1 $$log; echo "FAIL own_gate_mutants the check fails on the unchanged RTL"; exit 1; \
+	fi; \
+	echo "own_gate_mutants reference: $$(tail -1 $$log)"
+	@survivors=""; \
+	for name in $(notdir $(basename $(OWN_GATE_MUTANTS))); do \
+	    log=$(OWN_GATE_MUTANT_DIR)/$$name/check.log; \
+	    if [ "$$(cat $(OWN_GATE_MUTANT_DIR)/$$name/verdict)" != 0 ] && grep -q "^FAIL check_macro_gate [0-9]* faults: " $$log; then \
+	        echo "own_gate_mutants $$name: caught by check_macro_gate, $$(grep -o '[0-9]* faults: [^;]*' $$log)"; \
+	    elif [ "$$(cat $(OWN_GATE_MUTANT_DIR)/$$name/verdict)" != 0 ]; then \
+	        tail -3 $$log; echo "FAIL own_gate_mutants $$name: the check gave no verdict"; exit 1; \
+	    else \
+	        echo "own_gate_mutants $$name: survived"; survivors="$$survivors $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "FAIL own_gate_mutants survived:$$survivors"; exit 1; fi; \
+	echo "PASS own_gate_mutants $(words $(OWN_GATE_MUTANTS)) of $(words $(OWN_GATE_MUTANTS)) caught, the unchanged RTL passed"
+
+# Two bad inputs: an equivalent mutant, which must survive, and a BIST
+# window shorter than the check accepts, on which the unchanged RTL fails
+mutants-own-gate-bad:
+	@mkdir -p $(BUILD)
+	@if $(MAKE) --no-print-directory mutants-own-gate \
+	    OWN_GATE_MUTANTS=tests/cases/mutant_gate_equivalent.patch > $(BUILD)/mutants_own_gate_bad.log 2>&1; then \
+	    echo "$@: the check passed an equivalent mutant"; exit 1; \
+	fi
+	@grep "^FAIL own_gate_mutants survived: mutant_gate_equivalent$$" $(BUILD)/mutants_own_gate_bad.log
+	@if $(MAKE) --no-print-directory mutants-own-gate \
+	    OWN_GATE_BIST_WINDOW=500 > $(BUILD)/mutants_own_gate_short.log 2>&1; then \
+	    echo "$@: the check passed a BIST window that it does not accept"; exit 1; \
+	fi
+	@grep "^FAIL own_gate_mutants the check fails on the unchanged RTL$$" $(BUILD)/mutants_own_gate_short.log
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
