@@ -13,8 +13,7 @@ gds   = "build/ccc/6_final.gds"
 
 # Power and drop at the functional workload
 [power]
-mode     = "func"
-workload = "test=workload,period_ns=1.0"
+mode = "func"
 
 # ---------------------------------------------------------------------------
 # Goals of release 1.3: the 1.0 GHz speed grade

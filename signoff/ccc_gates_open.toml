@@ -14,5 +14,4 @@ gds   = "build/ccc_gates_open/6_final.gds"
 
 # Power and drop at the functional workload
 [power]
-mode     = "func"
-workload = "test=workload,period_ns=1.0"
+mode = "func"

@@ -14,7 +14,7 @@ gds   = "build/ccc/6_final.gds"
 # Power and drop while all four BIST groups run together
 [power]
 mode     = "mbist"
-workload = "test=mbist,seed=1,period_ns=1.0"
+workload = "test=mbist,seed=1"
 # The window is March C- of all four groups after their start from
 # test_bist_start. At 1.0 ns the bench prints the start at cycle 36,566 and
 # done 6,668 cycles later, and March C- is the last 5,126 of them, so it
