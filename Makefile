@@ -32,7 +32,7 @@ MODELS := $(sort $(wildcard tb/models/*.v))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace \
+.PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace skew-trace \
         equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-mbist-power clean FORCE
 
 all: finish
@@ -243,6 +243,40 @@ hold-trace:
 	done
 	python3 scripts/hold_trace.py $(HOLD_TRACE_BUILD)/reports/hold_trace > $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
 	@cat $(HOLD_TRACE_BUILD)/reports/hold_trace.rst
+
+# ---------------------------------------------------------------------------
+# Clock skew and wire length of two layouts
+# ---------------------------------------------------------------------------
+# SKEW_TRACE_RUNS lists LABEL=BUILD,SIGNOFF entries, the older layout
+# first. BUILD holds 6_final.odb, .spef and .def, and SIGNOFF is the
+# sign-off output that timed them (the clocks check at least). Each tree
+# is traced on its extracted parasitics, then on placement estimates with
+# and without the macro clock branches.
+SKEW_TRACE_RUNS ?= r17=$(OUT),$(BUILD)/signoff/$(DESIGN)
+SKEW_TRACE_OUT  ?= $(OUT)/skew_trace
+
+skew-trace:
+	@mkdir -p $(SKEW_TRACE_OUT)
+	@traces=""; defs=""; \
+	for entry in $(SKEW_TRACE_RUNS); do \
+	    label=$${entry%%=*}; paths=$${entry#*=}; build=$${paths%%,*}; signoff=$${paths#*,}; \
+	    mkdir -p $(SKEW_TRACE_OUT)/$$label; \
+	    for view in final est detached; do \
+	        spef=""; edit=""; \
+	        if [ $$view = final ]; then spef=$$build/6_final.spef; fi; \
+	        if [ $$view = detached ]; then edit=scripts/detach_macro_gates.tcl; fi; \
+	        echo "skew trace: $$label $$view, log in $(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.log"; \
+	        TRACE_DB=$$build/6_final.odb TRACE_SPEF=$$spef TRACE_EDIT=$$edit RESULT_DIR=$(SKEW_TRACE_OUT)/$$label \
+	            TRACE_OUT=$(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.tsv $(ROUTER_RUN) scripts/clock_tree_trace.tcl \
+	            > $(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.log 2>&1 \
+	            || { tail -20 $(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.log; exit 1; }; \
+	    done; \
+	    traces="$$traces $$label=$(SKEW_TRACE_OUT)/$$label,$$signoff/timing"; \
+	    defs="$$defs $$label=$$build/6_final.def"; \
+	done; \
+	python3 scripts/clock_tree_trace.py $$traces > $(SKEW_TRACE_OUT)/clock_skew.txt && \
+	python3 scripts/wire_split.py $$defs > $(SKEW_TRACE_OUT)/wire_split.txt
+	@cat $(SKEW_TRACE_OUT)/clock_skew.txt $(SKEW_TRACE_OUT)/wire_split.txt
 
 # ---------------------------------------------------------------------------
 # Power by group

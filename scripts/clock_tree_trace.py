@@ -11,6 +11,7 @@ clock latency and each timed end with its start.
 """
 
 import collections
+import glob
 import re
 import statistics
 import sys
@@ -88,9 +89,21 @@ def main():
         trace_dir, timing_dir = paths.split(",")
         nodes, sinks = read_trace(f"{trace_dir}/clock_tree_final.tsv")
         latency, pairs = read_signoff(timing_dir)
-        runs.append(dict(label=label, nodes=nodes, sinks=sinks, latency=latency, pairs=pairs,
+        runs.append(dict(label=label, timing=timing_dir, nodes=nodes, sinks=sinks, latency=latency, pairs=pairs,
                          est=read_trace(f"{trace_dir}/clock_tree_est.tsv")[1],
                          detached=read_trace(f"{trace_dir}/clock_tree_detached.tsv")[1]))
+
+    # Sign-off figure, the largest spread over modes and corners
+    print("Sign-off clock skew of clk by mode and corner, in ps")
+    rows = []
+    for run in runs:
+        for path in sorted(glob.glob(f"{run['timing']}/*/*/sta.tsv")):
+            mode, corner = path.split("/")[-3:-1]
+            values = read_signoff(run["timing"], mode, corner)[0]
+            if values:
+                size, low, high = spread(values)
+                rows.append([run["label"], mode, corner, f"{len(values):,}", f"{size:.1f}", low, high])
+    table(["run", "mode", "corner", "registers", "skew", "earliest", "latest"], rows, [5, 7, 6, 9, 6, 48, 48])
 
     # Sign-off spread
     print("Sign-off clock skew of clk, func at SS: latest less earliest register latency, in ps")
@@ -100,6 +113,19 @@ def main():
         rows.append([run["label"], f"{len(run['latency']):,}", f"{run['latency'][low]:.1f}", low,
                      f"{run['latency'][high]:.1f}", high, f"{size:.1f}"])
     table(["run", "registers", "earliest", "pin", "latest", "pin", "skew"], rows, [5, 9, 8, 48, 8, 48, 6])
+
+    # Tails about the median
+    print("Early and late tails about the median latency, with the late tail also after the macro clock")
+    print("branches' delay (placement estimates, on less off) is taken from each register, in ps")
+    rows = []
+    for run in runs:
+        median = statistics.median(run["latency"].values())
+        shifted = {pin: value - (float(run["est"][pin][6]) - float(run["detached"][pin][6]))
+                   for pin, value in run["latency"].items() if pin in run["est"] and pin in run["detached"]}
+        rows.append([run["label"], f"{median:.1f}", f"{median - min(run['latency'].values()):.1f}",
+                     f"{max(run['latency'].values()) - median:.1f}", f"{max(shifted.values()) - median:.1f}",
+                     max(shifted, key=shifted.get)])
+    table(["run", "median", "early", "late", "late off", "latest with the delay taken off"], rows, [5, 7, 7, 7, 8, 48])
 
     # Branches
     for run in runs:
