@@ -44,6 +44,7 @@ r16b   538bdde    routed      +95.4      0          +6.5       0           0    
 r16d   e93bd25    placement   -251.1     -15,489    +7.4       .           .      .          48,283  r16_release12_layout
 r16d   e93bd25    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r16_release12_layout
 r17    f2ab4c2    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r17_release
+r18t   acb53e7    routed      +132.2     0          +8.0       .           .      9,499      54,607  r18_skew_wire_trace
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -63,7 +64,11 @@ drop of the release 1.1 layout while every BIST group runs (run r15);
 record r15_hold_trace traces release 1.0's hold cells to their causes.
 Runs r16a to r16d lay out release 1.2 one flow change at a time (r16c,
 made at six threads, gave the databases of r16d), and run r17 is its
-release sign-off from a clean checkout. Area is the standard-cell area
+release sign-off from a clean checkout. Run r18t rebuilds release 1.0's
+layout from commit ``acb53e7`` with ``make finish`` at four router
+threads. Its slacks, cells and wire length equal r12's, and record
+r18_skew_wire_trace compares its clock skew and wire with r17's. Its
+overflow and DRC were not read. Area is the standard-cell area
 without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.

@@ -195,9 +195,14 @@ Open and noted:
   mW, which sign-off adds, plus the views' own Liberty power; the static
   drop is judged at that sum, with both figures.
 - Hold at FF is +3.4 ps (release 1.0: +7.2 ps), since the repair no
-  longer pads ends that meet its margin. Clock skew rose from 42.5 to
-  64.1 ps and wire length by 6% (run r17); neither rise was traced to its
-  causes.
+  longer pads ends that meet its margin.
+- Clock skew rose from 42.5 to 64.1 ps and wire length by 6% (run r17).
+  Run r18t traced both against a rebuild of release 1.0. The macro gates
+  hung on three tree buffers that each drove one gated branch delay those
+  branches by 22 to 30 ps on placement estimates, about the whole skew
+  rise. The wire rise is present at placement (+5.8% HPWL), and the setup
+  repair and the clock tree add to it. A fix of the macro gate move is
+  described there and not applied.
 - Global routing leaves 17 gcell edges over the adjusted capacity (none
   over the physical one). Detailed routing is clean.
 - The stock DRC markers are not judged by the sign-off command and were
