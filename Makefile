@@ -250,8 +250,9 @@ hold-trace:
 # SKEW_TRACE_RUNS lists LABEL=BUILD,SIGNOFF entries, the older layout
 # first. BUILD holds 6_final.odb, .spef and .def, and SIGNOFF is the
 # sign-off output that timed them (the clocks check at least). Each tree
-# is traced on its extracted parasitics, then on placement estimates with
-# and without the macro clock branches.
+# is traced on its extracted parasitics, then on placement estimates as
+# built, without the macro clock branches, and with the macro gates behind
+# buffers of their own.
 SKEW_TRACE_RUNS ?= r17=$(OUT),$(BUILD)/signoff/$(DESIGN)
 SKEW_TRACE_OUT  ?= $(OUT)/skew_trace
 
@@ -261,10 +262,11 @@ skew-trace:
 	for entry in $(SKEW_TRACE_RUNS); do \
 	    label=$${entry%%=*}; paths=$${entry#*=}; build=$${paths%%,*}; signoff=$${paths#*,}; \
 	    mkdir -p $(SKEW_TRACE_OUT)/$$label; \
-	    for view in final est detached; do \
+	    for view in final est detached buffered; do \
 	        spef=""; edit=""; \
 	        if [ $$view = final ]; then spef=$$build/6_final.spef; fi; \
 	        if [ $$view = detached ]; then edit=scripts/detach_macro_gates.tcl; fi; \
+	        if [ $$view = buffered ]; then edit=scripts/buffer_macro_gates.tcl; fi; \
 	        echo "skew trace: $$label $$view, log in $(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.log"; \
 	        TRACE_DB=$$build/6_final.odb TRACE_SPEF=$$spef TRACE_EDIT=$$edit RESULT_DIR=$(SKEW_TRACE_OUT)/$$label \
 	            TRACE_OUT=$(SKEW_TRACE_OUT)/$$label/clock_tree_$$view.tsv $(ROUTER_RUN) scripts/clock_tree_trace.tcl \

@@ -205,8 +205,11 @@ Total, 42.5 to 64.1 ps                                             +21.6
 =================================================================  ========
 
 The macro delay rests on placement estimates (section 6). Taken at face
-value, the macro gates account for more than the whole rise, and release
-1.2's tree would otherwise have about 41 ps of skew at func SS.
+value, the macro gates account for more than the whole rise. Without
+them the registers behind the nets that carry them would also arrive
+earlier, so the tree of release 1.2 would then have between about 40 ps
+(on estimates alone) and 50 ps (sign-off latencies less the estimated
+shift) of skew at func SS.
 
 3 Wire length
 =============
@@ -285,8 +288,8 @@ nets routed on the upper layers.
 
 The macro gate move in ``flow/macro_clock.tcl`` picks a free tree net by
 the arrival at its driver alone and never times the load it adds. The
-next layout (release 1.3, at a 1.0 ns clock) could take these changes,
-none of which was applied or tried here.
+next layout (release 1.3, at a 1.0 ns clock) could take the changes
+below. Neither was applied to the flow.
 
 * Leave out every tree net whose only other load is a clock gate, and
   hang the gates of each chosen net on a buffer of their own (``BUFx4``)
@@ -298,11 +301,31 @@ none of which was applied or tried here.
   register spread after the move could be written to
   ``reports/macro_clocks.txt`` next to the tree builder's figure.
 
-From section 2.4, the figure at func SS would then fall to about 41 ps,
-the level of release 1.0. No layout change found here takes back the wire, which
-comes from the placement of the release 1.2 netlist. The setup repair
-part follows from the same-flag gate enables, which a tighter clock would
-only raise.
+The first change was tried on the final database of r17 alone, on
+placement estimates, with ``scripts/buffer_macro_gates.tcl`` (a fourth
+trace of ``make skew-trace``). It puts the gates of each of the seven
+nets behind one new ``BUFx4`` at the net's driver and keeps the nets that
+the move chose. The table gives the register spread at SS (late arrival).
+
+===============================  ========  ========  ========  ================
+r17 on placement estimates       Earliest  Latest    Spread    Macro clock, FF
+===============================  ========  ========  ========  ================
+as built                         308.4     368.8     60.4      .
+macro branches cut off           302.9     343.1     40.2      .
+macro gates behind own buffers   303.6     343.1     39.5      +21.1 ps later
+===============================  ========  ========  ========  ================
+
+The buffers take back the whole delay of the macro gates, but they also
+put the macro clock pins 21.1 ps later at FF (13.1 to 26.7 ps), about half
+of the 40 ps advance. The move would therefore have to choose nets about
+one buffer delay earlier. Applied as a shift to the sign-off latencies of
+r17, the same edit gives 50.0 ps, since the registers behind the nets
+that lose their gate load then become the earliest, so the figure after
+the fix is expected between about 40 and 50 ps until the tree is built
+and extracted with it. No layout change found here takes back the wire,
+which comes from the placement of the release 1.2 netlist. The setup
+repair part follows from the same-flag gate enables, which a tighter
+clock would only raise.
 
 5 Checks and their limits
 =========================
@@ -326,4 +349,5 @@ r17, not run again.
   ``u_inflight`` wire rise were not traced to single nets or cells.
 * The part of each shared scan link net that the link takes was not
   measured on the routed wire.
-* The proposed fix was not built.
+* The proposed fix was not built. It was tried as an edit on placement
+  estimates alone (section 4), with the buffers overlapping placed cells.

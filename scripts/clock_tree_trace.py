@@ -25,8 +25,7 @@ def read_trace(path):
                 continue
             fields = [field.replace("\\", "") for field in line.rstrip("\n").split("\t")]
             if fields[0] == "sink":
-                if fields[2].endswith("/CLK"):
-                    sinks[fields[2]] = fields
+                sinks[fields[2]] = fields
             else:
                 nodes[fields[2]] = fields
     return nodes, sinks
@@ -91,7 +90,8 @@ def main():
         latency, pairs = read_signoff(timing_dir)
         runs.append(dict(label=label, timing=timing_dir, nodes=nodes, sinks=sinks, latency=latency, pairs=pairs,
                          est=read_trace(f"{trace_dir}/clock_tree_est.tsv")[1],
-                         detached=read_trace(f"{trace_dir}/clock_tree_detached.tsv")[1]))
+                         detached=read_trace(f"{trace_dir}/clock_tree_detached.tsv")[1],
+                         buffered=read_trace(f"{trace_dir}/clock_tree_buffered.tsv")[1]))
 
     # Sign-off figure, the largest spread over modes and corners
     print("Sign-off clock skew of clk by mode and corner, in ps")
@@ -167,16 +167,29 @@ def main():
             print()
 
     # Macro clock load on the tree
-    print("Register clock spread with the macro clock branches on and off the tree (placement estimates, SS late, ps)")
+    print("Register clock spread with the macro clock branches as built, cut off, and behind buffers of")
+    print("their own (placement estimates, SS late, ps), and the mean shift of the macro clock pins at FF")
     rows = []
     for run in runs:
         line = [run["label"]]
-        for key in ("est", "detached"):
+        for key in ("est", "detached", "buffered"):
             values = {pin: float(sink[6]) for pin, sink in run[key].items() if pin in run["latency"]}
             size, low, high = spread(values)
             line += [f"{values[low]:.1f}", f"{values[high]:.1f}", f"{size:.1f}"]
+        macro_pins = [pin for pin, sink in run["est"].items() if sink[3].startswith("fakeram")]
+        shifts = [float(run["buffered"][pin][7]) - float(run["est"][pin][7]) for pin in macro_pins
+                  if pin in run["buffered"]]
+        line.append(f"{statistics.mean(shifts):+.1f}" if shifts else "-")
         rows.append(line)
-    table(["run", "on min", "on max", "on skew", "off min", "off max", "off skew"], rows, [5, 8, 8, 8, 8, 8, 8])
+    table(["run", "on min", "on max", "on skew", "off min", "off max", "off skew",
+           "buf min", "buf max", "buf skew", "macro FF"], rows, [5] + [8] * 10)
+    for run in runs:
+        for key in ("detached", "buffered"):
+            shifted = {pin: value - (float(run["est"][pin][6]) - float(run[key][pin][6]))
+                       for pin, value in run["latency"].items() if pin in run["est"] and pin in run[key]}
+            size, low, high = spread(shifted)
+            print(f"{run['label']}: sign-off latencies less the shift to {key}: skew {size:.1f} ps, {low} to {high}")
+    print()
 
     print("Branches that the macro clock branches delay most (placement estimates, SS late, mean shift in ps)")
     for run in runs:
