@@ -29,9 +29,10 @@ from the build and sign-off output of run r17 and was not rebuilt.
 The two layouts were compared with ``make skew-trace``, with
 ``SKEW_TRACE_RUNS`` naming the build and sign-off output of r18t and of
 r17. The target runs ``scripts/clock_tree_trace.tcl`` through the router
-on each final database three times (extracted parasitics, placement
-estimates, and placement estimates after ``scripts/detach_macro_gates.tcl``
-has cut every macro clock branch from the tree). Then
+on each final database four times: on extracted parasitics, on placement
+estimates, on placement estimates after ``scripts/detach_macro_gates.tcl``
+has cut every macro clock branch from the tree, and on placement
+estimates with the edit of section 4. Then
 ``scripts/clock_tree_trace.py`` joins the traced tree with each register's
 clock latency from the sign-off timing, and ``scripts/wire_split.py``
 splits the routed wire of each final DEF by net class and layer. Its
@@ -302,7 +303,7 @@ below. Neither was applied to the flow.
   ``reports/macro_clocks.txt`` next to the tree builder's figure.
 
 The first change was tried on the final database of r17 alone, on
-placement estimates, with ``scripts/buffer_macro_gates.tcl`` (a fourth
+placement estimates, with ``scripts/buffer_macro_gates.tcl`` (the fourth
 trace of ``make skew-trace``). It puts the gates of each of the seven
 nets behind one new ``BUFx4`` at the net's driver and keeps the nets that
 the move chose. The table gives the register spread at SS (late arrival).
@@ -327,12 +328,21 @@ which comes from the placement of the release 1.2 netlist. The setup
 repair part follows from the same-flag gate enables, which a tighter
 clock would only raise.
 
-5 Checks and their limits
-=========================
+5 Sign-off of r18t
+==================
 
-The sign-off clocks check of r18t ran in its own checkout and gave 42.5 ps,
-the figure of r12. Release 1.2's figures are read from the output of run
-r17, not run again.
+The sign-off clocks check of r18t passed in 2,670 s, with the lines
+below. Its clock skew (42.5 ps), clock slew (24.2 ps) and func port skew
+(18.4 ps) are those of run r12. Its port skew figure over every mode is
+20.8 ps, set in shift. Release 1.2's figures were read from the output of
+run r17 and not run again.
+
+.. code-block:: text
+
+   PASS  clocks       26 of 26 items passed, 2670 s
+   port_skew/func/SS/clk 0.018427 ns (at most 0.0588), u_stag.data_addr_q[1]$_SDFF_PP0_/CLK at 0.3022, mean 0.3206
+   slew/func/TT 24.226 ps (at most 60), u_regs.ctx_base_lo[13]$_SDFF_PP0_/CLK; 0 of 14737 pins over
+   report figures: clock_skew_ns 0.042463, port_skew_ns 0.020796, clock_slew_ps 24.226
 
 6 Not checked
 =============
@@ -342,8 +352,8 @@ r17, not run again.
   branches, not from extracted parasitics. The spread of release 1.2 on
   those estimates, by the late arrival at SS, is 60.4 ps, and 40.2 ps
   with the branches cut off.
-* The tree builder's result of release 1.2 before ``flow/macro_clock.tcl`` ran
-  was not saved, so the load of each net before the move was inferred
+* The tree builder's result of release 1.2 before ``flow/macro_clock.tcl``
+  ran was not saved, so the load of each net before the move was inferred
   from the move report and the final trace.
 * The 2.8 ps growth of the early tail and the ``u_mem_array`` and
   ``u_inflight`` wire rise were not traced to single nets or cells.
