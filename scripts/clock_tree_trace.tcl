@@ -3,9 +3,9 @@
 # ===========================================================================
 # TRACE_DB names a database after the clock tree, TRACE_SPEF its extracted
 # parasitics (placement estimates without it) and TRACE_OUT the table
-# written. TRACE_EDIT, if set, names a script that edits the design first. Arrivals are the late one at
-# SS and the early one at FF, each with its 5% derate, as in
-# check_clock_latency.tcl.
+# written. TRACE_EDIT, if set, names a script that edits the design first.
+# Arrivals are the late one at SS and the early one at FF, each with its
+# 5% derate, as in check_clock_latency.tcl.
 
 source flow/settings.tcl
 set ::clock_tree_built 1
