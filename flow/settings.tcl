@@ -105,10 +105,13 @@ set strap_m9    {width 2.000 spacing 1.125 pitch 6.25 offset 2.000}
 # ---------------------------------------------------------------------------
 # Taps and placement
 # ---------------------------------------------------------------------------
+# At 0.62 the logic between the macro rows routed at about full use and
+# global routing left 21 to 30 gcell edges over the adjusted capacity at
+# 1.0 ns; at 0.55 it spreads toward the emptier ends and leaves 7 (run r19g).
 set tap_master    TAPCELL_ASAP7_75t_L
 set port_buffer   BUFx2_ASAP7_75t_L
 set tap_distance  25
-set place_density 0.62
+set place_density 0.55
 set slew_margin   15
 set cap_margin    10
 set signal_layers {M2 M7}
