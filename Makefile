@@ -526,6 +526,13 @@ check-slvt:
 check-slvt-bad:
 	$(call router_check_bad,CHECK_DB=$(OUT)/$(CHECK_STAGE).odb,check_slvt,check_slvt_bad,slvt_bad)
 
+# Worst slack of each port group, for the integration notes
+port-timing:
+	@mkdir -p $(LOGS)
+	@$(CHECK_INPUTS) $(ROUTER_RUN) scripts/port_timing.tcl > $(LOGS)/port_timing.log 2>&1 \
+	    || { tail -20 $(LOGS)/port_timing.log; exit 1; }
+	@sed -n '/^group /,$$p' $(LOGS)/port_timing.log | grep -v -E '^(read |\[)'
+
 check-scan-links:
 	$(call router_check,$(CHECK_INPUTS),check_scan_links,check_scan_links)
 
