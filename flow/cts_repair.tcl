@@ -17,6 +17,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Repair of slew and load runs in every mode, since a net that case
 # analysis holds in one mode (a collar select, say) switches in another.
 estimate_parasitics -placement
+read_constraints_again
 report_stage 4_tree
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin

@@ -34,6 +34,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $result_dir/6_final.spef
 read_spef $result_dir/6_final.spef
+read_constraints_again
 report_stage 6_final
 report_checks -path_delay max -scenes SS -group_path_count 20 -format end > $report_dir/final_setup_ends.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -format end > $report_dir/final_hold_ends.txt

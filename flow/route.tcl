@@ -24,6 +24,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt
 # Repair on global routes
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints_again
 report_stage 5_global
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin

@@ -48,6 +48,21 @@ foreach mode [lrange $stage_modes 1 end] {
 }
 set_mode func
 
+# The port budgets count from the register whose clock arrives nearest the
+# mean, which the constraints pick when they are read. Read before any
+# parasitics, they picked a register 17 ps ahead of the one that sign-off
+# picks, and the descriptor inputs missed hold by 3 ps there (run r20a).
+# A stage therefore reads them again once its parasitics stand.
+proc read_constraints_again {} {
+    global sdc_file stage_modes
+    set_mode func
+    read_sdc $sdc_file
+    foreach mode [lrange $stage_modes 1 end] {
+        read_sdc -mode $mode constraints/ccc_$mode.sdc
+    }
+    set_mode func
+}
+
 source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use_cells

@@ -12,6 +12,7 @@ set stage_modes {func}
 set stage_input $::env(CHECK_DB)
 source flow/setup.tcl
 read_spef $::env(CHECK_SPEF)
+read_constraints_again
 
 puts [format "%-11s %-7s %-6s %9s  %s" group dir check "slack ps" "worst path"]
 foreach {group pattern} {descriptor desc_* result res_* axi m_axi_* apb apb_* test {test_* scan_*}} {
