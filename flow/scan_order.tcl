@@ -235,16 +235,61 @@ foreach stripe $stripes {
         [walk $east [pin_location "scan_out\[$chain\]"] -1]]
     incr chain
 
-    # A chain must not end on the first stage of a synchronizer, whose
-    # capture of scan_out would then cross clock domains.
-    if {[is_sync_first_stage [lindex $order end]]} {
-        set index [expr {[llength $order] - 2}]
-        while {$index > 0 && [is_sync_first_stage [lindex $order $index]]} {
-            incr index -1
-        }
-        set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
-    }
     lappend chains $order
+}
+
+# ---------------------------------------------------------------------------
+# Synchronizer stages and chain ends
+# ---------------------------------------------------------------------------
+# The first stage of a synchronizer may feed its second stage alone, so the
+# second stage follows it on the chain. Run r20a found a chain that went
+# from a first stage through a lockup latch to another leaf.
+set flop_by_prefix {}
+foreach flop $flops {
+    if {[regexp {^(.*stage)2} [$flop getName] -> prefix]} {
+        dict set flop_by_prefix $prefix $flop
+    }
+}
+
+foreach first [concat {*}$chains] {
+    if {![is_sync_first_stage $first]} continue
+    if {![regexp {^(.*stage)1} [$first getName] -> prefix] || ![dict exists $flop_by_prefix $prefix]} {
+        error "scan order: no scanned second stage beside [$first getName]"
+    }
+    set second [dict get $flop_by_prefix $prefix]
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set position [lsearch -exact [lindex $chains $index] $second]
+        if {$position >= 0} {
+            lset chains $index [lreplace [lindex $chains $index] $position $position]
+        }
+    }
+    for {set index 0} {$index < [llength $chains]} {incr index} {
+        set position [lsearch -exact [lindex $chains $index] $first]
+        if {$position >= 0} {
+            lset chains $index [linsert [lindex $chains $index] [expr {$position + 1}] $second]
+        }
+    }
+}
+
+# A chain ends on a flop of clk that is no synchronizer stage, since
+# scan_out is timed against clk in function and run r20a found a chain
+# that ended on an APB register.
+proc fit_to_end {flop} {
+    global clock_of
+    expr {[dict get $clock_of $flop] eq "clk" && ![is_sync_first_stage $flop]
+          && ![string match *stage2* [$flop getName]]}
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    set order [lindex $chains $index]
+    set last [expr {[llength $order] - 1}]
+    set position $last
+    while {$position > 0 && ![fit_to_end [lindex $order $position]]} {
+        incr position -1
+    }
+    if {$position < $last} {
+        set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
+        lset chains $index $order
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -385,6 +430,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set skew [expr {[dict get $latency_of $flop] - [dict get $latency_of $launch]}]
             if {[dict get $clock_of $flop] ne [dict get $clock_of $launch] || $skew > $lockup_skew} {
                 set lockup 1
+            }
+            if {[is_sync_first_stage $launch]} {
+                set lockup 0
             }
         }
         if {$lockup} {
