@@ -33,6 +33,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 SETUP       := flow/settings.tcl flow/setup.tcl flow/report.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
 .PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count hold-trace skew-trace \
+        path-classes port-timing \
         equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-mbist-power clean FORCE
 
 all: finish
@@ -525,6 +526,19 @@ check-slvt:
 
 check-slvt-bad:
 	$(call router_check_bad,CHECK_DB=$(OUT)/$(CHECK_STAGE).odb,check_slvt,check_slvt_bad,slvt_bad)
+
+# Setup endpoints under CLASS_SLACK ps by path class, on CLASS_STAGE
+CLASS_STAGE ?= 6_final
+CLASS_SLACK ?= 60
+
+path-classes:
+	@mkdir -p $(REPORTS)/path_classes_$(CLASS_STAGE) $(LOGS)
+	@spef=""; if [ -f $(OUT)/$(CLASS_STAGE).spef ]; then spef=$(OUT)/$(CLASS_STAGE).spef; fi; \
+	CLASS_DB=$(OUT)/$(CLASS_STAGE).odb CLASS_SPEF=$$spef CLASS_SLACK=$(CLASS_SLACK) \
+	    CLASS_IDEAL=$$(case $(CLASS_STAGE) in 2_*|3_*) echo 1 ;; *) echo 0 ;; esac) \
+	    CLASS_OUT=$(REPORTS)/path_classes_$(CLASS_STAGE) $(ROUTER_RUN) scripts/path_classes.tcl \
+	    > $(LOGS)/path_classes_$(CLASS_STAGE).log 2>&1 || { tail -20 $(LOGS)/path_classes_$(CLASS_STAGE).log; exit 1; }
+	@python3 scripts/path_classes.py $(REPORTS)/path_classes_$(CLASS_STAGE)
 
 # Worst slack of each port group, for the integration notes
 port-timing:

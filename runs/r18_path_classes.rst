@@ -12,7 +12,9 @@ setup uncertainty and the committed constraints of release 1.3, whose
 only change for this run is the period. ``scripts/path_classes.tcl``
 writes the worst path of every setup endpoint under +60 ps, and
 ``scripts/path_classes.py`` sorts them into the classes below, the first
-matching class taking the endpoint. Depth counts the cells between launch
+matching class taking the endpoint. The constraints are read again once
+the parasitics stand, so that the port budgets count from the register
+that sign-off takes as the mean (specification, section 14.8). Depth counts the cells between launch
 and capture. Wire is the share of the data path's delay that lies between
 a driver's output and the next input, as the timer splits it, so a slow
 edge on a long net shows in the driving cell's delay, not here.
@@ -32,7 +34,7 @@ routed      ``6_final.odb``               extracted SPEF, propagated
 ============================
 
 The routed layout misses 1.0 ns by 35.0 ps, on the same endpoints in func
-and mbist (681 and 676 endpoints under +60 ps). No BIST compare path and
+and mbist (676 and 671 endpoints under +60 ps). No BIST compare path and
 no macro address or write data pin is among them. The classes are listed
 below.
 
@@ -42,18 +44,18 @@ Class                                           Ends   Worst     Depth  Max    W
 ==============================================  =====  ========  =====  =====  ====
 miss unit address sums (evict and fill)         48     -35.0     23     23     1%
 marker and FPDU arithmetic                      95     -34.5     20     25     1%
-result port (``res_ready`` into the credits)    11     -17.2     12     12     5%
+result port (``res_ready`` into the credits)    6      -29.7     12     12     6%
 in-flight table update and candidate select     183    -13.9     24     26     3%
+AXI4 port paths                                 35     -7.3      2      8      15%
 STag unit (tagged offset sum)                   25     -7.2      32     32     1%
-AXI4 port paths                                 38     -6.8      4      8      6%
 other clock gate enables                        12     -5.4      15     17     3%
 events unit                                     15     +6.6      22     22     3%
 context data unit                               18     +8.2      18     24     2%
+descriptor port paths                           21     +25.2     4      6      10%
 context tag unit                                90     +25.3     14     21     5%
 issue unit                                      43     +25.4     19     24     3%
 miss unit, other                                53     +33.7     21     23     3%
 same-flag gate enables                          17     +36.9     14     18     7%
-descriptor port paths                           18     +37.7     4      6      10%
 tag compare into data way enables and gates     5      +41.2     12     13     3%
 result unit, other                              9      +53.9     12     12     12%
 register file                                   1      +57.4     23     23     1%
@@ -93,7 +95,9 @@ short at this stage and were closed by the repair after the tree.
 Each class was then laid out again at 1.0 ns (run r19a: the same RTL and
 flow with the 1.0 ns constraints, synthesized for that clock), and the
 decision follows from where each class stood there and in the later runs
-of record r19.
+of record r19. In r19a five endpoints stay under +60 ps: four AXI4 port
+paths (+47.8 ps at worst) and ``desc_valid`` into the credit counter
+(+59.3 ps).
 
 ==============================================  ===========  ==============================================
 Class                                           r19a worst   Decision
@@ -104,11 +108,13 @@ marker and FPDU arithmetic                      > +60 ps     RTL: the R-stage en
 result port (``res_ready``)                     > +60 ps     RTL: the credit, output count and invalidation
                                                              counts select between sums formed without the
                                                              pop, which also mends the timing model
+descriptor port paths                           +59.3 ps     RTL: the missed descriptor slot selects
+                                                             between credit sums too
 in-flight table update                          > +60 ps     none
 STag unit (tagged offset sum)                   > +60 ps     RTL: the upper 32 bits carry-selected, a cheap
                                                              cut of the 32-cell carry chain
-AXI4 port paths                                 +53.5 ps     none: from the port reset through the
-                                                             handshake gates, above zero with margin
+AXI4 port paths                                 +47.8 ps     none: ``m_axi_awready`` into the write
+                                                             data gate's enable, above zero with margin
 other and same-flag gate enables                > +60 ps     layout: delay cells kept for hold repair alone
 tag compare into data way enables and gates     > +60 ps     clock: macro advance kept at 40 ps (r19)
 ==============================================  ===========  ==============================================

@@ -24,6 +24,7 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
 }
+read_constraints_again
 set bound $::env(CLASS_SLACK)
 
 set summary [open $report_dir/summary.txt w]
