@@ -1,23 +1,23 @@
 name,figure,value
 ccc,bench_hit_interval_cycles,2
 ccc,bench_hit_latency_cycles,6
-ccc,bench_mbist_cycles,6592
+ccc,bench_mbist_cycles,6664
 ccc,bench_same_connection_interval_cycles,2
-ccc,cell_area_um2,9478.11
-ccc,cell_power_mw,6.44547
+ccc,cell_area_um2,9501.87
+ccc,cell_energy_pj,7.52111
 ccc,core_area_um2,32479.6
 ccc,die_area_um2,34154.5
 ccc,die_aspect,2
 ccc,excepted_endpoints,380
 ccc,exceptions,16
-ccc,hold_slack_ns,0.00335
-ccc,max_delays_ns,1.176
-ccc,period_ns,1.176
-ccc,power_mw,77.7685
-ccc,setup_slack_ns,0.147501
-ccc,synth_cells,45078
-ccc,timed_endpoints,124928
-ccc,wire_length_um,645029
+ccc,hold_slack_ns,0.00026
+ccc,max_delays_ns,1
+ccc,period_ns,1
+ccc,power_mw,79.9039
+ccc,setup_slack_ns,0.031252
+ccc,synth_cells,45655
+ccc,timed_endpoints,124932
+ccc,wire_length_um,650189
 ccc-eco,bench_hit_interval_cycles,2
 ccc-eco,bench_hit_latency_cycles,6
 ccc-eco,bench_mbist_cycles,6592
