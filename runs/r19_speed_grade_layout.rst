@@ -45,7 +45,7 @@ setup-repair cells         2,358     1,444     1,553     1,361     1,632     1,6
 hold-repair cells          1,041     1,349     1,603     1,273     1,133     1,480     1,521
 clock tree cells           1,351     1,419     1,303     1,974     1,215     1,572     1,572
 standard cells             52,854    52,323    52,454    52,817    52,058    52,983    53,056
-cell area (um2)            9,432.4   9,462.7   9,441.7   9,518.2   .         9,499.5   9,512.5
+cell area (um2)            9,432.4   9,462.7   9,441.7   9,518.2   9,400.7   9,499.5   9,512.5
 =========================  ========  ========  ========  ========  ========  ========  ========
 
 Setup-repair cells are those of the tree stage and the route stage

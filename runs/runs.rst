@@ -45,6 +45,17 @@ r16d   e93bd25    placement   -251.1     -15,489    +7.4       .           .    
 r16d   e93bd25    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r16_release12_layout
 r17    f2ab4c2    routed      +141.0     0          +6.5       0 (17)      0      9,478      53,065  r17_release
 r18t   acb53e7    routed      +132.2     0          +8.0       .           .      9,499      54,607  r18_skew_wire_trace
+r19a   19e686b    placement   -92.4      -861       -13.0      .           .      .          48,838  r19_speed_grade_layout
+r19a   19e686b    routed      +53.5      0          +5.7       0 (21)      0      9,432      52,854  r19_speed_grade_layout
+r19b   .          routed      -4.9       -7         +2.7       0 (30)      0      9,463      52,323  r19_speed_grade_layout
+r19c   .          routed      +19.2      0          +7.2       0 (32)      0      9,442      52,454  r19_speed_grade_layout
+r19d   a707b05    routed      +18.5      0          +3.3       0 (26)      0      9,518      52,817  r19_speed_grade_layout
+r19e   .          routed      +44.9      0          +5.3       0 (26)      0      9,401      52,058  r19_speed_grade_layout
+r19g   50d8ac7    placement   -131.1     -4,074     -10.3      .           .      .          48,884  r19_speed_grade_layout
+r19g   50d8ac7    routed      +39.2      0          +2.8       0 (7)       0      9,500      52,983  r19_speed_grade_layout
+r19h   .          routed      +33.7      0          +5.8       0 (16)      0      9,513      53,056  r19_speed_grade_layout
+r20a   50d8ac7    routed      +39.2      0          +2.8       0 (7)       0      9,500      52,983  r20_release
+r20    c3d46d9    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r20_release
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -68,8 +79,12 @@ release sign-off from a clean checkout. Run r18t rebuilds release 1.0's
 layout from commit ``acb53e7`` with ``make finish`` at four router
 threads. Its slacks, cells and wire length equal r12's, and record
 r18_skew_wire_trace compares its clock skew and wire with r17's. Its
-overflow and DRC were not read. Area is the standard-cell area
-without the 10,534 um2 of macros.
+overflow and DRC were not read. Runs r19a to r19h lay out release 1.3 at
+1.0 ns, one change a run; a dot in the commit column marks a working tree
+between commits, whose change the record names (r19f stopped in the tree
+stage and has no row). Run r20a is the first release 1.3 sign-off, which
+failed, and r20 the release sign-off; r20a's layout equals r19g's. Area is
+the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
 
@@ -77,8 +92,9 @@ Pictures
 ========
 
 The pictures in this folder but one were drawn by ``make pictures`` from
-the layout of run r17, whose final DEF was built from the design files of
-commit ``f2ab4c2`` (the same DEF as r16d). They are listed below.
+the layout of run r20, whose final DEF was built from the design files of
+commit ``c3d46d9`` (drawn on the working build of that commit, whose DEF
+equals r20's). They are listed below.
 
 ===========================  ==============================================
 Picture                      Content
@@ -103,5 +119,6 @@ The drop map is the flow's own estimate, not the sign-off figure. It uses
 the typical libraries at 0.7 V, the extracted parasitics, a toggle rate of
 20% of clock cycles on every signal, the macro power of the specification
 and sign-off's bump feed points, with M8 and M9 at 8.4 and 8.9 mohm a
-square. It reads 1.40% on VDD and 1.55% on VSS, against 1.03% and 1.14% in
-the sign-off of r17.
+square. It reads 1.52% on VDD and 1.69% on VSS, against 1.08% and 1.20% in
+the sign-off of r20 (release 1.2: 1.40% and 1.55% against 1.03% and 1.14%
+in r17).
