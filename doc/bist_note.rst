@@ -11,7 +11,8 @@ Samaipata-CCC BIST programming note
 
 ``ccc`` holds 18 single-port SRAM macros, each behind a BIST collar. Four
 March C- controllers test them in four groups, all groups at once, at the
-functional clock of 850 MHz. A start can come from APB or from the test
+functional clock, 1.0 GHz in release 1.3 (850 MHz in releases 1.0 to
+1.2). A start can come from APB or from the test
 pins. The ports and registers named here are specified in the
 *Samaipata-CCC interface specification*, sections 2.5 and 5.
 
@@ -26,7 +27,7 @@ traffic restarts with misses.
 ================
 
 BIST runs in function mode, with ``test_mode`` and ``scan_en`` at 0 and
-``clk`` at 850 MHz. The registers used are listed below.
+``clk`` at its functional rate, 1.0 GHz in release 1.3. The registers used are listed below.
 
 ==========  ===============  ==================================================
 Offset      Register         Use
@@ -58,7 +59,8 @@ The tester can run BIST without APB, as follows.
 
 1. Hold ``test_mode``, ``scan_en``, ``desc_valid``, ``m_axi_awready``,
    ``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_arready`` and
-   ``m_axi_rvalid`` at 0, and run ``clk`` at 850 MHz.
+   ``m_axi_rvalid`` at 0, and run ``clk`` at 1.0 GHz (850 MHz before
+   release 1.3).
 2. With ``test_bist_start`` low, pulse ``rst_n`` low, then wait at least
    300 cycles for the tag invalidation after reset. The cache then holds no
    dirty line, so the flush writes nothing and no AXI slave is needed.
@@ -81,14 +83,22 @@ takes 5,126 cycles of ``clk`` with its start and the return of the
 collars to function. The flush ahead of it visits all 256 sets even when
 the cache is clean. The cycles from start to done are listed below.
 
-==================================  ===============  ============
-Case                                Cycles           At 850 MHz
-==================================  ===============  ============
-Clean cache                         about 6,200      7.3 us
-Testbench ``mbist`` run, seed 1     6,592            7.76 us
-All 1,024 lines dirty               about 15,500     18.2 us
-Limit                               40,000           47.1 us
-==================================  ===============  ============
+==================================  ===============  ============  ============
+Case                                Cycles           At 850 MHz    At 1.0 GHz
+==================================  ===============  ============  ============
+Clean cache                         about 6,200      7.3 us        6.2 us
+Testbench ``mbist`` run, seed 1,    6,592            7.76 us
+at 850 MHz (run r17)
+Testbench ``mbist`` run, seed 1,    6,664                          6.66 us
+at 1.0 GHz (run r20)
+All 1,024 lines dirty               about 15,500     18.2 us       15.5 us
+Limit                               40,000           47.1 us       40.0 us
+==================================  ===============  ============  ============
+
+The testbench's run gives more cycles at 1.0 GHz than at 850 MHz. Its APB
+accesses run on the 100 MHz ``pclk``, so the traffic ahead of the start,
+and with it the dirty lines that the flush writes back, can differ with
+the ``clk`` period. March C- itself always takes 5,126 cycles.
 
 A dirty line adds about 10 cycles when the AXI slave answers within 20
 cycles, and the limit holds under that condition. The tag invalidation
@@ -161,15 +171,20 @@ cycles of March C- after a start by ``test_bist_start``, and include the
 specification's macro figures (63.0 mW for all 18 macros), which sign-off
 adds to the macro views' own power.
 
-==========================  ==================  ==================
-Figure                      Release 1.1, r15    Release 1.2, r17
-==========================  ==================  ==================
-Power (power_mw)            115.5 mW            114.0 mW
-Macros (macro_power_mw)     107.1 mW            107.2 mW
-Standard cells              8.5 mW              6.8 mW
-Static drop on ``VDD``      1.43%               1.42%
-Static drop on ``VSS``      1.57%               1.56%
-==========================  ==================  ==================
+==========================  ==================  ==================  ====================
+Figure                      Release 1.1, r15    Release 1.2, r17    Release 1.3, r20,
+                                                                    1.0 GHz
+==========================  ==================  ==================  ====================
+Power (power_mw)            115.5 mW            114.0 mW            122.51 mW
+Macros (macro_power_mw)     107.1 mW            107.2 mW            114.51 mW
+Standard cells              8.5 mW              6.8 mW              7.99 mW
+Static drop on ``VDD``      1.43%               1.42%               1.54%
+Static drop on ``VSS``      1.57%               1.56%               1.69%
+==========================  ==================  ==================  ====================
+
+The release 1.3 figures come from ``make signoff-mbist-power`` on the
+layout of run r20, whose March C- window is placed from the bench's cycle
+count at 1.0 ns.
 
 The release 1.2 figures come from ``make signoff-mbist-power`` on the
 layout of run r17. Its macro clock gates open in every cycle that a

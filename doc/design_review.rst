@@ -14,7 +14,8 @@ Each review worked concrete cases through the design step by step,
 recomputed its budgets, and reported only the faults that it could show
 with a failing case. The first review found R1 to R14, and the second S1
 to S6. The models of the ordering rules then found M1 and M2. G1 is a
-timing risk of the clock gates of release 1.2, listed in the same form.
+timing risk of the clock gates of release 1.2, listed in the same form, and
+G2 to G4 are faults that the timing of release 1.2 at 1.0 GHz showed.
 Every fix is part of the *Samaipata-CCC specification*, and the rules and
 sections named below are that document's. Later work that changes the
 architecture is reviewed the same way, and its findings are added here.
@@ -154,6 +155,29 @@ G1   The macro clock gate of        serious  The gate is the x4 cell placed  Rou
      pin, earlier than the macro's
      by the gate's delay, so the
      tag path loses that delay.
+G2   The timing model of            minor    The result pop and the missed   ``make check-timing-model`` at   passes
+     ``res_ready`` was 17.55 ps              descriptor slot select between  SS, TT and FF on every port,
+     optimistic at SS: its path              counts formed without them, so  run r20.
+     ran through the credit                  no port path crosses a full
+     counter's full adders, whose            adder (section 14.8).
+     sum is timed from the carry
+     output, an arc that the model
+     writer leaves out.
+G3   Slew repair took the delay     minor    The delay cells are free for    Setup after the tree and the     passes
+     cells that the layout frees             hold repair alone (section      setup-repair cells, runs r19a
+     for hold repair as load                 14.8).                          and r19b.
+     buffers, and one on
+     ``issue_cycle`` held the
+     same-flag gate enables back
+     by about 120 ps.
+G4   The port budgets count from    minor    Each stage reads the            Sign-off hold on the descriptor  passes
+     the register nearest the mean           constraints again once its      inputs, runs r20a and r20.
+     clock arrival, which the                parasitics stand (section
+     constraints picked before any           14.8).
+     parasitics, so the layout saw
+     the descriptor inputs 8 ps
+     better in hold than sign-off,
+     which failed them.
 ===  =============================  =======  ==============================  ===============================  ======
 
 3 Model findings and cases
@@ -273,5 +297,14 @@ S6     routed setup and hold in ``capture`` at SS, TT and FF (slack, 90 of
 G1     routed setup slack of the macro gate enables at SS, 228.9 ps at
        worst, 344.3 ps on the paths from a tag macro's read (``make
        check-macro-slack``, run r17); sign-off slack in ``func`` and
-       ``mbist`` at SS, TT and FF (run r17)
+       ``mbist`` at SS, TT and FF (run r17); at 1.0 GHz 110.5 ps at worst
+       and 172.4 ps from a tag macro's read (run r20)
+G2     ``make check-timing-model``: every port of the SS, TT and FF models
+       within its bounds, the largest difference +0.04 ps on the optimistic
+       side (run r20)
+G3     setup after the tree on the same-flag gate enables -113.0 ps against
+       -509.6 ps (runs r18 and r19d), and 1,444 against 2,358
+       setup-repair cells (runs r19a and r19b)
+G4     sign-off hold in every mode at SS, TT and FF, +0.26 ps at worst, the
+       flow's final figure (run r20)
 =====  ====================================================================

@@ -26,6 +26,11 @@ invalidation must then be written to both instances, since each caches
 STags on its own. The instances exchange no signal, so the NIC needs no
 timing relation between them in function.
 
+Release 1.3 is the 1.0 GHz speed grade of the block. Its outline, pins,
+ports, registers and port budgets are those of releases 1.0 to 1.2, so a
+NIC floorplan and routing made for them stand. The clock period, the
+netlist, the parasitics and the timing views differ.
+
 1.2 Outline, orientation and keep-outs
 --------------------------------------
 
@@ -66,7 +71,8 @@ room for the NIC's wires to fan out from the pins, which stand about every
 2.1 Clocks
 ----------
 
-``clk`` runs at 850 MHz and clocks everything but the APB bridge. ``pclk``
+``clk`` runs at 1.0 GHz in release 1.3 (850 MHz in releases 1.0 to 1.2)
+and clocks everything but the APB bridge. ``pclk``
 runs at 100 MHz and needs no phase or frequency relation to ``clk``. The
 AXI master and both valid/ready ports are on ``clk``. Each instance takes
 its own ``clk`` and ``pclk``, which may come from one source or from two.
@@ -79,7 +85,8 @@ registers. The timing models hold the same delays in their arcs. The
 table was measured on r07. The tree of the released layout (r12) differs,
 and its views carry its own delays. Sign-off of r12 gives a mean arrival
 of 320.6 ps at SS at the ``clk`` port registers and 146.0 ps at the
-``pclk`` ones.
+``pclk`` ones, and sign-off of release 1.3 (run r20) a clock latency of
+330.1 ps at SS.
 
 =========  ==================  ===================  ===================
 Clock      Port registers      Mean at SS (late)    Mean at FF (early)
@@ -277,18 +284,15 @@ held to the bounds of SS in setup and of FF in hold. The record of run r13
 gives the figures at SS and FF, and that of the release run r17 gives them
 at every corner.
 
-In release 1.2 one port misses that comparison. The setup arc of
-``res_ready`` is 17.55 ps optimistic at SS (10.89 ps at TT) in both modes,
-against a bound of 17.5 ps. Its worst path runs through the full adders of
-the credit counter, whose sum output the kit's Liberty times from the carry
-output (``FAx1``, ``CON`` to ``SN``). The model writer follows no arc from
-one output of a cell to another, and flat timing with those arcs disabled
-gives the model's slack exactly. The NIC should take the ``res_ready``
-setup arc as 17.6 ps longer at SS and 10.9 ps longer at TT than the model
-states. Inside the block that path has 158.8 ps of setup slack at SS
-with its 470 ps input budget (the layout's own timing on the extracted
-parasitics of the release layout), and no other port differs by more than
-0.01 ps on the optimistic side.
+In release 1.2 one port missed that comparison. The setup arc of
+``res_ready`` was 17.55 ps optimistic at SS, because its worst path ran
+through the full adders of the credit counter, whose sum output the kit's
+Liberty times from the carry output (``FAx1``, ``CON`` to ``SN``), an arc
+from one output to another that the model writer does not follow. In
+release 1.3 the result pop and the missed descriptor slot select between
+counts formed without them (specification, section 14.8), and every port
+of the SS, TT and FF models is within its bounds in both modes. The
+largest difference on the optimistic side is +0.04 ps (run r20).
 
 The models do not hold the bound of one ``clk`` period on ``rst_n`` and
 ``presetn`` in function mode, which ignores clock latency, and their arcs
@@ -311,8 +315,8 @@ session.
 
 The outputs of the block leave registers, the seven handshake outputs of
 section 2.2 through an AND gate with the core reset. ``desc_valid`` and
-``res_ready`` also feed the output credit logic, which takes about 380 ps
-and 450 ps at SS from the pin to its register. The only paths from an input
+``res_ready`` also feed the output credit logic, where from release 1.3
+they select between counts formed without them. The only paths from an input
 port to an output port run from ``rst_n`` to the seven handshake outputs.
 In function mode they pass through the asynchronous clear of a reset
 synchronizer, and in test mode, where the synchronizers are bypassed,
@@ -334,6 +338,33 @@ Ports                         Clock       Budget outside the block
 ``apb_*``                     ``pclk``    45% of the period, 4.5 ns
 ``test_*``, ``scan_*``        ``clk``     40% of the period
 ============================  ==========  ==========================
+
+The budgets are the same in picoseconds at 1.0 GHz, so the time left
+inside each port is 176 ps shorter than at 850 MHz. The worst slack that
+each port group keeps inside release 1.3 at 1.0 GHz, setup at SS and hold
+at FF with the sign-off derates, is listed below (``make port-timing`` on
+the layout of run r20).
+
+======================  ============  ============
+Ports                   Setup at SS   Hold at FF
+======================  ============  ============
+Descriptor inputs       62.8 ps       8.4 ps
+Descriptor outputs      116.5 ps      51.5 ps
+Result inputs           83.9 ps       45.0 ps
+Result outputs          112.9 ps      16.7 ps
+AXI4 inputs             31.3 ps       9.4 ps
+AXI4 outputs            65.7 ps       28.4 ps
+APB inputs              5,169.7 ps    44.3 ps
+APB outputs             5,308.5 ps    36.5 ps
+Test and scan inputs    67.8 ps       0.3 ps
+Test and scan outputs   148.1 ps      25.6 ps
+======================  ============  ============
+
+The worst input setup paths end at clock gate enables (``m_axi_awready``
+into the AXI write data gate, ``desc_valid`` into the descriptor gate,
+``res_ready`` into the result port gate). The worst hold, 0.3 ps, is
+``scan_in[8]`` into its first scan flop, which the sign-off hold of every
+mode also reports (+0.26 ps).
 
 In scan shift and capture, ``clk`` runs at 100 MHz, every port except the
 APB ports has 40% of its period, and the APB ports keep 45%. Every port is
@@ -414,9 +445,14 @@ Release 1.0 and 1.1, workload, r12         63.0 mW           43.7 mW     8.3 mW 
 Release 1.1, BIST of all four groups, r15  63.0 mW           44.1 mW     8.5 mW      115.5 mW
 Release 1.2, workload, r17                 63.0 mW           8.3 mW      6.4 mW      77.8 mW
 Release 1.2, BIST of all four groups, r17  63.0 mW           44.2 mW     6.8 mW      114.0 mW
+Release 1.3 at 1.0 GHz, workload, r20      63.0 mW           9.4 mW      7.5 mW      79.9 mW
+Release 1.3 at 1.0 GHz, BIST, r20          63.0 mW           51.5 mW     8.0 mW      122.5 mW
 =========================================  ================  ==========  ==========  ===============
 
-Two instances of release 1.2 therefore take 155.5 mW at the workload.
+Two instances of release 1.2 therefore take 155.5 mW at the workload, and
+two of release 1.3 at 1.0 GHz 159.8 mW. The specification's macro
+figures are fixed, so only the views' share and the cells' grow with the
+clock.
 The part of the views' power that idle macros no longer draw rests on views
 that charge access energy on idle edges, which a compiled SRAM does not,
 so that part of the saving is an estimate; the physical part is each macro
@@ -431,7 +467,8 @@ signoff-mbist-power``, which counts the activity of the testbench's
 1.56% on VSS, within the 2.5% of the specification, so the four groups
 can run together. BIST is the mode of highest power in release 1.2
 (114.0 mW against 77.8 mW at the workload), and the NIC's supply budget
-for the block is set by it.
+for the block is set by it. In release 1.3 at 1.0 GHz BIST takes 122.51 mW,
+with a static drop of 1.54% on VDD and 1.69% on VSS.
 
 6.2 Bumps and supply drop
 -------------------------
@@ -452,10 +489,12 @@ VSS     37.5, 87.5, 137.5, 187.5, 237.5     37.5, 87.5          10
 The limit of 2.5% of the supply holds for each rail from the bump to the
 cell, and the drops of the NIC's grid and of the block's grid add on that
 path. With the bumps as above, the block's own drop is the whole drop
-within the chip. Run r17 read 1.03% on VDD and 1.14% on VSS in release 1.2 (1.43% and 1.57% in
-run r12 for release 1.0), which leaves the NIC 1.47% on VDD and 1.36% on VSS,
-for the grid between its bumps and the block's straps where its bumps stand
-elsewhere. The drop is judged at the whole power of 6.1, with both the
+within the chip. Run r20 read 1.08% on VDD and 1.20% on VSS at the
+workload in release 1.3 at 1.0 GHz (run r17: 1.03% and 1.14% in release
+1.2; run r12: 1.43% and 1.57% in release 1.0), which leaves the NIC
+1.42% on VDD and 1.30% on VSS, for the grid between its bumps and the
+block's straps where its bumps stand elsewhere. During BIST the NIC is
+left the smaller margin of section 6.1. The drop is judged at the whole power of 6.1, with both the
 specification's macro figures and the views' own power, and it rests on
 typical SRAM views, so the figures are estimates. An MX
 instance needs the bump rows mirrored with it (y becomes 130.68 um less y)
@@ -467,13 +506,13 @@ to keep the same figures.
 7.1 Scan
 --------
 
-Each instance has 12 scan chains of 1,248 to 1,249 flops between
+Each instance has 12 scan chains of 1,226 to 1,229 flops between
 ``scan_in[11:0]`` and ``scan_out[11:0]``, shifted at 100 MHz with
 ``test_mode`` and ``scan_en`` at 1. ``test_mode`` and ``scan_en`` of the two
 instances can share one NIC signal each. The 24 chains can run in parallel,
-which loads them in 1,249 cycles (12.5 us), or each ``scan_out[i]`` of one
+which loads them in 1,229 cycles (12.3 us), or each ``scan_out[i]`` of one
 instance can drive ``scan_in[i]`` of the other, which gives 12 chains of
-about 2,500 flops and 25 us a load. Joined chains need one clock on the
+about 2,460 flops and 24.6 us a load. Joined chains need one clock on the
 ``clk`` pins of both instances, since a chain has no lockup latch, and
 their links are timed with the shift models. In test mode the tester
 drives both resets directly, because the synchronizers are bypassed.

@@ -26,9 +26,11 @@ runs through the asynchronous clear of a reset synchronizer's flops. In test
 mode (``test_mode`` 1) the synchronizers are bypassed, and ``rst_n`` reaches
 these outputs through gates only.
 
-This issue describes release 1.1. It differs from release 1.0 only in the
-tagged offset wrap of a tagged segment, which returns a status of its own
-(sections 4.2 and 4.4).
+This edition describes releases 1.1 to 1.3. Release 1.1 differs from
+release 1.0 only in the tagged offset wrap of a tagged segment, which
+returns a status of its own (sections 4.2 and 4.4). Releases 1.2 and 1.3
+have the ports, registers and outcomes of release 1.1, and release 1.3
+runs ``clk`` at 1.0 GHz.
 
 The design behind these ports is described in the *Samaipata-CCC
 specification*, the use of the block in the NIC in the *Samaipata-CCC
@@ -164,7 +166,9 @@ An access to an address not in the register map completes with
 =====================  =====  =====  ====================================
 Port                   Dir    Width  Description
 =====================  =====  =====  ====================================
-``clk``                in     1      core clock, 850 MHz (1.176 ns)
+``clk``                in     1      core clock, 1.0 GHz (1.000 ns) in
+                                     release 1.3, 850 MHz (1.176 ns)
+                                     before
 ``rst_n``              in     1      core reset, active low, asynchronous
 ``pclk``               in     1      APB clock, 100 MHz, asynchronous
 ``presetn``            in     1      APB reset, active low, asynchronous

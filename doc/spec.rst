@@ -17,8 +17,9 @@ computes the MPA marker positions and the next FPDU start, and passes a
 result to the placement engine. The updated context stays in the cache and
 is written back to context memory when its line is evicted or flushed.
 
-The block is one flat level, top module ``ccc``, in ASAP7 at 850 MHz, with
-18 single-port SRAM macros. Its standard cells were first estimated at about
+The block is one flat level, top module ``ccc``, in ASAP7 with 18
+single-port SRAM macros. The specification asks for 850 MHz. Release 1.3
+is a speed grade of the same function at 1.0 GHz (section 14.8). Its standard cells were first estimated at about
 50,000, and the trial synthesis of the RTL gave 44,533 (section 17). Its
 ports, data words, registers and the ordering seen at the ports are given in
 the *Samaipata-CCC interface specification*. This document describes the
@@ -30,7 +31,7 @@ The main figures are listed below against the specification's limits.
 ==================================  ==================  ==========  ================
 Figure                              Design              Measured    Limit
 ==================================  ==================  ==========  ================
-Core clock                          850 MHz (1.176 ns)              850 MHz at SS
+Core clock                          1.0 GHz (1.000 ns)              850 MHz at SS
 Hit interval across connections     2 cycles            2.00        2 cycles
 Segment interval on one connection  2 cycles            2.00        8 cycles
 Hit latency                         6 cycles            6           8 cycles
@@ -48,7 +49,7 @@ those that the testbench printed in its ``workload`` and ``mbist`` runs
 depth of 32, before its freeze. The BIST figure of that run includes the
 flush of the dirty lines that its traffic left.
 
-At 200 Gb/s a 1,500-byte segment arrives every 60 ns, which is about 51
+At 200 Gb/s a 1,500-byte segment arrives every 60 ns, which is 60
 cycles of ``clk``. The block can therefore spend most of its issue slots on
 misses, fills and maintenance and still keep up with its port.
 
@@ -781,12 +782,12 @@ fast corner.
 ===========  =========  ===============  ====================  ======================
 Mode         ``clk``    APB clock        Case analysis         Paths timed
 ===========  =========  ===============  ====================  ======================
-``func``     1.176 ns   ``pclk``, 10 ns  ``test_mode`` 0,      every functional path,
+``func``     1.000 ns   ``pclk``, 10 ns  ``test_mode`` 0,      every functional path,
                                          ``scan_en`` 0,        and the crossing
                                          collar select 0       within its bound
 ``shift``    10 ns      ``clk`` through  ``test_mode`` 1,      scan shift paths and
                         the mux          ``scan_en`` 1         test pins
-``mbist``    1.176 ns   ``pclk``, 10 ns  ``test_mode`` 0,      controller, collar and
+``mbist``    1.000 ns   ``pclk``, 10 ns  ``test_mode`` 0,      controller, collar and
                                          ``scan_en`` 0,        macro paths
                                          collar select 1
 ``capture``  10 ns      ``clk`` through  ``test_mode`` 1,      functional paths in
@@ -977,6 +978,20 @@ whose clock arrives more than 30 ps after the launching leaf's at the fast
 corner also gets a latch, because one delay cell (about 30 ps there) would
 not repair it.
 
+A synchronizer's second stage follows its first stage on the chain, with
+no lockup latch between them, so that the first stage feeds one flop
+alone, and every chain ends on a register of ``clk`` that is no
+synchronizer stage, since ``scan_out`` is timed against ``clk`` in
+function.
+
+The lockup rule compares the two leaves' latencies without the derates, so it
+does not by itself bound a link's hold. ``make check-scan-links`` times
+every link, into each ``SI`` pin and each latch input, in shift at FF with
+the sign-off derates, reconvergence pessimism removed and the 8 ps hold
+uncertainty, and fails on any negative slack. Every link of release 1.3
+meets it (run r20), and the delay cells on scan links are counted by
+``make cell-count``.
+
 Release 1.1 adds one register, the wrap flag ``c1_wrap``, built from a
 spare ``DFFHQNx1`` in metal only. A spare flop has no scan input, so the
 flag is on no chain. The 12 chains and their lengths (1,227 and 1,228
@@ -996,7 +1011,7 @@ The clocks are listed below.
 ========  ============================  ========================================
 Clock     Frequency                     Domain
 ========  ============================  ========================================
-``clk``   850 MHz in function and       every register except the APB bridge
+``clk``   1.0 GHz in function and       every register except the APB bridge
           MBIST, 100 MHz in shift and
           capture
 ``pclk``  100 MHz, asynchronous         APB bridge, in function and MBIST
@@ -1036,7 +1051,10 @@ therefore takes out any tree buffer between a gate and its macro and hangs
 the gate on the free (ungated) tree net, within 80 um of it, that puts the
 macro clock pin nearest 40 ps ahead of the registers' mean arrival at FF.
 The macro inputs and gate enables pay that time in setup, which they have,
-and the read paths, the block's longest, gain it. ``make
+and the read paths, the block's longest, gain it. At 1.0 ns in release
+1.3 the advance stays 40 ps: the worst gate enable keeps +115.3 ps and the
+worst path from a macro read +182.3 ps (run r19g), so neither side needs
+the other's time. ``make
 check-clock-latency`` holds each macro clock pin within the tree's 30 ps
 skew target of that window at FF, scaled by the tree's latency at SS.
 
@@ -1132,7 +1150,28 @@ segment's connection register through the tag compare; the paths that
 start at a tag macro's read have at least 344.3 ps. An enable known a
 cycle earlier, from a register alone, as the STag tag gates have, shows
 728.4 ps or more, so the exact enable stands and no earlier one was
-needed.
+needed. At 1.0 ns in release 1.3 the worst of these enables keeps
++110.5 ps and the worst path from a tag macro's read +172.4 ps (run
+r20), so the exact enable still stands.
+
+The same-flag gate's clock arrives about 110 ps ahead of its flops,
+because the tree builder puts a buffer below every gate and balances the
+branch. On release 1.2's layout timed at 1.0 ns its enables were 509.6 ps
+short after the tree, mostly from a delay cell that slew repair had used
+as a load buffer on the ``issue_cycle`` net. With the delay cells kept for
+hold repair (section 14.8) they are about 113 ps short after the tree and
+are closed by the repair that follows it. An ``ICGx4`` in place of the
+``ICGx1`` did not move the gate later in the tree (run r19e), and an
+enable known a cycle earlier would need the allocation and release of the
+next cycle, which come from the issue logic of the same cycle.
+
+``make check-macro-gate`` simulates the netlist from a random start state
+through scan shift, capture, function and March C- of every group. Each of
+the 18 macro clock pins must rise in every shift cycle, and otherwise in
+exactly the cycles whose edge finds the macro's ``ce_in`` at 1. ``make
+mutants-own-gate`` shows that it fails on a netlist whose macro gates have
+their test enable tied low, which the testbench cannot see because it
+never shifts scan.
 
 The power saved rests on two parts of different standing. The physical
 part is the charge of each macro's clock pin (25 fF) and of the short wire
@@ -1582,6 +1621,10 @@ Initialization walk             256                 after done, before ``READY``
 
 The testbench measures the count from start to done in its ``mbist`` run,
 which printed 6,592 cycles at seed 1 with the dirty lines of its traffic.
+At 1.0 ns the same run printed 6,664 cycles (run r20). The
+testbench's APB accesses run on the 100 MHz ``pclk``, so the traffic ahead
+of the start, and with it the dirty lines that the flush writes back, can
+differ with the ``clk`` period.
 
 14.7 Cell area and threshold flavours
 -------------------------------------
@@ -1596,6 +1639,75 @@ cells, twice the estimate. Synthesis settings alone move the count by about
 half (the mapping script, the adder map and the threshold flavours), so
 the ceiling bounds a netlist that has grown by mistake and the estimate is
 compared with the synthesized count in the README.
+
+14.8 Release 1.3 speed grade
+----------------------------
+
+Release 1.3 runs ``clk`` at 1.000 ns in ``func`` and ``mbist``, with the
+function, outline, pin plan and port budgets of release 1.2. The port
+budgets stay in picoseconds, so the time left inside each port shrinks by
+176 ps, as listed below.
+
+=================  ===============  ====================  ====================
+Interface          Outside budget   Left inside, 1.176    Left inside, 1.000
+=================  ===============  ====================  ====================
+Descriptor         530 ps           611 ps                435 ps
+Result             470 ps           671 ps                495 ps
+AXI4 master        640 ps           501 ps                325 ps
+=================  ===============  ====================  ====================
+
+At 1,000 ps a path between registers has about 915 ps and a macro path,
+which keeps 60 ps of setup slack, about 855 ps. The tag path of section
+14.2 (580 ps) and the data path of section 14.3 (710 ps) fit, so the hit
+latency stays 6 cycles and no stage was added.
+
+Release 1.2's own layout, timed at 1.000 ns, missed by 35.0 ps (run r18).
+Synthesized and laid out for the new clock, the same RTL met it (run
+r19a), so most of the gap was the synthesis and repair aiming at the old
+clock. Five changes were made at causes that the path classes and the
+layouts showed (record r19). None changes the function, and release 1.2's
+placed netlist is proved equal to the new RTL.
+
+- Late port inputs select between sums. ``res_ready`` and ``desc_valid``
+  reached the credit counter, the output buffer count and the invalidation
+  count through full adders, whose output-to-output arc (``FAx1``, ``CON``
+  to ``SN``) the timing model leaves out, so the model of ``res_ready`` was
+  optimistic in release 1.2. Each count is now formed without the result
+  pop or the missed descriptor slot, and those select among the sums, so
+  each port path ends in a select in front of a register.
+- The FPDU end that the R stage forms is a 14-bit sum. Its upper half is
+  carry-selected at bit 7.
+- The upper 32 bits of the tagged offset take only the carry of the lower
+  16-bit sum, so their successor is formed beside that sum and selected.
+- The delay cells are free for hold repair alone. Slew repair had taken
+  them as load buffers: the placement of release 1.2 held 138, and one on
+  the ``issue_cycle`` net put the same-flag gate enables 509.6 ps short
+  after the tree (run r18).
+- The placement's target density is 0.55 in place of 0.62. At 0.62 the
+  logic between the macro rows routed at about full use and global
+  routing left 21 to 32 gcell edges over the adjusted capacity. At 0.55 it
+  spreads toward the emptier ends of the die, and 5 to 7 edges are left.
+
+Two faults of the layout flow showed in the first sign-off of release
+1.3 (run r20a) and were mended before its record run.
+
+- The port budgets count from the register whose clock arrives nearest
+  the mean (section 14.4). The constraints pick that register when they
+  are read, and read before any parasitics they picked one 17 ps ahead of
+  sign-off's choice, so the hold repair saw the descriptor inputs 8 ps
+  better than sign-off, which failed them by up to 6 ps. Each layout stage
+  now reads the constraints again once its parasitics stand, and the
+  flow's final hold equals sign-off's.
+- A scan chain ran from a synchronizer's first stage through a lockup
+  latch to another leaf, and another ended on an APB register that
+  ``scan_out`` reads against ``clk``. Section 11.2 gives the rules that
+  the chains now keep.
+
+In the layout the scan enable is held to the main clock in no setup check,
+because scan shift, which the ``shift`` mode times at 10 ns, is the only
+time it changes. Sign-off holds ``scan_en`` at 0 in ``func`` and times it
+in ``shift``, so the layout's exception is not part of the sign-off
+constraints.
 
 15 Verification
 ===============
@@ -1867,6 +1979,37 @@ The sign-off command draws its own mutants over the whole RTL, and its
 draw for release 1.1 holds none in the lines that the change adds, so the
 five mutants above stand for them.
 
+15.5 Release 1.3
+----------------
+
+Release 1.3 changes four groups of lines (section 14.8) and none of the
+function. Its checks are listed below.
+
+================================  ==================================================
+Check                             Result
+================================  ==================================================
+Release 1.2's placed netlist      proved equal to the RTL of release 1.3 by the
+against the new RTL               equivalence step (``tools/equiv.sh`` on the
+                                  placed netlist of run r17, all 18 macros compared
+                                  at their pins), so no change alters the function
+Testbench, 12 runs                every run passes in the simulator at the default
+                                  period and in the sign-off bench check at 1.0 ns
+                                  (run r20)
+``make mutants-own``              18 of 18 caught, seven of them on the lines of
+                                  release 1.3; two more survive the nine runs and
+                                  are listed in ``tests/cases/mutants_survivors.rst``
+``make mutants-own-gate``         the macro gate with its test enable tied low is
+                                  caught by ``make check-macro-gate`` on its
+                                  synthesized netlist, and the unchanged RTL passes
+Sign-off mutants and coverage     98.7% of lines and 97.4% of branches covered; 29 of 30 and 19 of 20 mutants caught, the two survivors those of section 15.2 (run r20)
+================================  ==================================================
+
+The two survivors are not equivalent. One loses a credit in a cycle with
+both a result pop and a missed descriptor slot, the other counts a result
+taken in the T cycle of an invalidation among the results ahead of it.
+The locked testbench reaches neither case in its runs, and the release
+does not change it.
+
 16 Model checking of the ordering rules
 =======================================
 
@@ -1897,13 +2040,16 @@ Release 1.1 change            status 7 for a tagged offset    metal-only ECO, ru
                               copy of the frozen RTL
 Release 1.2 change            clock gates of the macros and   RTL, section 12.4
                               of the same-connection flags
+Release 1.3 change            late port inputs select         RTL, section 14.8;
+                              between counts, two sums        release 1.2's netlist
+                              carry-selected                  proved equal
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 Cell count                    about 50,000, and 44,533 in     estimate, see below
                               trial synthesis at depth 32
 Cell area                     7,551 um2 synthesized           measured at RTL freeze
-Scan chain length             1,227 to 1,228 flops            measured, runs r12
-                                                              and r14
+Scan chain length             1,227 to 1,228 flops, and       measured, runs r12,
+                              1,226 to 1,229 in release 1.3   r14 and r20
 Unscanned registers           3 synchronizer stages, and the  section 11.2
                               wrap flop in release 1.1
 Macro timing                  typical view with 10% derates   estimate
@@ -1917,10 +2063,15 @@ Cell power                    8.3 mW at the workload, TT      measured, run r12
 Release 1.2 power             77.77 mW at the workload, TT    measured, run r17;
                               (cells 6.45 mW)                 estimate for the
                                                               macros, section 12.4
-Scan shift simulation         ``make check-scan-shift``       passes, runs r12
-                                                              and r17
-Four-state reset simulation   ``make check-reset-sim``        passes, runs r12
-                                                              and r17
+Release 1.3 power, 1.0 GHz    79.90 mW at the workload, TT    measured, run r20;
+                              (cells 7.52 mW)                 estimate for the
+                                                              macros
+Scan shift simulation         ``make check-scan-shift``       passes, runs r12,
+                                                              r17 and r20
+Four-state reset simulation   ``make check-reset-sim``        passes, runs r12,
+                                                              r17 and r20
+Macro gates at gate level     ``make check-macro-gate``       passes, run r20
+Hold of every scan link       ``make check-scan-links``       passes, run r20
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL
