@@ -8,127 +8,135 @@ computes the MPA marker positions and the next FPDU start, checks key,
 protection domain, tagged offset wrap and bounds, and sends a 256-bit
 result to the placement engine. Misses are filled and dirty contexts
 written back over a 128-bit AXI4 master. The block is implemented flat in
-ASAP7 at 850 MHz with 18 SRAM macros, each behind a March C- BIST collar,
-and 12 scan chains.
+ASAP7 with 18 SRAM macros, each behind a March C- BIST collar, and 12
+scan chains. The specification asks for 850 MHz; release 1.3 runs at
+1.0 GHz.
 
-![Routed layout of release 1.2 with its macro groups](runs/ccc_layout.png)
+![Routed layout of release 1.3 with its macro groups](runs/ccc_layout.png)
 
-This is release 1.2: the function of release 1.1 at lower power, laid out
-anew with the same outline, pin plan, limits and modes. Each SRAM macro's
-clock now stops in every cycle without an access, through a clock gate in
-its BIST collar, and the 1,024 same-connection flags of the in-flight
-table clock only when they change. The hold repair was traced to its
-causes (run r15) and mended there: the macro clocks are taken from the
-tree ahead of the registers, and neither repair pads ends that already
-meet its margin, nor asks the tree stage's margin again on global routes.
-Hold-repair cells fell from 3,675 to 1,288.
+This is release 1.3, a 1.0 GHz speed grade of release 1.2: the same
+function, outline, pin plan, port budgets and limits, with the main clock
+at 1.000 ns at SS 0.63 V 100 C in func and mbist. Release 1.2's layout,
+timed at 1.0 ns, missed by 35.0 ps (run r18). Synthesized and laid out
+for the new clock, the same RTL closed, and changes were made at the
+causes that the path classes showed: late port inputs select between
+precomputed counts, which also mends release 1.2's timing model of
+`res_ready`, two sums are carry-selected, the delay cells are kept for
+hold repair, and the layout spreads its logic to cut routing congestion
+(runs r19a to r19h). None changes the function; release 1.2's placed
+netlist is proved equal to the new RTL.
 
-The design files of release 1.2 are those of commit `f2ab4c2`. From a
+The design files of release 1.3 are those of commit `c3d46d9`. From a
 clean checkout of it, `make signoff SIGNOFF_FLAGS=--record` built the
 block, its views and the project's checks, and the sign-off command wrote
-`runs/signoff.csv` (**SIGNOFF PASS**, 28 checks passed, run r17). With the
-release bars (`--release`) against that record the command ended in
-**SIGNOFF PASS** (29 checks passed, the record among them, run r17). One
-project check is a listed miss: the timing model of `res_ready` is 17.55
-ps optimistic at SS, because the model writer leaves out the full adder's
-output-to-output arc (see Open). Nothing is open in `signoff/pending`.
-Releases 1.0 and 1.1 rebuild from their own commits (below). Run record
-`runs/r17_release.rst` gives the figures before and after.
+`runs/signoff.csv` (**SIGNOFF PASS**, 28 checks passed, run r20). With
+the release bars (`--release`) against that record the command ended in
+**SIGNOFF PASS** (29 checks passed, the record among them, run r20).
+Every project check passes. A first record run, from commit
+`50d8ac7`, failed on hold at the descriptor inputs and on two scan chain
+crossings (run r20a); both were mended in the flow. Nothing is open in
+`signoff/pending`. Releases 1.2, 1.1 and 1.0 rebuild from their own
+commits (below). Run record `runs/r20_release.rst` gives the figures
+before and after.
 
 ## Targets and results
 
 Release 1.0 figures come from run r12 (commit `bd848e8`), release 1.1
-figures from run r14 (commit `10ef6e5`) and release 1.2 figures from run
-r17 (commit `f2ab4c2`), each a whole sign-off of a clean checkout.
+figures from run r14 (commit `10ef6e5`), release 1.2 figures from run r17
+(commit `f2ab4c2`) and release 1.3 figures from run r20 (commit
+`c3d46d9`), each a whole sign-off of a clean checkout. Targets in bold
+are release 1.3's goals in `signoff/ccc.toml`; releases 1.0 to 1.2 were
+signed off at 1.176 ns.
 
-| Target | Specification | Release 1.0 (r12) | Release 1.1 (r14) | Release 1.2 (r17) | Source |
-|---|---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns, slack >= 0 | +144.9 ps in func and mbist | the same | +147.5 ps in func and mbist | sign-off |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | sign-off |
-| Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | sign-off |
-| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | sign-off |
-| Power at the workload, TT | at most 95.0 mW (release 1.2 goal) | 114.99 mW | 114.99 mW | 77.77 mW | sign-off goals |
-| Standard-cell power (power less macro power) | at most 7.5 mW (goal) | 8.29 mW | the same | 6.45 mW | sign-off goals |
-| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | sign-off |
-| Standard-cell area | at most 9,498.6 um2 (goal) | 9,498.6 um2 | the same | 9,478.1 um2 | sign-off goals |
-| Hold-repair cells | at most 1,840 (half of 1.0's) | 3,675 | the same | 1,288 | `make cell-count` |
-| Macro paths after routing | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | `make check-macro-slack` |
-| SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | `make check-slvt` |
-| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | sign-off |
-| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | sign-off, `signoff/ccc_mbist_power.toml` |
-| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | sign-off goals |
-| Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | `make check-floorplan`, `make check-abstract-pins` |
-| Routing layers | signals M1 to M7, M8 and M9 power | 0 router and 0 DRC violations | the same | 0 router and 0 DRC violations | sign-off |
-| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | 45,078 synthesized; 53,065 after routing, 559 spares | sign-off |
-| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | 2.00 | bench `workload` |
-| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | 2.00 | bench `workload` |
-| Hit latency | <= 8 cycles | 6 | 6 | 6 | every bench run |
-| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | bench `mbist` |
-| Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | `make check-scan-shift` |
-| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants of the changed lines | sign-off, `make mutants-own` |
-| Equivalence | final netlist equal to the RTL | proved | proved | proved | sign-off |
+| Target | Specification and goal | Release 1.0 (r12) | Release 1.1 (r14) | Release 1.2 (r17) | Release 1.3 (r20) | Source |
+|---|---|---|---|---|---|---|
+| Main clock in func and mbist, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns at most; **1.000 ns** | 1.176 ns, +144.9 ps | the same | 1.176 ns, +147.5 ps | 1.000 ns, +31.3 ps in func and mbist | sign-off |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | +0.26 ps at FF in every mode | sign-off |
+| Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | the same | sign-off |
+| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | 74.6 ps, 33.4 ps, 27.8 ps | sign-off |
+| Power at the workload, TT | **at most 95.0 mW** | 114.99 mW | 114.99 mW | 77.77 mW | 79.90 mW | sign-off goals |
+| Standard-cell energy per cycle, (power less macro power) times period | **at most 8.82 pJ** | 9.75 pJ | the same | 7.58 pJ | 7.52 pJ | sign-off goals |
+| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | 63.0 + 9.38 mW | sign-off |
+| Standard-cell area | **at most 9,950 um2** | 9,498.6 um2 | the same | 9,478.1 um2 | 9,501.9 um2 | sign-off goals |
+| Hold-repair cells | at most 1,840 | 3,675 | the same | 1,288 | 1,579 | `make cell-count` |
+| Macro paths after routing (ce_in, address, data, gate enables) | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | 110.5 ps at the gate enables; 142.9 ps at we_in, 173.5 ps at ce_in | `make check-macro-slack` |
+| SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | 5.82% | `make check-slvt` |
+| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | VDD 1.08%, VSS 1.20% | sign-off |
+| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | VDD 1.54%, VSS 1.69% | sign-off, `signoff/ccc_mbist_power.toml` |
+| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | the same | sign-off goals |
+| Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | the same | `make check-floorplan`, `make check-abstract-pins` |
+| Routing | signals M1 to M7, M8 and M9 power; global-route overflow no worse than 1.2's | 0 router and 0 DRC violations; 20 gcell edges over adjusted capacity | the same | 0 and 0; 17 edges | 0 and 0; 5 edges | sign-off, router log |
+| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | 45,078 synthesized; 53,065 after routing, 559 spares | 45,655 synthesized; 53,063 after routing, 559 spares | sign-off, `make cell-count` |
+| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Hit latency | <= 8 cycles | 6 | 6 | 6 | 6 | every bench run |
+| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | 6,664 | bench `mbist` |
+| Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | 12 chains of 1,226 to 1,229 flops, shifted through; every link meets hold at FF | `make check-scan-shift`, `make check-scan-links` |
+| Timing models of the views | every port within the bounds of flat timing at SS, TT and FF | | | missed on `res_ready` (+17.55 ps at SS) | every port within its bounds | `make check-timing-model` |
+| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants | 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20; 18 of 18 own mutants and the gate-level one | sign-off, `make mutants-own`, `make mutants-own-gate` |
+| Equivalence | final netlist equal to the RTL | proved | proved | proved | proved; release 1.2's placed netlist proved equal to the new RTL | sign-off, `tools/equiv.sh` |
 
-The cells that each layout stage adds are listed below for r17, from
-`make cell-count` (release 1.0's are in record r12).
+The cells that each layout stage adds are listed below for r20, from
+`make cell-count` (release 1.2's are in record r17, 1.0's in r12).
 
 ```
 ======================  ===========  ===========  ===========  ===========  ===========  ===========
 Class                     floorplan        place         tree       repair        route        final
 ======================  ===========  ===========  ===========  ===========  ===========  ===========
-netlist or other             44,970            0            0            0            0            0
+netlist or other             45,547            0            0            0            0            0
 tie cell                        108            2            0            0            0            0
 port buffer                       0          853            0            0            0            0
 scan_en tree                      0          649            0            0            0            0
-scan lockup                       0            0            4            0            0            0
+scan lockup                       0            0            5            0            0            0
 spare                             0          559            0            0            0            0
-clock tree                        0            0        1,541            0            0            0
-slew and load                     0        1,154            0           80            0            0
-setup                             0            0            0        2,055            0            0
-hold: scan link                   0            0            0          122           28            0
-hold: macro input                 0            0            0          135           11            0
-hold: register                    0            0            0          875           63            0
-hold: logic                       0            0            0           38           13            0
-hold: unloaded                    0            0            0            3            0            0
-physical                      5,333            0            0            0            0       74,252
-removed                           0          -12            0         -186            0            0
+clock tree                        0            0        1,572            0            0            0
+slew and load                     0        1,178            0           33            0            0
+setup                             0            0            0        1,551            0            0
+hold: scan link                   0            0            0          142           46            0
+hold: macro input                 0            0            0          134            5            0
+hold: register                    0            0            0        1,074          107            0
+hold: logic                       0            0            0           47           22            0
+hold: unloaded                    0            0            0            2            0            0
+physical                      5,333            0            0            0            0       77,356
+removed                           0          -12            0         -561            0            0
 ======================  ===========  ===========  ===========  ===========  ===========  ===========
-standard cells               45,078       48,283       49,828       52,950       53,065       53,065
+standard cells               45,655       48,884       50,461       52,883       53,063       53,063
 ======================  ===========  ===========  ===========  ===========  ===========  ===========
-Synthesized cells: 45,078 standard cells and 18 macros. The synthesis report's count of 45,096 takes both. The first stage's added count includes the netlist.
+
+Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's count of 45,673 takes both. The first stage's added count includes the netlist.
 ```
 
-## Changes from release 1.1
+## Changes from release 1.2
 
-- The wrap status of release 1.1 is now in `rtl/` (`ccc_stag`), and `tb/`
-  is release 1.1's bench. Release 1.1's ECO scripts, patches and
-  configuration left the main build; the flow's ECO stage and the spare
-  cells stay.
-- A clock gate (`ICGx4`) in each BIST collar stops the macro's clock in
-  every cycle without a chip enable, function or BIST; scan shift opens
-  it (specification, section 12.4). The gate stands beside the macro's
-  clock pin, and the layout hangs it on the free tree net that puts the
-  macro clock about 40 ps ahead of the registers at FF (section 12.3).
-- The same-connection flags of each in-flight entry clock only on the
-  entry's allocation or release, or on the release of an entry that they
-  mark (`u_same_gate`). They took 1.1 mW of release 1.0's 8.3 mW of cell
-  power (run r15).
-- Hold repair: no padding of ends that meet the margin, and a route-stage
-  margin of 5 ps, the shift from global-route estimates to extraction
-  (runs r15 and r16).
-- `signoff/ccc.toml` has the power and area goals of this release;
-  `signoff/ccc_mbist_power.toml` measures power and drop in the BIST run;
-  `check-timing-model` compares the TT models too; `check-macro-slack`
-  times the gate enables; `check-clock-latency` judges the macro clocks
-  against the designed advance.
-- The sign-off configuration no longer lists a crossing from the APB
-  bridge registers to `scan_out`: no scan chain of the new layout ends on
-  such a register, and sign-off fails an entry that matches nothing (run
-  r17).
+- The main clock is 1.000 ns in func and mbist (`constraints/`,
+  `design.json`), so every bench run and the power workload run at 1.0
+  GHz. The port budgets stay in picoseconds.
+- The credit counter, the output buffer count and the invalidation count
+  select between counts formed without the result pop and the missed
+  descriptor slot, which arrive late from `res_ready` and `desc_valid`.
+  No port path crosses a full adder, whose output-to-output arc the timing
+  model leaves out (specification, section 14.8).
+- The FPDU end sum of the R stage is carry-selected at bit 7, and the
+  upper 32 bits of the tagged offset take the lower sum's carry by a
+  select.
+- Layout: the delay cells are free for hold repair alone; the placement
+  density is 0.55; each stage reads the constraints again once its
+  parasitics stand, so that the port budgets count from the register that
+  sign-off takes; a synchronizer's second stage follows its first on the
+  scan chain, and every chain ends on a `clk` register; the layout's func
+  mode has no setup check from `scan_en`.
+- New checks: `make check-macro-gate` (the macro clock gates at gate level
+  in shift, capture, function and BIST), `make check-scan-links` (hold of
+  every scan link at FF with derates), `make mutants-own-gate`, and the
+  reports `make path-classes`, `make port-timing` and `make skew-trace`.
+- `signoff/ccc.toml` has the goals of release 1.3: period, power, cell
+  energy per cycle and cell area.
 
 ## Rebuilding each release
 
-- Release 1.2: a checkout of `f2ab4c2` (or later), `make signoff`
-  (or `make finish views` for the layout and views alone).
+- Release 1.3: a checkout of `c3d46d9` (or later), `make signoff` (or
+  `make finish views` for the layout and views alone).
+- Release 1.2: a checkout of `f2ab4c2`, `make signoff`.
 - Release 1.1: a checkout of `559f2a6`, `make signoff`, which builds
   release 1.0 and the metal-only ECO on it under `build/ccc_eco`.
 - Release 1.0: a checkout of `acb53e7`, `make signoff`.
@@ -142,69 +150,48 @@ Closed:
   reading the RTL (specification, section 15.2); neither is proved.
 - The Murphi models of the miss protocol and the pipeline (`make model`).
 - RTL freeze at commit `0187224`, with the outline fixed there, and the
-  changes after it, each with its reason in the specification's freeze
-  note: the removal of 250 constant or twice-loaded registers (run r08),
-  the write back under a corrected tag (case S4), the wrap status of
-  release 1.1, and the clock gates of release 1.2.
+  changes after it, each with its reason in the specification: the
+  removal of 250 constant or twice-loaded registers (run r08), the write
+  back under a corrected tag (case S4), the wrap status of release 1.1,
+  the clock gates of release 1.2 and the port and sum cuts of release
+  1.3.
 - Constraints for func, shift, mbist and capture, the layout flow to GDS
   with a designed pin plan, spare cells, scan chains ordered by clock leaf,
   macro clocks ahead of the registers, and the ECO stage.
-- Hand-off views of release 1.2 with every view check (run r17); the SS,
-  TT and FF timing models compared with derated flat timing, with the one
-  miss below; the integration notes and the BIST programming note.
-- Release 1.2: the macro and same-flag clock gates, their specification
-  (sections 12.3 and 12.4), eleven own mutants of the changed lines (`make
-  mutants-own`), power by group before and after (runs r15 and r17), the
-  hold repair traced (run r15) and reduced to 1,288 cells (run r16), the
-  power and drop of MBIST (`make signoff-mbist-power`), the power with the
-  macro gates held open (run r16g), and its whole sign-off with the
-  release bars and its record in `runs/signoff.csv` (run r17).
-- Releases 1.0 (run r12) and 1.1 (run r14), each signed off from its own
-  commit.
+- Release 1.3: release 1.2's layout timed at 1.0 ns by path class (run
+  r18), the changes at the causes (runs r19a to r19h), the trace of
+  release 1.2's rise of clock skew and wire length (run r18t), the
+  macro gate's test enable seen at gate level, the scan links' hold
+  judged with derates, hand-off views at 1.0 GHz with every view check,
+  the power and drop of MBIST at 1.0 GHz, and its whole sign-off with the
+  release bars and its record in `runs/signoff.csv` (run r20).
+- Releases 1.0 (run r12), 1.1 (run r14) and 1.2 (run r17), each signed off
+  from its own commit.
 
 Open and noted:
 - Nothing is open in `signoff/pending`.
-- `make check-timing-model` fails on one port: the model's setup arc of
-  `res_ready` is 17.55 ps optimistic at SS (bound 17.5 ps; 10.89 ps at
-  TT). Its worst path runs through the credit counter's full adders, whose
-  sum the kit's Liberty times from the carry output (`FAx1`, `CON` to
-  `SN`), and the model writer follows no arc from one output of a cell to
-  another: flat timing with those arcs disabled gives the model's slack
-  exactly. The integration notes (section 3.3) give the NIC the amount.
-  `make signoff` lists the miss and still runs the sign-off command.
-- Macro gates: of the eleven own mutants, three more are judged
-  equivalent and stay out of the list (`tests/cases/mutants_survivors.rst`):
-  the same-flag gate without its reset or own-release term, and the macro
-  gate's test enable tied low, which the bench cannot see since it never
-  shifts scan. None is proved. The gate held open is equivalent in
-  function and shows only in power (113.60 mW against 77.77 mW, run r16g).
-- The part of the macro power saving that rests on the views' charge on
-  idle clock edges is an estimate: a compiled SRAM draws no access energy
-  on an edge without a chip enable. The physical part is about 0.19 mW
-  (specification, section 12.4).
-- Setup after the clock tree reads -333.6 ps at SS (release 1.0: -142.5
-  ps), on the enables of the same-flag gates, which the tree reaches about
-  110 ps before the registers; the repair closes it with 2,055 setup
-  cells. Placed setup is -251.1 ps (run r16).
-- The scan lockup rule compares latencies without derates; run r15 found
-  225 repaired links whose derated FF skew exceeds 30 ps. The scan links
-  carry 150 hold cells.
-- The wrap flop is on no scan chain (specification, section 11.2).
+- Two own mutants of the release 1.3 lines survive the locked testbench
+  and are not equivalent (`tests/cases/mutants_survivors.rst`): a cycle
+  with both a result pop and a missed descriptor slot returning one
+  credit, and a result taken in the T cycle of an invalidation counted
+  ahead of it. The testbench is not changed in this release.
+- Hold at FF is +0.26 ps at worst. The flow's final timing now equals
+  sign-off's, and its route stage asks 5 ps of margin on global routes.
+- Clock skew is 74.6 ps (release 1.2: 64.1 ps). Run r18t traced 1.2's
+  rise to the macro gates hung on three tree buffers that each fed one
+  gated branch; a filter of such nets (run r19h) did not lower the register
+  spread of 1.3, whose latest registers are on the same-flag branches, and
+  was not kept. The rise of 1.3 over 1.2 was not traced further.
+- The same-flag gate enables are about 113 ps short after the tree,
+  because the gate's clock arrives about 110 ps ahead of its flops; the
+  repair after the tree closes them (specification, section 12.4).
+- The layout places without its timing aim: `-skip_io` turns it off, and
+  with it on the placer rebuffered the scan inputs and the tree stage
+  stopped (run r19f).
 - The macro timing rests on typical-only SRAM views with derates, so the
   macro path slacks are estimates. Macro power is the specification's 63.0
   mW, which sign-off adds, plus the views' own Liberty power; the static
-  drop is judged at that sum, with both figures.
-- Hold at FF is +3.4 ps (release 1.0: +7.2 ps), since the repair no
-  longer pads ends that meet its margin.
-- Clock skew rose from 42.5 to 64.1 ps and wire length by 6% (run r17).
-  Run r18t traced both against a rebuild of release 1.0. The macro gates
-  hung on three tree buffers that each drove one gated branch delay those
-  branches by 22 to 30 ps on placement estimates, about the whole skew
-  rise. The wire rise is present at placement (+5.8% HPWL), and the setup
-  repair and the clock tree add to it. A fix of the macro gate move is
-  described there and not applied.
-- Global routing leaves 17 gcell edges over the adjusted capacity (none
-  over the physical one). Detailed routing is clean.
+  drop is judged at that sum.
 - The stock DRC markers are not judged by the sign-off command and were
   not read.
 - The timing models carry the derates, so the NIC must time the two
@@ -221,9 +208,10 @@ It synthesizes and places the block, checks the floorplan and scan targets
 (and that the check fails on a bad layout), runs the early sign-off on the
 placed design, proves the placed netlist equal to the RTL, and runs the
 testbench with coverage and mutants. It then runs the project's own
-mutants of the lines that releases 1.1 and 1.2 changed, and their bad
-input. On a clean clone of commit `7cebd05` with an empty HOME,
-`.ci/run` passed its 8 steps in 13.5 minutes.
+mutants of the lines that releases 1.1 to 1.3 changed, with their bad
+input, and the gate-level mutant of the macro gate. On a clean clone of
+commit `d0cea4d` with an empty HOME, `.ci/run` passed its 9 steps in
+21 minutes.
 
 Other targets:
 
@@ -240,6 +228,10 @@ Other targets:
     make cell-count  cells added at each layout stage, by class
     make eco         a scripted change on the routed database (ECO_SCRIPT, ECO_METAL_ONLY)
     make mutants-own the project's mutants of chosen lines (tests/cases/mutants)
+    make mutants-own-gate  gate-level mutants (tests/cases/mutants_gate)
+    make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
+    make port-timing  worst setup and hold slack of each port group
+    make skew-trace  clock skew and wire length of two layouts, side by side
     make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
                      release 1.2 with its macro gates held open, built under
@@ -290,3 +282,4 @@ each runs, in `tools/README.rst`.
 | Hand-off views | `make views`, written to `build/ccc/views/` |
 | Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
+| Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst` |
