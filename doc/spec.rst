@@ -988,9 +988,9 @@ The lockup rule compares the two leaves' latencies without the derates, so it
 does not by itself bound a link's hold. ``make check-scan-links`` times
 every link, into each ``SI`` pin and each latch input, in shift at FF with
 the sign-off derates, reconvergence pessimism removed and the 8 ps hold
-uncertainty, and fails on any negative slack. Every link of release 1.3
-meets it (run r20), and the delay cells on scan links are counted by
-``make cell-count``.
+uncertainty, and fails on any negative slack. Every one of the 14,735
+links of release 1.3 meets it, the worst with 1.63 ps, and 188 hold cells
+stand on scan links (run r20, ``make cell-count``; release 1.2: 150).
 
 Release 1.1 adds one register, the wrap flag ``c1_wrap``, built from a
 spare ``DFFHQNx1`` in metal only. A spare flop has no scan input, so the

@@ -136,6 +136,9 @@ Cells after repair                   52,950              52,883
 Cells after routing                  53,065              53,063
 Setup-repair cells after the tree    2,055               1,551
 Hold-repair cells                    1,288               1,579
+  on scan links                      150                 188
+  on macro inputs                    146                 139
+  on registers and logic             992                 1,252
 Clock tree cells                     1,541               1,572
 Cell area                            9,478.1 um2         9,501.9 um2
 SLVT share (own check)               5.29%               5.82%
