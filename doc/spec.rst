@@ -1159,8 +1159,9 @@ because the tree builder puts a buffer below every gate and balances the
 branch. On release 1.2's layout timed at 1.0 ns its enables were 509.6 ps
 short after the tree, mostly from a delay cell that slew repair had used
 as a load buffer on the ``issue_cycle`` net. With the delay cells kept for
-hold repair (section 14.8) they are about 113 ps short after the tree and
-are closed by the repair that follows it. An ``ICGx4`` in place of the
+hold repair (section 14.8) they are 113 ps short after the tree in run
+r19d and 135 ps in the released layout (run r20), and the repair that
+follows the tree closes them. An ``ICGx4`` in place of the
 ``ICGx1`` did not move the gate later in the tree (run r19e), and an
 enable known a cycle earlier would need the allocation and release of the
 next cycle, which come from the issue logic of the same cycle.

@@ -182,7 +182,7 @@ Open and noted:
   gated branch; a filter of such nets (run r19h) did not lower the register
   spread of 1.3, whose latest registers are on the same-flag branches, and
   was not kept. The rise of 1.3 over 1.2 was not traced further.
-- The same-flag gate enables are about 113 ps short after the tree,
+- The same-flag gate enables are 135 ps short after the tree (run r20),
   because the gate's clock arrives about 110 ps ahead of its flops; the
   repair after the tree closes them (specification, section 12.4).
 - The layout places without its timing aim: `-skip_io` turns it off, and
