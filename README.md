@@ -210,8 +210,8 @@ placed design, proves the placed netlist equal to the RTL, and runs the
 testbench with coverage and mutants. It then runs the project's own
 mutants of the lines that releases 1.1 to 1.3 changed, with their bad
 input, and the gate-level mutant of the macro gate. On a clean clone of
-commit `d0cea4d` with an empty HOME, `.ci/run` passed its 9 steps in
-21 minutes.
+commit `b2acbf1` with an empty HOME, `.ci/run` passed its 9 steps in
+17 minutes (16 min 39 s).
 
 Other targets:
 
