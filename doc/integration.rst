@@ -366,6 +366,16 @@ into the AXI write data gate, ``desc_valid`` into the descriptor gate,
 ``scan_in[8]`` into its first scan flop, which the sign-off hold of every
 mode also reports (+0.26 ps).
 
+Inside the block, hold at FF is thinnest on the scan links, which run
+from one flop's output to the next flop's scan input: +0.3 ps at worst as
+sign-off times them in func, +1.63 ps in shift (``make check-scan-links``).
+The functional paths keep +5.7 ps at worst (a write enable of an STag data
+macro) and +15.2 ps elsewhere (record r20, section 8, run r21). These
+margins are the block's alone: the NIC's own timing of two instances,
+with its parasitics and tree around them, was not run here, so the NIC
+should time hold in shift at FF with the block flat, or with its timing
+models, before it signs off.
+
 In scan shift and capture, ``clk`` runs at 100 MHz, every port except the
 APB ports has 40% of its period, and the APB ports keep 45%. Every port is
 timed with a ``BUFx2_ASAP7_75t_L`` driving each input and 5 fF on each

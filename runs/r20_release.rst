@@ -238,8 +238,65 @@ groups may run together (BIST programming note, section 7).
 
 - Two own mutants of the release 1.3 lines survive the locked testbench
   and are not equivalent (``tests/cases/mutants_survivors.rst``).
-- Hold at FF is +0.26 ps, the thinnest margin of the four releases.
+- Hold at FF is +0.26 ps, the thinnest margin of the four releases. The
+  thinnest hold paths at FF in func (section 8) are scan links and
+  ``scan_in[8]`` (+0.3 to +4.7 ps); the functional paths keep +5.7 ps
+  (a macro write enable) and +15.2 ps elsewhere. The block was not timed
+  inside a top.
 - The rise of clock skew from 64.1 to 74.6 ps was not traced.
 - The macro timing rests on typical-only SRAM views, and the macro power
   on the specification's figures and those views.
 - The stock DRC markers were not read.
+
+8 Rebuild on a replaced machine (run r21)
+=========================================
+
+Run r21 rebuilt release 1.3 on a replaced machine, from a clean clone of
+commit ``b2acbf1`` (design files of ``c3d46d9``; the later commits change
+documents, records and checks only) into an empty build folder, with an
+empty HOME, in one run:
+
+.. code-block:: text
+
+   make signoff SIGNOFF_FLAGS=--release     # 48 min 39 s, 8 router threads
+
+The project's checks ended in ``CHECKS PASS`` and the sign-off command as
+below. Every one of the 120 figures of the run equals the record of r20 in
+``runs/signoff.csv`` to the digits that the record keeps (a script read
+both), and the flow's own final report gives r20's row of the run table
+(+31.2 ps, hold +0.3 ps, 5 gcell edges over the adjusted capacity, 0
+router violations, 9,501.9 um2, 53,063 cells).
+
+.. code-block:: text
+
+   PASS  slack        90 of 90 items passed, 432 s
+   PASS  ir           2 of 2 items passed, 1577 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: ... power_mw=79.904 period_ns=1 setup_slack_ns=0.031252 hold_slack_ns=0.00026 ... cell_energy_pj=7.5211
+   SIGNOFF PASS ccc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ten worst hold paths at FF in func, from the sign-off's
+``timing/func/FF/hold.rpt`` of r21, are below. Nine end at a scan input
+(SI) and one at a macro's write enable.
+
+.. code-block:: text
+
+   slack ps  start                                  end
+     +0.3    u_inflight.g_entry[31].desc_q[84] QN   u_inflight.g_entry[8].desc_q[133] SI
+     +1.5    scan_in[8]                             u_mem_array.u_stag_data0.test_addr[3] SI
+     +3.0    u_inflight.g_entry[14].desc_q[66] QN   u_inflight.g_entry[8].desc_q[176] SI
+     +4.7    u_inflight.g_entry[21].desc_q[148] QN  u_inflight.g_entry[8].desc_q[70] SI
+     +5.7    u_stag.data_write_q[1]                 u_mem_array.u_stag_data2 macro we_in
+     +9.4    u_apb_bridge.reset_count[1]            u_apb_bridge.reset_count[0] SI
+    +12.6    u_apb_bridge.write_data[12]            u_apb_bridge.write_data[26] SI
+    +15.0 to +15.2  three more APB scan links
+
+Every other hold endpoint at FF in func keeps at least +15.2 ps, so the
+functional paths keep +5.7 ps at worst (the macro write enable) and +15.2
+ps elsewhere. mbist lists the same ten but for the fifth, which is
+``u_fpdu.c1_marker_count[3]`` at +5.8 ps; shift and capture list the reset
+inputs ``presetn`` and ``rst_n`` into their synchronizers in a path group
+of their own (+25.6 to +31.0 ps), and then the first five paths of the
+func list, within 0.1 ps of its slacks. A scan link is timed in func although ``scan_en`` low keeps its
+data from the flop; ``make check-scan-links`` times the links in shift,
+where they are used (worst +1.63 ps).

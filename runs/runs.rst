@@ -56,6 +56,7 @@ r19g   50d8ac7    routed      +39.2      0          +2.8       0 (7)       0    
 r19h   .          routed      +33.7      0          +5.8       0 (16)      0      9,513      53,056  r19_speed_grade_layout
 r20a   50d8ac7    routed      +39.2      0          +2.8       0 (7)       0      9,500      52,983  r20_release
 r20    c3d46d9    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r20_release
+r21    b2acbf1    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r20_release
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -83,7 +84,9 @@ overflow and DRC were not read. Runs r19a to r19h lay out release 1.3 at
 1.0 ns, one change a run; a dot in the commit column marks a working tree
 between commits, whose change the record names (r19f stopped in the tree
 stage and has no row). Run r20a is the first release 1.3 sign-off, which
-failed, and r20 the release sign-off; r20a's layout equals r19g's. Area is
+failed, and r20 the release sign-off; r20a's layout equals r19g's. Run r21 rebuilds and signs off release
+1.3 from a clean clone of ``b2acbf1`` on a replaced machine, with every
+sign-off figure equal to r20's (record r20_release, section 8). Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
