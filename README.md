@@ -37,7 +37,10 @@ Every project check passes. A first record run, from commit
 crossings (run r20a); both were mended in the flow. Nothing is open in
 `signoff/pending`. Releases 1.2, 1.1 and 1.0 rebuild from their own
 commits (below). Run record `runs/r20_release.rst` gives the figures
-before and after.
+before and after. On a replaced machine, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of `b2acbf1` signed the
+release off again (**SIGNOFF PASS**, 29 checks passed, run r21), with
+every figure equal to r20's.
 
 ## Targets and results
 
@@ -175,8 +178,10 @@ Open and noted:
   with both a result pop and a missed descriptor slot returning one
   credit, and a result taken in the T cycle of an invalidation counted
   ahead of it. The testbench is not changed in this release.
-- Hold at FF is +0.26 ps at worst. The flow's final timing now equals
-  sign-off's, and its route stage asks 5 ps of margin on global routes.
+- Hold at FF is +0.26 ps at worst, on the scan links and `scan_in[8]`;
+  the functional paths keep +5.7 ps and more (run r21). The flow's final
+  timing now equals sign-off's, and its route stage asks 5 ps of margin
+  on global routes. The block was not timed inside a top.
 - Clock skew is 74.6 ps (release 1.2: 64.1 ps). Run r18t traced 1.2's
   rise to the macro gates hung on three tree buffers that each fed one
   gated branch; a filter of such nets (run r19h) did not lower the register
