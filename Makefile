@@ -675,11 +675,11 @@ ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
 # The gate-level mutants add about a minute and a half; their bad input,
 # about three more, is left to a run by hand.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off equivalence bench-coverage-mutants \
-            own-mutants own-mutants-bad own-gate-mutants
+            own-runs own-mutants own-mutants-bad own-gate-mutants
 
 ci: ci-flow equiv
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(DESIGN).function
-	$(MAKE) --no-print-directory mutants-own mutants-own-bad mutants-own-gate
+	$(MAKE) --no-print-directory own-runs mutants-own mutants-own-bad mutants-own-gate
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
@@ -694,14 +694,46 @@ OWN_MUTANTS    ?= $(sort $(wildcard tests/cases/mutants/*.patch))
 OWN_MUTANT_DIR := $(BUILD)/mutants
 BENCH_SOURCES  := $(RTL) $(BENCH)
 
+# Own runs: cases of the specification that no run of the testbench
+# reaches, driven through the testbench's own tasks from a module around
+# it (tests/own/ccc_own_tb.sv). A run word own_NAME names one; each is
+# given the plusargs below and the testbench's verdict.
+OWN_BENCH      := tests/own/ccc_own_tb.sv
+OWN_BENCH_TOP  := ccc_own_tb
+OWN_RUN_NAMES  := credit_gaps inval_take
+OWN_RUN_ARGS_credit_gaps := +own=credit_gaps +test=workload +seed=1
+OWN_RUN_ARGS_inval_take  := +own=inval_take +test=stag +seed=1
+OWN_RUN_DIR    := $(BUILD)/own_runs
+
 # One bench run on a copy of the sources, as one shell command: $(1) the
-# copy, $(2) plusargs, $(3) log. The log must close on the bench's verdict.
+# copy, $(2) the run word (a testbench run, or own_NAME), $(3) log. The log
+# must close on the bench's verdict.
 define copy_bench
-$(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) \
-    --top $(BENCH_TOP) $(2) > $(3) 2>&1; \
+case "$(2)" in \
+    own_*) own=$$(echo "$(2)" | sed 's/^own_//'); \
+        args=""; $(foreach n,$(OWN_RUN_NAMES),[ "$$own" = $(n) ] && args="$(OWN_RUN_ARGS_$(n))";) \
+        [ -n "$$args" ] || { echo "FAIL no own run $$own"; exit 1; }; \
+        $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
+            --top $(OWN_BENCH_TOP) $$args > $(3) 2>&1 ;; \
+    *) $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) \
+            --top $(BENCH_TOP) +test=$(2) +seed=1 > $(3) 2>&1 ;; \
+esac; \
 case "$$(tail -1 $(3))" in "BENCH PASS"|"BENCH FAIL") ;; \
     *) tail -5 $(3); echo "FAIL the run $(2) in $(1) did not finish"; exit 1 ;; esac
 endef
+
+.PHONY: own-runs
+
+# Every own run on the unchanged sources must pass.
+own-runs: $(CELL_MODELS)
+	@rm -rf $(OWN_RUN_DIR) && mkdir -p $(OWN_RUN_DIR)
+	@for name in $(OWN_RUN_NAMES); do \
+	    $(call copy_bench,.,own_$$name,$(OWN_RUN_DIR)/$$name.log); \
+	    grep "^own \|^OWN " $(OWN_RUN_DIR)/$$name.log; \
+	    [ "$$(tail -1 $(OWN_RUN_DIR)/$$name.log)" = "BENCH PASS" ] \
+	        || { grep -m5 "ERROR\|OWN FAIL" $(OWN_RUN_DIR)/$$name.log; echo "FAIL own_runs $$name"; exit 1; }; \
+	done
+	@echo "PASS own_runs $(words $(OWN_RUN_NAMES)) of $(words $(OWN_RUN_NAMES)) passed"
 
 .PHONY: mutants-own mutants-own-bad
 
@@ -721,7 +753,7 @@ mutants-own: $(CELL_MODELS)
 	    test -n "$$runs" || { echo "FAIL own_mutants $$name names no run"; exit 1; }; \
 	    caught=""; \
 	    for run in $$runs; do \
-	        $(call copy_bench,$$dir,+test=$$run +seed=1,$$dir/$$run.log); \
+	        $(call copy_bench,$$dir,$$run,$$dir/$$run.log); \
 	        [ "$$(tail -1 $$dir/$$run.log)" = "BENCH FAIL" ] && caught="$$caught $$run"; \
 	    done; \
 	    if [ -n "$$caught" ]; then \

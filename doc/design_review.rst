@@ -178,6 +178,15 @@ G4   The port budgets count from    minor    Each stage reads the            Sig
      the descriptor inputs 8 ps
      better in hold than sign-off,
      which failed them.
+G5   Two mutants of the release     minor    Two own runs around the         ``make own-runs`` on the RTL;    passes
+     1.3 credit and invalidation             unchanged testbench drive both  ``make mutants-own``, 20 of 20
+     counts passed every run of              cases through its tasks and     caught (in ``make ci``).
+     the testbench: a lost credit            reference model (specification,
+     on a cycle with a result pop            section 15.5).
+     and an empty slot, and
+     ``INVAL_BUSY`` kept set by a
+     result taken in the action's
+     cycle.
 ===  =============================  =======  ==============================  ===============================  ======
 
 3 Model findings and cases
@@ -307,4 +316,9 @@ G3     setup after the tree on the same-flag gate enables -113.0 ps against
        setup-repair cells (runs r19a and r19b)
 G4     sign-off hold in every mode at SS, TT and FF, +0.26 ps at worst, the
        flow's final figure (run r20)
+G5     ``make own-runs``: ``credit_gaps`` 2.00 cycles in both windows with 77
+       cycles of both credit returns, ``inval_take`` clear at all 64 offsets
+       with a take in the action's cycle at 4; ``make mutants-own`` 20 of 20,
+       the two mutants caught by those runs (hit interval 8.00 cycles, and
+       ``INVAL_BUSY`` still set at offsets 26, 29 and 34)
 =====  ====================================================================

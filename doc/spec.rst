@@ -1996,20 +1996,32 @@ against the new RTL               equivalence step (``tools/equiv.sh`` on the
 Testbench, 12 runs                every run passes in the simulator at the default
                                   period and in the sign-off bench check at 1.0 ns
                                   (run r20)
-``make mutants-own``              18 of 18 caught, seven of them on the lines of
-                                  release 1.3; two more survive the nine runs and
-                                  are listed in ``tests/cases/mutants_survivors.rst``
+``make mutants-own``              20 of 20 caught, nine of them on the lines of
+                                  release 1.3: seven by the testbench's runs and two,
+                                  which pass those runs, by the own runs
+``make own-runs``                 ``credit_gaps`` and ``inval_take`` pass on the
+                                  RTL (``tests/cases/mutants_survivors.rst``,
+                                  section 6)
 ``make mutants-own-gate``         the macro gate with its test enable tied low is
                                   caught by ``make check-macro-gate`` on its
                                   synthesized netlist, and the unchanged RTL passes
 Sign-off mutants and coverage     98.7% of lines and 97.4% of branches covered; 29 of 30 and 19 of 20 mutants caught, the two survivors those of section 15.2 (run r20)
 ================================  ==================================================
 
-The two survivors are not equivalent. One loses a credit in a cycle with
-both a result pop and a missed descriptor slot, the other counts a result
-taken in the T cycle of an invalidation among the results ahead of it.
-The locked testbench reaches neither case in its runs, and the release
-does not change it.
+Two mutants of these lines pass every run of the testbench and are not
+equivalent. One loses a credit in a cycle with both a result leaving the
+output buffer and an empty granted descriptor slot, the other counts a
+result taken in the T cycle of an invalidation among the results ahead of
+it. The testbench reaches neither case and is not changed, so two own
+runs (``tests/own/ccc_own_tb.sv``) drive them through its tasks and
+reference model: ``credit_gaps`` leaves 30% of the granted slots empty
+while ``res_ready`` is random and then requires the hit interval of 2
+cycles (the first mutant gives 8), and ``inval_take`` releases a held
+result port at each of 64 offsets from an invalidation and requires
+``INVAL_BUSY`` to clear once the results have left (the second mutant
+leaves it set at three offsets). ``make ci`` runs both, on the RTL and on
+the mutants. The own runs were made after the sign-off of run r20 and are
+not part of it.
 
 16 Model checking of the ordering rules
 =======================================

@@ -237,7 +237,9 @@ groups may run together (BIST programming note, section 7).
 =====================
 
 - Two own mutants of the release 1.3 lines survive the locked testbench
-  and are not equivalent (``tests/cases/mutants_survivors.rst``).
+  and are not equivalent (``tests/cases/mutants_survivors.rst``). After
+  this run, two own runs around the testbench were added that catch both
+  (same file, section 6); they are not part of this sign-off.
 - Hold at FF is +0.26 ps, the thinnest margin of the four releases. The
   thinnest hold paths at FF in func (section 8) are scan links and
   ``scan_in[8]`` (+0.3 to +4.7 ps); the functional paths keep +5.7 ps

@@ -76,7 +76,7 @@ signed off at 1.176 ns.
 | MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | 6,664 | bench `mbist` |
 | Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | 12 chains of 1,226 to 1,229 flops, shifted through; every link meets hold at FF | `make check-scan-shift`, `make check-scan-links` |
 | Timing models of the views | every port within the bounds of flat timing at SS, TT and FF | | | missed on `res_ready` (+17.55 ps at SS) | every port within its bounds | `make check-timing-model` |
-| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants | 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20; 18 of 18 own mutants and the gate-level one | sign-off, `make mutants-own`, `make mutants-own-gate` |
+| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants | 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20; 18 of 18 own mutants and the gate-level one (20 of 20 with the own runs, after r20) | sign-off, `make mutants-own`, `make mutants-own-gate` |
 | Equivalence | final netlist equal to the RTL | proved | proved | proved | proved; release 1.2's placed netlist proved equal to the new RTL | sign-off, `tools/equiv.sh` |
 
 The cells that each layout stage adds are listed below for r20, from
@@ -173,11 +173,15 @@ Closed:
 
 Open and noted:
 - Nothing is open in `signoff/pending`.
-- Two own mutants of the release 1.3 lines survive the locked testbench
-  and are not equivalent (`tests/cases/mutants_survivors.rst`): a cycle
-  with both a result pop and a missed descriptor slot returning one
-  credit, and a result taken in the T cycle of an invalidation counted
-  ahead of it. The testbench is not changed in this release.
+- Two own mutants of the release 1.3 lines pass every run of the locked
+  testbench and are not equivalent: a cycle with both a result leaving the
+  output buffer and an empty descriptor slot returning one credit, and a
+  result taken in the T cycle of an invalidation counted ahead of it. The
+  testbench is not changed; two own runs (`make own-runs`,
+  `tests/own/ccc_own_tb.sv`) drive both cases through its tasks and catch
+  both mutants, so `make mutants-own` catches 20 of 20
+  (`tests/cases/mutants_survivors.rst`, sections 5 and 6). The own runs
+  came after the sign-off of r20 and r21 and are not part of it.
 - Hold at FF is +0.26 ps at worst, on the scan links and `scan_in[8]`;
   the functional paths keep +5.7 ps and more (run r21). The flow's final
   timing now equals sign-off's, and its route stage asks 5 ps of margin
@@ -232,6 +236,7 @@ Other targets:
                      applies the release bars)
     make cell-count  cells added at each layout stage, by class
     make eco         a scripted change on the routed database (ECO_SCRIPT, ECO_METAL_ONLY)
+    make own-runs    the own runs around the testbench (tests/own), on the RTL
     make mutants-own the project's mutants of chosen lines (tests/cases/mutants)
     make mutants-own-gate  gate-level mutants (tests/cases/mutants_gate)
     make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
