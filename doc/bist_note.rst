@@ -97,8 +97,10 @@ Limit                               40,000           47.1 us       40.0 us
 
 The testbench's run gives more cycles at 1.0 GHz than at 850 MHz. Its APB
 accesses run on the 100 MHz ``pclk``, so the traffic ahead of the start,
-and with it the dirty lines that the flush writes back, can differ with
-the ``clk`` period. March C- itself always takes 5,126 cycles.
+and with it the dirty lines that the flush writes back, differ with the
+``clk`` period: in the simulator the RTL of releases 1.2 and 1.3 both give
+6,590 cycles at 850 MHz and 6,668 at 1.0 GHz (run r22). March C- itself
+always takes 5,126 cycles.
 
 A dirty line adds about 10 cycles when the AXI slave answers within 20
 cycles, and the limit holds under that condition. The tag invalidation

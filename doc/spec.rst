@@ -1624,8 +1624,10 @@ The testbench measures the count from start to done in its ``mbist`` run,
 which printed 6,592 cycles at seed 1 with the dirty lines of its traffic.
 At 1.0 ns the same run printed 6,664 cycles (run r20). The
 testbench's APB accesses run on the 100 MHz ``pclk``, so the traffic ahead
-of the start, and with it the dirty lines that the flush writes back, can
-differ with the ``clk`` period.
+of the start, and with it the dirty lines that the flush writes back,
+differ with the ``clk`` period. Run r22 showed it: in the simulator the
+RTL of releases 1.2 and 1.3 both give 6,590 cycles at 1.176 ns and 6,668
+at 1.0 ns (record r20, section 9).
 
 14.7 Cell area and threshold flavours
 -------------------------------------

@@ -302,3 +302,24 @@ of their own (+25.6 to +31.0 ps), and then the first five paths of the
 func list, within 0.1 ps of its slacks. A scan link is timed in func although ``scan_en`` low keeps its
 data from the flop; ``make check-scan-links`` times the links in shift,
 where they are used (worst +1.63 ps).
+
+9 MBIST cycles against the clock period (run r22)
+=================================================
+
+Run r22 ran the testbench's ``mbist`` run (seed 1) in the simulator on the
+RTL of release 1.2 (commit ``f2ab4c2``) and of release 1.3 (commit
+``b94d9ad``, design files of ``c3d46d9``), each at both clock periods,
+with the testbench of the lock in both:
+
+.. code-block:: text
+
+   RTL           +period_ns=1.176   +period_ns=1.0
+   release 1.2   6,590 cycles       6,668 cycles
+   release 1.3   6,590 cycles       6,668 cycles
+
+The count follows the clock period and not the RTL: the testbench's APB
+accesses run on the 100 MHz ``pclk``, so the traffic ahead of the start,
+and with it the dirty lines that the flush ahead of March C- writes back,
+changes with the ratio of the clocks. The sign-off's bench check printed
+6,592 (r17) and 6,664 (r20), 2 and 4 cycles from the simulator's figures
+here; that difference between the two simulations was not traced.
