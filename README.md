@@ -216,11 +216,11 @@ The test command, which `.ci/run` calls, is:
 It synthesizes and places the block, checks the floorplan and scan targets
 (and that the check fails on a bad layout), runs the early sign-off on the
 placed design, proves the placed netlist equal to the RTL, and runs the
-testbench with coverage and mutants. It then runs the project's own
-mutants of the lines that releases 1.1 to 1.3 changed, with their bad
-input, and the gate-level mutant of the macro gate. On a clean clone of
-commit `b2acbf1` with an empty HOME, `.ci/run` passed its 9 steps in
-17 minutes (16 min 39 s).
+testbench with coverage and mutants. It then runs the own runs around
+the testbench, the project's own mutants of the lines that releases 1.1
+to 1.3 changed, with their bad input, and the gate-level mutant of the
+macro gate. On a clean clone of commit `b94d9ad` with an empty HOME,
+`.ci/run` passed its 10 steps in 20 minutes (19 min 39 s).
 
 Other targets:
 
