@@ -245,7 +245,8 @@ groups may run together (BIST programming note, section 7).
   ``scan_in[8]`` (+0.3 to +4.7 ps); the functional paths keep +5.7 ps
   (a macro write enable) and +15.2 ps elsewhere. The block was not timed
   inside a top.
-- The rise of clock skew from 64.1 to 74.6 ps was not traced.
+- The rise of clock skew from 64.1 to 74.6 ps was not traced in this run;
+  run r23 traced it afterwards (record r23_skew_wire_trace).
 - The macro timing rests on typical-only SRAM views, and the macro power
   on the specification's figures and those views.
 - The stock DRC markers were not read.

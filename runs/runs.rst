@@ -57,6 +57,7 @@ r19h   .          routed      +33.7      0          +5.8       0 (16)      0    
 r20a   50d8ac7    routed      +39.2      0          +2.8       0 (7)       0      9,500      52,983  r20_release
 r20    c3d46d9    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r20_release
 r21    b2acbf1    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r20_release
+r23    f2ab4c2    routed      +141.0     0          +6.5       .           .      9,478      53,065  r23_skew_wire_trace
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -86,7 +87,11 @@ between commits, whose change the record names (r19f stopped in the tree
 stage and has no row). Run r20a is the first release 1.3 sign-off, which
 failed, and r20 the release sign-off; r20a's layout equals r19g's. Run r21 rebuilds and signs off release
 1.3 from a clean clone of ``b2acbf1`` on a replaced machine, with every
-sign-off figure equal to r20's (record r20_release, section 8). Area is
+sign-off figure equal to r20's (record r20_release, section 8). Run r22
+is a simulation of the testbench's ``mbist`` run at both clock periods
+(record r20_release, section 9). Run r23 rebuilds release 1.2's layout
+from ``f2ab4c2`` at eight router threads, with r17's figures, and record
+r23_skew_wire_trace compares its clock skew and wire with r20's. Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.

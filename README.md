@@ -190,7 +190,12 @@ Open and noted:
   rise to the macro gates hung on three tree buffers that each fed one
   gated branch; a filter of such nets (run r19h) did not lower the register
   spread of 1.3, whose latest registers are on the same-flag branches, and
-  was not kept. The rise of 1.3 over 1.2 was not traced further.
+  was not kept. Run r23 traced the rise of 1.3 over 1.2: the whole tree
+  is about 30 ps later at the lower placement density, the late end is
+  set by scan lockup latches on deep gated branches (6.9 ps of the func
+  figure), and the macro gates no longer set it
+  (`runs/r23_skew_wire_trace.rst`). No timed pair sees more than 52.8
+  ps, and nothing was changed from the trace.
 - The same-flag gate enables are 135 ps short after the tree (run r20),
   because the gate's clock arrives about 110 ps ahead of its flops; the
   repair after the tree closes them (specification, section 12.4).
@@ -292,4 +297,4 @@ each runs, in `tools/README.rst`.
 | Hand-off views | `make views`, written to `build/ccc/views/` |
 | Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
-| Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst` |
+| Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst` |
