@@ -282,6 +282,34 @@ skew-trace:
 	@cat $(SKEW_TRACE_OUT)/clock_skew.txt $(SKEW_TRACE_OUT)/wire_split.txt
 
 # ---------------------------------------------------------------------------
+# DRC markers that sign-off does not judge, by rule and by where they lie
+# ---------------------------------------------------------------------------
+# DRC_RUN is a sign-off output folder that holds the drc check, and
+# DRC_DEF the final DEF that it read. The bad input is a copy of the
+# marker list with a broken line.
+DRC_RUN  ?= $(BUILD)/signoff/$(DESIGN)
+DRC_DEF  ?= $(OUT)/6_final.def
+DRC_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+            $(foreach f,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef) \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+DRC_BAD  := $(BUILD)/drc_markers_bad
+
+.PHONY: drc-markers drc-markers-bad
+
+drc-markers:
+	@python3 scripts/drc_markers.py $(DRC_RUN)/drc/violations.txt $(DRC_DEF) $(DRC_LEFS)
+
+drc-markers-bad:
+	@rm -rf $(DRC_BAD) && mkdir -p $(DRC_BAD)
+	@head -100 $(DRC_RUN)/drc/violations.txt > $(DRC_BAD)/violations.txt
+	@echo "M1.S.2 1.0 2.0 3.0" >> $(DRC_BAD)/violations.txt
+	@if python3 scripts/drc_markers.py $(DRC_BAD)/violations.txt $(DRC_DEF) $(DRC_LEFS) > $(DRC_BAD)/cut.log 2>&1; then \
+	    echo "$@: the script passed a broken marker line"; exit 1; \
+	fi
+	@grep "^FAIL drc_markers .*violations.txt:101: a marker line is not understood" $(DRC_BAD)/cut.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # Power by group
 # ---------------------------------------------------------------------------
 # POWER_RUN is a sign-off output folder that holds the power check. The bad

@@ -249,7 +249,8 @@ groups may run together (BIST programming note, section 7).
   run r23 traced it afterwards (record r23_skew_wire_trace).
 - The macro timing rests on typical-only SRAM views, and the macro power
   on the specification's figures and those views.
-- The stock DRC markers were not read.
+- The stock DRC markers were not read in this run; run r24 read those of
+  r21, whose layout is this one (record r24_drc_markers).
 
 8 Rebuild on a replaced machine (run r21)
 =========================================

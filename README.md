@@ -206,8 +206,13 @@ Open and noted:
   macro path slacks are estimates. Macro power is the specification's 63.0
   mW, which sign-off adds, plus the views' own Liberty power; the static
   drop is judged at that sum.
-- The stock DRC markers are not judged by the sign-off command and were
-  not read.
+- The stock DRC markers are not judged by the sign-off command. Run r24
+  read them by place (`make drc-markers`, `runs/r24_drc_markers.rst`):
+  of 76,785 in the 76 windows that the deck ran, 73% lie at the supply
+  grid's via arrays (via as wide as the strap above it), 13% inside the
+  kit's cells on the cell layers, and 14% on signal routing (8,017 at the
+  router's V5 vias, 2,556 parallel-run markers on M4 and M5). None was
+  judged against a stock block, and nothing was changed.
 - The timing models carry the derates, so the NIC must time the two
   instances with a derate of 1.0 on them (integration notes, section
   3.3).
@@ -247,6 +252,7 @@ Other targets:
     make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
     make port-timing  worst setup and hold slack of each port group
     make skew-trace  clock skew and wire length of two layouts, side by side
+    make drc-markers the sign-off's unjudged DRC markers by rule and place (DRC_RUN, DRC_DEF)
     make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
                      release 1.2 with its macro gates held open, built under
@@ -297,4 +303,4 @@ each runs, in `tools/README.rst`.
 | Hand-off views | `make views`, written to `build/ccc/views/` |
 | Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
-| Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst` |
+| Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst`, `runs/r24_drc_markers.rst` |
