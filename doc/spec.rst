@@ -2071,7 +2071,8 @@ Macro timing                  typical view with 10% derates   estimate
 Tag path                      about 580 ps                    estimate
 Data path                     about 710 ps                    estimate
 BIST start to done            about 6,200 to 15,500 cycles    computed, 6,592
-                                                              measured
+                                                              measured (6,664 at
+                                                              1.0 GHz, run r20)
 Macro power                   63 mW                           figures of the
                                                               specification
 Cell power                    8.3 mW at the workload, TT      measured, run r12
@@ -2087,6 +2088,8 @@ Four-state reset simulation   ``make check-reset-sim``        passes, runs r12,
                                                               r17 and r20
 Macro gates at gate level     ``make check-macro-gate``       passes, run r20
 Hold of every scan link       ``make check-scan-links``       passes, run r20
+Own runs of two cases         ``make own-runs``               pass, in ``make ci``;
+the testbench does not reach                                  catch two mutants
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL
