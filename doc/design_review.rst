@@ -181,8 +181,8 @@ G4   The port budgets count from    minor    Each stage reads the            Sig
 G5   Two mutants of the release     minor    Two own runs around the         ``make own-runs`` on the RTL;    passes
      1.3 credit and invalidation             unchanged testbench drive both  ``make mutants-own``, 20 of 20
      counts passed every run of              cases through its tasks and     caught (in ``make ci``).
-     the testbench: a lost credit            reference model (specification,
-     on a cycle with a result pop            section 15.5).
+     the testbench: a lost credit            reference model
+     on a cycle with a result pop            (specification, section 15.5).
      and an empty slot, and
      ``INVAL_BUSY`` kept set by a
      result taken in the action's
