@@ -229,8 +229,8 @@ placed design, proves the placed netlist equal to the RTL, and runs the
 testbench with coverage and mutants. It then runs the own runs around
 the testbench, the project's own mutants of the lines that releases 1.1
 to 1.3 changed, with their bad input, and the gate-level mutant of the
-macro gate. On a clean clone of commit `b94d9ad` with an empty HOME,
-`.ci/run` passed its 10 steps in 20 minutes (19 min 39 s).
+macro gate. On a clean clone of commit `7a8f699` with an empty HOME,
+`.ci/run` passed its 10 steps in 19 minutes (18 min 38 s).
 
 Other targets:
 
