@@ -971,6 +971,39 @@ gates-open-power:
 	$(MAKE) --no-print-directory finish OUT=$(GATES_OPEN_OUT) DESIGN_LIST=$(GATES_OPEN_DIR)/design.json
 	signoff run signoff/ccc_gates_open.toml --only power --out $(BUILD)/signoff/ccc_gates_open
 
+# ===========================================================================
+# Release 1.5: rejected-result count and log, a functional ECO
+# ===========================================================================
+# rtl/ and tb/ stay those of release 1.4, and the patches in eco/ are
+# applied to a copy under build/, which eco/design.json names. Both levels
+# take the same patched RTL.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_LIST    := eco/design.json
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+
+.PHONY: eco-src eco-sim
+
+$(ECO_DIR)/src.stamp: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
+	@mkdir -p $(ECO_DIR)
+	$(stamp)
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for file in $(ECO_PATCHES); do \
+	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco-src: $$file does not apply"; exit 1; }; \
+	done
+	@cp $(ECO_DIR)/src.stamp $@
+	@echo "eco-src: $(ECO_PATCHES) applied in $(ECO_SRC)"
+
+eco-src: $(ECO_SRC)/applied
+
+# Every run of the ECO's design list on the patched RTL
+eco-sim: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_DIR)
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------

@@ -26,11 +26,13 @@ runs through the asynchronous clear of a reset synchronizer's flops. In test
 mode (``test_mode`` 1) the synchronizers are bypassed, and ``rst_n`` reaches
 these outputs through gates only.
 
-This edition describes releases 1.1 to 1.3. Release 1.1 differs from
+This edition describes releases 1.1 to 1.5. Release 1.1 differs from
 release 1.0 only in the tagged offset wrap of a tagged segment, which
-returns a status of its own (sections 4.2 and 4.4). Releases 1.2 and 1.3
-have the ports, registers and outcomes of release 1.1, and release 1.3
-runs ``clk`` at 1.0 GHz.
+returns a status of its own (sections 4.2 and 4.4). Releases 1.2 to 1.4
+have the ports, registers and outcomes of release 1.1, and releases 1.3
+and 1.4 run ``clk`` at 1.0 GHz. Release 1.5 adds two registers that count
+and log rejected results, ``REJECT_COUNT`` and ``REJECT_LOG`` (section
+5.1), and is otherwise release 1.4.
 
 The design behind these ports is described in the *Samaipata-CCC
 specification*, the use of the block in the NIC in the *Samaipata-CCC
@@ -402,10 +404,11 @@ Code   Meaning
 
 Codes 1 and 11 to 15 are not used.
 
-No register counts or records results by status. ``ECC_CORR``,
-``ECC_UNCORR``, ``ECC_LOG`` and ``AXI_ERR`` hold memory and AXI errors
-only, so status 7 needs no new register field, and the register map of
-section 5 is the same in both releases.
+Up to release 1.4 no register counts or records results by status.
+``ECC_CORR``, ``ECC_UNCORR``, ``ECC_LOG`` and ``AXI_ERR`` hold memory and
+AXI errors only. From release 1.5, ``REJECT_COUNT`` and ``REJECT_LOG``
+count and log the results with status 2 to 7 (section 5.1). Statuses 8 to
+10 are counted by the memory and AXI error registers and not there.
 
 4.5 ECC
 -------
@@ -467,6 +470,8 @@ Offset       Name                Description
 ``0x02C``    ``ECC_LOG``         last uncorrectable error
 ``0x030``    ``ECC_INJECT``      error injection
 ``0x034``    ``AXI_ERR``         AXI error count
+``0x038``    ``REJECT_COUNT``    rejected results, from release 1.5
+``0x03C``    ``REJECT_LOG``      last rejected result, from release 1.5
 ``0x040``    ``BIST_CTRL``       BIST start
 ``0x044``    ``BIST_STATUS``     BIST done and busy per group
 ``0x048``    ``BIST_FAIL``       BIST fail per macro
@@ -517,6 +522,14 @@ AXI_ERR         15:0     RO      0      read error responses, saturating; a
                                         write clears it
 AXI_ERR         31:16    RO      0      write error responses, saturating; a
                                         write clears it
+REJECT_COUNT    15:0     RW      0      results with status 2 to 7,
+                                        saturating; a write subtracts the
+                                        written value (section 5.1)
+REJECT_LOG      23:0     RW      0      ``CONN_ID`` of the last such result
+REJECT_LOG      27:24    RW      0      its ``STATUS``
+REJECT_LOG      31       RW      0      ``VALID``: a result has been logged;
+                                        a write whose data equal the whole
+                                        register clears it (section 5.1)
 BIST_CTRL       3:0      W1S     0      start BIST of groups 0 to 3
 BIST_STATUS     3:0      RO      0      done per group, cleared at its start
 BIST_STATUS     7:4      RO      0      busy per group
@@ -542,6 +555,52 @@ Group  Macros                       Macro numbers in ``BIST_FAIL``
 and ``test_bist_fail`` is the OR of ``BIST_FAIL``. Every group finishes
 within 40,000 cycles of ``clk`` from its start, the flush ahead of it
 included when the AXI slave answers within 20 cycles.
+
+5.1 Rejected results
+--------------------
+
+From release 1.5 the register file counts and logs the results that an
+STag check rejected, so that the driver sees protection faults without
+tracing the result port. A result is rejected when its ``STATUS`` is 2 to
+7 (invalid STag, key, protection domain, access, bounds, tagged offset
+wrap). Statuses 8, 9 and 10 are memory and AXI errors, which ``ECC_*`` and
+``AXI_ERR`` already count, and they change neither register. Neither does
+status 0.
+
+A result counts when it is taken at the result port, on a ``clk`` edge
+with ``res_valid`` and ``res_ready`` both high, and it counts exactly
+once however long it waited at the port. A result taken on edge n is in
+both registers from edge n + 1. On that edge ``REJECT_COUNT`` rises by 1,
+and ``REJECT_LOG`` takes the result's ``CONN_ID`` and ``STATUS`` with
+``VALID`` set. The count saturates at ``0xFFFF`` and then holds until a
+write or a core reset. The log always holds the last rejection, so a burst
+of rejections leaves the last one taken.
+
+The driver reads a register and writes back the value that it read. A
+write to ``REJECT_COUNT`` subtracts bits 15:0 of its data from the count,
+and a count that would fall below 0 becomes 0. A write to ``REJECT_LOG``
+clears the whole register when its 32 data bits equal the register's
+value, reserved bits 30:28 as 0, and is otherwise ignored. A rejection
+taken between the read and the write-back is therefore kept: the count
+still holds it after the subtraction, and the log no longer equals the
+written data. Writing back a saturated count of ``0xFFFF`` leaves 0, or
+the rejections taken since the read.
+
+A write and a rejection can reach a register on the same ``clk`` edge.
+``REJECT_COUNT`` then becomes the count less the written value, floored at
+0, plus 1. ``REJECT_LOG`` takes the new rejection, whatever the written
+data. The edge of a write is that on which the register file applies the
+APB access, some cycles after the APB transfer starts (section 2.4), so
+software sees both outcomes as a rejection taken during its write.
+
+A core reset (``rst_n``) clears both registers, with every rejection
+taken before it, a take still on its way to the registers included. An APB
+read in the
+first cycle after the reset ends returns 0 from both. A reset of the APB
+bridge alone (``presetn``) keeps both registers and their counting, and a
+read after it returns the values held. BIST runs, their flushes, the
+whole-cache flush, one-connection flushes and STag invalidations produce
+no results, so they change neither register.
 
 6 Resets
 ========
