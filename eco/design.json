@@ -19,6 +19,7 @@
     "build/eco/src/rtl/ccc_miss.v",
     "build/eco/src/rtl/ccc_mode.v",
     "build/eco/src/rtl/ccc_regs.v",
+    "build/eco/src/rtl/ccc_reject.v",
     "build/eco/src/rtl/ccc_reset_sync.v",
     "build/eco/src/rtl/ccc_result.v",
     "build/eco/src/rtl/ccc_secded_dec32.v",

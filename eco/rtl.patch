@@ -57,31 +57,89 @@
  
    // ---------------------------------------------------------------------------
    // Configuration registers
-@@ -593,6 +605,101 @@
+@@ -593,6 +605,28 @@
    end
  
    // ---------------------------------------------------------------------------
 +  // Rejected results
 +  // ---------------------------------------------------------------------------
 +
++  wire [15:0] reject_count;
++  wire [31:0] reject_log;
++
++  ccc_reject u_reject (
++    .clk         (clk),
++    .rst_n       (rst_n),
++    .test_enable (test_enable),
++    .res_valid   (res_valid),
++    .res_ready   (res_ready),
++    .res_status  (res_status),
++    .res_conn_id (res_conn_id),
++    .write_count (write_reject_count),
++    .write_log   (write_reject_log),
++    .write_data  (access_wdata),
++    .count       (reject_count),
++    .log         (reject_log)
++  );
++
++  // ---------------------------------------------------------------------------
+   // BIST status
+   // ---------------------------------------------------------------------------
+ 
+@@ -658,6 +692,8 @@
+       ADDR_ECC_LOG:      read_value = {19'h0, ecc_log};
+       ADDR_ECC_INJECT:   read_value = {inject_pending, 13'h0, inject_target, inject_both, inject_second, 1'b0, inject_first};
+       ADDR_AXI_ERR:      read_value = {axi_wr_count, axi_rd_count};
++      ADDR_REJECT_COUNT: read_value = {16'h0, reject_count};
++      ADDR_REJECT_LOG:   read_value = reject_log;
+       ADDR_BIST_CTRL:    read_value = {28'h0, st_bist_busy};
+       ADDR_BIST_STATUS:  read_value = {24'h0, st_bist_busy, bist_done_seen};
+       ADDR_BIST_FAIL:    read_value = {14'h0, bist_fail_seen};
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -0,0 +1,126 @@
++// ===========================================================================
++// ccc_reject.v : count and log of rejected results
++// ===========================================================================
++
++module ccc_reject (
++  input         clk,
++  input         rst_n,
++  input         test_enable,
++
++  // Result port
++  input         res_valid,
++  input         res_ready,
++  input  [3:0]  res_status,
++  input  [23:0] res_conn_id,
++
++  // Register writes
++  input         write_count,
++  input         write_log,
++  input  [31:0] write_data,
++
++  // Register values
++  output [15:0] count,
++  output [31:0] log
++);
++
 +  // res_ready comes late in the cycle, so it only sets the take flop. The
 +  // count and log follow one cycle later from the captured result.
 +  wire        taken_clk;
-+  wire        reject_count_clk;
-+  wire        reject_log_clk;
++  wire        count_clk;
++  wire        log_clk;
 +  wire        rejected;
-+  wire [15:0] reject_written;
-+  wire [16:0] reject_left;
-+  wire [16:0] reject_sum;
-+  wire [31:0] reject_log_value;
++  wire [15:0] written;
++  wire [16:0] left;
++  wire [16:0] sum;
 +
 +  reg         taken;
 +  reg  [3:0]  taken_status;
 +  reg  [23:0] taken_conn_id;
 +  reg  [15:0] reject_count;
-+  reg         reject_valid;
-+  reg  [3:0]  reject_status;
-+  reg  [23:0] reject_conn_id;
++  reg         log_valid;
++  reg  [3:0]  log_status;
++  reg  [23:0] log_conn_id;
 +
 +  always @(posedge clk) begin
 +    if (!rst_n) begin
@@ -105,66 +163,64 @@
 +
 +  assign rejected = taken & (taken_status >= 4'd2) & (taken_status <= 4'd7);
 +
++  // ---------------------------------------------------------------------------
++  // Count
++  // ---------------------------------------------------------------------------
++
 +  // A write takes back what software read, never below 0, and a rejection
 +  // of the same cycle is added after it, so that none is lost.
-+  assign reject_written = write_reject_count ? access_wdata[15:0] : 16'h0;
-+  assign reject_left    = {1'b0, reject_count} - {1'b0, reject_written};
-+  assign reject_sum     = (reject_left[16] ? 17'h0 : reject_left) + {16'h0, rejected};
++  assign written = write_count ? write_data[15:0] : 16'h0;
++  assign left    = {1'b0, reject_count} - {1'b0, written};
++  assign sum     = (left[16] ? 17'h0 : left) + {16'h0, rejected};
 +
-+  ccc_clock_gate u_reject_count_gate (
++  ccc_clock_gate u_count_gate (
 +    .clk         (clk),
-+    .enable      (rejected | write_reject_count | ~rst_n),
++    .enable      (rejected | write_count | ~rst_n),
 +    .test_enable (test_enable),
-+    .gclk        (reject_count_clk)
++    .gclk        (count_clk)
 +  );
 +
-+  always @(posedge reject_count_clk) begin
++  always @(posedge count_clk) begin
 +    if (!rst_n) begin
 +      reject_count <= 16'h0;
-+    end else if (reject_sum[16]) begin
++    end else if (sum[16]) begin
 +      reject_count <= 16'hffff;
 +    end else begin
-+      reject_count <= reject_sum[15:0];
++      reject_count <= sum[15:0];
 +    end
 +  end
++
++  assign count = reject_count;
++
++  // ---------------------------------------------------------------------------
++  // Log
++  // ---------------------------------------------------------------------------
 +
 +  // A write clears the log only when it carries what was read, so a
 +  // rejection logged after the read survives the write-back.
-+  assign reject_log_value = {reject_valid, 3'h0, reject_status, reject_conn_id};
++  assign log = {log_valid, 3'h0, log_status, log_conn_id};
 +
-+  ccc_clock_gate u_reject_log_gate (
++  ccc_clock_gate u_log_gate (
 +    .clk         (clk),
-+    .enable      (rejected | write_reject_log | ~rst_n),
++    .enable      (rejected | write_log | ~rst_n),
 +    .test_enable (test_enable),
-+    .gclk        (reject_log_clk)
++    .gclk        (log_clk)
 +  );
 +
-+  always @(posedge reject_log_clk) begin
++  always @(posedge log_clk) begin
 +    if (!rst_n) begin
-+      reject_valid   <= 1'b0;
-+      reject_status  <= 4'h0;
-+      reject_conn_id <= 24'h0;
++      log_valid   <= 1'b0;
++      log_status  <= 4'h0;
++      log_conn_id <= 24'h0;
 +    end else if (rejected) begin
-+      reject_valid   <= 1'b1;
-+      reject_status  <= taken_status;
-+      reject_conn_id <= taken_conn_id;
-+    end else if (access_wdata == reject_log_value) begin
-+      reject_valid   <= 1'b0;
-+      reject_status  <= 4'h0;
-+      reject_conn_id <= 24'h0;
++      log_valid   <= 1'b1;
++      log_status  <= taken_status;
++      log_conn_id <= taken_conn_id;
++    end else if (write_data == log) begin
++      log_valid   <= 1'b0;
++      log_status  <= 4'h0;
++      log_conn_id <= 24'h0;
 +    end
 +  end
 +
-+  // ---------------------------------------------------------------------------
-   // BIST status
-   // ---------------------------------------------------------------------------
- 
-@@ -658,6 +765,8 @@
-       ADDR_ECC_LOG:      read_value = {19'h0, ecc_log};
-       ADDR_ECC_INJECT:   read_value = {inject_pending, 13'h0, inject_target, inject_both, inject_second, 1'b0, inject_first};
-       ADDR_AXI_ERR:      read_value = {axi_wr_count, axi_rd_count};
-+      ADDR_REJECT_COUNT: read_value = {16'h0, reject_count};
-+      ADDR_REJECT_LOG:   read_value = reject_log_value;
-       ADDR_BIST_CTRL:    read_value = {28'h0, st_bist_busy};
-       ADDR_BIST_STATUS:  read_value = {24'h0, st_bist_busy, bist_done_seen};
-       ADDR_BIST_FAIL:    read_value = {14'h0, bist_fail_seen};
++endmodule
