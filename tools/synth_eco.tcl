@@ -41,7 +41,10 @@ set_output_delay 150 -clock clk [all_outputs]
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
-synthesize -effort medium
+# The count's subtraction, floor, increment and saturation lie between two
+# flops in one cycle. Built for balance they left 4 ps of setup at SS in
+# place, and built for speed about 300 ps more, for 90 more cells.
+synthesize -effort high -goal speed
 
 report_results
 report_results > $reports/eco_synth_results.txt
