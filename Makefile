@@ -11,6 +11,7 @@ REPORTS := $(OUT)/reports
 LOGS    := $(OUT)/logs
 
 include tools/tools.mk
+include tools/eco.mk
 
 export FLOW_HOME  ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
@@ -35,7 +36,7 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 LEVEL_FLOW  := $(sort $(wildcard flow/levels/$(LEVEL)/*.tcl))
 SETUP       := flow/settings.tcl $(LEVEL_FLOW) flow/setup.tcl flow/report.tcl $(ROUTER_HOOKS) $(CONSTRAINTS)
 
-.PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count scan-census hold-trace skew-trace \
+.PHONY: all synth floorplan place cts route finish eco eco-script timing views picture pictures sim model cell-count scan-census hold-trace skew-trace \
         path-classes port-timing \
         equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power clean FORCE
 
@@ -113,8 +114,8 @@ $(OUT)/6_final.gds: $(OUT)/6_final.odb
 	@$(PYTHON_EXE) flow/gds_merge.py $(OUT)/6_final.def $@ > $(LOGS)/6_gds.log 2>&1 \
 	    || { tail -30 $(LOGS)/6_gds.log; exit 1; }
 
-# An ECO is a script of edits on the final database, named by ECO_SCRIPT.
-eco: $(OUT)/6_final.odb
+# A scripted edit on the final database, named by ECO_SCRIPT
+eco-script: $(OUT)/6_final.odb
 	@test -n "$(ECO_SCRIPT)" || { echo "eco: ECO_SCRIPT names no edit"; exit 1; }
 	@echo "7_eco: router, log in $(LOGS)/7_eco.log"
 	@ECO_SCRIPT=$(ECO_SCRIPT) $(ROUTER_RUN) flow/eco.tcl > $(LOGS)/7_eco.log 2>&1 \
@@ -982,7 +983,7 @@ ECO_SRC     := $(ECO_DIR)/src
 ECO_LIST    := eco/design.json
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco-src eco-sim
+.PHONY: eco-src eco-sim eco-synth eco-views eco-equiv eco-picture eco-checks signoff-eco
 
 $(ECO_DIR)/src.stamp: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
 	@mkdir -p $(ECO_DIR)
@@ -1005,6 +1006,149 @@ eco-sim: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_DIR)
 
 # ---------------------------------------------------------------------------
+# Synthesis of the patched RTL and of the new cells
+# ---------------------------------------------------------------------------
+# The patched RTL's netlist is the reference of the ECO's equivalence. The
+# new cells are synthesized apart, from the new module and the hookup of
+# eco/ccc_regs_eco.v, so that no released cone is rebuilt.
+ECO_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
+ECO_CELLS := $(ECO_SRC)/rtl/ccc_reject.v $(ECO_SRC)/rtl/ccc_clock_gate.v eco/ccc_regs_eco.v
+
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
+	$(stamp)
+
+$(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "eco 1_synth: synthesis of the patched RTL, log in $(ECO_DIR)/logs/1_synth.log"
+	@rm -rf $(ECO_DIR)/synth_stages
+	@$(SYNTH_RUN) $@ $(ECO_DIR)/synth_stages $(ECO_DIR)/reports $(SYNTH_THREADS) $(ECO_RTL) > $(ECO_DIR)/logs/1_synth.log 2>&1 \
+	    || { tail -30 $(ECO_DIR)/logs/1_synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_DIR)/logs/1_synth.log
+
+$(ECO_DIR)/cells.stamp: $(ECO_SRC)/applied eco/ccc_regs_eco.v eco/cells_to_tcl.py tools/synth_eco.tcl tools/eco.mk flow/settings.tcl FORCE
+	$(stamp)
+
+$(ECO_DIR)/eco_cells.tcl: $(ECO_DIR)/cells.stamp
+	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/reports
+	@echo "eco cells: synthesis of the new cells, log in $(ECO_DIR)/logs/eco_cells.log"
+	@$(SYNTH_ECO_RUN) $(ECO_DIR)/eco_cells.v $(ECO_DIR)/reports $(SYNTH_THREADS) ccc_regs_eco $(ECO_CELLS) \
+	    > $(ECO_DIR)/logs/eco_cells.log 2>&1 || { tail -30 $(ECO_DIR)/logs/eco_cells.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(ECO_DIR)/logs/eco_cells.log
+	@python3 eco/cells_to_tcl.py $(ECO_DIR)/eco_cells.v $@
+
+eco-synth: $(ECO_DIR)/1_synth.v $(ECO_DIR)/eco_cells.tcl
+
+# ---------------------------------------------------------------------------
+# ECO layout of a level
+# ---------------------------------------------------------------------------
+# Each stage starts from the database of the one before and saves its own,
+# from the level's released database to fill, GDS and parasitics.
+ECO_OUT    := $(BUILD)/$(LEVEL)_eco
+ECO_STAGES := $(ECO_OUT)/eco
+ECO_LOGS   := $(ECO_OUT)/logs
+ECO_RUN     = ECO_DIR=$(ECO_STAGES) ECO_START=$(OUT)/6_final.odb ECO_SPEF=$(OUT)/6_final.spef RESULT_DIR=$(ECO_OUT) $(ROUTER_RUN)
+ECO_COMMON := eco/common.tcl $(SETUP)
+
+define eco_stage
+	@mkdir -p $(ECO_STAGES) $(ECO_LOGS) $(ECO_OUT)/reports
+	@echo "eco $(1): router, log in $(ECO_LOGS)/$(1).log"
+	@$(ECO_RUN) eco/$(2).tcl > $(ECO_LOGS)/$(1).log 2>&1 || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }
+	@grep -E "^eco " $(ECO_LOGS)/$(1).log || true
+endef
+
+$(ECO_OUT)/stamps/7_1_patch: $(STAMPS)/6_final $(ECO_DIR)/cells.stamp eco/patch.tcl $(ECO_COMMON) FORCE | $(OUT)/6_final.odb $(ECO_DIR)/eco_cells.tcl
+	@mkdir -p $(@D)
+	$(stamp)
+
+$(ECO_STAGES)/7_1_patch.odb: $(ECO_OUT)/stamps/7_1_patch
+	@rm -rf $(ECO_STAGES)
+	@mkdir -p $(ECO_STAGES)
+	@cp $(ECO_DIR)/eco_cells.tcl $(ECO_STAGES)/eco_cells.tcl
+	$(call eco_stage,7_1_patch,patch)
+
+$(ECO_OUT)/stamps/7_2_place: $(ECO_OUT)/stamps/7_1_patch eco/place.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_1_patch.odb
+	$(stamp)
+
+$(ECO_STAGES)/7_2_place.odb: $(ECO_OUT)/stamps/7_2_place
+	$(call eco_stage,7_2_place,place)
+
+$(ECO_OUT)/stamps/7_3_scan: $(ECO_OUT)/stamps/7_2_place eco/scan.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_2_place.odb
+	$(stamp)
+
+$(ECO_STAGES)/7_3_scan.odb: $(ECO_OUT)/stamps/7_3_scan
+	$(call eco_stage,7_3_scan,scan)
+
+$(ECO_OUT)/stamps/7_4_repair: $(ECO_OUT)/stamps/7_3_scan eco/repair.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_3_scan.odb
+	$(stamp)
+
+$(ECO_STAGES)/7_4_repair.odb: $(ECO_OUT)/stamps/7_4_repair
+	$(call eco_stage,7_4_repair,repair)
+
+$(ECO_OUT)/stamps/7_5_route: $(ECO_OUT)/stamps/7_4_repair eco/route.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_4_repair.odb
+	$(stamp)
+
+$(ECO_STAGES)/7_5_route.odb: $(ECO_OUT)/stamps/7_5_route
+	$(call eco_stage,7_5_route,route)
+
+$(ECO_OUT)/stamps/6_final: $(ECO_OUT)/stamps/7_5_route eco/finish.tcl flow/gds_merge.py $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_5_route.odb
+	$(stamp)
+
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/stamps/6_final
+	$(call eco_stage,6_final,finish)
+	@cat $(ECO_OUT)/reports/6_final_summary.txt
+
+$(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb
+	@echo "eco 6_final: GDS merge"
+	@$(PYTHON_EXE) flow/gds_merge.py $(ECO_OUT)/6_final.def $@ > $(ECO_LOGS)/6_gds.log 2>&1 \
+	    || { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }
+
+ifeq ($(ECO_SCRIPT),)
+eco: $(ECO_OUT)/6_final.gds $(ECO_DIR)/1_synth.v
+else
+eco: eco-script
+endif
+
+# ---------------------------------------------------------------------------
+# ECO views, checks and sign-off
+# ---------------------------------------------------------------------------
+$(ECO_OUT)/stamps/views: $(ECO_OUT)/stamps/6_final flow/views.tcl flow/model_derates.tcl $(SETUP) FORCE | $(ECO_OUT)/6_final.gds
+	$(stamp)
+
+$(ECO_OUT)/views/$(DESIGN).lef: $(ECO_OUT)/stamps/views
+	$(call write_views,$(ECO_OUT))
+
+eco-views: $(ECO_OUT)/views/$(DESIGN).lef
+
+# The changed region, zoomed, for the run record
+eco-picture: $(ECO_OUT)/6_final.odb
+	@rm -rf $(ECO_OUT)/pictures
+	@mkdir -p $(ECO_OUT)/pictures
+	@QT_QPA_PLATFORM=offscreen RESULT_DIR=$(ECO_OUT) PICTURE_DIR=$(ECO_OUT)/pictures PICTURE_SCRIPT=flow/pictures_eco.tcl \
+	    timeout 3600 openroad -gui -no_splash -threads 2 flow/pictures.tcl > $(ECO_OUT)/pictures/eco.log 2>&1; \
+	grep -q "^pictures: done" $(ECO_OUT)/pictures/eco.log || { tail -30 $(ECO_OUT)/pictures/eco.log; exit 1; }
+	@test -s $(ECO_OUT)/pictures/$(LEVEL)_eco_region.png
+	@magick $(ECO_OUT)/pictures/$(LEVEL)_eco_region.png -dither None -colors 128 PNG8:$(ECO_OUT)/pictures/$(LEVEL)_eco_region.png
+	@ls -l $(ECO_OUT)/pictures/$(LEVEL)_eco_region.png
+
+# The ECO's final netlist proved equal to the patched RTL
+eco-equiv: $(ECO_OUT)/6_final.odb $(ECO_SRC)/applied
+	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(ECO_OUT)/6_final.v $(ECO_OUT)/equiv $(ECO_RTL)
+
+# The project's checks on the ECO database. The bad input of the timing
+# model check is written from the tree stage, which an ECO has not, so it
+# runs on the released level alone.
+eco-checks:
+	@$(MAKE) --no-print-directory checks OUT=$(ECO_OUT) \
+	    CHECKS_BAD="$(filter-out check-timing-model-bad,$(CHECKS_BAD))"
+
+signoff-eco: eco eco-views
+	@status=0; \
+	$(MAKE) --no-print-directory eco-checks > $(ECO_OUT)/reports/checks.log 2>&1 || status=1; \
+	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(ECO_OUT)/reports/checks.log; \
+	signoff run signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run, and
@@ -1025,6 +1169,10 @@ signoff:
 	for level in $(SIGNOFF_LEVELS); do \
 	    echo "== sign-off of $$level"; \
 	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
+	done; \
+	for level in $(SIGNOFF_LEVELS); do \
+	    echo "== sign-off of the release 1.5 ECO of $$level"; \
+	    $(MAKE) --no-print-directory signoff-eco LEVEL=$$level || status=1; \
 	done; \
 	exit $$status
 
