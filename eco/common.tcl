@@ -30,55 +30,68 @@ proc net_driver {net} {
 
 proc is_buffer {inst} { regexp {^(BUF|HB)} [[$inst getMaster] getName] }
 
-# Nets touched by the ECO, kept across its stages for the router
+# A leaf of the free clock tree: buffers alone up to the clock port
+proc free_leaf {net} {
+    set inst [net_driver $net]
+    for {set depth 0} {$depth < 32 && $inst ne "NULL"} {incr depth} {
+        if {![is_buffer $inst]} {
+            return 0
+        }
+        set inst [net_driver [[$inst findITerm A] getNet]]
+    }
+    return [expr {$inst eq "NULL"}]
+}
+
+# Nets touched and cells added by the ECO. Each stage reads the lists
+# that the stage before it wrote and writes its own, so that a stage can
+# run again from its input database alone.
 proc touched {args} {
     foreach net $args {
         dict set ::eco_touched [$net getName] 1
     }
 }
 
-proc load_touched {} {
-    set ::eco_touched {}
-    set file $::eco_dir/eco_nets.txt
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach name [split [string trim [read $channel]] \n] {
-            if {$name ne ""} {
-                dict set ::eco_touched $name 1
-            }
-        }
-        close $channel
-    }
+proc add_new_cell {inst} {
+    dict set ::eco_new [$inst getName] $inst
 }
 
-proc save_touched {} {
-    set channel [open $::eco_dir/eco_nets.txt w]
-    foreach name [lsort [dict keys $::eco_touched]] {
-        if {[$::block findNet $name] ne "NULL"} {
-            puts $channel $name
-        }
-    }
+proc read_names {file} {
+    set channel [open $file]
+    set names [lsearch -all -inline -not -exact [split [string trim [read $channel]] \n] ""]
     close $channel
+    return $names
 }
 
-# Cells that the ECO added, by the list that its first stage wrote
-proc load_new_cells {} {
+proc load_lists {previous} {
+    set ::eco_touched {}
     set ::eco_new {}
-    set channel [open $::eco_dir/eco_cells.txt]
-    foreach name [split [string trim [read $channel]] \n] {
+    if {$previous eq ""} return
+    foreach name [read_names $::eco_dir/nets_$previous.txt] {
+        dict set ::eco_touched $name 1
+    }
+    foreach name [read_names $::eco_dir/cells_$previous.txt] {
         set inst [$::block findInst $name]
         if {$inst eq "NULL"} {
             error "eco: the new cell $name is missing"
         }
         dict set ::eco_new $name $inst
     }
-    close $channel
 }
 
-proc add_new_cell {inst} {
-    dict set ::eco_new [$inst getName] $inst
-    set channel [open $::eco_dir/eco_cells.txt a]
-    puts $channel [$inst getName]
+proc save_lists {stage} {
+    set channel [open $::eco_dir/nets_$stage.txt w]
+    foreach name [lsort [dict keys $::eco_touched]] {
+        if {[$::block findNet $name] ne "NULL"} {
+            puts $channel $name
+        }
+    }
+    close $channel
+    set channel [open $::eco_dir/cells_$stage.txt w]
+    foreach name [lsort [dict keys $::eco_new]] {
+        if {[$::block findInst $name] ne "NULL"} {
+            puts $channel $name
+        }
+    }
     close $channel
 }
 

@@ -8,6 +8,7 @@ set stage_modes {func shift capture}
 set stage_input $::env(ECO_DIR)/7_5_route.odb
 source flow/setup.tcl
 source eco/common.tcl
+load_lists 7_5_route
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -19,6 +20,7 @@ check_placement -verbose
 # ---------------------------------------------------------------------------
 # Results
 # ---------------------------------------------------------------------------
+save_lists 6_final
 write_db  $result_dir/6_final.odb
 write_def $result_dir/6_final.def
 write_verilog -remove_cells [concat $tap_master $fill_cells] $result_dir/6_final.v

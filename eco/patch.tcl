@@ -10,8 +10,7 @@ source flow/setup.tcl
 source eco/common.tcl
 source $eco_dir/eco_cells.tcl
 
-set eco_touched {}
-close [open $eco_dir/eco_cells.txt w]
+load_lists {}
 
 # ---------------------------------------------------------------------------
 # Released flops and nets that the change reads or rewires
@@ -133,18 +132,9 @@ set reset_net [nearest_net [buffered_nets [pin_net $reset_sync Y]]]
 # Scan enable: the port's buffer tree
 set scan_enable_net [nearest_net [lrange [buffered_nets [[$block findBTerm scan_en] getNet]] 1 end]]
 
-# Clock: the leaf of the free tree that clocks the most register file flops
-# near the anchor. Gated leaves are left out: their root is an ICG.
-proc free_leaf {net} {
-    set inst [net_driver $net]
-    for {set depth 0} {$depth < 32 && $inst ne "NULL"} {incr depth} {
-        if {![is_buffer $inst]} {
-            return 0
-        }
-        set inst [net_driver [[$inst findITerm A] getNet]]
-    }
-    return [expr {$inst eq "NULL"}]
-}
+# Clock: the leaf of the free tree that clocks register file flops nearest
+# the anchor. Gated leaves are left out: their root is an ICG. The place
+# stage moves each new clock pin to the free leaf nearest its cell.
 set leaf_nets {}
 dict for {name inst} $by_plain {
     if {[string match u_regs.* $name] && [string match SDFH* [[$inst getMaster] getName]]} {
@@ -156,6 +146,14 @@ dict for {name inst} $by_plain {
 }
 set clock_net [nearest_net $leaf_nets]
 puts "eco: clock leaf [$clock_net getName], reset [$reset_net getName], scan enable [$scan_enable_net getName]"
+
+# Nets that repair must leave alone: the clock, reset and scan enable
+# trees that the new cells join
+set held [open $eco_dir/eco_held.txt w]
+foreach net [list $clock_net $reset_net $scan_enable_net] {
+    puts $held [$net getName]
+}
+close $held
 
 # ---------------------------------------------------------------------------
 # Port map of the new cells
@@ -292,7 +290,7 @@ if {$faults > 0} {
 }
 
 global_connect
-save_touched
+save_lists 7_1_patch
 write_db $eco_dir/7_1_patch.odb
 puts "eco patch: [llength $created] cells, [dict size $internal] new nets,\
     [expr {[llength $rewired] / 2}] flops rewired, [dict size $eco_touched] nets touched"

@@ -8,8 +8,7 @@ set stage_modes {func}
 set stage_input $::env(ECO_DIR)/7_1_patch.odb
 source flow/setup.tcl
 source eco/common.tcl
-load_touched
-load_new_cells
+load_lists 7_1_patch
 
 # ---------------------------------------------------------------------------
 # Start points
@@ -66,6 +65,22 @@ for {set round 0} {$round < $rounds} {incr round} {
         }
     }
 }
+# A clock gate starts among the flops that it clocks
+dict for {name inst} $eco_new {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set points {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        set load [[$iterm getInst] getName]
+        if {$load ne $name && [dict exists $start $load]} {
+            lappend points [dict get $start $load]
+        }
+    }
+    if {[llength $points] > 0} {
+        dict set start $name [list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
+            [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
+    }
+}
+
 if {[dict size $start] != [dict size $eco_new]} {
     error "eco place: [expr {[dict size $eco_new] - [dict size $start]}] new cells share no net with a placed cell"
 }
@@ -94,5 +109,48 @@ dict for {name inst} $eco_new {
 }
 puts [format "eco place: %d cells legalized, %.1f um from their start on average, %.1f um at most" \
     [dict size $eco_new] [expr {$moved_um / [dict size $eco_new]}] $worst_um]
+
+save_lists 7_2_place
+# ---------------------------------------------------------------------------
+# Clock leaves
+# ---------------------------------------------------------------------------
+# Each new clock pin on the free tree, of a gate or of the take flop, moves
+# to the free leaf whose buffer is nearest to it.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $eco_new [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && ![dict exists $leaf_nets [$net getName]] && [free_leaf $net]} {
+        dict set leaf_nets [$net getName] $net
+    }
+}
+set leaves [dict values $leaf_nets]
+puts "eco place: [llength $leaves] free clock leaves"
+dict for {name inst} $eco_new {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![free_leaf [$pin getNet]]} continue
+    set best NULL
+    set best_distance 1e9
+    foreach net $leaves {
+        set driver [net_driver $net]
+        set distance [expr {abs([inst_x $driver] - [inst_x $inst]) + abs([inst_y $driver] - [inst_y $inst])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set old [$pin getNet]
+    if {$best ne $old} {
+        $pin disconnect
+        $pin connect $best
+        touched $old $best
+    }
+    puts [format "eco place: %s clocked from %s, %.1f um from its buffer" $name [$best getName] $best_distance]
+}
+set held [open $eco_dir/eco_held.txt a]
+foreach net $leaves {
+    puts $held [$net getName]
+}
+close $held
 
 write_db $eco_dir/7_2_place.odb

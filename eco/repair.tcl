@@ -8,8 +8,7 @@ set stage_modes {func shift capture}
 set stage_input $::env(ECO_DIR)/7_3_scan.odb
 source flow/setup.tcl
 source eco/common.tcl
-load_touched
-load_new_cells
+load_lists 7_3_scan
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # ---------------------------------------------------------------------------
@@ -27,8 +26,9 @@ report_stage 7_3_scan
 # ---------------------------------------------------------------------------
 # Repair of the new nets alone
 # ---------------------------------------------------------------------------
-# Released cells keep their sizes, and a released net may be buffered only
-# where it is a scan link that now reaches a new flop.
+# Released cells keep their sizes. Repair may buffer the new nets and the
+# released nets that gained or lost a pin, but not the clock, reset and
+# scan enable trees.
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -36,13 +36,15 @@ foreach inst [$block getInsts] {
         $inst setDoNotTouch 1
     }
 }
+set held {}
+foreach name [read_names $eco_dir/eco_held.txt] {
+    dict set held $name 1
+}
 set free_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    set new_net [string match eco_* $name]
-    set scan_link [expr {[dict exists $eco_touched $name] && [llength [$net getITerms]] <= 3}]
-    if {$new_net || $scan_link} {
+    if {[dict exists $eco_touched $name] && ![dict exists $held $name]} {
         incr free_nets
     } else {
         $net setDoNotTouch 1
@@ -91,5 +93,5 @@ report_checks -path_delay max -scenes SS -through [get_pins -of_objects [get_cel
 report_checks -path_delay min -scenes FF -through [get_pins -of_objects [get_cells u_regs.u_reject.*]] \
     -group_path_count 10 -format end > $report_dir/eco_hold_new.txt
 
-save_touched
+save_lists 7_4_repair
 write_db $eco_dir/7_4_repair.odb

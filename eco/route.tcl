@@ -8,7 +8,7 @@ set stage_modes {func shift capture}
 set stage_input $::env(ECO_DIR)/7_4_repair.odb
 source flow/setup.tcl
 source eco/common.tcl
-load_touched
+load_lists 7_4_repair
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_adjust {
@@ -44,4 +44,5 @@ puts "eco route: $rerouted nets routed again"
 detailed_route -output_drc $report_dir/eco_route_drc.rpt -droute_end_iter $route_iterations -verbose 0
 check_antennas -report_file $report_dir/eco_antenna.rpt
 
+save_lists 7_5_route
 write_db $eco_dir/7_5_route.odb

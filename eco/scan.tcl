@@ -8,8 +8,7 @@ set stage_modes {func}
 set stage_input $::env(ECO_DIR)/7_2_place.odb
 source flow/setup.tcl
 source eco/common.tcl
-load_touched
-load_new_cells
+load_lists 7_2_place
 
 proc is_scan_flop {inst} { string match SDFH* [[$inst getMaster] getName] }
 proc is_lockup {inst} { string match DLL* [[$inst getMaster] getName] }
@@ -319,6 +318,6 @@ puts $order_report [format "%-40s %-40s %7s" launch capture "skew ps"]
 puts $order_report [join $link_report \n]
 close $order_report
 
-save_touched
+save_lists 7_3_scan
 write_db $eco_dir/7_3_scan.odb
 puts "eco scan: [llength $new_flops] flops in $scan_chains chains of $grown, $lockups lockup latches, $buffers scan enable buffers"

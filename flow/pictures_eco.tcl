@@ -13,8 +13,8 @@ proc read_list {file} {
     close $channel
     return $names
 }
-set new_cells [read_list $result_dir/eco/eco_cells.txt]
-set nets [read_list $result_dir/eco/eco_nets.txt]
+set new_cells [read_list $result_dir/eco/cells_6_final.txt]
+set nets [read_list $result_dir/eco/nets_6_final.txt]
 if {[llength $new_cells] == 0} {
     error "the ECO lists no new cell"
 }

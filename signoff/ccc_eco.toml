@@ -23,16 +23,16 @@ mode = "func"
 # ---------------------------------------------------------------------------
 # Every released cell stays where it is, and the outline and pins are the
 # released ones. Filler is taken out for the new cells and put back after
-# routing, so filler cells are listed under except. The clock tree gains
-# the three new clock gates (u_regs.u_reject.*_gate) on a free leaf of the
-# register file, the 74 new flops below them and on that leaf, and the
-# lockup latches of the new scan links, if any (eco_scan_lockup_*); each
-# is listed under except for that reason.
+# routing, which the comparison does not count as a change. The clock tree
+# gains the three new clock gates (u_regs.u_reject.*_gate) on a free leaf
+# of the register file and the 74 new flops below them and on that leaf;
+# they are listed under except for that reason. The new scan links need no
+# lockup latch on either level.
 [frozen]
 start  = "build/ccc/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_regs.u_reject.*", "eco_scan_lockup_*"]
-reason = "filler is replaced around the new cells; the new clock gates, flops and lockup latches of the ECO join the clock tree"
+except = ["u_regs.u_reject.*"]
+reason = "the new clock gates and flops of the count and log join the clock tree"
 
 # ---------------------------------------------------------------------------
 # Goals of the released level (release 1.3, the 1.0 GHz speed grade)
