@@ -355,6 +355,37 @@ power-groups-bad:
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
+# Repair cells of a final layout
+# ---------------------------------------------------------------------------
+# REPAIR_RUN is the sign-off output whose power check timed REPAIR_DEF. The
+# bad inputs are its instance table cut short, once clean and once by a
+# broken line.
+REPAIR_RUN  ?= $(BUILD)/signoff/$(LEVEL)
+REPAIR_DEF  ?= $(OUT)/6_final.def
+REPAIR_LEFS := $(foreach f,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+REPAIR_BAD  := $(BUILD)/repair_cells_bad
+
+.PHONY: repair-cells repair-cells-bad
+
+repair-cells:
+	@python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_RUN) $(REPAIR_LEFS)
+
+repair-cells-bad:
+	@rm -rf $(REPAIR_BAD) && mkdir -p $(REPAIR_BAD)/power
+	@cp $(REPAIR_RUN)/report.json $(REPAIR_BAD)/
+	@head -1000 $(REPAIR_RUN)/power/instances.tsv > $(REPAIR_BAD)/power/instances.tsv
+	@if python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_BAD) $(REPAIR_LEFS) > $(REPAIR_BAD)/short.log 2>&1; then \
+	    echo "$@: the generator passed a power table without every instance"; exit 1; \
+	fi
+	@grep "^repair_cells: .* has no row in the power table" $(REPAIR_BAD)/short.log
+	@printf 'u_cut\tSDFHx1_ASAP7_75t_L\t0.0\n' >> $(REPAIR_BAD)/power/instances.tsv
+	@if python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_BAD) $(REPAIR_LEFS) > $(REPAIR_BAD)/cut.log 2>&1; then \
+	    echo "$@: the generator passed a broken instance table"; exit 1; \
+	fi
+	@grep "^repair_cells: .*instances.tsv:1001: unparsed line" $(REPAIR_BAD)/cut.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # Simulation, protocol models and equivalence
 # ---------------------------------------------------------------------------
 # The kit ships its cell models in RVT only. The RTL's few kit cells are

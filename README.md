@@ -331,6 +331,8 @@ Other targets:
                      build/ccc_gates_open and measured by the sign-off power check
     make signoff-mbist-power  power and static drop of the BIST run on build/ccc
     make power-groups  power of a sign-off output by cell and register group (POWER_RUN)
+    make repair-cells  count, area and power of the setup, slew and hold repair cells
+                     of a final layout (REPAIR_DEF, REPAIR_RUN)
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
