@@ -297,6 +297,34 @@ skew-trace:
 	@cat $(SKEW_TRACE_OUT)/clock_skew.txt $(SKEW_TRACE_OUT)/wire_split.txt
 
 # ---------------------------------------------------------------------------
+# Clock pin slew at TT and what drives it
+# ---------------------------------------------------------------------------
+# SLEW_BUILD holds 6_final.odb and its .spef. The worst clock pin of each
+# kind is traced back to the clock port, with the pins that SLEW_PINS
+# names. The bad input names a pin that is not a clock pin.
+SLEW_BUILD ?= $(OUT)
+SLEW_PINS  ?=
+SLEW_OUT   := $(OUT)/clock_slew
+SLEW_RUN    = SLEW_DB=$(SLEW_BUILD)/6_final.odb SLEW_SPEF=$(SLEW_BUILD)/6_final.spef $(ROUTER_RUN) scripts/clock_slew.tcl
+
+.PHONY: clock-slew clock-slew-bad
+
+clock-slew:
+	@mkdir -p $(SLEW_OUT)
+	@SLEW_PINS="$(SLEW_PINS)" SLEW_OUT=$(SLEW_OUT)/clock_slew.tsv $(SLEW_RUN) > $(SLEW_OUT)/clock_slew.log 2>&1 \
+	    || { tail -20 $(SLEW_OUT)/clock_slew.log; exit 1; }
+	@grep -E "^(flop|latch|gate|macro) |^clock pins| at .* ps$$" $(SLEW_OUT)/clock_slew.log
+	@column -t -s "$$(printf '\t')" $(SLEW_OUT)/clock_slew.tsv
+
+clock-slew-bad:
+	@mkdir -p $(SLEW_OUT)
+	@if SLEW_PINS=scan_lockup_1/D SLEW_OUT=$(SLEW_OUT)/clock_slew_bad.tsv $(SLEW_RUN) > $(SLEW_OUT)/clock_slew_bad.log 2>&1; then \
+	    echo "$@: the trace passed a pin that is not a clock pin"; exit 1; \
+	fi
+	@grep "^FAIL clock_slew scan_lockup_1/D is not a clock pin" $(SLEW_OUT)/clock_slew_bad.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # DRC markers that sign-off does not judge, by rule and by where they lie
 # ---------------------------------------------------------------------------
 # DRC_RUN is a sign-off output folder that holds the drc check, and

@@ -324,6 +324,8 @@ Other targets:
     make port-timing  worst setup and hold slack of each port group
     make hold-classes hold endpoints at FF in every mode by class (HOLD_CLASS_BUILD)
     make skew-trace  clock skew and wire length of two layouts, side by side
+    make clock-slew  worst clock pin slew of each kind at TT, traced to the port
+                     (SLEW_BUILD, SLEW_PINS)
     make drc-markers the sign-off's unjudged DRC markers by rule and place (DRC_RUN, DRC_DEF)
     make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
