@@ -378,9 +378,11 @@ Q5     M9 straps of both nets of one height in the abstract, and sign-off's
        grid and LVS checks (7 of 7 each, run r30)
 Q6     sign-off drop of 0.70% and 0.80% at the workload and 1.10% and 1.32%
        in MBIST of all groups (run r30)
-Q7     same-flag gate enables above +60 ps after the tree, 603 setup-repair
-       cells after it, and every scan link at +5.23 ps or more in shift
-       (runs r29b and r30)
+Q7     same-flag gate enables above +60 ps after the tree, with 3,446
+       setup-repair cells added by the placer and 603 after the tree, of
+       which the layout keeps 3,548 (1,754 without the aim), and every scan
+       link at +5.23 ps or more in shift (runs r29b and r30, record r29,
+       section 4)
 Q8     377 spare cells in 29 clusters on the square level (``make
        cell-count``, run r30)
 =====  ====================================================================

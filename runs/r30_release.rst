@@ -87,8 +87,11 @@ Release 1.3 figures are from run r20 (level ``ccc``, commit ``c3d46d9``),
 the square level's from this run; both are whole sign-offs of clean
 checkouts at 1.000 ns. Slack is the worst of every path group in the mode,
 with 5% OCV and the macros' 10%. Cells per stage and repair cells come
-from ``make cell-count``, macro slack from ``make check-macro-slack``,
-overflow from the routing stage's congestion report.
+from ``make cell-count``, and the repair cells that each layout keeps,
+with their area and power, from ``make repair-cells`` on this run's
+layouts and sign-off outputs. Macro slack comes from ``make
+check-macro-slack`` and overflow from the routing stage's congestion
+report.
 
 ====================================  ==================  ==================
 Figure                                1.3, ccc (r20)      1.4, ccc_sq (r30)
@@ -123,6 +126,10 @@ Cells after repair                    52,883              53,524
 Cells after routing                   53,063              53,614
 Setup-repair cells at placement       0                   3,446
 Setup-repair cells after the tree     1,551               603
+Setup-repair cells in the layout      1,551               3,548
+  their area                          113.5 um2           289.7 um2
+  their power at the workload, TT     0.32 mW             0.70 mW
+Slew and load cells in the layout     1,048               123
 Hold-repair cells                     1,579               1,389
   on scan links                       188                 247
   on macro inputs                     139                 80
@@ -135,12 +142,14 @@ Overflow (gcell edges, adjusted)      5                   0
 
 The square level keeps 45.4 ps more setup and 4.0 ps more hold at FF than
 release 1.3 with the same RTL, cell area and power. Its placer repairs as
-it places, so the cells come at placement rather than after the tree, and
-1,385 fewer slew and load buffers are needed. The skew fell by 14.0 ps,
-as the tree of the square die spans at most 174 um against 257 um. The
-clock slew rose to 43.4 ps at a scan lockup latch (``scan_lockup_1``),
-within the limit of 60 ps. The drop falls by a third, as every cell lies
-within about 35 um of a bump of each rail on the smaller die.
+it places, so most setup-repair cells come at placement rather than after
+the tree. The layout keeps 3,548 of them (289.7 um2, 0.70 mW) against
+release 1.3's 1,551 (113.5 um2, 0.32 mW), and 123 slew and load cells
+against 1,048. The skew fell by 14.0 ps, as the tree of the square die
+spans at most 174 um against 257 um. The clock slew rose to 43.4 ps at a
+scan lockup latch (``scan_lockup_1``), within the limit of 60 ps. The
+drop falls by a third, as every cell lies within about 35 um of a bump of
+each rail on the smaller die.
 
 4 Path classes and hold margins
 ===============================

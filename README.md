@@ -31,8 +31,13 @@ data pairs and an STag data pair, routed with no overflow and the least
 wire, and are the level's plan. The square level then places with the
 placer's timing aim, which the flow had left off since release 1.0; its
 cause was found and mended (run r26), and on the square level it took the
-final setup from +45.7 to +76.1 ps and cut the setup-repair cells after
-the tree from 1,754 to 603 (run r29).
+final setup from +45.7 to +76.1 ps (run r29). The aim does not cut the
+setup repair but moves most of it ahead of the tree. The placer adds 3,446
+setup-repair cells and the tree stage 603 more, and the layout keeps 3,548
+of them (289.7 um2, 0.70 mW at the workload) against 1,754 (116.1 um2,
+0.39 mW) without the aim. With 1,215 fewer slew and load cells, the layout
+has 892 more cells and 38.7 um2 more cell area in all, and its standard
+cells take 0.33 mW less (record r29, section 4).
 
 The design files of release 1.4 are those of commit `02f9f0a`. From one
 clean clone of it (run r30), `make signoff LEVEL=ccc_sq
@@ -257,9 +262,10 @@ Open and noted:
   (run r20), because the gate's clock arrives about 110 ps ahead of its
   flops; the repair after the tree closes them (specification, section
   12.4). On the square level, placed with its timing aim, they come out
-  of the tree above +60 ps and the tree stage needs 603 setup-repair cells
-  (1,754 without the aim, run r29); splitting the gates among their flops
-  did not help there (run r29c).
+  of the tree above +60 ps, and the tree stage adds 603 setup-repair cells
+  to the placer's 3,446. The layout keeps 3,548 of them against 1,754
+  without the aim (run r29). Splitting the gates among their flops did not
+  help there (run r29c).
 - Level `ccc` places without the placer's timing aim, which `-skip_io`
   turns off (`place_timing_aim` 0 in the flow settings). Left free, the
   placer's repair put inverters on the scan inputs, so the tree stage
