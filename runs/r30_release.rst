@@ -147,9 +147,11 @@ the tree. The layout keeps 3,548 of them (289.7 um2, 0.70 mW) against
 release 1.3's 1,551 (113.5 um2, 0.32 mW), and 123 slew and load cells
 against 1,048. The skew fell by 14.0 ps, as the tree of the square die
 spans at most 174 um against 257 um. The clock slew rose to 43.4 ps at a
-scan lockup latch (``scan_lockup_1``), within the limit of 60 ps. The
-drop falls by a third, as every cell lies within about 35 um of a bump of
-each rail on the smaller die.
+scan lockup latch (``scan_lockup_1``), 16.6 ps within the limit of 60 ps.
+The latch stands 54 um from the BUFx4 leaf buffer of its APB branch,
+where release 1.3's latch of that name is 37.5 um from a BUFx8 (record
+r32). The drop falls by a third, as every cell lies within about 35 um of
+a bump of each rail on the smaller die.
 
 4 Path classes and hold margins
 ===============================
@@ -253,3 +255,7 @@ square level too.
   on the specification's figures and those views.
 - The block was not timed inside a top, for either level.
 - The stock DRC markers of this run were not read by place.
+- Record r32 traced the clock slew after this run. Its router trace puts
+  the clock pins of the macro clock gates at up to 53.5 ps on the square
+  level and 66.8 ps on ``ccc``, which sign-off's clock slew figure does
+  not name. This was not examined further.

@@ -258,6 +258,12 @@ Open and noted:
   figure), and the macro gates no longer set it
   (`runs/r23_skew_wire_trace.rst`). No timed pair sees more than 52.8
   ps, and nothing was changed from the trace.
+- Clock slew of the square level is 43.4 ps at TT, at the lockup latch
+  `scan_lockup_1`, 16.6 ps within the limit of 60 ps. The latch stands 54
+  um from the BUFx4 leaf buffer of its APB branch (record r32). The
+  router's trace at TT puts the macro clock gates' clock pins at up to
+  53.5 ps on the square level and 66.8 ps on `ccc`. Sign-off's clock slew
+  figure does not name them, and this was not examined further.
 - In `ccc` the same-flag gate enables are 135 ps short after the tree
   (run r20), because the gate's clock arrives about 110 ps ahead of its
   flops; the repair after the tree closes them (specification, section
@@ -386,3 +392,4 @@ each runs, in `tools/README.rst`.
 | Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
 | Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst`, `runs/r24_drc_markers.rst` |
+| Release 1.4: square level, its macro plans, closure, sign-off and clock slew | `doc/spec.rst` (13.9), `runs/r28_square_floorplan.rst`, `runs/r29_square_closure.rst`, `runs/r30_release.rst`, `runs/r32_sq_clock_slew.rst` |
