@@ -31,8 +31,13 @@ data pairs and an STag data pair, routed with no overflow and the least
 wire, and are the level's plan. The square level then places with the
 placer's timing aim, which the flow had left off since release 1.0; its
 cause was found and mended (run r26), and on the square level it took the
-final setup from +45.7 to +76.1 ps and cut the setup-repair cells after
-the tree from 1,754 to 603 (run r29).
+final setup from +45.7 to +76.1 ps (run r29). The aim does not cut the
+setup repair but moves most of it ahead of the tree. The placer adds 3,446
+setup-repair cells and the tree stage 603 more, and the layout keeps 3,548
+of them (289.7 um2, 0.70 mW at the workload) against 1,754 (116.1 um2,
+0.39 mW) without the aim. With 1,215 fewer slew and load cells, the layout
+has 892 more cells and 38.7 um2 more cell area in all, and its standard
+cells take 0.33 mW less (record r29, section 4).
 
 The design files of release 1.4 are those of commit `02f9f0a`. From one
 clean clone of it (run r30), `make signoff LEVEL=ccc_sq
@@ -253,13 +258,20 @@ Open and noted:
   figure), and the macro gates no longer set it
   (`runs/r23_skew_wire_trace.rst`). No timed pair sees more than 52.8
   ps, and nothing was changed from the trace.
+- Clock slew of the square level is 43.4 ps at TT, at the lockup latch
+  `scan_lockup_1`, 16.6 ps within the limit of 60 ps. The latch stands 54
+  um from the BUFx4 leaf buffer of its APB branch (record r32). The
+  router's trace at TT puts the macro clock gates' clock pins at up to
+  53.5 ps on the square level and 66.8 ps on `ccc`. Sign-off's clock slew
+  figure does not name them, and this was not examined further.
 - In `ccc` the same-flag gate enables are 135 ps short after the tree
   (run r20), because the gate's clock arrives about 110 ps ahead of its
   flops; the repair after the tree closes them (specification, section
   12.4). On the square level, placed with its timing aim, they come out
-  of the tree above +60 ps and the tree stage needs 603 setup-repair cells
-  (1,754 without the aim, run r29); splitting the gates among their flops
-  did not help there (run r29c).
+  of the tree above +60 ps, and the tree stage adds 603 setup-repair cells
+  to the placer's 3,446. The layout keeps 3,548 of them against 1,754
+  without the aim (run r29). Splitting the gates among their flops did not
+  help there (run r29c).
 - Level `ccc` places without the placer's timing aim, which `-skip_io`
   turns off (`place_timing_aim` 0 in the flow settings). Left free, the
   placer's repair put inverters on the scan inputs, so the tree stage
@@ -324,6 +336,8 @@ Other targets:
     make port-timing  worst setup and hold slack of each port group
     make hold-classes hold endpoints at FF in every mode by class (HOLD_CLASS_BUILD)
     make skew-trace  clock skew and wire length of two layouts, side by side
+    make clock-slew  worst clock pin slew of each kind at TT, traced to the port
+                     (SLEW_BUILD, SLEW_PINS)
     make drc-markers the sign-off's unjudged DRC markers by rule and place (DRC_RUN, DRC_DEF)
     make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
@@ -331,6 +345,8 @@ Other targets:
                      build/ccc_gates_open and measured by the sign-off power check
     make signoff-mbist-power  power and static drop of the BIST run on build/ccc
     make power-groups  power of a sign-off output by cell and register group (POWER_RUN)
+    make repair-cells  count, area and power of the setup, slew and hold repair cells
+                     of a final layout (REPAIR_DEF, REPAIR_RUN)
 
 Stages are redone when the content of their inputs changes. `build/` may be
 a link to a folder elsewhere.
@@ -376,3 +392,4 @@ each runs, in `tools/README.rst`.
 | Release 1.1 change and its sign-off | `doc/spec.rst` (13.8, 15.4), `runs/r14_eco.rst`, commit `559f2a6` |
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
 | Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst`, `runs/r24_drc_markers.rst` |
+| Release 1.4: square level, its macro plans, closure, sign-off and clock slew | `doc/spec.rst` (13.9), `runs/r28_square_floorplan.rst`, `runs/r29_square_closure.rst`, `runs/r30_release.rst`, `runs/r32_sq_clock_slew.rst` |
