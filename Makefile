@@ -1149,7 +1149,13 @@ $(ECO_OUT)/stamps/7_5_route: $(ECO_OUT)/stamps/7_4_repair eco/route.tcl $(ECO_CO
 $(ECO_STAGES)/7_5_route.odb: $(ECO_OUT)/stamps/7_5_route
 	$(call eco_stage,7_5_route,route)
 
-$(ECO_OUT)/stamps/6_final: $(ECO_OUT)/stamps/7_5_route eco/finish.tcl flow/gds_merge.py $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_5_route.odb
+$(ECO_OUT)/stamps/7_6_hold: $(ECO_OUT)/stamps/7_5_route eco/hold.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_5_route.odb
+	$(stamp)
+
+$(ECO_STAGES)/7_6_hold.odb: $(ECO_OUT)/stamps/7_6_hold
+	$(call eco_stage,7_6_hold,hold)
+
+$(ECO_OUT)/stamps/6_final: $(ECO_OUT)/stamps/7_6_hold eco/finish.tcl flow/gds_merge.py $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_6_hold.odb
 	$(stamp)
 
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/stamps/6_final

@@ -17,7 +17,9 @@ to S6. The models of the ordering rules then found M1 and M2. G1 is a
 timing risk of the clock gates of release 1.2, listed in the same form, and
 G2 to G4 are faults that the timing of release 1.2 at 1.0 GHz showed.
 Q1 to Q8 are the risks of the square level ``ccc_sq``, each shown by a run
-of that level.
+of that level. E1 to E5 are the findings of the review of release 1.5, the
+rejected-result count and log added to both levels as a functional ECO,
+which worked from the requirements and the plan alone.
 Every fix is part of the *Samaipata-CCC specification*, and the rules and
 sections named below are that document's. Later work that changes the
 architecture is reviewed the same way, and its findings are added here.
@@ -230,6 +232,33 @@ Q8   The macros cover more of the   minor    None: the clusters stand on     The
      square core, so the spare               the same grid, and every free   cell-count``, run r30.
      grid keeps 29 clusters (377             point keeps one.
      cells) against 43 (559).
+E1   A clearing write lost the      serious  A write to ``REJECT_COUNT``     The release 1.5 cases of the     passes
+     rejections taken between the            subtracts the written value,    bench: a rejection between a
+     read and the write, about 40            and a write to ``REJECT_LOG``   read and its write-back, and
+     ``clk`` cycles or more apart:           clears it only when its data    one on the write's own edge,
+     software read 5, then 0.                equal the register (interface   for both registers.
+                                             specification, section 5.1).
+E2   Stitching the new flops into   serious  The new flops are spread over   The ECO's chain report (12       passes
+     the two chains beside the               all twelve chains, each chain   chains of 1,233 or 1,234
+     register file made chains of            taking them while it is the     flops on both levels), ``make
+     1,248 and 1,249 flops against           shortest (ECO scan stage).      check-scan-shift`` and ``make
+     1,226, beyond the 10-flop                                               check-scan-links`` on both ECO
+     balance.                                                                layouts.
+E3   The registers were listed      minor    Both are read-write, with the   The register map and field       passes
+     read-only but cleared by a              write rules of E1.              table of the interface
+     write, so a saturated count                                             specification, and the bench's
+     stayed until a core reset.                                              write cases.
+E4   Memory and AXI errors          minor    Statuses 2 to 7 alone are       The bench cases with statuses    passes
+     (statuses 8 to 10) were                 counted and logged.             8, 9 and 10, which leave both
+     counted and overwrote the                                               registers as they were.
+     log, and counted twice
+     across the error counters.
+E5   A take flop gated by           minor    The take flop is on the free    The bench case of a rejection    passes
+     ``res_valid`` stayed at 1               clock, and only the capture     taken as the last result of a
+     with its clock stopped after            register is enabled by          burst, then an idle gap,
+     the last result of a burst,             ``res_valid``.                  counted once; the own mutant
+     so one take counted every                                               with a gated take flop.
+     cycle.
 ===  =============================  =======  ==============================  ===============================  ======
 
 3 Model findings and cases

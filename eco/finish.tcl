@@ -1,14 +1,14 @@
 # ===========================================================================
-# finish.tcl : ECO stage 6, fill, final netlist and parasitics
+# finish.tcl : ECO stage 7, fill, final netlist and parasitics
 # ===========================================================================
 
 source flow/settings.tcl
 set ::clock_tree_built 1
 set stage_modes {func shift capture}
-set stage_input $::env(ECO_DIR)/7_5_route.odb
+set stage_input $::env(ECO_DIR)/7_6_hold.odb
 source flow/setup.tcl
 source eco/common.tcl
-load_lists 7_5_route
+load_lists 7_6_hold
 
 # ---------------------------------------------------------------------------
 # Fill
