@@ -79,7 +79,8 @@
       "+test=flush +seed=2",
       "+test=mbist +seed=1",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2 +fakeram7_256x32_stuck=7685"
+      "+test=backpressure +seed=2 +fakeram7_256x32_stuck=7685",
+      "+test=reject +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
