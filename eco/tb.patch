@@ -150,7 +150,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
    function automatic void apb_start(input bit write, input logic [11:0] address, input logic [31:0] wdata);
      apb_request_write   = write;
      apb_request_address = address;
-@@ -721,6 +740,53 @@
+@@ -721,6 +740,60 @@
      fail($sformatf("%s: register %03h still %08h after %0d reads", what, address, data, tries));
    endtask
  
@@ -164,7 +164,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    bit          found;
 +    low = rejects.count;
 +    reg_read(REG_REJECT_COUNT, value);
-+    if (value[31:16] != 0 || value[15:0] < low || value[15:0] > rejects.count)
++    if ($isunknown(value) || value[31:16] != 0 || value[15:0] < low || value[15:0] > rejects.count)
 +      fail($sformatf("%s: REJECT_COUNT reads %08h, model %04h to %04h", what, value, low, rejects.count));
 +    reject_logs_seen.delete();
 +    reject_logs_seen.push_back(rejects.log);
@@ -173,11 +173,18 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    reject_window = 0;
 +    found = 0;
 +    foreach (reject_logs_seen[i])
-+      if (reject_logs_seen[i] == value)
++      if (reject_logs_seen[i] === value)
 +        found = 1;
 +    if (!found)
 +      fail($sformatf("%s: REJECT_LOG reads %08h, model %08h (%0d values held during the read)",
 +                     what, value, rejects.log, reject_logs_seen.size()));
++  endtask
++
++  // A read by the driver, whose value is written back
++  task automatic reject_read(input logic [11:0] address, output logic [31:0] value);
++    reg_read(address, value);
++    if ($isunknown(value))
++      fail($sformatf("register %03h reads %08h", address, value));
 +  endtask
 +
 +  // Values given by the specification, in the model and the registers
@@ -204,7 +211,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
    // ===========================================================================
    // Run control helpers
    // ===========================================================================
-@@ -1077,6 +1143,7 @@
+@@ -1077,6 +1150,7 @@
      end
      if (test_bist_fail !== (bist_fail_expected != 0))
        fail($sformatf("test_bist_fail %b at the end, BIST_FAIL expected %05h", test_bist_fail, bist_fail_expected));
@@ -212,7 +219,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
    endtask
  
    task automatic finish_run();
-@@ -1270,6 +1337,7 @@
+@@ -1270,6 +1344,7 @@
      population.cold_window = 12;
      run_traffic(1200);
      wait_quiet();
@@ -220,7 +227,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
  
      phase("misses: all fill buffers taken");
      measure_hits = 0;
-@@ -1363,6 +1431,7 @@
+@@ -1363,6 +1438,7 @@
      population.burst_pct  = 10;
      run_traffic(1600);
      wait_quiet();
@@ -228,7 +235,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
  
      // Several connections waiting on one STag fill cause one read
      phase("stag: shared fill");
-@@ -2487,6 +2556,8 @@
+@@ -2487,6 +2563,8 @@
      reg_expect(REG_ECC_LOG,      32'hFFFF_FFFF, 32'h0, "ECC_LOG reset value");
      reg_expect(REG_ECC_INJECT,   32'hFFFF_FFFF, 32'h0, "ECC_INJECT reset value");
      reg_expect(REG_AXI_ERR,      32'hFFFF_FFFF, 32'h0, "AXI_ERR reset value");
@@ -237,7 +244,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      reg_expect(REG_BIST_STATUS,  32'hFFFF_FFFF, 32'h0, "BIST_STATUS reset value");
      reg_expect(REG_BIST_FAIL,    32'hFFFF_FFFF, 32'h0, "BIST_FAIL reset value");
  
-@@ -2503,10 +2574,13 @@
+@@ -2503,10 +2581,13 @@
      reg_expect(REG_ECC_INJECT, 32'hFFFF_FFFF, 32'h0003_FF7F, "ECC_INJECT fields");
      reg_write(REG_ECC_INJECT, 32'h0);
      reg_expect(REG_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
@@ -253,7 +260,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      apb_expect_error(0, 12'h04C, "unmapped read");
      apb_expect_error(0, 12'h100, "unmapped read");
      apb_expect_error(1, 12'hFFC, "unmapped write");
-@@ -2570,6 +2644,7 @@
+@@ -2570,6 +2651,7 @@
      core_reset_model();
      configure(0);
      reg_expect(REG_CTX_BASE_LO, 32'hFFFF_FFFF, ctx_base[31:0], "CTX_BASE_LO after programming");
@@ -261,7 +268,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      run_traffic(800);
      wait_quiet();
  
-@@ -2622,6 +2697,7 @@
+@@ -2622,6 +2704,7 @@
      reg_write(REG_ECC_INJECT, 32'h0);
      traffic_on = 0;
      wait_quiet();
@@ -269,7 +276,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
  
      // Test mode: the reset synchronizers are bypassed and APB runs on clk
      phase("resets: test mode");
-@@ -3260,6 +3336,8 @@
+@@ -3260,6 +3343,8 @@
        res_hold_low = 1;
        wait_cycles(random_range(200, 600));
        res_hold_low = 0;
@@ -278,7 +285,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
        wait_cycles(random_range(100, 400));
      end
      traffic_on = 0;
-@@ -3561,6 +3639,648 @@
+@@ -3561,6 +3646,648 @@
    endtask
  
    // ===========================================================================
@@ -445,8 +452,8 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +      fail("the log already holds the word of the held result");
 +    race_write(REG_REJECT_LOG, word, offset, 0);
 +    reg_read(REG_REJECT_LOG, value);
-+    kept = value == word;
-+    if (value != word && value != 32'h0)
++    kept = value === word;
++    if (value !== word && value !== 32'h0)
 +      fail($sformatf("race offset %0d: REJECT_LOG %08h, expected %08h or 0", offset, value, word));
 +    // The outcome is what places the write's edge, so the model takes it
 +    rejects.log = value;
@@ -726,9 +733,9 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    conn = reject_conns[3];
 +    send_forced(rejected_segment(conn, reject_stags[3], ST_KEY), ST_KEY);
 +    wait_quiet();
-+    reg_read(REG_REJECT_COUNT, value);
++    reject_read(REG_REJECT_COUNT, value);
 +    count = value[15:0];
-+    reg_read(REG_REJECT_LOG, word);
++    reject_read(REG_REJECT_LOG, word);
 +    send_forced(rejected_segment(conn, reject_stags[3], ST_WRAP), ST_WRAP);
 +    wait_quiet();
 +    reject_write(REG_REJECT_COUNT, {16'h0, count});
@@ -795,7 +802,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    void'(send_rejection(0));
 +    wait_quiet();
 +    reject_expect(16'hFFFF, log_word(reject_conns[0], reject_status_of(0)), "saturated again");
-+    reg_read(REG_REJECT_COUNT, value);
++    reject_read(REG_REJECT_COUNT, value);
 +    void'(send_rejection(8));
 +    void'(send_rejection(16));
 +    wait_quiet();
@@ -899,10 +906,10 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +      mid_cycle();
 +      rst_n = 1'b1;
 +      apb_access(0, round == 0 ? REG_REJECT_COUNT : REG_REJECT_LOG, '0, rdata, slverr, done);
-+      if (!done || rdata != 0)
++      if (!done || rdata !== 0)
 +        fail($sformatf("first APB read after the core reset: done %0d pslverr %0d data %08h", done, slverr, rdata));
 +      apb_access(0, round == 0 ? REG_REJECT_LOG : REG_REJECT_COUNT, '0, rdata, slverr, done);
-+      if (!done || rdata != 0)
++      if (!done || rdata !== 0)
 +        fail($sformatf("second APB read after the core reset: done %0d pslverr %0d data %08h", done, slverr, rdata));
 +      core_reset_model();
 +      configure(0);
@@ -927,7 +934,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
    // Main
    // ===========================================================================
  
-@@ -3596,6 +4316,7 @@
+@@ -3596,6 +4323,7 @@
        "backpressure": begin cycle_limit = 200000; selected_run = 8; end
        "ecc_sweep":    begin cycle_limit = 200000; selected_run = 9; end
        "wrap":         begin cycle_limit = 60000;  selected_run = 10; end
@@ -935,7 +942,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run();
-@@ -3676,4 +4397,10 @@
+@@ -3676,4 +4404,10 @@
      finish_run();
    end
  
