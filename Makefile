@@ -1005,6 +1005,83 @@ eco-sim: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_DIR)
 
 # ---------------------------------------------------------------------------
+# Release 1.5: mutants of the changed lines
+# ---------------------------------------------------------------------------
+# Each patch in eco/mutants is applied to its own copy of $(ECO_SRC), and
+# one of the runs on its "runs:" line must fail on it. Every run that some
+# patch names must first pass on an unchanged copy, the reference, so that
+# a bench that fails on every copy catches nothing. The copies run side by
+# side, ECO_MUTANT_JOBS at a time, one simulator thread each.
+ECO_MUTANTS         ?= $(sort $(wildcard eco/mutants/*.patch))
+ECO_MUTANTS_BAD     := $(sort $(wildcard eco/mutants_bad/*.patch))
+ECO_MUTANT_DIR      := $(ECO_DIR)/mutants
+ECO_MUTANT_JOBS     ?= 4
+ECO_MUTANT          ?= reference
+ECO_MUTANT_RUNS     ?=
+
+.PHONY: eco-mutants eco-mutants-bad eco-mutant-one
+
+# One copy and its runs: the patch ECO_MUTANT, or the reference with the
+# runs ECO_MUTANT_RUNS. The runs that failed go to its verdict file.
+eco-mutant-one: $(CELL_MODELS)
+	@name=$$(basename $(ECO_MUTANT) .patch); \
+	dir=$(ECO_MUTANT_DIR)/$$name; \
+	rm -rf $$dir && mkdir -p $$dir && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$dir/; \
+	if [ "$(ECO_MUTANT)" = reference ]; then \
+	    runs="$(ECO_MUTANT_RUNS)"; \
+	else \
+	    patch -s -p1 -d $$dir --no-backup-if-mismatch < $(ECO_MUTANT) \
+	        || { echo "FAIL eco_mutants $$name does not apply"; exit 1; }; \
+	    ! diff -rq $(ECO_SRC)/rtl $$dir/rtl > /dev/null || { echo "FAIL eco_mutants $$name changes nothing"; exit 1; }; \
+	    runs=$$(sed -n 's/^runs: *//p' $(ECO_MUTANT)); \
+	fi; \
+	test -n "$$runs" || { echo "FAIL eco_mutants $$name names no run"; exit 1; }; \
+	failed=""; \
+	for run in $$runs; do \
+	    $(call copy_bench,$$dir,$$run,$$dir/$$run.log); \
+	    [ "$$(tail -1 $$dir/$$run.log)" = "BENCH FAIL" ] && failed="$$failed $$run"; \
+	done; \
+	echo "$$failed" > $$dir/verdict
+
+eco-mutants: $(ECO_SRC)/applied $(CELL_MODELS)
+	@test -n "$(ECO_MUTANTS)" || { echo "FAIL eco_mutants no mutant listed"; exit 1; }
+	@rm -rf $(ECO_MUTANT_DIR) && mkdir -p $(ECO_MUTANT_DIR)
+	@runs=$$(sed -n 's/^runs: *//p' $(ECO_MUTANTS) | tr ' ' '\n' | sort -u | xargs echo); \
+	echo "eco_mutants: $(words $(ECO_MUTANTS)) mutants and the reference, runs: $$runs; logs in $(ECO_MUTANT_DIR)"; \
+	printf '%s\n' reference $(ECO_MUTANTS) | xargs -P $(ECO_MUTANT_JOBS) -I{} \
+	    $(MAKE) --no-print-directory eco-mutant-one ECO_MUTANT={} ECO_MUTANT_RUNS="$$runs" \
+	    || { echo "FAIL eco_mutants a copy did not finish its runs"; exit 1; }
+	@test -f $(ECO_MUTANT_DIR)/reference/verdict || { echo "FAIL eco_mutants the reference has no verdict"; exit 1; }
+	@failed=$$(cat $(ECO_MUTANT_DIR)/reference/verdict); \
+	[ -z "$$failed" ] || { echo "FAIL eco_mutants the unchanged sources fail:$$failed"; exit 1; }; \
+	echo "eco_mutants reference: every run passes"
+	@survivors=""; \
+	for mutant in $(ECO_MUTANTS); do \
+	    name=$$(basename $$mutant .patch); \
+	    test -f $(ECO_MUTANT_DIR)/$$name/verdict || { echo "FAIL eco_mutants $$name has no verdict"; exit 1; }; \
+	    caught=$$(cat $(ECO_MUTANT_DIR)/$$name/verdict); \
+	    if [ -n "$$caught" ]; then \
+	        echo "eco_mutants $$name: caught by$$caught"; \
+	    else \
+	        echo "eco_mutants $$name: survived"; survivors="$$survivors $$name"; \
+	    fi; \
+	done; \
+	if [ -n "$$survivors" ]; then echo "FAIL eco_mutants survived:$$survivors"; exit 1; fi; \
+	echo "PASS eco_mutants $(words $(ECO_MUTANTS)) of $(words $(ECO_MUTANTS)) caught"
+
+# The equivalent mutants of eco/mutants_bad in place of the list, which
+# must survive every run that they name
+eco-mutants-bad:
+	@test -n "$(ECO_MUTANTS_BAD)" || { echo "$@: no equivalent mutant listed"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	@if $(MAKE) --no-print-directory eco-mutants ECO_MUTANTS="$(ECO_MUTANTS_BAD)" > $(ECO_DIR)/mutants_bad.log 2>&1; then \
+	    echo "$@: the check passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL eco_mutants survived: $(notdir $(basename $(ECO_MUTANTS_BAD)))$$" $(ECO_DIR)/mutants_bad.log \
+	    || { tail -5 $(ECO_DIR)/mutants_bad.log; exit 1; }
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv from a whole run, and
