@@ -2085,6 +2085,190 @@ leaves it set at three offsets). ``make ci`` runs both, on the RTL and on
 the mutants. The own runs were made after the sign-off of run r20 and are
 not part of it.
 
+15.6 Release 1.5
+----------------
+
+Release 1.5 adds ``REJECT_COUNT`` and ``REJECT_LOG`` (interface
+specification, section 5.1). As for release 1.1, ``rtl/`` and ``tb/`` stay
+those of release 1.4, and ``eco/rtl.patch`` and ``eco/tb.patch`` are
+applied to a copy of them whose design list is ``eco/design.json``. The
+testbench change is written from the interface specification, sections
+4.4, 5 and 5.1, independently of the RTL change.
+
+The reference model holds both registers as the register file holds them
+after each ``clk`` edge. A result with status 2 to 7 taken on one edge
+reaches them on the next, where the count rises by 1 up to ``0xFFFF`` and
+the log takes its ``CONN_ID`` and ``STATUS`` with ``VALID`` set. A write to
+``REJECT_COUNT`` subtracts bits 15:0 of its data, floored at 0, and a take
+that arrives on the same edge is added after the subtraction. A write to
+``REJECT_LOG`` clears it only when all 32 data bits equal the register, and
+a take on the same edge wins. A core reset clears both, a take on its way
+included.
+
+Every run compares both registers with the model after its final flush,
+where the compare is exact. The ``stag`` and ``misses`` runs also compare
+them once their random traffic has drained, the ``backpressure`` run while
+results drain, and the ``resets`` run after its core reset and after its
+two APB resets. A compare made while results are still taken accepts a
+count between the model's values at the start and the end of the read, and
+a log that the model held during the read. An unknown value read from
+either register fails. The ``resets`` run also reads both reset values,
+and its two accesses outside the register map move from ``0x038`` and
+``0x03C`` to ``0x050`` and ``0x054``.
+
+The new run ``+test=reject +seed=1`` holds the directed cases listed
+below. Each case prints its name with ``matched`` or ``failed``, and the
+run passes only when all 11 match.
+
+=================  ==========================================================
+Case               Content
+=================  ==========================================================
+statuses           each status 2 to 7 from an STag entry made for it, read
+                   back in the log with the count 1 higher, then a placed
+                   tagged and a placed untagged segment, which change
+                   neither register
+errors             status 9 from a context read error, status 8 from a
+                   double error in STag data on a segment that would fail
+                   the key check, and status 10 from misses after a lost
+                   dirty tag word, none of which changes either register
+held               a rejected result held at the port for 200 cycles is not
+                   counted, and counts once when taken
+burst              three rejections, and later one, last in a burst of one
+                   connection, each followed by 500 idle cycles
+toggle             120 rejected and 120 placed results alternating with
+                   ``res_ready`` random at 50%, read twice while they drain
+write rules        the driver's read and write-back with a rejection between
+                   them, a subtraction with bits 31:16 of the data set, a
+                   write of 0, the floor at 0, and 32 writes of the log
+                   value with one bit flipped, all of which are ignored
+race               takes on each edge around a write, described below
+saturation         65,540 rejections at the hit rate, writes of 0 and 1 at
+                   saturation, two rejections while saturated, then the
+                   write-back of ``0xFFFF`` with a rejection taken on its
+                   edge, which leaves 1
+APB reset          ``presetn`` asserted alone while 6 rejected and 6 placed
+                   results are taken, all of which both registers hold
+                   after it
+drain              a BIST start and a ``FLUSH_ALL``, each written while 8
+                   rejected and 8 placed results drain at ``res_ready`` 20%,
+                   then ``FLUSH_CONN`` and ``INVAL_STAG``, which change
+                   neither register
+core reset         ``rst_n`` asserted in mid-traffic between the edge that
+                   takes a rejected result and the next edge, then a read of
+                   each register in the first APB accesses after the reset,
+                   which return 0, twice with each register read first once
+=================  ==========================================================
+
+The edge on which the register file applies a write depends on the phase
+of ``clk`` at the start of the APB transfer, because ``pclk`` and ``clk``
+are asynchronous. Every write of the race case therefore starts within
+0.02 ns of one phase, the first found that keeps the edges of the two
+clocks 0.1 ns apart. A rejected result is held at the port and taken on
+an edge counted from the first ``clk`` edge of the transfer. A write to
+``REJECT_LOG`` of the word that the take will leave there clears the log
+only when the take reached it on an earlier edge, and a bisection over
+offsets 1 to 48 finds the first offset whose take meets the write. Three
+writes are then made at that offset, at the two before it and at the one
+after it. ``REJECT_COUNT`` at 0 written with 1 keeps the take only from
+the meeting offset on, and the write-backs of ``REJECT_COUNT`` and of
+``REJECT_LOG`` keep it at every offset. The model applies each of these
+writes on the edge found, and both the model and the registers must give
+the values of section 5.1. In ``make eco-sim`` (1.176 ns) the take 19
+edges into the transfer meets the write, and in the Verilator run at
+1.0 ns the take 22 edges into it.
+
+The checks of release 1.5 are listed below with the command that gave each
+result, all on commit ``836b05a``.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+``make eco-sim``            13 of 13 runs end on ``BENCH PASS`` in the
+                            simulator at 1.176 ns, in 50 s, and the
+                            ``reject`` run matches 11 of 11 cases in 183,620
+                            cycles
+Verilator                   the bench built as the sign-off bench check builds
+                            it (``--binary --timing``, warnings allowed),
+                            from the files of ``eco/design.json``, and 13 of 13
+                            runs pass with ``+period_ns=1.0``, in 29.6 s of
+                            CPU together (5.8 s for ``reject``)
+``make eco-mutants``        16 of 16 mutants caught, and every run that they
+                            name passes on the unchanged copy (1 min 0 s,
+                            four copies side by side)
+``make eco-mutants-bad``    the two equivalent mutants survive, and the check
+                            fails naming both
+Release 1.4 RTL             the ``reject`` run of the patched bench fails,
+                            each read of ``0x038`` and ``0x03C`` ending in
+                            ``apb_pslverr`` (a run by hand on a copy of
+                            ``rtl/`` with ``eco/tb.patch`` of commit
+                            ``5d14193``)
+==========================  ===================================================
+
+The mutants change the lines that ``eco/rtl.patch`` adds to
+``ccc_regs.v``, on top of it. They are kept in ``eco/mutants/``, and the
+runs that failed on each are listed below.
+
+===========================  ========================================  ======================
+Mutant                       Change                                    Failed runs
+===========================  ========================================  ======================
+``take_gated_by_valid``      the take flop clocked only while          ``reject``, ``stag``
+                             ``res_valid`` is high
+``take_ready_dropped``       the take flop set by ``res_valid`` alone  ``reject``,
+                                                                       ``backpressure``
+``status_from_3``            status 2 not counted                      ``reject``, ``stag``
+``status_to_8``              status 8 counted                          ``reject``, ``stag``
+``status_to_10``             statuses 8 to 10 counted                  ``reject``, ``flush``
+``saturation_removed``       the count wraps past ``0xFFFF``           ``reject``
+``subtract_as_clear``        a write clears the count                  ``reject``
+``floor_removed``            a subtraction below 0 wraps               ``reject``, ``resets``
+``log_clear_no_compare``     every log write clears it                 ``reject``
+``log_compare_31_bits``      ``VALID`` left out of the log compare     ``reject``
+``count_take_before_write``  a take on the edge of a write added       ``reject``
+                             before the subtraction and its floor
+``count_write_over_take``    a take on the edge of a count write       ``reject``
+                             dropped
+``log_write_over_take``      a matching log write wins over a take on  ``reject``
+                             its edge
+``count_reset_missing``      no core reset of the count                ``reject``, ``resets``
+``read_mux_swapped``         the read offsets of the two registers     ``reject``, ``stag``
+                             swapped
+``log_status_from_port``     the log takes ``STATUS`` from the port    ``reject``,
+                             one cycle late                            ``backpressure``
+===========================  ========================================  ======================
+
+The two mutants of ``eco/mutants_bad/`` are judged equivalent, though not
+proved so. No result carries status 1 (interface specification, section
+4.4), so ``status_from_1`` counts nothing more. ``capture_enable_ready``
+loads the captured result on every edge with ``res_ready`` high instead of
+``res_valid``, and a take has both high, so the take flop always meets the
+result that it took.
+
+The following are not checked, or stay open.
+
+* ``eco/design.json`` lists 13 runs, one more than the sign-off bench check
+  accepts, so the list cannot be signed off as it stands. The sign-off
+  command, with its coverage and mutant checks, was not run for release
+  1.5.
+* The one-edge lag itself. A copy of the RTL whose registers take a result
+  on its own edge passes the ``reject`` and ``resets`` runs, and the race
+  case finds the meeting offset at 20 instead of 19 (a run by hand). The
+  interface specification places the edge of a write only some cycles after
+  the transfer starts, so the lag shows at the ports only against that
+  edge.
+* The race case takes a write to ``REJECT_COUNT`` and one to
+  ``REJECT_LOG`` that start at the same phase to be applied on the same
+  edge. Section 5.1 names one edge on which the register file applies an
+  access, and the testbench reads that as one offset for every register.
+* Section 5.1 also says that writing back a saturated count leaves 0 or the
+  rejections taken since the read. The testbench follows the saturation
+  rule of the same section, under which the rejections taken while the
+  count holds ``0xFFFF`` are not kept, and only a take on or after the
+  write's edge remains.
+* A write-back of ``0xFFFF`` at saturation is made once, with a take on its
+  edge, since each saturation takes about 131,000 cycles.
+* The older register compares (``reg_expect``) pass an unknown value. Only
+  the compares of the two new registers fail on one.
+
 16 Model checking of the ordering rules
 =======================================
 
