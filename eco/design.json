@@ -80,8 +80,7 @@
       "+test=flush +seed=2",
       "+test=mbist +seed=1",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2 +fakeram7_256x32_stuck=7685",
-      "+test=reject +seed=1"
+      "+test=backpressure +seed=2 +fakeram7_256x32_stuck=7685"
     ]
   },
   "spec": "doc/spec.rst",

@@ -235,7 +235,23 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
  
      // Several connections waiting on one STag fill cause one read
      phase("stag: shared fill");
-@@ -2487,6 +2563,8 @@
+@@ -1608,6 +1684,15 @@
+     traffic_on = 0;
+     wait_quiet();
+     wrap_cases();
++
++    // The rejection cases reuse the sets of the wrap cases. Flush and warm
++    // the hot lines again so that they start as in their own run, with no
++    // other dirty line beside the tag word that one of them loses.
++    phase("stag: flush ahead of the rejection cases");
++    flush_all();
++    warm_hot();
++    reject_cases();
++    run_traffic(300);
+     final_check();
+   endtask
+ 
+@@ -2487,6 +2572,8 @@
      reg_expect(REG_ECC_LOG,      32'hFFFF_FFFF, 32'h0, "ECC_LOG reset value");
      reg_expect(REG_ECC_INJECT,   32'hFFFF_FFFF, 32'h0, "ECC_INJECT reset value");
      reg_expect(REG_AXI_ERR,      32'hFFFF_FFFF, 32'h0, "AXI_ERR reset value");
@@ -244,7 +260,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      reg_expect(REG_BIST_STATUS,  32'hFFFF_FFFF, 32'h0, "BIST_STATUS reset value");
      reg_expect(REG_BIST_FAIL,    32'hFFFF_FFFF, 32'h0, "BIST_FAIL reset value");
  
-@@ -2503,10 +2581,13 @@
+@@ -2503,10 +2590,13 @@
      reg_expect(REG_ECC_INJECT, 32'hFFFF_FFFF, 32'h0003_FF7F, "ECC_INJECT fields");
      reg_write(REG_ECC_INJECT, 32'h0);
      reg_expect(REG_ECC_INJECT, 32'hFFFF_FFFF, 32'h0, "ECC_INJECT cleared");
@@ -260,7 +276,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      apb_expect_error(0, 12'h04C, "unmapped read");
      apb_expect_error(0, 12'h100, "unmapped read");
      apb_expect_error(1, 12'hFFC, "unmapped write");
-@@ -2570,6 +2651,7 @@
+@@ -2570,6 +2660,7 @@
      core_reset_model();
      configure(0);
      reg_expect(REG_CTX_BASE_LO, 32'hFFFF_FFFF, ctx_base[31:0], "CTX_BASE_LO after programming");
@@ -268,7 +284,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
      run_traffic(800);
      wait_quiet();
  
-@@ -2622,6 +2704,7 @@
+@@ -2622,6 +2713,7 @@
      reg_write(REG_ECC_INJECT, 32'h0);
      traffic_on = 0;
      wait_quiet();
@@ -276,7 +292,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
  
      // Test mode: the reset synchronizers are bypassed and APB runs on clk
      phase("resets: test mode");
-@@ -3260,6 +3343,8 @@
+@@ -3260,6 +3352,8 @@
        res_hold_low = 1;
        wait_cycles(random_range(200, 600));
        res_hold_low = 0;
@@ -285,14 +301,14 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
        wait_cycles(random_range(100, 400));
      end
      traffic_on = 0;
-@@ -3561,6 +3646,648 @@
+@@ -3561,6 +3655,654 @@
    endtask
  
    // ===========================================================================
 +  // Run: rejected-result count and log
 +  // ===========================================================================
 +
-+  int     reject_cases    = 0;
++  int     reject_checked  = 0;
 +  int     reject_matched  = 0;
 +  int     reject_errors_at = 0;
 +  string  reject_case_name;
@@ -309,7 +325,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +  endfunction
 +
 +  function automatic void reject_case_done();
-+    reject_cases++;
++    reject_checked++;
 +    if (errors == reject_errors_at)
 +      reject_matched++;
 +    $display("reject case %s: %s", reject_case_name, errors == reject_errors_at ? "matched" : "failed");
@@ -522,10 +538,22 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +  endtask
 +
 +  // ---------------------------------------------------------------------------
-+  // The run
++  // The run and its directed cases
 +  // ---------------------------------------------------------------------------
 +
 +  task automatic run_reject();
++    populate(16, 32, 8, 8, 16, 8);
++    power_on();
++    configure(0);
++    warm_hot();
++    reject_cases();
++    run_traffic(300);
++    final_check();
++  endtask
++
++  // The directed cases of REJECT_COUNT and REJECT_LOG, on a warm and quiet
++  // block. The stag run takes them after its wrap cases.
++  task automatic reject_cases();
 +    int           conn;
 +    int           index;
 +    int           sent;
@@ -547,15 +575,11 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    bit           slverr;
 +    bit           done;
 +
-+    populate(16, 32, 8, 8, 16, 8);
 +    foreach (reject_conns[i]) begin
 +      reject_conns[i] = population.hot_conns[i];
 +      reject_stags[i] = lone_stag(8'h70 + i, ctx_pd(population.ctx_model[reject_conns[i]]));
 +    end
-+    power_on();
-+    configure(0);
-+    warm_hot();
-+    reject_check("after bring-up");
++    reject_check("before the directed cases");
 +    measure_hits = 0;
 +    planned = 0;
 +
@@ -922,19 +946,26 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
 +    planned++;
 +
 +    $display("reject: %0d directed cases checked, %0d matched; %0d rejections counted by the model",
-+             reject_cases, reject_matched, rejects.counted);
-+    if (reject_cases != planned || reject_matched != reject_cases)
++             reject_checked, reject_matched, rejects.counted);
++    if (reject_checked != planned || reject_matched != reject_checked)
 +      fail($sformatf("reject: %0d of %0d directed cases matched", reject_matched, planned));
 +    measure_hits = 1;
-+    run_traffic(300);
-+    final_check();
 +  endtask
 +
 +  // ===========================================================================
    // Main
    // ===========================================================================
  
-@@ -3596,6 +4323,7 @@
+@@ -3588,7 +4330,7 @@
+     case (test_name)
+       "workload":     begin cycle_limit = 250000; selected_run = 1; end
+       "misses":       begin cycle_limit = 300000; selected_run = 2; end
+-      "stag":         begin cycle_limit = 200000; selected_run = 3; end
++      "stag":         begin cycle_limit = 400000; selected_run = 3; end
+       "ecc":          begin cycle_limit = 200000; selected_run = 4; end
+       "resets":       begin cycle_limit = 200000; selected_run = 5; end
+       "flush":        begin cycle_limit = 300000; selected_run = 6; end
+@@ -3596,6 +4338,7 @@
        "backpressure": begin cycle_limit = 200000; selected_run = 8; end
        "ecc_sweep":    begin cycle_limit = 200000; selected_run = 9; end
        "wrap":         begin cycle_limit = 60000;  selected_run = 10; end
@@ -942,7 +973,7 @@ diff -ruN a/tb/ccc_tb.sv b/tb/ccc_tb.sv
        default: begin
          fail($sformatf("unknown run %s", test_name));
          finish_run();
-@@ -3676,4 +4404,10 @@
+@@ -3676,4 +4419,10 @@
      finish_run();
    end
  
