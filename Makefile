@@ -1019,8 +1019,12 @@ ECO_MUTANT_DIR      := $(ECO_DIR)/mutants
 ECO_MUTANT_JOBS     ?= 4
 ECO_MUTANT          ?= reference
 ECO_MUTANT_RUNS     ?=
+ECO_BENCH            = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["bench"]["files"]))')
 
 .PHONY: eco-mutants eco-mutants-bad eco-mutant-one
+
+# The copies take the files of the ECO's design list, which adds ccc_reject.v
+eco-mutant-one: BENCH_SOURCES = $(patsubst $(ECO_SRC)/%,%,$(ECO_RTL) $(ECO_BENCH))
 
 # One copy and its runs: the patch ECO_MUTANT, or the reference with the
 # runs ECO_MUTANT_RUNS. The runs that failed go to its verdict file.

@@ -1,14 +1,14 @@
 A rejection on the edge of a write is added before the subtraction and its floor.
-runs: reject
+runs: stag
 
---- a/rtl/ccc_regs.v
-+++ b/rtl/ccc_regs.v
-@@ -653,7 +653,7 @@
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -71,7 +71,7 @@
    // of the same cycle is added after it, so that none is lost.
-   assign reject_written = write_reject_count ? access_wdata[15:0] : 16'h0;
-   assign reject_left    = {1'b0, reject_count} - {1'b0, reject_written};
--  assign reject_sum     = (reject_left[16] ? 17'h0 : reject_left) + {16'h0, rejected};
-+  assign reject_sum     = reject_left[16] ? 17'h0 : reject_left + {16'h0, rejected};
+   assign written = write_count ? write_data[15:0] : 16'h0;
+   assign left    = {1'b0, reject_count} - {1'b0, written};
+-  assign sum     = (left[16] ? 17'h0 : left) + {16'h0, rejected};
++  assign sum     = left[16] ? 17'h0 : left + {16'h0, rejected};
  
-   ccc_clock_gate u_reject_count_gate (
+   ccc_clock_gate u_count_gate (
      .clk         (clk),

@@ -1,11 +1,11 @@
 The take flop clocked only while res_valid is high.
-runs: reject stag
+runs: stag
 
---- a/rtl/ccc_regs.v
-+++ b/rtl/ccc_regs.v
-@@ -627,7 +627,7 @@
-   reg  [3:0]  reject_status;
-   reg  [23:0] reject_conn_id;
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -41,7 +41,7 @@
+   reg  [3:0]  log_status;
+   reg  [23:0] log_conn_id;
  
 -  always @(posedge clk) begin
 +  always @(posedge taken_clk) begin

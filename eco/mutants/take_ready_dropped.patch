@@ -1,9 +1,9 @@
 The take flop set by res_valid alone.
-runs: reject backpressure
+runs: stag backpressure
 
---- a/rtl/ccc_regs.v
-+++ b/rtl/ccc_regs.v
-@@ -631,7 +631,7 @@
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -45,7 +45,7 @@
      if (!rst_n) begin
        taken <= 1'b0;
      end else begin

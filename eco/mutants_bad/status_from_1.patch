@@ -1,15 +1,15 @@
 Equivalent mutant, a bad input of eco-mutants: status 1 counted too, a code that no result
 carries (interface specification, section 4.4).
-runs: reject stag backpressure resets
+runs: stag backpressure resets
 
---- a/rtl/ccc_regs.v
-+++ b/rtl/ccc_regs.v
-@@ -647,7 +647,7 @@
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -61,7 +61,7 @@
      taken_conn_id <= res_conn_id;
    end
  
 -  assign rejected = taken & (taken_status >= 4'd2) & (taken_status <= 4'd7);
 +  assign rejected = taken & (taken_status >= 4'd1) & (taken_status <= 4'd7);
  
-   // A write takes back what software read, never below 0, and a rejection
-   // of the same cycle is added after it, so that none is lost.
+   // ---------------------------------------------------------------------------
+   // Count
