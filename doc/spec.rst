@@ -2116,9 +2116,25 @@ either register fails. The ``resets`` run also reads both reset values,
 and its two accesses outside the register map move from ``0x038`` and
 ``0x03C`` to ``0x050`` and ``0x054``.
 
-The new run ``+test=reject +seed=1`` holds the directed cases listed
-below. Each case prints its name with ``matched`` or ``failed``, and the
-run passes only when all 11 match.
+The directed cases listed below run at the end of the ``stag`` run
+(``+test=stag +seed=1``), after its wrap cases. The sign-off bench check
+accepts at most twelve runs, all of them within 40 s, so the cases join a
+released run, as the wrap cases of release 1.1 did, and ``eco/design.json``
+keeps the twelve runs of release 1.4. The ``stag`` run takes them because
+it already ends with directed cases on a quiet block, because the
+rejections that the cases send in bulk carry statuses 3, 6 and 7 of the
+STag checks that it exercises, and because its random traffic compares both
+registers before the cases start. Its released phases come first and
+unchanged, and its final check closes the run after the cases. Between the
+two, a ``FLUSH_ALL`` empties the caches and the hot lines are fetched
+again, because the cases reuse the sets of the wrap cases and one of them
+loses a dirty tag word, which should then hold no other connection's line.
+A run by hand without that flush also passed. The cases take the run from
+32,277 cycles (``make eco-sim`` on commit ``836b05a``) to 215,916 at
+1.176 ns, and its cycle limit rises from 200,000 to 400,000.
+``+test=reject`` still runs the cases alone on a fresh block, and it is not
+in the design list. Each case prints its name with ``matched`` or
+``failed``, and the run passes only when all 11 match.
 
 =================  ==========================================================
 Case               Content
@@ -2173,68 +2189,87 @@ after it. ``REJECT_COUNT`` at 0 written with 1 keeps the take only from
 the meeting offset on, and the write-backs of ``REJECT_COUNT`` and of
 ``REJECT_LOG`` keep it at every offset. The model applies each of these
 writes on the edge found, and both the model and the registers must give
-the values of section 5.1. In ``make eco-sim`` (1.176 ns) the take 19
-edges into the transfer meets the write, and in the Verilator run at
-1.0 ns the take 22 edges into it.
+the values of section 5.1. In the ``stag`` run of ``make eco-sim``
+(1.176 ns) the take 19 edges into the transfer meets the write, and in the
+Verilator run at 1.0 ns the take 22 edges into it.
 
 The checks of release 1.5 are listed below with the command that gave each
-result, all on commit ``836b05a``.
+result, all on commit ``4c2f286``.
 
 ==========================  ===================================================
 Check                       Result
 ==========================  ===================================================
-``make eco-sim``            13 of 13 runs end on ``BENCH PASS`` in the
-                            simulator at 1.176 ns, in 50 s, and the
-                            ``reject`` run matches 11 of 11 cases in 183,620
-                            cycles
+``make eco-sim``            12 of 12 runs end on ``BENCH PASS`` in the
+                            simulator at 1.176 ns, in 60 s, and the ``stag``
+                            run matches 13 of 13 wrap cases and 11 of 11
+                            rejection cases in 215,916 cycles
 Verilator                   the bench built as the sign-off bench check builds
-                            it (``--binary --timing``, warnings allowed),
-                            from the files of ``eco/design.json``, and 13 of 13
-                            runs pass with ``+period_ns=1.0``, in 29.6 s of
-                            CPU together (5.8 s for ``reject``)
+                            it (``--binary --timing``, warnings allowed), from
+                            the files of ``eco/design.json``, and 12 of 12 runs
+                            pass with ``+period_ns=1.0``, run one after another
 ``make eco-mutants``        16 of 16 mutants caught, and every run that they
-                            name passes on the unchanged copy (1 min 0 s,
+                            name passes on the unchanged copy (2 min 19 s,
                             four copies side by side)
 ``make eco-mutants-bad``    the two equivalent mutants survive, and the check
                             fails naming both
-Release 1.4 RTL             the ``reject`` run of the patched bench fails,
-                            each read of ``0x038`` and ``0x03C`` ending in
-                            ``apb_pslverr`` (a run by hand on a copy of
-                            ``rtl/`` with ``eco/tb.patch`` of commit
-                            ``5d14193``)
+``+test=reject``            passes in the simulator at 1.176 ns, 11 of 11
+                            cases matched in 183,603 cycles (a run by hand)
+Release 1.4 RTL             the ``stag`` run of the patched bench on ``rtl/``
+                            fails, each read of ``0x038`` and ``0x03C`` ending
+                            in ``apb_pslverr`` and 0 of 11 rejection cases
+                            matched (a run by hand)
 ==========================  ===================================================
 
-The mutants change the lines that ``eco/rtl.patch`` adds to
-``ccc_regs.v``, on top of it. They are kept in ``eco/mutants/``, and the
-runs that failed on each are listed below.
+The Verilator times of the twelve runs are given below. The ``c112590``
+column is one pass on that commit, whose bench and RTL are those of
+``4c2f286``. The ``4c2f286`` column gives the range of three passes made
+while the machine carried a load average of about 20 on 15 cores, which
+slows every run.
 
-===========================  ========================================  ======================
-Mutant                       Change                                    Failed runs
-===========================  ========================================  ======================
-``take_gated_by_valid``      the take flop clocked only while          ``reject``, ``stag``
+============  ===========  ================
+Runs          ``c112590``  ``4c2f286``
+============  ===========  ================
+``stag``      4.5 s        6.5 s to 7.8 s
+All twelve    19.9 s       27.8 s to 29.6 s
+============  ===========  ================
+
+The mutants change ``ccc_reject.v``, and ``read_mux_swapped`` the read
+lines of ``ccc_regs.v``, on top of ``eco/rtl.patch``. Each changes the same
+behaviour as its form of commit ``836b05a``, when these lines were part of
+``ccc_regs.v``. They are kept in ``eco/mutants/``, and the runs that failed
+on each are listed below with the first check of the ``stag`` run that
+failed. There, "random" is the compare after its random traffic, "ahead" is
+the compare after its wrap cases, and the other names are those of the
+cases above.
+
+===========================  ========================================  ======================  ===========
+Mutant                       Change                                    Failed runs             First in
+                                                                                               ``stag``
+===========================  ========================================  ======================  ===========
+``take_gated_by_valid``      the take flop clocked only while          ``stag``                random
                              ``res_valid`` is high
-``take_ready_dropped``       the take flop set by ``res_valid`` alone  ``reject``,
+``take_ready_dropped``       the take flop set by ``res_valid`` alone  ``stag``,               held
                                                                        ``backpressure``
-``status_from_3``            status 2 not counted                      ``reject``, ``stag``
-``status_to_8``              status 8 counted                          ``reject``, ``stag``
-``status_to_10``             statuses 8 to 10 counted                  ``reject``, ``flush``
-``saturation_removed``       the count wraps past ``0xFFFF``           ``reject``
-``subtract_as_clear``        a write clears the count                  ``reject``
-``floor_removed``            a subtraction below 0 wraps               ``reject``, ``resets``
-``log_clear_no_compare``     every log write clears it                 ``reject``
-``log_compare_31_bits``      ``VALID`` left out of the log compare     ``reject``
-``count_take_before_write``  a take on the edge of a write added       ``reject``
+``status_from_3``            status 2 not counted                      ``stag``                random
+``status_to_8``              status 8 counted                          ``stag``                ahead
+``status_to_10``             statuses 8 to 10 counted                  ``stag``, ``flush``     ahead
+``saturation_removed``       the count wraps past ``0xFFFF``           ``stag``                saturation
+``subtract_as_clear``        a write clears the count                  ``stag``                write rules
+``floor_removed``            a subtraction below 0 wraps               ``stag``, ``resets``    write rules
+``log_clear_no_compare``     every log write clears it                 ``stag``                write rules
+``log_compare_31_bits``      ``VALID`` left out of the log compare     ``stag``                write rules
+``count_take_before_write``  a take on the edge of a write added       ``stag``                race
                              before the subtraction and its floor
-``count_write_over_take``    a take on the edge of a count write       ``reject``
+``count_write_over_take``    a take on the edge of a count write       ``stag``                race
                              dropped
-``log_write_over_take``      a matching log write wins over a take on  ``reject``
+``log_write_over_take``      a matching log write wins over a take on  ``stag``                race
                              its edge
-``count_reset_missing``      no core reset of the count                ``reject``, ``resets``
-``read_mux_swapped``         the read offsets of the two registers     ``reject``, ``stag``
+``count_reset_missing``      no core reset of the count                ``stag``, ``resets``    random
+``read_mux_swapped``         the read offsets of the two registers     ``stag``                random
                              swapped
-``log_status_from_port``     the log takes ``STATUS`` from the port    ``reject``,
+``log_status_from_port``     the log takes ``STATUS`` from the port    ``stag``,               toggle
                              one cycle late                            ``backpressure``
-===========================  ========================================  ======================
+===========================  ========================================  ======================  ===========
 
 The two mutants of ``eco/mutants_bad/`` are judged equivalent, though not
 proved so. No result carries status 1 (interface specification, section
@@ -2245,16 +2280,16 @@ result that it took.
 
 The following are not checked, or stay open.
 
-* ``eco/design.json`` lists 13 runs, one more than the sign-off bench check
-  accepts, so the list cannot be signed off as it stands. The sign-off
-  command, with its coverage and mutant checks, was not run for release
-  1.5.
-* The one-edge lag itself. A copy of the RTL whose registers take a result
-  on its own edge passes the ``reject`` and ``resets`` runs, and the race
-  case finds the meeting offset at 20 instead of 19 (a run by hand). The
-  interface specification places the edge of a write only some cycles after
-  the transfer starts, so the lag shows at the ports only against that
-  edge.
+* The sign-off command, with its bench, coverage and mutant checks, was not
+  run for release 1.5. The twelve runs were timed only with Verilator built
+  by hand as above, and under load they came within about 10 s of the bench
+  check's 40 s.
+* The one-edge lag itself. A copy of ``ccc_reject.v`` whose registers take
+  a result on its own edge passes the ``stag`` and ``resets`` runs, and the
+  race case finds the meeting offset at 20 instead of 19 (a run by hand on
+  commit ``4c2f286``). The interface specification places the edge of a
+  write only some cycles after the transfer starts, so the lag shows at the
+  ports only against that edge.
 * The race case takes a write to ``REJECT_COUNT`` and one to
   ``REJECT_LOG`` that start at the same phase to be applied on the same
   edge. Section 5.1 names one edge on which the register file applies an

@@ -322,7 +322,7 @@ Other targets:
     make mutants-own-gate  gate-level mutants (tests/cases/mutants_gate)
     make eco-sim     release 1.5: every run of eco/design.json on the patched copy in build/eco
     make eco-mutants release 1.5: mutants of the changed lines (eco/mutants); eco-mutants-bad
-                     adds the equivalent ones (eco/mutants_bad), which must survive
+                     runs the equivalent ones (eco/mutants_bad) instead, which must survive
     make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
     make port-timing  worst setup and hold slack of each port group
     make hold-classes hold endpoints at FF in every mode by class (HOLD_CLASS_BUILD)
