@@ -298,6 +298,34 @@ skew-trace:
 	@cat $(SKEW_TRACE_OUT)/clock_skew.txt $(SKEW_TRACE_OUT)/wire_split.txt
 
 # ---------------------------------------------------------------------------
+# Clock pin slew at TT and what drives it
+# ---------------------------------------------------------------------------
+# SLEW_BUILD holds 6_final.odb and its .spef. The worst clock pin of each
+# kind is traced back to the clock port, with the pins that SLEW_PINS
+# names. The bad input names a pin that is not a clock pin.
+SLEW_BUILD ?= $(OUT)
+SLEW_PINS  ?=
+SLEW_OUT   := $(OUT)/clock_slew
+SLEW_RUN    = SLEW_DB=$(SLEW_BUILD)/6_final.odb SLEW_SPEF=$(SLEW_BUILD)/6_final.spef $(ROUTER_RUN) scripts/clock_slew.tcl
+
+.PHONY: clock-slew clock-slew-bad
+
+clock-slew:
+	@mkdir -p $(SLEW_OUT)
+	@SLEW_PINS="$(SLEW_PINS)" SLEW_OUT=$(SLEW_OUT)/clock_slew.tsv $(SLEW_RUN) > $(SLEW_OUT)/clock_slew.log 2>&1 \
+	    || { tail -20 $(SLEW_OUT)/clock_slew.log; exit 1; }
+	@grep -E "^(flop|latch|gate|macro) |^clock pins| at .* ps$$" $(SLEW_OUT)/clock_slew.log
+	@column -t -s "$$(printf '\t')" $(SLEW_OUT)/clock_slew.tsv
+
+clock-slew-bad:
+	@mkdir -p $(SLEW_OUT)
+	@if SLEW_PINS=scan_lockup_1/D SLEW_OUT=$(SLEW_OUT)/clock_slew_bad.tsv $(SLEW_RUN) > $(SLEW_OUT)/clock_slew_bad.log 2>&1; then \
+	    echo "$@: the trace passed a pin that is not a clock pin"; exit 1; \
+	fi
+	@grep "^FAIL clock_slew scan_lockup_1/D is not a clock pin" $(SLEW_OUT)/clock_slew_bad.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # DRC markers that sign-off does not judge, by rule and by where they lie
 # ---------------------------------------------------------------------------
 # DRC_RUN is a sign-off output folder that holds the drc check, and
@@ -353,6 +381,37 @@ power-groups-bad:
 	    echo "$@: the generator passed a broken instance table"; exit 1; \
 	fi
 	@grep "^power_groups: .*instances.tsv:1001: unparsed line" $(POWER_BAD)/cut.log
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
+# Repair cells of a final layout
+# ---------------------------------------------------------------------------
+# REPAIR_RUN is the sign-off output whose power check timed REPAIR_DEF. The
+# bad inputs are its instance table cut short, once clean and once by a
+# broken line.
+REPAIR_RUN  ?= $(BUILD)/signoff/$(LEVEL)
+REPAIR_DEF  ?= $(OUT)/6_final.def
+REPAIR_LEFS := $(foreach f,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(f)_1x_220121a.lef)
+REPAIR_BAD  := $(BUILD)/repair_cells_bad
+
+.PHONY: repair-cells repair-cells-bad
+
+repair-cells:
+	@python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_RUN) $(REPAIR_LEFS)
+
+repair-cells-bad:
+	@rm -rf $(REPAIR_BAD) && mkdir -p $(REPAIR_BAD)/power
+	@cp $(REPAIR_RUN)/report.json $(REPAIR_BAD)/
+	@head -1000 $(REPAIR_RUN)/power/instances.tsv > $(REPAIR_BAD)/power/instances.tsv
+	@if python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_BAD) $(REPAIR_LEFS) > $(REPAIR_BAD)/short.log 2>&1; then \
+	    echo "$@: the generator passed a power table without every instance"; exit 1; \
+	fi
+	@grep "^repair_cells: .* has no row in the power table" $(REPAIR_BAD)/short.log
+	@printf 'u_cut\tSDFHx1_ASAP7_75t_L\t0.0\n' >> $(REPAIR_BAD)/power/instances.tsv
+	@if python3 scripts/repair_cells.py $(REPAIR_DEF) $(REPAIR_BAD) $(REPAIR_LEFS) > $(REPAIR_BAD)/cut.log 2>&1; then \
+	    echo "$@: the generator passed a broken instance table"; exit 1; \
+	fi
+	@grep "^repair_cells: .*instances.tsv:1001: unparsed line" $(REPAIR_BAD)/cut.log
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
