@@ -1,0 +1,14 @@
+Status 8 counted.
+runs: stag
+
+--- a/rtl/ccc_reject.v
++++ b/rtl/ccc_reject.v
+@@ -61,7 +61,7 @@
+     taken_conn_id <= res_conn_id;
+   end
+ 
+-  assign rejected = taken & (taken_status >= 4'd2) & (taken_status <= 4'd7);
++  assign rejected = taken & (taken_status >= 4'd2) & (taken_status <= 4'd8);
+ 
+   // ---------------------------------------------------------------------------
+   // Count
