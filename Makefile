@@ -1062,7 +1062,7 @@ eco-src: $(ECO_SRC)/applied
 
 # Every run of the ECO's design list on the patched RTL
 eco-sim: $(ECO_SRC)/applied
-	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_DIR)
+	@$(MAKE) --no-print-directory sim DESIGN_LIST=$(ECO_LIST) OUT=$(ECO_DIR)/bench
 
 # ---------------------------------------------------------------------------
 # Release 1.5: mutants of the changed lines
