@@ -1154,7 +1154,11 @@ eco-mutants-bad:
 ECO_RTL   = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_LIST)"))["files"]))')
 ECO_CELLS := $(ECO_SRC)/rtl/ccc_reject.v $(ECO_SRC)/rtl/ccc_clock_gate.v eco/ccc_regs_eco.v
 
-$(ECO_DIR)/synth.stamp: $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
+# The patched sources exist once the patches are applied. The stamps below
+# hash them, not the testbench, so that a bench change rebuilds no layout.
+$(ECO_SRC)/rtl/%.v: $(ECO_SRC)/applied ;
+
+$(ECO_DIR)/synth.stamp: $(ECO_RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl $(CONSTRAINTS) FORCE
 	$(stamp)
 
 $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
@@ -1165,7 +1169,7 @@ $(ECO_DIR)/1_synth.v: $(ECO_DIR)/synth.stamp
 	    || { tail -30 $(ECO_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(ECO_DIR)/logs/1_synth.log
 
-$(ECO_DIR)/cells.stamp: $(ECO_SRC)/applied eco/ccc_regs_eco.v eco/cells_to_tcl.py tools/synth_eco.tcl tools/eco.mk flow/settings.tcl FORCE
+$(ECO_DIR)/cells.stamp: $(ECO_CELLS) eco/cells_to_tcl.py tools/synth_eco.tcl tools/eco.mk flow/settings.tcl FORCE
 	$(stamp)
 
 $(ECO_DIR)/eco_cells.tcl: $(ECO_DIR)/cells.stamp

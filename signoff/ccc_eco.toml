@@ -26,13 +26,14 @@ mode = "func"
 # routing, which the comparison does not count as a change. The clock tree
 # gains the three new clock gates (u_regs.u_reject.*_gate) on a free leaf
 # of the register file and the 74 new flops below them and on that leaf;
-# they are listed under except for that reason. The new scan links need no
-# lockup latch on either level.
+# they are listed under except for that reason. One new scan link of this
+# level passes through a lockup latch on its launching leaf
+# (eco_scan_lockup_0), which joins the tree too.
 [frozen]
 start  = "build/ccc/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_reject.*"]
-reason = "the new clock gates and flops of the count and log join the clock tree"
+except = ["u_regs.u_reject.*", "eco_scan_lockup_*"]
+reason = "the new clock gates and flops of the count and log, and the lockup latch of a new scan link, join the clock tree"
 
 # ---------------------------------------------------------------------------
 # Goals of the released level (release 1.3, the 1.0 GHz speed grade)

@@ -26,8 +26,8 @@ mode = "func"
 # routing, which the comparison does not count as a change. The clock tree
 # gains the three new clock gates (u_regs.u_reject.*_gate) on a free leaf
 # of the register file and the 74 new flops below them and on that leaf;
-# they are listed under except for that reason. The new scan links need no
-# lockup latch on either level.
+# they are listed under except for that reason. The new scan links of this
+# level need no lockup latch.
 [frozen]
 start  = "build/ccc_sq/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
