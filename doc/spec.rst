@@ -1576,6 +1576,73 @@ of section 13.5 with the M8 and M9 straps offset by 1 um, so that the last
 straps of both nets end inside the square core. Each rail is fed by 16
 VDD and 9 VSS bumps on the same 50 um array.
 
+13.10 Release 1.5 functional ECO
+--------------------------------
+
+Release 1.5 adds ``REJECT_COUNT`` and ``REJECT_LOG`` (interface
+specification, section 5.1) to the released layouts of both levels, release
+1.3's ``ccc`` and release 1.4's ``ccc_sq``. The RTL and testbench stay as
+released, and ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy
+(``make eco-src``). The patch puts the count and log into a module of their
+own, ``ccc_reject``, which the register file instantiates, decodes and
+reads.
+
+The result port's handshake reaches only a free-running take flop
+(``taken``). The taken result's status and connection ID go into a capture
+register on a clock gate enabled by ``res_valid``, and the count and log,
+each on a clock gate of its own, update from the capture register one
+cycle later. Every new flop is a scan flop, 74 in all.
+
+``make eco LEVEL=ccc`` and ``make eco LEVEL=ccc_sq`` start from the level's
+released database, which the frozen flow rebuilds byte for byte, and run
+the stages below. Each stage saves a database and the lists of the cells it
+added and the nets it touched, and the next stage starts from them.
+
+==========  =================================================================
+Stage       Work
+==========  =================================================================
+cells       The patched RTL is synthesized whole, as the reference of the
+            equivalence check. The new cells are synthesized apart, from
+            ``ccc_reject`` and the hookup ``eco/ccc_regs_eco.v``, which
+            takes the released register file's flops at their inverted
+            outputs and folds the new read data into the next state of the
+            released response flops, so that no released cone is rebuilt.
+7_1_patch   The new cells and nets are made under ``u_regs``, the flops as
+            scan flops. Their inputs join the released nets by query: the
+            request flops' outputs, the result port's nets inside its port
+            buffers, the core reset and the scan enable trees. The
+            handshake is tapped through a buffer of its own beside its
+            driver.
+7_2_place   Each new cell starts at the mean place of the cells that it
+            shares a net with, each clock gate among its flops. Filler is
+            taken out, every released cell is locked, and the new cells are
+            legalized into free sites. Each new clock pin on the free tree
+            then moves to the free leaf whose buffer is nearest.
+7_3_scan    The released chains are traced from their ports. Each new flop
+            goes to the chain that is shortest at that moment, and each
+            chain opens the link of two ``clk`` flops that is nearest to the
+            new flops, with a lockup latch where the capture clock arrives
+            more than 30 ps after the launch clock.
+7_4_repair  Slew, setup and hold of the new nets, on the released
+            parasitics and placement estimates, with every released cell
+            held at its size and the clock, reset and scan enable trees
+            held.
+7_5_route   The nets whose pins changed lose their wires and are routed
+            again, globally then in detail.
+7_6_hold    Hold on extracted wires, with hold cells on the nets that still
+            miss, and the split nets routed again.
+6_final     Fill, the final database, netlist and parasitics, and the GDS.
+==========  =================================================================
+
+Each level's ECO has its own sign-off configuration, ``signoff/ccc_eco.toml``
+and ``signoff/ccc_sq_eco.toml``. Each includes the level's limits and the
+goals of its release, takes the patched RTL's netlist as
+``files.synth``, and compares the layout with the released DEF in a
+``[frozen]`` table that keeps the pins, pin order, outline, placement and
+clock tree. The new gates and flops (and on ``ccc`` the lockup latch of a
+new scan link) are listed under ``except``. No released cell may move or
+change size, and the cells added and nets routed again are recorded.
+
 14 Timing budget
 ================
 
