@@ -29,11 +29,12 @@ foreach inst [$block getInsts] {
     if {[string match u_regs.* $name] && $name ni $new_cells} {
         gui::highlight_inst $name 1
     } elseif {[string match u_result.* $name]} {
-        gui::highlight_inst $name 5
+        gui::highlight_inst $name 2
     }
 }
 
-# The frame holds every new cell with 10 um all round, clipped to the die
+# The frame holds the new logic of the register file with 10 um all round.
+# Tap buffers, hold cells of far scan links and the like may lie outside.
 set x0 1e9
 set y0 1e9
 set x1 -1e9
@@ -43,12 +44,13 @@ foreach name $new_cells {
     if {$inst eq "NULL"} {
         error "no cell $name"
     }
+    gui::highlight_inst $name 0
+    if {![string match u_regs.* $name]} continue
     set box [$inst getBBox]
     set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
     set y0 [expr {min($y0, [ord::dbu_to_microns [$box yMin]])}]
     set x1 [expr {max($x1, [ord::dbu_to_microns [$box xMax]])}]
     set y1 [expr {max($y1, [ord::dbu_to_microns [$box yMax]])}]
-    gui::highlight_inst $name 0
 }
 foreach name $nets {
     if {[$block findNet $name] ne "NULL"} {
@@ -60,5 +62,5 @@ set margin 10.0
 set area [list [expr {max(0, $x0 - $margin)}] [expr {max(0, $y0 - $margin)}] \
     [expr {min($die_width, $x1 + $margin)}] [expr {min($die_height, $y1 + $margin)}]]
 add_label -position [list [expr {($x0 + $x1) / 2.0}] [expr {min($die_height, $y1 + $margin) - 2.0}]] -color white -size 14 \
-    "new cells green, register file yellow, result buffer blue, rerouted nets red"
+    "new cells green, register file yellow, result buffer cyan, rerouted nets red"
 save_image -area $area -width 1000 $picture_dir/${level}_eco_region.png
