@@ -224,8 +224,9 @@ File                        View                  Use
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The GDS, database and DEF are copies of the final layout.
 
-Release 1.1 has the same files under ``build/ccc_eco/views/``, from
-``make eco-views`` on the ECO database. Its abstract is byte for byte that
+Release 1.1 had the same files under ``build/ccc_eco/views/``, from
+``make eco-views`` on its ECO database, built from its own commit (the
+README lists the commits of every release). Its abstract is byte for byte that
 of release 1.0 (``make eco-abstract``), so a NIC floorplan and routing
 made for 1.0 stand. Its netlist, parasitics and timing models differ from
 1.0's only by the change of section 2.5, four spare cells and nine nets
@@ -632,3 +633,63 @@ under each pad differ. Run r30 read a static drop of 0.70% on VDD and
 NIC 1.80% on VDD and 1.70% on VSS at the workload. An MX instance needs
 the bump rows mirrored with it (y becomes 178.2 um less y). The figures
 rest on typical SRAM views and are estimates.
+
+9 Release 1.5
+=============
+
+9.1 Rejected-result registers
+-----------------------------
+
+Release 1.5 adds ``REJECT_COUNT`` (``0x038``) and ``REJECT_LOG``
+(``0x03C``) to both levels (interface specification, section 5.1). They
+count and log the results taken at the result port with status 2 to 7,
+the STag protection faults, and leave memory and AXI errors to ``ECC_*``
+and ``AXI_ERR``. A driver reads a register and writes back the value that
+it read. The write subtracts the count that was read, and clears the log
+only if nothing was logged since the read, so that no rejection between
+the read and the write is lost. A count that reads ``0xFFFF`` has
+saturated, and some rejections were not counted.
+
+A core reset clears both registers and an APB reset alone keeps them.
+Software that reads them after a core reset reads 0.
+
+9.2 Layouts, abstract and pins
+------------------------------
+
+Both levels carry the change as a functional ECO on their released
+layouts (*Samaipata-CCC specification*, section 13.10). Every released
+cell stays in place, and the outline, pins and abstract are those of
+releases 1.3 and 1.4, so a NIC floorplan and routing made for either
+stand. The views of the ECO layouts are built by ``make eco-views
+LEVEL=ccc`` and ``LEVEL=ccc_sq`` under ``build/ccc_eco/views/`` and
+``build/ccc_sq_eco/views/``, with the file names of section 3.1.
+
+9.3 Scan
+--------
+
+The 74 new flops are scan flops, spread over all 12 chains so that the
+lengths even out. The chains of both levels are listed below, from the
+ECO's chain report.
+
+=====  ================  ================  ================  ================
+Chain  ccc, release 1.3  ccc, release 1.5  ccc_sq, 1.4       ccc_sq, 1.5
+=====  ================  ================  ================  ================
+0      1,227             1,234             1,227             1,234
+1      1,228             1,234             1,228             1,234
+2      1,227             1,234             1,227             1,234
+3      1,229             1,234             1,228             1,234
+4      1,226             1,234             1,227             1,234
+5      1,228             1,234             1,230             1,234
+6      1,227             1,234             1,225             1,234
+7      1,228             1,234             1,228             1,234
+8      1,227             1,233             1,227             1,233
+9      1,228             1,233             1,228             1,233
+10     1,227             1,233             1,227             1,233
+11     1,228             1,233             1,228             1,233
+=====  ================  ================  ================  ================
+
+A load of the 24 chains of two instances in parallel therefore takes
+1,234 cycles (12.34 us at 100 MHz), and 12 joined chains of 2,466 to
+2,468 flops take 24.7 us. On ``ccc`` one new scan link passes through a
+lockup latch on its launching leaf, and on ``ccc_sq`` none does.
+
