@@ -590,7 +590,8 @@ check-reset-sim: $(GATE_MODELS)
 	@mkdir -p $(LOGS)
 	@$(call reset_sim,$(GATE_NETLIST),check_reset_sim)
 
-# The res_valid flop cut from its reset
+# The res_valid flop cut from its reset, and a response flop of the
+# register reads
 check-reset-sim-bad: $(GATE_MODELS)
 	@mkdir -p $(LOGS) $(CHECK_DIR)
 	@python3 tests/cases/reset_bad.py $(GATE_NETLIST) $(CHECK_DIR)/reset_bad.v
@@ -598,6 +599,11 @@ check-reset-sim-bad: $(GATE_MODELS)
 	    echo "check-reset-sim-bad: the check passed a flop without reset"; exit 1; \
 	fi
 	@grep -q "^FAIL reset_sim .*res_valid" $(LOGS)/check_reset_sim_bad.log
+	@python3 tests/cases/reset_bad.py $(GATE_NETLIST) $(CHECK_DIR)/reset_bad_register.v 'u_regs.response_data[0]'
+	@if ( $(call reset_sim,$(CHECK_DIR)/reset_bad_register.v,check_reset_sim_bad_register) ); then \
+	    echo "check-reset-sim-bad: the check passed a register that reads unknown"; exit 1; \
+	fi
+	@grep -q "^FAIL reset_sim .*register 038 reads" $(LOGS)/check_reset_sim_bad_register.log
 	@echo "check-reset-sim-bad: failed as expected"
 
 check-macro-gate: $(GATE_MODELS)

@@ -9,6 +9,10 @@ import sys
 RESULT = re.compile(r"^RESET output (\w+) reset_samples (\d+) reset_bad (\d+) after_samples (\d+) "
                     r"after_unknown (\d+) first_unknown_ns (\S+) last (\S+)$")
 DONE = re.compile(r"^RESET done reset (\d+) settle (\d+) checked (\d+) clk cycles$")
+REGISTER = re.compile(r"^RESET register ([0-9a-f]{3}) done (\S) data (\S{8}) error (\S)$")
+
+# Registers read over APB after the check, which must read known
+REGISTERS = ["038", "03c"]
 
 CONTROLS = ["desc_ready", "res_valid", "m_axi_awvalid", "m_axi_wvalid", "m_axi_bready",
             "m_axi_arvalid", "m_axi_rready", "apb_pready", "apb_pslverr",
@@ -33,11 +37,15 @@ def main():
         fail("cannot read %s" % error.filename)
 
     results = {}
+    registers = {}
     done = None
     for line in log:
         found = RESULT.match(line)
+        register = REGISTER.match(line)
         if found:
             results[found.group(1)] = found.groups()[1:]
+        elif register:
+            registers[register.group(1)] = register.groups()[1:]
         elif line.startswith("RESET "):
             done = DONE.match(line)
             if not done:
@@ -61,10 +69,22 @@ def main():
         if int(after_samples) != checked or int(unknown):
             faults.append("%s unknown on %s of %s samples after reset" % (name, unknown, after_samples))
 
+    for address in REGISTERS:
+        if address not in registers:
+            faults.append("register %s not read" % address)
+            continue
+        finished, data, error = registers[address]
+        print("register %s: data %s, error %s" % (address, data, error))
+        if finished != "1":
+            faults.append("register %s read did not complete" % address)
+        elif not re.fullmatch(r"[0-9a-f]{8}", data) or error not in "01":
+            faults.append("register %s reads %s with error %s after reset" % (address, data, error))
+
     if faults:
         fail("%d faults: %s" % (len(faults), "; ".join(faults[:4])))
     print("PASS reset_sim %d control outputs known on all %d cycles from %d cycles after release, "
-          "%d handshakes low in reset" % (len(CONTROLS), checked, settle, len(HANDSHAKES)))
+          "%d handshakes low in reset, registers %s read known" % (len(CONTROLS), checked, settle, len(HANDSHAKES),
+                                                                    " and ".join(REGISTERS)))
 
 
 if __name__ == "__main__":

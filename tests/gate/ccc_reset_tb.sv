@@ -27,6 +27,10 @@ module ccc_reset_tb;
   reg rst_n = 1'b0;
   reg presetn = 1'b0;
 
+  reg        apb_psel = 1'b0;
+  reg        apb_penable = 1'b0;
+  reg [11:0] apb_paddr = 12'd0;
+
   // ---------------------------------------------------------------------------
   // Design
   // ---------------------------------------------------------------------------
@@ -59,7 +63,7 @@ module ccc_reset_tb;
   wire         test_bist_fail;
 
   // Function mode with every input idle: no descriptor, no AXI response,
-  // no APB access.
+  // and no APB access until the registers are read at the end.
   ccc dut (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -100,10 +104,10 @@ module ccc_reset_tb;
     .m_axi_rdata     (128'd0),
     .m_axi_rresp     (2'd0),
     .m_axi_rlast     (1'b0),
-    .apb_psel        (1'b0),
-    .apb_penable     (1'b0),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
     .apb_pwrite      (1'b0),
-    .apb_paddr       (12'd0),
+    .apb_paddr       (apb_paddr),
     .apb_pwdata      (32'd0),
     .apb_prdata      (apb_prdata),
     .apb_pready      (apb_pready),
@@ -150,8 +154,39 @@ module ccc_reset_tb;
       pclk_edges = pclk_edges + 1;
 
   // ---------------------------------------------------------------------------
+  // Register reads
+  // ---------------------------------------------------------------------------
+  // The count and log of release 1.5 must read known after a reset. On a
+  // release without them the reads end in an error, with known data too.
+  localparam REGISTERS = 2;
+  reg [11:0] register_address [REGISTERS] = '{12'h038, 12'h03c};
+
+  task automatic apb_read(input [11:0] address, output [31:0] data, output error, output done);
+    integer wait_cycles;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_paddr <= address;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    done = 1'b0;
+    for (wait_cycles = 0; wait_cycles < 200 && !done; wait_cycles = wait_cycles + 1) begin
+      @(posedge pclk);
+      if (apb_pready === 1'b1)
+        done = 1'b1;
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
+  reg [31:0] read_data;
+  reg        read_error;
+  reg        read_done;
+
   initial begin
     for (index = 0; index < CONTROLS; index = index + 1) begin
       reset_samples[index] = 0;
@@ -203,6 +238,11 @@ module ccc_reset_tb;
       $display("RESET output %s reset_samples %0d reset_bad %0d after_samples %0d after_unknown %0d first_unknown_ns %0.3f last %b",
                names[index], reset_samples[index], reset_bad[index], after_samples[index],
                after_unknown[index], first_unknown[index], control[index]);
+    for (index = 0; index < REGISTERS; index = index + 1) begin
+      apb_read(register_address[index], read_data, read_error, read_done);
+      $display("RESET register %03x done %b data %08x error %b", register_address[index], read_done,
+               read_data, read_error);
+    end
     $display("RESET done reset %0d settle %0d checked %0d clk cycles", RESET_CYCLES, SETTLE_CYCLES, CHECK_CYCLES);
     $finish;
   end
