@@ -38,7 +38,7 @@ SETUP       := flow/settings.tcl $(LEVEL_FLOW) flow/setup.tcl flow/report.tcl $(
 
 .PHONY: all synth floorplan place cts route finish eco eco-script timing views picture pictures sim model cell-count scan-census hold-trace skew-trace \
         path-classes port-timing \
-        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power clean FORCE
+        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power signoff-eco-mbist-power clean FORCE
 
 all: finish
 
@@ -1345,6 +1345,10 @@ signoff-level: finish views check-floorplan
 # Power and static drop in memory BIST, on the layout already in $(OUT)
 signoff-mbist-power:
 	signoff run signoff/$(LEVEL)_mbist_power.toml --only power,ir --out $(BUILD)/signoff/$(LEVEL)_mbist_power
+
+# The same on the ECO layout of $(LEVEL)
+signoff-eco-mbist-power:
+	signoff run signoff/$(LEVEL)_eco_mbist_power.toml --only power,ir --out $(BUILD)/signoff/$(LEVEL)_eco_mbist_power
 
 clean:
 	rm -rf $(OUT)
