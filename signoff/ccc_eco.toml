@@ -36,6 +36,14 @@ except = ["u_regs.u_reject.*", "eco_scan_lockup_*"]
 reason = "the new clock gates and flops of the count and log, and the lockup latch of a new scan link, join the clock tree"
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["eco_scan_lockup_*"]
+reason = "the scan lockup latch of a new scan link, open while the launching clock is low, as the released lockup latches are"
+
+# ---------------------------------------------------------------------------
 # Goals of the released level (release 1.3, the 1.0 GHz speed grade)
 # ---------------------------------------------------------------------------
 [[goal]]
