@@ -29,8 +29,8 @@ SIM_LIBRARY = -v
 # Every instance of module $(1) in two states, starting from a state drawn
 # from seed $(2); the rest of the simulation keeps four states.
 SIM_RANDOM_START = --two-state=random:$(2) --two-state-module $(1)
-# At most $(1) threads for one simulation
-SIM_THREADS = --threads $(1)
+# At most $(1) threads for one simulation and for its build
+SIM_THREADS = --threads $(1) --build-threads $(1)
 
 # ---------------------------------------------------------------------------
 # Equivalence: eqcheck against a gatesyn reference
