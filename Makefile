@@ -37,7 +37,7 @@ SETUP       := flow/settings.tcl $(LEVEL_FLOW) flow/setup.tcl flow/report.tcl $(
 
 .PHONY: all synth floorplan place cts route finish eco timing views picture pictures sim model cell-count scan-census hold-trace skew-trace \
         path-classes port-timing \
-        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power clean FORCE
+        equiv ci check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power clean FORCE
 
 all: finish
 
@@ -759,9 +759,9 @@ check-timing-model-bad:
 	done
 	@echo "$@: failed as expected"
 
-ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
-	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def
-
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
 # The gate-level mutants add about a minute and a half; their bad input,
@@ -770,12 +770,48 @@ CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sig
             square-synthesis-to-placement square-floorplan-check square-floorplan-check-bad square-early-sign-off \
             equivalence bench-coverage-mutants own-runs own-mutants own-mutants-bad own-gate-mutants
 
-ci: ci-flow equiv
-	$(MAKE) --no-print-directory ci-flow LEVEL=ccc_sq
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
-	$(MAKE) --no-print-directory own-runs mutants-own mutants-own-bad mutants-own-gate
+# The steps run as CI_JOBS jobs of one make side by side, and every tool
+# of a job is held to CI_THREADS threads, so CI takes at most six threads.
+# A job prints its output whole when it ends. Jobs that share files are
+# ordered: equivalence reads the placed netlist of the ccc job, and the
+# simulation cell models are written once, ahead of the jobs that read
+# them.
+CI_JOBS    := 3
+CI_THREADS := 2
+CI_LEVELS  := ccc ccc_sq
+CI_MAKE     = $(MAKE) --no-print-directory -j1 LEVEL=$(1) \
+              SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
+CI_SIGNOFF  = signoff run signoff/$(1).toml -j $(CI_THREADS)
+
+.PHONY: $(addprefix ci-flow-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
+        ci-equiv ci-function ci-sim-models ci-own ci-gate-mutants
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse \
+	    $(addprefix ci-early-,$(CI_LEVELS)) ci-function ci-equiv ci-own ci-gate-mutants
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+$(addprefix ci-flow-,$(CI_LEVELS)): ci-flow-%:
+	@$(call CI_MAKE,$*) $(BUILD)/$*/3_place.odb check-floorplan check-floorplan-bad
+
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow-%
+	$(call CI_SIGNOFF,$*) --early $(BUILD)/$*/3_place.def
+
+ci-equiv: ci-flow-$(LEVEL)
+	@$(call CI_MAKE,$(LEVEL)) equiv
+
+ci-function:
+	$(call CI_SIGNOFF,$(LEVEL)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
+
+ci-sim-models:
+	@$(call CI_MAKE,$(LEVEL)) $(GATE_MODELS)
+
+ci-own: ci-sim-models
+	@$(call CI_MAKE,$(LEVEL)) own-runs mutants-own mutants-own-bad
+
+ci-gate-mutants: ci-sim-models
+	@$(call CI_MAKE,$(LEVEL)) mutants-own-gate
 
 # ---------------------------------------------------------------------------
 # Mutants of chosen lines
@@ -802,14 +838,16 @@ OWN_RUN_DIR    := $(BUILD)/own_runs
 # One bench run on a copy of the sources, as one shell command: $(1) the
 # copy, $(2) the run word (a testbench run, or own_NAME), $(3) log. The log
 # must close on the bench's verdict.
+OWN_SIM = $(SIM_RUN) $(call SIM_THREADS,1) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS)
+
 define copy_bench
 case "$(2)" in \
     own_*) own=$$(echo "$(2)" | sed 's/^own_//'); \
         args=""; $(foreach n,$(OWN_RUN_NAMES),[ "$$own" = $(n) ] && args="$(OWN_RUN_ARGS_$(n))";) \
         [ -n "$$args" ] || { echo "FAIL no own run $$own"; exit 1; }; \
-        $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
+        $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
             --top $(OWN_BENCH_TOP) $$args > $(3) 2>&1 ;; \
-    *) $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) \
+    *) $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) \
             --top $(BENCH_TOP) +test=$(2) +seed=1 > $(3) 2>&1 ;; \
 esac; \
 case "$$(tail -1 $(3))" in "BENCH PASS"|"BENCH FAIL") ;; \
