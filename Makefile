@@ -772,14 +772,21 @@ CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sig
 
 # The steps run as CI_JOBS jobs of one make side by side, and every tool
 # of a job is held to CI_THREADS threads, so CI takes at most six threads.
-# A job prints its output whole when it ends. Jobs that share files are
-# ordered: equivalence reads the placed netlist of the ccc job, and the
-# simulation cell models are written once, ahead of the jobs that read
-# them.
+# A job prints its output whole when it ends. The make inside a job runs
+# its targets one at a time and takes no job slot, so it is given the
+# flags without the job server. The function sign-off, the longest job,
+# starts first with both flows, and each early sign-off as soon as its
+# placement stands. The short jobs wait for both placements, so that they
+# never take a slot ahead of an early sign-off.
+#
+# Jobs that share files are ordered: equivalence reads the placed netlist
+# of the ccc job, and the simulation cell models are written once, ahead
+# of the jobs that read them.
 CI_JOBS    := 3
 CI_THREADS := 2
 CI_LEVELS  := ccc ccc_sq
-CI_MAKE     = $(MAKE) --no-print-directory -j1 LEVEL=$(1) \
+CI_FLAGS    = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
+CI_MAKE     = MAKEFLAGS='$(CI_FLAGS)' $(MAKE) --no-print-directory LEVEL=$(1) \
               SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
 CI_SIGNOFF  = signoff run signoff/$(1).toml -j $(CI_THREADS)
 
@@ -788,7 +795,7 @@ CI_SIGNOFF  = signoff run signoff/$(1).toml -j $(CI_THREADS)
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse \
-	    $(addprefix ci-early-,$(CI_LEVELS)) ci-function ci-equiv ci-own ci-gate-mutants
+	    ci-function $(addprefix ci-early-,$(CI_LEVELS)) ci-equiv ci-own ci-gate-mutants
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
@@ -798,13 +805,13 @@ $(addprefix ci-flow-,$(CI_LEVELS)): ci-flow-%:
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow-%
 	$(call CI_SIGNOFF,$*) --early $(BUILD)/$*/3_place.def
 
-ci-equiv: ci-flow-$(LEVEL)
+ci-equiv: ci-flow-$(LEVEL) | $(addprefix ci-flow-,$(CI_LEVELS))
 	@$(call CI_MAKE,$(LEVEL)) equiv
 
 ci-function:
 	$(call CI_SIGNOFF,$(LEVEL)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
 
-ci-sim-models:
+ci-sim-models: | $(addprefix ci-flow-,$(CI_LEVELS))
 	@$(call CI_MAKE,$(LEVEL)) $(GATE_MODELS)
 
 ci-own: ci-sim-models
@@ -897,11 +904,13 @@ mutants-own: $(CELL_MODELS)
 	if [ -n "$$survivors" ]; then echo "FAIL own_mutants survived:$$survivors"; exit 1; fi; \
 	echo "PASS own_mutants $(words $(OWN_MUTANTS)) of $(words $(OWN_MUTANTS)) caught"
 
-# An equivalent mutant added to the list, which must survive
-mutants-own-bad:
+# The equivalent mutant alone, which must survive. The caught mutants run
+# in make mutants-own already, and the bad input keeps a folder of its own
+# so that their logs stay.
+mutants-own-bad: $(CELL_MODELS)
 	@mkdir -p $(BUILD)
-	@if $(MAKE) --no-print-directory mutants-own \
-	    OWN_MUTANTS="$(OWN_MUTANTS) tests/cases/mutant_equivalent.patch" > $(BUILD)/mutants_own_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory mutants-own OWN_MUTANT_DIR=$(BUILD)/mutants_bad \
+	    OWN_MUTANTS=tests/cases/mutant_equivalent.patch > $(BUILD)/mutants_own_bad.log 2>&1; then \
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
 	@grep "^FAIL own_mutants survived: mutant_equivalent$$" $(BUILD)/mutants_own_bad.log
