@@ -593,27 +593,45 @@ port-timing:
 # Hold endpoints at FF in every mode by class, on the final database of
 # HOLD_CLASS_BUILD. The endpoint list goes to HOLD_CLASS_OUT, so a layout
 # built elsewhere is only read.
-HOLD_CLASS_BUILD ?= $(OUT)
-HOLD_CLASS_OUT   ?= $(BUILD)/hold_classes
-HOLD_CLASS_LIST  := $(HOLD_CLASS_OUT)/endpoints.tsv
-HOLD_CLASS_BAD   := $(BUILD)/hold_classes_bad
+#
+# The paths are timed on sign-off's parasitics of the same layout, from
+# the sign-off output in HOLD_CLASS_SIGNOFF (a whole run or one of --only
+# slack). The flow's own extraction gives the clock less delay at the
+# macros, and on it the check read +9.89 ps at a macro write enable that
+# sign-off times at +5.69 ps (run r31).
+HOLD_CLASS_BUILD   ?= $(OUT)
+HOLD_CLASS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+HOLD_CLASS_OUT     ?= $(BUILD)/hold_classes
+HOLD_CLASS_LIST    := $(HOLD_CLASS_OUT)/endpoints.tsv
+HOLD_CLASS_BAD     := $(BUILD)/hold_classes_bad
 
 .PHONY: hold-classes hold-classes-bad
 hold-classes hold-classes-bad: ROUTER_THREADS = 4
 
+# The sign-off output in $(1) must hold parasitics at FF and the DEF of
+# HOLD_CLASS_BUILD as the layout it timed, as one shell command
+define hold_class_signoff
+test -s $(1)/parasitics/FF.spef || { echo "FAIL hold_classes no sign-off parasitics at FF in $(1)"; exit 1; }; \
+test -s $(1)/layout/final.def || { echo "FAIL hold_classes no layout in the sign-off output $(1)"; exit 1; }; \
+cmp -s $(1)/layout/final.def $(HOLD_CLASS_BUILD)/6_final.def \
+    || { echo "FAIL hold_classes $(1) timed another layout than $(HOLD_CLASS_BUILD)/6_final.def"; exit 1; }
+endef
+
 hold-classes:
 	@mkdir -p $(HOLD_CLASS_OUT)
-	@CHECK_DB=$(HOLD_CLASS_BUILD)/6_final.odb CHECK_SPEF=$(HOLD_CLASS_BUILD)/6_final.spef HOLD_CLASS_LIST=$(HOLD_CLASS_LIST) \
+	@$(call hold_class_signoff,$(HOLD_CLASS_SIGNOFF))
+	@CHECK_DB=$(HOLD_CLASS_BUILD)/6_final.odb CHECK_SPEF=$(HOLD_CLASS_SIGNOFF)/parasitics/FF.spef HOLD_CLASS_LIST=$(HOLD_CLASS_LIST) \
 	    RESULT_DIR=$(HOLD_CLASS_OUT) $(ROUTER_RUN) scripts/hold_classes.tcl > $(HOLD_CLASS_OUT)/hold_classes.log 2>&1 \
 	    || { grep "^FAIL " $(HOLD_CLASS_OUT)/hold_classes.log || { tail -20 $(HOLD_CLASS_OUT)/hold_classes.log; \
 	         echo "FAIL hold_classes the router did not finish, log in $(HOLD_CLASS_OUT)/hold_classes.log"; }; exit 1; }
 	@python3 scripts/hold_classes.py $(HOLD_CLASS_LIST) > $(HOLD_CLASS_OUT)/hold_classes.txt; \
 	status=$$?; cat $(HOLD_CLASS_OUT)/hold_classes.txt; exit $$status
 
-# Four bad inputs, each of which must fail by its own verdict: copies of
+# Six bad inputs, each of which must fail by its own verdict: copies of
 # the endpoint list with a broken line, without the capture mode, and with
-# one register endpoint moved onto a clock pin, and the router run without
-# parasitics.
+# one register endpoint moved onto a clock pin; the router run without
+# parasitics; and two copies of the sign-off output, one without its
+# parasitics and one whose layout has a cell moved by one database unit.
 hold-classes-bad:
 	@test -s $(HOLD_CLASS_LIST) || { echo "FAIL hold_classes $(HOLD_CLASS_LIST) is missing, make hold-classes writes it"; exit 1; }
 	@rm -rf $(HOLD_CLASS_BAD) && mkdir -p $(HOLD_CLASS_BAD)
@@ -634,6 +652,18 @@ hold-classes-bad:
 	    echo "$@: the router script passed a run without parasitics"; exit 1; \
 	fi
 	@grep "^FAIL hold_classes no extracted parasitics" $(HOLD_CLASS_BAD)/no_spef.log
+	@mkdir -p $(HOLD_CLASS_BAD)/no_parasitics/layout $(HOLD_CLASS_BAD)/moved_cell/layout $(HOLD_CLASS_BAD)/moved_cell/parasitics
+	@ln -s $(abspath $(HOLD_CLASS_BUILD))/6_final.def $(HOLD_CLASS_BAD)/no_parasitics/layout/final.def
+	@ln -s $(abspath $(HOLD_CLASS_SIGNOFF))/parasitics/FF.spef $(HOLD_CLASS_BAD)/moved_cell/parasitics/FF.spef
+	@awk '!done && / PLACED \( / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 1; done = 1; break } } { print }' \
+	    $(HOLD_CLASS_BUILD)/6_final.def > $(HOLD_CLASS_BAD)/moved_cell/layout/final.def
+	@for case in "no_parasitics:no sign-off parasitics at FF" "moved_cell:timed another layout"; do \
+	    name=$${case%%:*}; verdict=$${case#*:}; \
+	    if ( $(call hold_class_signoff,$(HOLD_CLASS_BAD)/$$name) ) > $(HOLD_CLASS_BAD)/$$name.log 2>&1; then \
+	        echo "$@: the check took the sign-off output $$name"; exit 1; \
+	    fi; \
+	    grep "^FAIL hold_classes .*$$verdict" $(HOLD_CLASS_BAD)/$$name.log || { tail -3 $(HOLD_CLASS_BAD)/$$name.log; exit 1; }; \
+	done
 	@echo "$@: failed as expected"
 
 check-scan-links:

@@ -1,9 +1,9 @@
 # ===========================================================================
 # hold_classes.tcl : worst hold path of every endpoint at FF, each mode
 # ===========================================================================
-# CHECK_DB names the routed database, CHECK_SPEF its extracted parasitics
-# and HOLD_CLASS_LIST the endpoint list to write. scripts/hold_classes.py
-# sorts the list into classes.
+# CHECK_DB names the routed database, CHECK_SPEF sign-off's parasitics of
+# it at FF and HOLD_CLASS_LIST the endpoint list to write.
+# scripts/hold_classes.py sorts the list into classes.
 
 source flow/settings.tcl
 set ::clock_tree_built 1
