@@ -372,8 +372,8 @@ Q2     no setup endpoint under +60 ps in any path class on the routed
 Q3     routed overflow of 0 gcell edges on the plan of Q1 against 39 and 9
        for three stacked rows (run r28)
 Q4     descriptor inputs at +100.2 ps setup and +9.6 ps hold at FF
-       (``make port-timing``), port inputs at +8.82 ps (``make
-       hold-classes``, run r30)
+       (``make port-timing``, run r30), port inputs at +8.47 ps (``make
+       hold-classes`` on sign-off's parasitics, run r31)
 Q5     M9 straps of both nets of one height in the abstract, and sign-off's
        grid and LVS checks (7 of 7 each, run r30)
 Q6     sign-off drop of 0.70% and 0.80% at the workload and 1.10% and 1.32%

@@ -600,11 +600,14 @@ Test and scan inputs    334.3 ps      7.6 ps
 Test and scan outputs   299.6 ps      26.1 ps
 ======================  ============  ============
 
-Inside the square level, hold at FF keeps +5.23 ps on the scan links,
-+7.06 ps on register-to-register paths, +8.82 ps from the input ports and
-+12.69 ps at the macro inputs, in every mode (``make hold-classes
-LEVEL=ccc_sq``, run r30). The note of section 4 on the NIC's own timing of
-hold in shift holds here too.
+Inside the square level, hold at FF keeps +4.21 ps on the scan links,
++6.94 ps on register-to-register paths, +8.47 ps from the input ports and
++11.19 ps at the macro inputs, in every mode (``make hold-classes
+LEVEL=ccc_sq`` on sign-off's parasitics, run r31). The port table above
+comes from the flow's own parasitics, which can read hold better than
+sign-off's (by 4.2 ps at a macro input of ``ccc``, run r31), and was not
+timed again. The note of section 4 on the NIC's own timing of hold in
+shift holds here too.
 
 8.3 Power and drop
 ------------------

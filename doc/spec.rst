@@ -2155,7 +2155,7 @@ Square level ``ccc_sq``       178.2 x 178.2 um, 60.0%         fixed, section 13.
 Square level power            79.70 mW at the workload, TT    measured, run r30;
                               (cells 7.30 mW)                 estimate for the
                                                               macros
-Hold margins by class         ``make hold-classes``           runs r25 and r30
+Hold margins by class         ``make hold-classes``           runs r25, r30 and r31
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL

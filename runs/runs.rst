@@ -120,7 +120,9 @@ through the routing stage (record r28_square_floorplan), and r29a to r29c
 its closure runs through GDS (record r29_square_closure; r29c is a working
 tree of ``02f9f0a``). Run r30 signs off release 1.4 from one clean clone,
 the square level in its first row and ``ccc`` in its second (record
-r30_release). Area is
+r30_release). Run r31 times the hold classes of both levels' release
+layouts on sign-off's own parasitics and has no row, as it builds no
+layout (record r31_hold_classes). Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.

@@ -235,13 +235,17 @@ Open and noted:
   (`tests/cases/mutants_survivors.rst`, sections 5 and 6). The own runs
   came after the sign-off of r20 and r21 and are not part of it.
 - Level `ccc`: hold at FF is +0.26 ps at worst, on the scan links and
-  `scan_in[8]`; `make hold-classes` gives +6.37 ps on register-to-register
-  paths and +9.02 ps at the macro inputs (run r25), where record r21's
-  list of sign-off paths showed +5.7 ps at a macro write enable; that
-  difference was not traced. The square level keeps +4.26 ps (a scan
-  link) and no class under +5 ps in its own checks (run r30). The flow's final
-  timing now equals sign-off's, and its route stage asks 5 ps of margin
-  on global routes. The block was not timed inside a top.
+  `scan_in[8]`; `make hold-classes` gives +5.89 ps on register-to-register
+  paths and +5.69 ps at the macro inputs, as sign-off does (run r31). Run
+  r25 had read +9.02 ps at the macro inputs on the flow's own parasitics,
+  which give the macro clocks less delay than sign-off's, so the check now
+  times on sign-off's parasitics. The square level keeps +4.26 ps on a
+  scan link, and the check puts one scan link under +5 ps there (+4.21 ps)
+  and every other class at +6.94 ps or more (run r31). The other checks of
+  the final layout still read the flow's parasitics and were not compared
+  with sign-off (record r31, section 6). The flow's final report gives
+  sign-off's worst slacks (run r21), and its route stage asks 5 ps of
+  margin on global routes. The block was not timed inside a top.
 - Clock skew of `ccc` is 74.6 ps (release 1.2: 64.1 ps; the square
   level: 60.6 ps). Run r18t traced 1.2's
   rise to the macro gates hung on three tree buffers that each fed one
@@ -322,7 +326,8 @@ Other targets:
     make mutants-own-gate  gate-level mutants (tests/cases/mutants_gate)
     make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
     make port-timing  worst setup and hold slack of each port group
-    make hold-classes hold endpoints at FF in every mode by class (HOLD_CLASS_BUILD)
+    make hold-classes hold endpoints at FF in every mode by class, on sign-off's
+                     parasitics (HOLD_CLASS_BUILD, HOLD_CLASS_SIGNOFF)
     make skew-trace  clock skew and wire length of two layouts, side by side
     make drc-markers the sign-off's unjudged DRC markers by rule and place (DRC_RUN, DRC_DEF)
     make hold-trace  hold-repaired endpoints timed before and after their repair
