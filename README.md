@@ -299,10 +299,23 @@ sign-off on each placed design, proves the placed netlist equal to the RTL, and 
 testbench with coverage and mutants. It then runs the own runs around
 the testbench, the project's own mutants of the lines that releases 1.1
 to 1.3 changed, with their bad input, and the gate-level mutant of the
-macro gate. On a clean clone of commit `58b75d0` with an empty HOME,
-`.ci/run` passed its 14 steps in 33 minutes (32 min 48 s), while two
-sign-off runs of r30 were going on the same machine; with one level it
-had taken 18 min 38 s (commit `7a8f699`).
+macro gate. The steps run as three jobs side by side, and every tool in a
+job runs on two threads, so CI takes six threads at most.
+
+The runs of `.ci/run` on a clean clone with an empty HOME are listed
+below. Other runs loaded the 15-core machine each time, and the load
+average is given at the start and at the end.
+
+| Commit | Steps | Time | Load average |
+|---|---|---|---|
+| `58b75d0` | one after another, sign-off on every core | 32 min 48 s | two sign-off runs of r30 alongside |
+| `d4985d7` | three jobs of two threads | 25 min 10 s | 18.5, then 28.6 |
+| `e94e92b` | three jobs of two threads | 28 min 4 s | 22.7, then 18.9 |
+
+Each level's early sign-off takes 22 to 25 minutes of this at two
+threads, since it runs its four audit sessions one at a time there, and
+the function sign-off 21 to 22 minutes. With one level, CI had taken
+18 min 38 s (commit `7a8f699`).
 
 Other targets:
 
