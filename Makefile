@@ -38,7 +38,7 @@ SETUP       := flow/settings.tcl $(LEVEL_FLOW) flow/setup.tcl flow/report.tcl $(
 
 .PHONY: all synth floorplan place cts route finish eco eco-script timing views picture pictures sim model cell-count scan-census hold-trace skew-trace \
         path-classes port-timing \
-        equiv ci ci-flow check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power signoff-eco-mbist-power clean FORCE
+        equiv ci check-floorplan check-floorplan-bad signoff signoff-level signoff-mbist-power signoff-eco-mbist-power clean FORCE
 
 all: finish
 
@@ -659,27 +659,45 @@ port-timing:
 # Hold endpoints at FF in every mode by class, on the final database of
 # HOLD_CLASS_BUILD. The endpoint list goes to HOLD_CLASS_OUT, so a layout
 # built elsewhere is only read.
-HOLD_CLASS_BUILD ?= $(OUT)
-HOLD_CLASS_OUT   ?= $(BUILD)/hold_classes
-HOLD_CLASS_LIST  := $(HOLD_CLASS_OUT)/endpoints.tsv
-HOLD_CLASS_BAD   := $(BUILD)/hold_classes_bad
+#
+# The paths are timed on sign-off's parasitics of the same layout, from
+# the sign-off output in HOLD_CLASS_SIGNOFF (a whole run or one of --only
+# slack). The flow's own extraction gives the clock less delay at the
+# macros, and on it the check read +9.89 ps at a macro write enable that
+# sign-off times at +5.69 ps (run r31).
+HOLD_CLASS_BUILD   ?= $(OUT)
+HOLD_CLASS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+HOLD_CLASS_OUT     ?= $(BUILD)/hold_classes
+HOLD_CLASS_LIST    := $(HOLD_CLASS_OUT)/endpoints.tsv
+HOLD_CLASS_BAD     := $(BUILD)/hold_classes_bad
 
 .PHONY: hold-classes hold-classes-bad
 hold-classes hold-classes-bad: ROUTER_THREADS = 4
 
+# The sign-off output in $(1) must hold parasitics at FF and the DEF of
+# HOLD_CLASS_BUILD as the layout it timed, as one shell command
+define hold_class_signoff
+test -s $(1)/parasitics/FF.spef || { echo "FAIL hold_classes no sign-off parasitics at FF in $(1)"; exit 1; }; \
+test -s $(1)/layout/final.def || { echo "FAIL hold_classes no layout in the sign-off output $(1)"; exit 1; }; \
+cmp -s $(1)/layout/final.def $(HOLD_CLASS_BUILD)/6_final.def \
+    || { echo "FAIL hold_classes $(1) timed another layout than $(HOLD_CLASS_BUILD)/6_final.def"; exit 1; }
+endef
+
 hold-classes:
 	@mkdir -p $(HOLD_CLASS_OUT)
-	@CHECK_DB=$(HOLD_CLASS_BUILD)/6_final.odb CHECK_SPEF=$(HOLD_CLASS_BUILD)/6_final.spef HOLD_CLASS_LIST=$(HOLD_CLASS_LIST) \
+	@$(call hold_class_signoff,$(HOLD_CLASS_SIGNOFF))
+	@CHECK_DB=$(HOLD_CLASS_BUILD)/6_final.odb CHECK_SPEF=$(HOLD_CLASS_SIGNOFF)/parasitics/FF.spef HOLD_CLASS_LIST=$(HOLD_CLASS_LIST) \
 	    RESULT_DIR=$(HOLD_CLASS_OUT) $(ROUTER_RUN) scripts/hold_classes.tcl > $(HOLD_CLASS_OUT)/hold_classes.log 2>&1 \
 	    || { grep "^FAIL " $(HOLD_CLASS_OUT)/hold_classes.log || { tail -20 $(HOLD_CLASS_OUT)/hold_classes.log; \
 	         echo "FAIL hold_classes the router did not finish, log in $(HOLD_CLASS_OUT)/hold_classes.log"; }; exit 1; }
 	@python3 scripts/hold_classes.py $(HOLD_CLASS_LIST) > $(HOLD_CLASS_OUT)/hold_classes.txt; \
 	status=$$?; cat $(HOLD_CLASS_OUT)/hold_classes.txt; exit $$status
 
-# Four bad inputs, each of which must fail by its own verdict: copies of
+# Six bad inputs, each of which must fail by its own verdict: copies of
 # the endpoint list with a broken line, without the capture mode, and with
-# one register endpoint moved onto a clock pin, and the router run without
-# parasitics.
+# one register endpoint moved onto a clock pin; the router run without
+# parasitics; and two copies of the sign-off output, one without its
+# parasitics and one whose layout has a cell moved by one database unit.
 hold-classes-bad:
 	@test -s $(HOLD_CLASS_LIST) || { echo "FAIL hold_classes $(HOLD_CLASS_LIST) is missing, make hold-classes writes it"; exit 1; }
 	@rm -rf $(HOLD_CLASS_BAD) && mkdir -p $(HOLD_CLASS_BAD)
@@ -700,6 +718,18 @@ hold-classes-bad:
 	    echo "$@: the router script passed a run without parasitics"; exit 1; \
 	fi
 	@grep "^FAIL hold_classes no extracted parasitics" $(HOLD_CLASS_BAD)/no_spef.log
+	@mkdir -p $(HOLD_CLASS_BAD)/no_parasitics/layout $(HOLD_CLASS_BAD)/moved_cell/layout $(HOLD_CLASS_BAD)/moved_cell/parasitics
+	@ln -s $(abspath $(HOLD_CLASS_BUILD))/6_final.def $(HOLD_CLASS_BAD)/no_parasitics/layout/final.def
+	@ln -s $(abspath $(HOLD_CLASS_SIGNOFF))/parasitics/FF.spef $(HOLD_CLASS_BAD)/moved_cell/parasitics/FF.spef
+	@awk '!done && / PLACED \( / { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 1; done = 1; break } } { print }' \
+	    $(HOLD_CLASS_BUILD)/6_final.def > $(HOLD_CLASS_BAD)/moved_cell/layout/final.def
+	@for case in "no_parasitics:no sign-off parasitics at FF" "moved_cell:timed another layout"; do \
+	    name=$${case%%:*}; verdict=$${case#*:}; \
+	    if ( $(call hold_class_signoff,$(HOLD_CLASS_BAD)/$$name) ) > $(HOLD_CLASS_BAD)/$$name.log 2>&1; then \
+	        echo "$@: the check took the sign-off output $$name"; exit 1; \
+	    fi; \
+	    grep "^FAIL hold_classes .*$$verdict" $(HOLD_CLASS_BAD)/$$name.log || { tail -3 $(HOLD_CLASS_BAD)/$$name.log; exit 1; }; \
+	done
 	@echo "$@: failed as expected"
 
 check-scan-links:
@@ -825,23 +855,74 @@ check-timing-model-bad:
 	done
 	@echo "$@: failed as expected"
 
-ci-flow: $(OUT)/3_place.odb check-floorplan check-floorplan-bad
-	signoff run signoff/$(LEVEL).toml --early $(OUT)/3_place.def
-
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
 # The test command of the README. Each step stops make on a failure, so
 # the closing line is reached only when all of them passed.
 # The gate-level mutants add about a minute and a half; their bad input,
 # about three more, is left to a run by hand.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off \
             square-synthesis-to-placement square-floorplan-check square-floorplan-check-bad square-early-sign-off \
-            equivalence bench-coverage-mutants own-runs own-mutants own-mutants-bad own-gate-mutants
+            equivalence bench-coverage-mutants own-runs own-mutants own-mutants-bad own-gate-mutants \
+            eco-bench eco-mutants eco-mutants-bad
 
-ci: ci-flow equiv
-	$(MAKE) --no-print-directory ci-flow LEVEL=ccc_sq
-	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
-	$(MAKE) --no-print-directory own-runs mutants-own mutants-own-bad mutants-own-gate
+# The steps run as CI_JOBS jobs of one make side by side, and every tool
+# of a job is held to CI_THREADS threads, so CI takes at most six threads.
+# A job prints its output whole when it ends. The make inside a job runs
+# its targets one at a time and takes no job slot, so it is given the
+# flags without the job server. The function sign-off, the longest job,
+# starts first with both flows, and each early sign-off as soon as its
+# placement stands. The short jobs wait for both placements, so that they
+# never take a slot ahead of an early sign-off.
+#
+# Jobs that share files are ordered: equivalence reads the placed netlist
+# of the ccc job, and the simulation cell models are written once, ahead
+# of the jobs that read them.
+CI_JOBS    := 3
+CI_THREADS := 2
+CI_LEVELS  := ccc ccc_sq
+CI_FLAGS    = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
+CI_MAKE     = MAKEFLAGS='$(CI_FLAGS)' $(MAKE) --no-print-directory LEVEL=$(1) \
+              SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
+CI_SIGNOFF  = signoff run signoff/$(1).toml -j $(CI_THREADS)
+
+.PHONY: $(addprefix ci-flow-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
+        ci-equiv ci-function ci-sim-models ci-own ci-gate-mutants ci-eco
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse \
+	    ci-function $(addprefix ci-early-,$(CI_LEVELS)) ci-equiv ci-own ci-gate-mutants ci-eco
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
+
+$(addprefix ci-flow-,$(CI_LEVELS)): ci-flow-%:
+	@$(call CI_MAKE,$*) $(BUILD)/$*/3_place.odb check-floorplan check-floorplan-bad
+
+$(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow-%
+	$(call CI_SIGNOFF,$*) --early $(BUILD)/$*/3_place.def
+
+ci-equiv: ci-flow-$(LEVEL) | $(addprefix ci-flow-,$(CI_LEVELS))
+	@$(call CI_MAKE,$(LEVEL)) equiv
+
+ci-function:
+	$(call CI_SIGNOFF,$(LEVEL)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
+
+ci-sim-models: | $(addprefix ci-flow-,$(CI_LEVELS))
+	@$(call CI_MAKE,$(LEVEL)) $(GATE_MODELS)
+
+ci-own: ci-sim-models
+	@$(call CI_MAKE,$(LEVEL)) own-runs mutants-own mutants-own-bad
+
+ci-gate-mutants: ci-sim-models
+	@$(call CI_MAKE,$(LEVEL)) mutants-own-gate
+
+# Release 1.5: the patched bench through the sign-off bench check, and the
+# mutants of the changed lines with their bad input
+ci-eco: ci-sim-models
+	@$(call CI_MAKE,$(LEVEL)) eco-src
+	$(call CI_SIGNOFF,ccc_eco) --only lock,design,bench --out $(BUILD)/signoff/ccc_eco.function
+	@$(call CI_MAKE,$(LEVEL)) ECO_MUTANT_JOBS=$(CI_THREADS) eco-mutants eco-mutants-bad
 
 # ---------------------------------------------------------------------------
 # Mutants of chosen lines
@@ -868,14 +949,16 @@ OWN_RUN_DIR    := $(BUILD)/own_runs
 # One bench run on a copy of the sources, as one shell command: $(1) the
 # copy, $(2) the run word (a testbench run, or own_NAME), $(3) log. The log
 # must close on the bench's verdict.
+OWN_SIM = $(SIM_RUN) $(call SIM_THREADS,1) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS)
+
 define copy_bench
 case "$(2)" in \
     own_*) own=$$(echo "$(2)" | sed 's/^own_//'); \
         args=""; $(foreach n,$(OWN_RUN_NAMES),[ "$$own" = $(n) ] && args="$(OWN_RUN_ARGS_$(n))";) \
         [ -n "$$args" ] || { echo "FAIL no own run $$own"; exit 1; }; \
-        $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
+        $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
             --top $(OWN_BENCH_TOP) $$args > $(3) 2>&1 ;; \
-    *) $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(addprefix $(1)/,$(BENCH_SOURCES)) \
+    *) $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) \
             --top $(BENCH_TOP) +test=$(2) +seed=1 > $(3) 2>&1 ;; \
 esac; \
 case "$$(tail -1 $(3))" in "BENCH PASS"|"BENCH FAIL") ;; \
@@ -925,11 +1008,13 @@ mutants-own: $(CELL_MODELS)
 	if [ -n "$$survivors" ]; then echo "FAIL own_mutants survived:$$survivors"; exit 1; fi; \
 	echo "PASS own_mutants $(words $(OWN_MUTANTS)) of $(words $(OWN_MUTANTS)) caught"
 
-# An equivalent mutant added to the list, which must survive
-mutants-own-bad:
+# The equivalent mutant alone, which must survive. The caught mutants run
+# in make mutants-own already, and the bad input keeps a folder of its own
+# so that their logs stay.
+mutants-own-bad: $(CELL_MODELS)
 	@mkdir -p $(BUILD)
-	@if $(MAKE) --no-print-directory mutants-own \
-	    OWN_MUTANTS="$(OWN_MUTANTS) tests/cases/mutant_equivalent.patch" > $(BUILD)/mutants_own_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory mutants-own OWN_MUTANT_DIR=$(BUILD)/mutants_bad \
+	    OWN_MUTANTS=tests/cases/mutant_equivalent.patch > $(BUILD)/mutants_own_bad.log 2>&1; then \
 	    echo "$@: the check passed a bad input"; exit 1; \
 	fi
 	@grep "^FAIL own_mutants survived: mutant_equivalent$$" $(BUILD)/mutants_own_bad.log

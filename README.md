@@ -240,13 +240,17 @@ Open and noted:
   (`tests/cases/mutants_survivors.rst`, sections 5 and 6). The own runs
   came after the sign-off of r20 and r21 and are not part of it.
 - Level `ccc`: hold at FF is +0.26 ps at worst, on the scan links and
-  `scan_in[8]`; `make hold-classes` gives +6.37 ps on register-to-register
-  paths and +9.02 ps at the macro inputs (run r25), where record r21's
-  list of sign-off paths showed +5.7 ps at a macro write enable; that
-  difference was not traced. The square level keeps +4.26 ps (a scan
-  link) and no class under +5 ps in its own checks (run r30). The flow's final
-  timing now equals sign-off's, and its route stage asks 5 ps of margin
-  on global routes. The block was not timed inside a top.
+  `scan_in[8]`; `make hold-classes` gives +5.89 ps on register-to-register
+  paths and +5.69 ps at the macro inputs, as sign-off does (run r31). Run
+  r25 had read +9.02 ps at the macro inputs on the flow's own parasitics,
+  which give the macro clocks less delay than sign-off's, so the check now
+  times on sign-off's parasitics. The square level keeps +4.26 ps on a
+  scan link, and the check puts one scan link under +5 ps there (+4.21 ps)
+  and every other class at +6.94 ps or more (run r31). The other checks of
+  the final layout still read the flow's parasitics and were not compared
+  with sign-off (record r31, section 6). The flow's final report gives
+  sign-off's worst slacks (run r21), and its route stage asks 5 ps of
+  margin on global routes. The block was not timed inside a top.
 - Clock skew of `ccc` is 74.6 ps (release 1.2: 64.1 ps; the square
   level: 60.6 ps). Run r18t traced 1.2's
   rise to the macro gates hung on three tree buffers that each fed one
@@ -307,10 +311,23 @@ sign-off on each placed design, proves the placed netlist equal to the RTL, and 
 testbench with coverage and mutants. It then runs the own runs around
 the testbench, the project's own mutants of the lines that releases 1.1
 to 1.3 changed, with their bad input, and the gate-level mutant of the
-macro gate. On a clean clone of commit `58b75d0` with an empty HOME,
-`.ci/run` passed its 14 steps in 33 minutes (32 min 48 s), while two
-sign-off runs of r30 were going on the same machine; with one level it
-had taken 18 min 38 s (commit `7a8f699`).
+macro gate. The steps run as three jobs side by side, and every tool in a
+job runs on two threads, so CI takes six threads at most.
+
+The runs of `.ci/run` on a clean clone with an empty HOME are listed
+below. Other runs loaded the 15-core machine each time, and the load
+average is given at the start and at the end.
+
+| Commit | Steps | Time | Load average |
+|---|---|---|---|
+| `58b75d0` | one after another, sign-off on every core | 32 min 48 s | two sign-off runs of r30 alongside |
+| `d4985d7` | three jobs of two threads | 25 min 10 s | 18.5, then 28.6 |
+| `e94e92b` | three jobs of two threads | 28 min 4 s | 22.7, then 18.9 |
+
+Each level's early sign-off takes 22 to 25 minutes of this at two
+threads, since it runs its four audit sessions one at a time there, and
+the function sign-off 21 to 22 minutes. With one level, CI had taken
+18 min 38 s (commit `7a8f699`).
 
 Other targets:
 
@@ -337,7 +354,8 @@ Other targets:
                      runs the equivalent ones (eco/mutants_bad) instead, which must survive
     make path-classes  setup endpoints under a bound by path class (CLASS_STAGE, CLASS_SLACK)
     make port-timing  worst setup and hold slack of each port group
-    make hold-classes hold endpoints at FF in every mode by class (HOLD_CLASS_BUILD)
+    make hold-classes hold endpoints at FF in every mode by class, on sign-off's
+                     parasitics (HOLD_CLASS_BUILD, HOLD_CLASS_SIGNOFF)
     make skew-trace  clock skew and wire length of two layouts, side by side
     make clock-slew  worst clock pin slew of each kind at TT, traced to the port
                      (SLEW_BUILD, SLEW_PINS)
