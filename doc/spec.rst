@@ -2404,6 +2404,10 @@ Release 1.2 change            clock gates of the macros and   RTL, section 12.4
 Release 1.3 change            late port inputs select         RTL, section 14.8;
                               between counts, two sums        release 1.2's netlist
                               carry-selected                  proved equal
+Release 1.5 change            ``REJECT_COUNT`` and            functional ECO on both
+                              ``REJECT_LOG``,                 levels, section 13.10,
+                              ``eco/rtl.patch`` on a copy     run r33
+                              of the frozen RTL
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 Cell count                    about 50,000, and 44,533 in     estimate, see below

@@ -14,7 +14,27 @@ scan chains. The specification asks for 850 MHz; release 1.3 runs at
 
 ![Routed layout of the square level ccc_sq, release 1.4](runs/ccc_sq_layout.png)
 
-This is release 1.4. It adds `ccc_sq`, a second level of the block for
+This is release 1.5. It adds two registers that count and log the
+results rejected by an STag check, `REJECT_COUNT` at `0x038` and
+`REJECT_LOG` at `0x03C` (interface specification, section 5.1), to both
+levels as a functional ECO on their released layouts: release 1.3's `ccc`
+and release 1.4's `ccc_sq`. `rtl/`, `tb/` and the flow stay as released,
+and `make` still rebuilds both released databases byte for byte. The RTL
+and testbench changes are patches in `eco/` that `make eco-src` applies
+to a copy, and `make eco LEVEL=ccc` and `make eco LEVEL=ccc_sq` run the
+ECO's stages on each level's released database, from the new cells to
+GDS (specification, section 13.10). Every released cell stays in place,
+and the outline, pins and abstract are the released ones.
+
+The new logic is 519 cells (74 scan flops and three clock gates), and
+with its tap, scan enable, repair and hold cells the ECO adds 576 cells
+to `ccc` and 572 to `ccc_sq`, about 76 um2 on each. `res_ready` reaches
+only a free-running take flop, the taken result is captured on a gate
+enabled by `res_valid`, and the count and log follow a cycle later. The
+74 new flops are spread over all 12 chains, which now hold 1,233 or
+1,234 flops on both levels. @@SIGNOFF15@@
+
+Release 1.4 added `ccc_sq`, a second level of the block for
 the square slot of the NIC's second die: release 1.3's RTL (top module
 `ccc`), testbench and constraints by mode at 1.0 GHz, laid out in a die
 of 178.2 x 178.2 um (at most 32,000 um2, aspect 1.00) with its own
@@ -133,6 +153,26 @@ standard cells               45,655       48,884       50,461       52,883      
 Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's count of 45,673 takes both. The first stage's added count includes the netlist.
 ```
 
+## Changes from release 1.4
+
+- `REJECT_COUNT` and `REJECT_LOG` in `eco/rtl.patch`: a new module
+  `ccc_reject` in the register file, and the result port's handshake,
+  status and connection ID brought to it from `ccc.v`. The testbench's
+  model, register checks and cases in `eco/tb.patch`, with the cases in
+  the `stag` run, so that the bench keeps its twelve runs.
+- The ECO stages in `eco/` (`make eco LEVEL=...`): synthesis of the
+  patched RTL and of the new cells alone, patch, placement in free sites,
+  scan stitching over the twelve chains, repair, incremental routing, hold
+  on the routed database, fill and GDS, each saving a database. Their
+  sign-off in `signoff/ccc_eco.toml` and `signoff/ccc_sq_eco.toml`, with a
+  `[frozen]` table against the released DEF, and `make signoff-eco`,
+  `make eco-views`, `make eco-checks`, `make eco-equiv`, `make
+  eco-picture`, `make signoff-eco-mbist-power`.
+- `make check-reset-sim` reads both new registers over APB after reset.
+  `make hold-classes` times on sign-off's own parasitics (run r31).
+  `make ci` runs three jobs side by side and now includes the release 1.5
+  bench and mutants.
+
 ## Changes from release 1.3
 
 - A second level, `ccc_sq`: `make ... LEVEL=ccc_sq` builds it in
@@ -182,6 +222,12 @@ Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's c
 
 ## Rebuilding each release
 
+- Release 1.5: a checkout of @@COMMIT15@@ (or later). `make signoff`
+  signs off `ccc` and `ccc_sq` as released and then the ECO of each;
+  `make signoff-eco LEVEL=ccc` (or `LEVEL=ccc_sq`) builds the released
+  level, its ECO, views and checks and signs the ECO off. `make finish
+  LEVEL=...` builds a released database alone, and `make eco LEVEL=...`
+  its ECO database under `build/LEVEL_eco`.
 - Release 1.4: a checkout of `02f9f0a` (or later), `make signoff`, which
   signs off `ccc` and then `ccc_sq`; `make signoff LEVEL=ccc_sq` (or
   `LEVEL=ccc`) signs off one level, and `make finish views LEVEL=ccc_sq`
@@ -345,7 +391,12 @@ Other targets:
     make cell-count  cells added at each layout stage, by class
     make scan-census SI and SE drivers, input port loads and cells driving nothing
                      in one saved stage (CENSUS_STAGE)
-    make eco         a scripted change on the routed database (ECO_SCRIPT, ECO_METAL_ONLY)
+    make eco         release 1.5: the ECO of LEVEL on its released database, to GDS in
+                     build/LEVEL_eco (with ECO_SCRIPT: a scripted change, ECO_METAL_ONLY)
+    make signoff-eco the ECO of LEVEL with its views and checks, then its sign-off
+    make eco-views, eco-checks, eco-equiv, eco-picture
+                     views, project checks, equivalence to the patched RTL and the
+                     region picture of the ECO of LEVEL
     make own-runs    the own runs around the testbench (tests/own), on the RTL
     make mutants-own the project's mutants of chosen lines (tests/cases/mutants)
     make mutants-own-gate  gate-level mutants (tests/cases/mutants_gate)
