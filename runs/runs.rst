@@ -74,6 +74,8 @@ r29b   30b903d    routed      +76.1      0          +5.2       0 (0)       0    
 r29c   .          routed      +78.0      0          +4.3       0 (0)       0      9,517      53,688  r29_square_closure
 r30    02f9f0a    routed      +76.1      0          +5.2       0 (0)       0      9,503      53,614  r30_release
 r30    02f9f0a    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r30_release
+r33    2db65b9    ECO         +30.9      0          +6.2       0 (0)       0      9,578      53,639  r33_eco
+r33    2db65b9    ECO         +75.2      0          +5.3       0 (2)       0      9,580      54,186  r33_eco
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
