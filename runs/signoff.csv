@@ -20,22 +20,23 @@ ccc,timed_endpoints,124932
 ccc,wire_length_um,650189
 ccc-eco,bench_hit_interval_cycles,2
 ccc-eco,bench_hit_latency_cycles,6
-ccc-eco,bench_mbist_cycles,6592
+ccc-eco,bench_mbist_cycles,6664
 ccc-eco,bench_same_connection_interval_cycles,2
-ccc-eco,cell_area_um2,9498.58
+ccc-eco,cell_area_um2,9578.48
+ccc-eco,cell_energy_pj,7.55033
 ccc-eco,core_area_um2,32479.6
 ccc-eco,die_area_um2,34154.5
 ccc-eco,die_aspect,2
-ccc-eco,excepted_endpoints,388
+ccc-eco,excepted_endpoints,380
 ccc-eco,exceptions,16
-ccc-eco,hold_slack_ns,0.007156
-ccc-eco,max_delays_ns,1.176
-ccc-eco,period_ns,1.176
-ccc-eco,power_mw,114.99
-ccc-eco,setup_slack_ns,0.144945
-ccc-eco,synth_cells,44348
-ccc-eco,timed_endpoints,124724
-ccc-eco,wire_length_um,607010
+ccc-eco,hold_slack_ns,0.004751
+ccc-eco,max_delays_ns,1
+ccc-eco,period_ns,1
+ccc-eco,power_mw,79.9321
+ccc-eco,setup_slack_ns,0.029951
+ccc-eco,synth_cells,45944
+ccc-eco,timed_endpoints,125540
+ccc-eco,wire_length_um,659982
 ccc_sq,bench_hit_interval_cycles,2
 ccc_sq,bench_hit_latency_cycles,6
 ccc_sq,bench_mbist_cycles,6664
