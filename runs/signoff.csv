@@ -56,3 +56,22 @@ ccc_sq,setup_slack_ns,0.076698
 ccc_sq,synth_cells,45655
 ccc_sq,timed_endpoints,124928
 ccc_sq,wire_length_um,661933
+ccc_sq-eco,bench_hit_interval_cycles,2
+ccc_sq-eco,bench_hit_latency_cycles,6
+ccc_sq-eco,bench_mbist_cycles,6664
+ccc_sq-eco,bench_same_connection_interval_cycles,2
+ccc_sq-eco,cell_area_um2,9579.85
+ccc_sq-eco,cell_energy_pj,7.33382
+ccc_sq-eco,core_area_um2,30234.3
+ccc_sq-eco,die_area_um2,31755.2
+ccc_sq-eco,die_aspect,1
+ccc_sq-eco,excepted_endpoints,372
+ccc_sq-eco,exceptions,16
+ccc_sq-eco,hold_slack_ns,0.004272
+ccc_sq-eco,max_delays_ns,1
+ccc_sq-eco,period_ns,1
+ccc_sq-eco,power_mw,79.7292
+ccc_sq-eco,setup_slack_ns,0.075343
+ccc_sq-eco,synth_cells,45944
+ccc_sq-eco,timed_endpoints,125532
+ccc_sq-eco,wire_length_um,678833
