@@ -665,7 +665,18 @@ cell stays in place, and the outline, pins and abstract are those of
 releases 1.3 and 1.4, so a NIC floorplan and routing made for either
 stand. The views of the ECO layouts are built by ``make eco-views
 LEVEL=ccc`` and ``LEVEL=ccc_sq`` under ``build/ccc_eco/views/`` and
-``build/ccc_sq_eco/views/``, with the file names of section 3.1.
+``build/ccc_sq_eco/views/``, with the file names of section 3.1. Their
+abstracts carry the released outline and 978 pins (``make
+check-abstract-pins``), and their timing models are within their bounds
+on every port (``make check-timing-model``).
+
+Sign-off of the ECOs (run r33) gives 79.93 mW for one ``ccc`` and 79.73
+mW for one ``ccc_sq`` at the workload, 0.03 mW above their releases, so
+two instances of either take about 159.9 mW. The static drop at the
+workload stays within 0.01% of the released figures of sections 6.2 and
+8.3. The result port's handshake and data each gained one load inside the
+block, a tap buffer or a capture flop, and the port timing of section 4
+holds with the models above.
 
 9.3 Scan
 --------

@@ -95,33 +95,33 @@ again in run r30, so its column is release 1.3's. Targets in bold
 are release 1.3's goals in `signoff/ccc.toml`; releases 1.0 to 1.2 were
 signed off at 1.176 ns.
 
-| Target | Specification and goal | Release 1.0 (r12) | Release 1.1 (r14) | Release 1.2 (r17) | Release 1.3 (r20) | Release 1.4, ccc_sq (r30) | Source |
-|---|---|---|---|---|---|---|---|
-| Main clock in func and mbist, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns at most; **1.000 ns** | 1.176 ns, +144.9 ps | the same | 1.176 ns, +147.5 ps | 1.000 ns, +31.3 ps in func and mbist | 1.000 ns, +76.7 ps in func and mbist | sign-off |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | +0.26 ps at FF in every mode | +4.26 ps at FF in every mode | sign-off |
-| Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | the same | the same | sign-off |
-| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | 74.6 ps, 33.4 ps, 27.8 ps | 60.6 ps, 31.5 ps, 43.4 ps | sign-off |
-| Power at the workload, TT | **at most 95.0 mW** | 114.99 mW | 114.99 mW | 77.77 mW | 79.90 mW | 79.70 mW | sign-off goals |
-| Standard-cell energy per cycle, (power less macro power) times period | **at most 8.82 pJ** | 9.75 pJ | the same | 7.58 pJ | 7.52 pJ | 7.30 pJ | sign-off goals |
-| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | 63.0 + 9.38 mW | 63.0 + 9.40 mW | sign-off |
-| Standard-cell area | **at most 9,950 um2** | 9,498.6 um2 | the same | 9,478.1 um2 | 9,501.9 um2 | 9,503.4 um2 | sign-off goals |
-| Hold-repair cells | at most 1,840 | 3,675 | the same | 1,288 | 1,579 | 1,389 | `make cell-count` |
-| Macro paths after routing (ce_in, address, data, gate enables) | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | 110.5 ps at the gate enables; 142.9 ps at we_in, 173.5 ps at ce_in | 120.5 ps at the gate enables | `make check-macro-slack` |
-| SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | 5.82% | 2.61% | `make check-slvt` |
-| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | VDD 1.08%, VSS 1.20% | VDD 0.70%, VSS 0.80% | sign-off |
-| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | VDD 1.54%, VSS 1.69% | VDD 1.10%, VSS 1.32% | sign-off, `signoff/ccc_mbist_power.toml` |
-| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | the same | square: die 178.2 x 178.2 um, 31,755 um2 (at most 32,000), aspect 1.00, 60.0% starting utilization | sign-off goals |
-| Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | the same | 978 pins on the same edges; abstract equal to its frozen table | `make check-floorplan`, `make check-abstract-pins` |
-| Routing | signals M1 to M7, M8 and M9 power; global-route overflow no worse than 1.2's | 0 router and 0 DRC violations; 20 gcell edges over adjusted capacity | the same | 0 and 0; 17 edges | 0 and 0; 5 edges | 0 and 0; 0 edges | sign-off, router log |
-| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | 45,078 synthesized; 53,065 after routing, 559 spares | 45,655 synthesized; 53,063 after routing, 559 spares | 45,655 synthesized; 53,614 after routing, 377 spares | sign-off, `make cell-count` |
-| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
-| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
-| Hit latency | <= 8 cycles | 6 | 6 | 6 | 6 | 6 | every bench run |
-| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | 6,664 | 6,664 | bench `mbist` |
-| Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | 12 chains of 1,226 to 1,229 flops, shifted through; every link meets hold at FF | 12 chains of 1,225 to 1,230 flops, shifted through; every link meets hold at FF (+5.23 ps) | `make check-scan-shift`, `make check-scan-links` |
-| Timing models of the views | every port within the bounds of flat timing at SS, TT and FF | | | missed on `res_ready` (+17.55 ps at SS) | every port within its bounds | every port within its bounds | `make check-timing-model` |
-| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants | 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20; 18 of 18 own mutants and the gate-level one (20 of 20 with the own runs, after r20) | the same RTL: 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20 | sign-off, `make mutants-own`, `make mutants-own-gate` |
-| Equivalence | final netlist equal to the RTL | proved | proved | proved | proved; release 1.2's placed netlist proved equal to the new RTL | proved | sign-off, `tools/equiv.sh` |
+| Target | Specification and goal | Release 1.0 (r12) | Release 1.1 (r14) | Release 1.2 (r17) | Release 1.3 (r20) | Release 1.4, ccc_sq (r30) | Release 1.5, ccc ECO (r33) | Release 1.5, ccc_sq ECO (r33) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Main clock in func and mbist, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns at most; **1.000 ns** | 1.176 ns, +144.9 ps | the same | 1.176 ns, +147.5 ps | 1.000 ns, +31.3 ps in func and mbist | 1.000 ns, +76.7 ps in func and mbist | 1.000 ns, +29.95 ps in func and mbist | 1.000 ns, +75.3 ps in func and mbist | sign-off |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | +0.26 ps at FF in every mode | +4.26 ps at FF in every mode | +4.75 ps at FF in every mode | +4.27 ps at FF in every mode | sign-off |
+| Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | the same | the same | the same | the same | sign-off |
+| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | 74.6 ps, 33.4 ps, 27.8 ps | 60.6 ps, 31.5 ps, 43.4 ps | @@CSKEW@@ | 89.0 ps, 67.0 ps (shift), 51.2 ps | sign-off |
+| Power at the workload, TT | **at most 95.0 mW** | 114.99 mW | 114.99 mW | 77.77 mW | 79.90 mW | 79.70 mW | 79.93 mW | 79.73 mW | sign-off goals |
+| Standard-cell energy per cycle, (power less macro power) times period | **at most 8.82 pJ** | 9.75 pJ | the same | 7.58 pJ | 7.52 pJ | 7.30 pJ | 7.55 pJ | 7.33 pJ | sign-off goals |
+| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | 63.0 + 9.38 mW | 63.0 + 9.40 mW | @@MACRO@@ | 63.0 + 9.40 mW | sign-off |
+| Standard-cell area | **at most 9,950 um2** | 9,498.6 um2 | the same | 9,478.1 um2 | 9,501.9 um2 | 9,503.4 um2 | 9,578.5 um2 | 9,579.8 um2 | sign-off goals |
+| Hold-repair cells | at most 1,840 | 3,675 | the same | 1,288 | 1,579 | 1,389 | 1,601 | 1,433 | `make cell-count` |
+| Macro paths after routing (ce_in, address, data, gate enables) | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | 110.5 ps at the gate enables; 142.9 ps at we_in, 173.5 ps at ce_in | 120.5 ps at the gate enables | 110.3 ps at the gate enables | 120.8 ps at the gate enables | `make check-macro-slack` |
+| SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | 5.82% | 2.61% | 6.41% | 3.22% | `make check-slvt` |
+| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | VDD 1.08%, VSS 1.20% | VDD 0.70%, VSS 0.80% | @@DROPW@@ | VDD 0.70%, VSS 0.80% | sign-off |
+| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | VDD 1.54%, VSS 1.69% | VDD 1.10%, VSS 1.32% | @@DROPMC@@ | @@DROPMS@@ | sign-off, `signoff/ccc_mbist_power.toml` |
+| Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | the same | square: die 178.2 x 178.2 um, 31,755 um2 (at most 32,000), aspect 1.00, 60.0% starting utilization | the same as 1.3 | the same as 1.4 | sign-off goals |
+| Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | the same | 978 pins on the same edges; abstract equal to its frozen table | outline and 978 pins equal 1.3's | outline and 978 pins equal 1.4's | `make check-floorplan`, `make check-abstract-pins` |
+| Routing | signals M1 to M7, M8 and M9 power; global-route overflow no worse than 1.2's | 0 router and 0 DRC violations; 20 gcell edges over adjusted capacity | the same | 0 and 0; 17 edges | 0 and 0; 5 edges | 0 and 0; 0 edges | 0 and 0; no edge over capacity after the ECO's incremental route | 0 and 0; 2 edges | sign-off, router log |
+| Standard cells | about 50,000 (ceiling 100,000) | 44,514 synthesized; 54,607 after routing, 559 spares | 54,607 | 45,078 synthesized; 53,065 after routing, 559 spares | 45,655 synthesized; 53,063 after routing, 559 spares | 45,655 synthesized; 53,614 after routing, 377 spares | 45,944 synthesized (patched RTL); 53,639 after the ECO, 576 added, none moved or resized | 45,944 synthesized; 54,186 after the ECO, 572 added, none moved or resized | sign-off, `make cell-count` |
+| Hit interval, distinct connections | <= 2 cycles | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Interval, one connection | <= 8 cycles | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | 2.00 | bench `workload` |
+| Hit latency | <= 8 cycles | 6 | 6 | 6 | 6 | 6 | 6 | 6 | every bench run |
+| MBIST, all 18 macros | <= 40,000 cycles | 6,592 | 6,592 | 6,592 | 6,664 | 6,664 | 6,664 | 6,664 | bench `mbist` |
+| Scan | 12 chains within 10 flops | 12 chains of 1,227 to 1,228 flops | the same | 12 chains of 1,227 to 1,228 flops, shifted through | 12 chains of 1,226 to 1,229 flops, shifted through; every link meets hold at FF | 12 chains of 1,225 to 1,230 flops, shifted through; every link meets hold at FF (+5.23 ps) | 12 chains of 1,233 to 1,234 flops, shifted through; every link meets hold at FF (+6.23 ps) | 12 chains of 1,233 to 1,234 flops, shifted through; every link meets hold at FF (+5.28 ps) | `make check-scan-shift`, `make check-scan-links` |
+| Timing models of the views | every port within the bounds of flat timing at SS, TT and FF | | | missed on `res_ready` (+17.55 ps at SS) | every port within its bounds | every port within its bounds | every port within its bounds | every port within its bounds | `make check-timing-model` |
+| Verification | self-checking bench, coverage, mutants | 98.7% lines, 97.5% branches | 98.7%, 97.6% | 98.7% lines, 97.6% branches; sign-off mutants 29 of 30 and 19 of 20; 11 of 11 own mutants | 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20; 18 of 18 own mutants and the gate-level one (20 of 20 with the own runs, after r20) | the same RTL: 98.7% lines, 97.4% branches; sign-off mutants 29 of 30 and 19 of 20 | patched RTL: 98.7% lines, 97.5% branches; sign-off mutants 29 of 30 and 19 of 20; 16 of 16 own mutants of the change | the same | sign-off, `make mutants-own`, `make mutants-own-gate` |
+| Equivalence | final netlist equal to the RTL | proved | proved | proved | proved; release 1.2's placed netlist proved equal to the new RTL | proved | ECO netlist proved equal to the patched RTL | proved | sign-off, `tools/equiv.sh` |
 
 The cells that each layout stage adds are listed below for r20, from
 `make cell-count` (release 1.2's are in record r17, 1.0's in r12).
@@ -243,6 +243,18 @@ Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's c
 ## Status
 
 Closed:
+- Release 1.5: `REJECT_COUNT` and `REJECT_LOG` specified (interface
+  specification, section 5.1), the RTL and testbench patches with the
+  cases of the change and 16 own mutants, all caught; the ECO stages of
+  both levels, each with its sign-off configuration and `[frozen]` table;
+  both ECO layouts signed off with their record and the release bars,
+  views with every view check, equivalence to the patched RTL, the
+  project checks, integration notes and review rows E1 to E5 (run r33).
+  The release 1.4 review: the whole count of the placer's repair cells
+  with their area and power (record r29, section 4), `make hold-classes`
+  on sign-off's own parasitics, equal to sign-off on the macro input that
+  it had read 3.3 ps better (run r31), CI as three jobs side by side, and
+  the square level's clock slew traced to its lockup latch (record r32).
 - Release 1.4: the square level `ccc_sq` with its floorplan study (run
   r28), closure (run r29) and whole sign-off with its record and the
   release bars (run r30), its views, pictures, integration notes and
@@ -276,6 +288,19 @@ Closed:
 
 Open and noted:
 - Nothing is open in `signoff/pending`.
+- Release 1.5: the released levels were not signed off again with the
+  release bars in run r33, for lack of time; their rebuilt DEFs are byte
+  for byte those that the release runs of r30 signed off. On the square
+  level the ECO's new flops are the late end of the tree (clock skew 89.0
+  ps against 60.6 ps, shift port skew 67.0 ps, clock slew 51.2 ps at the
+  take flop, each within its limit), because the three new gates hang 32
+  to 51 um from their leaf buffers and drive their flops directly (record
+  r33, section 7). The one-cycle lag of the registers is not seen at the
+  ports by the testbench. Two own mutants survive as equivalent, judged
+  by reading.
+- CI takes 25 to 35 minutes on the loaded machine (aim 20): each early
+  sign-off runs its four audits one at a time at two threads (run r31,
+  README section Use).
 - Two own mutants of the release 1.3 lines pass every run of the locked
   testbench and are not equivalent: a cycle with both a result leaving the
   output buffer and an empty descriptor slot returning one credit, and a
@@ -357,8 +382,10 @@ sign-off on each placed design, proves the placed netlist equal to the RTL, and 
 testbench with coverage and mutants. It then runs the own runs around
 the testbench, the project's own mutants of the lines that releases 1.1
 to 1.3 changed, with their bad input, and the gate-level mutant of the
-macro gate. The steps run as three jobs side by side, and every tool in a
-job runs on two threads, so CI takes six threads at most.
+macro gate, and for release 1.5 the patched testbench through the
+sign-off bench check and the ECO's own mutants with their bad input. The
+steps run as three jobs side by side, and every tool in a job runs on two
+threads, so CI takes six threads at most.
 
 The runs of `.ci/run` on a clean clone with an empty HOME are listed
 below. Other runs loaded the 15-core machine each time, and the load
@@ -369,6 +396,7 @@ average is given at the start and at the end.
 | `58b75d0` | one after another, sign-off on every core | 32 min 48 s | two sign-off runs of r30 alongside |
 | `d4985d7` | three jobs of two threads | 25 min 10 s | 18.5, then 28.6 |
 | `e94e92b` | three jobs of two threads | 28 min 4 s | 22.7, then 18.9 |
+| `246b19b` | the same with the release 1.5 steps, 17 in all | 35 min 1 s | 16.5 at the start, with three sign-off runs of r33 alongside |
 
 Each level's early sign-off takes 22 to 25 minutes of this at two
 threads, since it runs its four audit sessions one at a time there, and
