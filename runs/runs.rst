@@ -161,6 +161,11 @@ Picture                      Content
                              r14: used spares, joined cells and rerouted
                              nets, other wires hidden (drawn by ``make
                              eco-picture`` of commit ``559f2a6``)
+``ccc_eco_r33.png``,         the region of the release 1.5 ECO of each
+``ccc_sq_eco_r33.png``       level in run r33: new cells, register file,
+                             result buffer and rerouted nets, framed on
+                             the new register file logic (``make
+                             eco-picture LEVEL=...``)
 ===========================  ==============================================
 
 The drop map is the flow's own estimate, not the sign-off figure. It uses

@@ -88,8 +88,10 @@ every figure equal (run r21).
 Release 1.0 figures come from run r12 (commit `bd848e8`), release 1.1
 figures from run r14 (commit `10ef6e5`), release 1.2 figures from run r17
 (commit `f2ab4c2`), release 1.3 figures from run r20 (commit
-`c3d46d9`) and release 1.4's square level from run r30 (commit
-`02f9f0a`), each a whole sign-off of a clean checkout. Level `ccc` of
+`c3d46d9`), release 1.4's square level from run r30 (commit
+`02f9f0a`) and release 1.5's ECOs of both levels from run r33 (commit
+`5332526`, the square level's record run at `2db65b9`, whose design files
+are the same), each a whole sign-off of a clean checkout. Level `ccc` of
 release 1.4 is release 1.3's layout, rebuilt byte for byte and signed off
 again in run r30, so its column is release 1.3's. Targets in bold
 are release 1.3's goals in `signoff/ccc.toml`; releases 1.0 to 1.2 were
@@ -222,7 +224,7 @@ Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's c
 
 ## Rebuilding each release
 
-- Release 1.5: a checkout of @@COMMIT15@@ (or later). `make signoff`
+- Release 1.5: a checkout of `5332526` (or later). `make signoff`
   signs off `ccc` and `ccc_sq` as released and then the ECO of each;
   `make signoff-eco LEVEL=ccc` (or `LEVEL=ccc_sq`) builds the released
   level, its ECO, views and checks and signs the ECO off. `make finish
@@ -493,3 +495,4 @@ each runs, in `tools/README.rst`.
 | Release 1.2: clock gates, hold trace, power, sign-off | `doc/spec.rst` (12.3, 12.4), `runs/r15_hold_trace.rst`, `runs/r15_power.rst`, `runs/r16_release12_layout.rst`, `runs/r16_gates_open.rst`, `runs/r17_release.rst` |
 | Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst`, `runs/r24_drc_markers.rst` |
 | Release 1.4: square level, its macro plans, closure, sign-off and clock slew | `doc/spec.rst` (13.9), `runs/r28_square_floorplan.rst`, `runs/r29_square_closure.rst`, `runs/r30_release.rst`, `runs/r32_sq_clock_slew.rst` |
+| Release 1.5: rejected-result registers as an ECO of both levels, its tests, stages and sign-off | `doc/interface.rst` (5.1), `doc/spec.rst` (13.10, 15.6), `doc/integration.rst` (9), `doc/design_review.rst` (E1 to E5), `eco/`, `runs/r33_eco.rst`, `runs/r31_hold_classes.rst`, `runs/ccc_eco_r33.png`, `runs/ccc_sq_eco_r33.png` |
