@@ -583,8 +583,9 @@ clears the whole register when its 32 data bits equal the register's
 value, reserved bits 30:28 as 0, and is otherwise ignored. A rejection
 taken between the read and the write-back is therefore kept: the count
 still holds it after the subtraction, and the log no longer equals the
-written data. Writing back a saturated count of ``0xFFFF`` leaves 0, or
-the rejections taken since the read.
+written data. Rejections taken while the count holds ``0xFFFF`` are not
+counted, so writing back a saturated count leaves 0, or 1 when a
+rejection reaches the register on the write's own edge.
 
 A write and a rejection can reach a register on the same ``clk`` edge.
 ``REJECT_COUNT`` then becomes the count less the written value, floored at
