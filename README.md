@@ -32,7 +32,20 @@ to `ccc` and 572 to `ccc_sq`, about 76 um2 on each. `res_ready` reaches
 only a free-running take flop, the taken result is captured on a gate
 enabled by `res_valid`, and the count and log follow a cycle later. The
 74 new flops are spread over all 12 chains, which now hold 1,233 or
-1,234 flops on both levels. @@SIGNOFF15@@
+1,234 flops on both levels.
+
+From one clean clone (run r33), each ECO's sign-off configuration
+(`signoff/ccc_eco.toml`, `signoff/ccc_sq_eco.toml`, with a `[frozen]`
+table against the released DEF) ended in **SIGNOFF PASS** with `--record`
+(29 checks), its rows of `runs/signoff.csv` were committed (`e7abc8b`,
+`6127c80`), and then in **SIGNOFF PASS** with `--release` (30 checks, the
+record among them), with every project check passing: `ccc` at +29.95 ps
+setup and +4.75 ps hold, `ccc_sq` at +75.3 ps and +4.27 ps, no released
+cell moved or resized, 576 and 572 cells added. The released levels were
+not signed off again in this run, for lack of time; their rebuilt DEFs
+are byte for byte those that r30's release runs signed off. Record
+`runs/r33_eco.rst` gives the patch, the worst paths through the new
+logic, the levels beside their releases and what went unchecked.
 
 Release 1.4 added `ccc_sq`, a second level of the block for
 the square slot of the NIC's second die: release 1.3's RTL (top module
@@ -102,16 +115,16 @@ signed off at 1.176 ns.
 | Main clock in func and mbist, setup at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.176 ns at most; **1.000 ns** | 1.176 ns, +144.9 ps | the same | 1.176 ns, +147.5 ps | 1.000 ns, +31.3 ps in func and mbist | 1.000 ns, +76.7 ps in func and mbist | 1.000 ns, +29.95 ps in func and mbist | 1.000 ns, +75.3 ps in func and mbist | sign-off |
 | Hold at FF, 8 ps uncertainty | slack >= 0 | +7.2 ps in every mode | the same | +4.1 ps in func, +3.4 ps in shift, mbist and capture | +0.26 ps at FF in every mode | +4.26 ps at FF in every mode | +4.75 ps at FF in every mode | +4.27 ps at FF in every mode | sign-off |
 | Modes | func, shift and mbist sign off | all timing checks pass in func, shift, mbist and capture at SS, TT and FF | the same | the same | the same | the same | the same | the same | sign-off |
-| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | 74.6 ps, 33.4 ps, 27.8 ps | 60.6 ps, 31.5 ps, 43.4 ps | @@CSKEW@@ | 89.0 ps, 67.0 ps (shift), 51.2 ps | sign-off |
+| Clock skew, port skew, clock slew | limits of the sign-off configuration | 42.5 ps, 18.4 ps, 24.2 ps | the same | 64.1 ps, 22.0 ps, 26.2 ps | 74.6 ps, 33.4 ps, 27.8 ps | 60.6 ps, 31.5 ps, 43.4 ps | 97.8 ps, 64.2 ps (shift), 42.1 ps | 89.0 ps, 67.0 ps (shift), 51.2 ps | sign-off |
 | Power at the workload, TT | **at most 95.0 mW** | 114.99 mW | 114.99 mW | 77.77 mW | 79.90 mW | 79.70 mW | 79.93 mW | 79.73 mW | sign-off goals |
 | Standard-cell energy per cycle, (power less macro power) times period | **at most 8.82 pJ** | 9.75 pJ | the same | 7.58 pJ | 7.52 pJ | 7.30 pJ | 7.55 pJ | 7.33 pJ | sign-off goals |
-| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | 63.0 + 9.38 mW | 63.0 + 9.40 mW | @@MACRO@@ | 63.0 + 9.40 mW | sign-off |
+| Macro power: the specification's 63.0 mW added by sign-off, plus the macro views' own | | 63.0 + 43.7 mW | the same | 63.0 + 8.3 mW | 63.0 + 9.38 mW | 63.0 + 9.40 mW | 63.0 + 9.38 mW | 63.0 + 9.40 mW | sign-off |
 | Standard-cell area | **at most 9,950 um2** | 9,498.6 um2 | the same | 9,478.1 um2 | 9,501.9 um2 | 9,503.4 um2 | 9,578.5 um2 | 9,579.8 um2 | sign-off goals |
 | Hold-repair cells | at most 1,840 | 3,675 | the same | 1,288 | 1,579 | 1,389 | 1,601 | 1,433 | `make cell-count` |
 | Macro paths after routing (ce_in, address, data, gate enables) | >= 60 ps setup slack | 230.4 ps | 230.4 ps | 217.2 ps; macro gate enables 228.9 ps | 110.5 ps at the gate enables; 142.9 ps at we_in, 173.5 ps at ce_in | 120.5 ps at the gate enables | 110.3 ps at the gate enables | 120.8 ps at the gate enables | `make check-macro-slack` |
 | SLVT share | <= 25% of cells | 2.91% | 2.91% | 5.29% | 5.82% | 2.61% | 6.41% | 3.22% | `make check-slvt` |
-| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | VDD 1.08%, VSS 1.20% | VDD 0.70%, VSS 0.80% | @@DROPW@@ | VDD 0.70%, VSS 0.80% | sign-off |
-| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | VDD 1.54%, VSS 1.69% | VDD 1.10%, VSS 1.32% | @@DROPMC@@ | @@DROPMS@@ | sign-off, `signoff/ccc_mbist_power.toml` |
+| Static IR drop per rail, workload | <= 2.5% | VDD 1.43%, VSS 1.57% | the same | VDD 1.03%, VSS 1.14% | VDD 1.08%, VSS 1.20% | VDD 0.70%, VSS 0.80% | VDD 1.08%, VSS 1.20% | VDD 0.70%, VSS 0.80% | sign-off |
+| Static IR drop per rail, MBIST of all groups | <= 2.5% | | VDD 1.43%, VSS 1.57% (run r15) | VDD 1.42%, VSS 1.56% | VDD 1.54%, VSS 1.69% | VDD 1.10%, VSS 1.32% | VDD 1.54%, VSS 1.69% (122.53 mW) | VDD 1.10%, VSS 1.32% (122.66 mW) | sign-off, `signoff/ccc_mbist_power.toml` |
 | Outline | 2:1 rectangle, 56% starting utilization | die 261.36 x 130.68 um, fixed at RTL freeze | the same | the same | the same | square: die 178.2 x 178.2 um, 31,755 um2 (at most 32,000), aspect 1.00, 60.0% starting utilization | the same as 1.3 | the same as 1.4 | sign-off goals |
 | Pin plan | descriptor W, result E, AXI S, APB and test N | 976 pins placed by script | abstract equal to 1.0's | outline and 978 pins equal to 1.0's | the same | 978 pins on the same edges; abstract equal to its frozen table | outline and 978 pins equal 1.3's | outline and 978 pins equal 1.4's | `make check-floorplan`, `make check-abstract-pins` |
 | Routing | signals M1 to M7, M8 and M9 power; global-route overflow no worse than 1.2's | 0 router and 0 DRC violations; 20 gcell edges over adjusted capacity | the same | 0 and 0; 17 edges | 0 and 0; 5 edges | 0 and 0; 0 edges | 0 and 0; no edge over capacity after the ECO's incremental route | 0 and 0; 2 edges | sign-off, router log |
@@ -292,12 +305,12 @@ Open and noted:
 - Nothing is open in `signoff/pending`.
 - Release 1.5: the released levels were not signed off again with the
   release bars in run r33, for lack of time; their rebuilt DEFs are byte
-  for byte those that the release runs of r30 signed off. On the square
-  level the ECO's new flops are the late end of the tree (clock skew 89.0
-  ps against 60.6 ps, shift port skew 67.0 ps, clock slew 51.2 ps at the
-  take flop, each within its limit), because the three new gates hang 32
-  to 51 um from their leaf buffers and drive their flops directly (record
-  r33, section 7). The one-cycle lag of the registers is not seen at the
+  for byte those that the release runs of r30 signed off. On both levels
+  the ECO's new flops are the late end of the tree: clock skew 97.8 ps on
+  `ccc` (74.6 released) and 89.0 ps on `ccc_sq` (60.6), shift port skew
+  64.2 and 67.0 ps, clock slew 42.1 and 51.2 ps, each within its limit,
+  because the three new gates hang up to 52 um from their leaf buffers and
+  drive their flops directly (record r33, section 7). The one-cycle lag of the registers is not seen at the
   ports by the testbench. Two own mutants survive as equivalent, judged
   by reading.
 - CI takes 25 to 35 minutes on the loaded machine (aim 20): each early
