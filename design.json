@@ -19,12 +19,14 @@
     "rtl/ccc_miss.v",
     "rtl/ccc_mode.v",
     "rtl/ccc_regs.v",
+    "rtl/ccc_reject.v",
     "rtl/ccc_reset_sync.v",
     "rtl/ccc_result.v",
     "rtl/ccc_secded_dec32.v",
     "rtl/ccc_secded_dec64.v",
     "rtl/ccc_secded_enc32.v",
     "rtl/ccc_secded_enc64.v",
+    "rtl/ccc_sram_256x128.v",
     "rtl/ccc_sram_256x32.v",
     "rtl/ccc_sram_256x64.v",
     "rtl/ccc_stag.v",
