@@ -33,6 +33,9 @@
     "rtl/ccc_sync.v"
   ],
   "inc": [],
+  "defines": [
+    "CCC_CTX_DATA_BITS=128"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -66,6 +69,9 @@
       "tb/ccc_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "CCC_CTX_DATA_BITS=128"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -88,6 +94,7 @@
   "model": "tb/ccc_ref_model.sv",
   "macros": [
     "fakeram7_256x32",
+    "fakeram_256x128",
     "fakeram_256x64"
   ],
   "platform": "asap7",
