@@ -18,6 +18,13 @@ for flavour in LVT SLVT; do
     done
 done
 macros=("$kit/fakeram_256x64.lib" "$kit/fakeram7_256x32.lib")
+if [ -n "${EQUIV_MACROS:-}" ]; then
+    macros+=($EQUIV_MACROS)
+fi
+defines=()
+for definition in ${EQUIV_DEFINES:-}; do
+    defines+=(-D "$definition")
+done
 
 # eqcheck refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the real folder with the inputs one level below.
@@ -34,7 +41,7 @@ for lib in "${libs[@]}" "${macros[@]}"; do
     lib_args+=(--lib "$lib")
 done
 gatesyn ref --top ccc "${lib_args[@]}" --remove-port scan_out \
-    -o "$work/in/ref.v" --findings "$work/in/ref.findings" "${rtl[@]}" > "$work/ref.log" 2>&1
+    -o "$work/in/ref.v" --findings "$work/in/ref.findings" ${defines[@]+"${defines[@]}"} "${rtl[@]}" > "$work/ref.log" 2>&1
 
 # ---------------------------------------------------------------------------
 # Netlist copy with scan_out made an inner wire

@@ -29,7 +29,14 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top $design -language 1800-2017 {*}$rtl_files
+# Macro definitions of the level's design list, if it gives any
+set define_args {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+    foreach definition $::env(SYNTH_DEFINES) {
+        lappend define_args -define $definition
+    }
+}
+read_rtl -top $design -language 1800-2017 {*}$define_args {*}$rtl_files
 link_design $design
 
 # ---------------------------------------------------------------------------
