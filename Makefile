@@ -12,6 +12,7 @@ LOGS    := $(OUT)/logs
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/defines.mk
 
 export FLOW_HOME  ?= /opt/orfs/flow
 export PYTHON_EXE ?= python3
@@ -25,6 +26,9 @@ ifneq ($(wildcard $(DESIGN_LIST)),)
 RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["files"]))')
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["bench"]["files"]))')
 BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_LIST)"))["bench"]["top"])')
+DEFINES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)")).get("defines") or []))')
+BENCH_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["bench"].get("defines") or []))')
+MACROS    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)")).get("macros") or []))')
 else
 RTL   := $(sort $(wildcard rtl/*.v rtl/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
@@ -69,7 +73,7 @@ $(STAMPS)/1_synth: $(RTL) tools/synth.tcl tools/tools.mk flow/settings.tcl $(CON
 $(OUT)/1_synth.v: $(STAMPS)/1_synth
 	@echo "1_synth: synthesis, log in $(LOGS)/1_synth.log"
 	@rm -rf $(OUT)/synth_stages
-	@$(SYNTH_RUN) $@ $(OUT)/synth_stages $(REPORTS) $(SYNTH_THREADS) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
+	@$(call SYNTH_DEFINE,$(DEFINES)) $(SYNTH_RUN) $@ $(OUT)/synth_stages $(REPORTS) $(SYNTH_THREADS) $(RTL) > $(LOGS)/1_synth.log 2>&1 \
 	    || { tail -30 $(LOGS)/1_synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(LOGS)/1_synth.log
 
@@ -432,7 +436,7 @@ sim: $(CELL_MODELS)
 	@python3 -c 'import json; [print(p) for p in json.load(open("$(DESIGN_LIST)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 	    name=$$(echo "$$plusargs" | tr -c 'A-Za-z0-9=\n' '_'); \
-	    $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs > $(OUT)/sim/$$name.log 2>&1; \
+	    $(SIM_RUN) $(call SIM_DEFINES,$(BENCH_DEFINES)) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS) $(RTL) $(BENCH) --top $(BENCH_TOP) $$plusargs > $(OUT)/sim/$$name.log 2>&1; \
 	    last=$$(tail -1 $(OUT)/sim/$$name.log); \
 	    echo "sim $$plusargs: $$last"; \
 	    [ "$$last" = "BENCH PASS" ] || exit 1; \
@@ -442,7 +446,7 @@ model:
 	$(MAKE) -C model
 
 equiv: $(OUT)/3_place.odb
-	@EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(OUT)/3_place.v $(OUT)/equiv $(RTL)
+	@$(call EQUIV_DEFINE,$(DEFINES)) $(call EQUIV_MACRO,$(filter-out fakeram_256x64 fakeram7_256x32,$(MACROS))) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(OUT)/3_place.v $(OUT)/equiv $(RTL)
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
