@@ -19,9 +19,30 @@ export PYTHON_EXE ?= python3
 export RESULT_DIR := $(OUT)
 export LEVEL
 
+# ---------------------------------------------------------------------------
+# Sources by level
+# ---------------------------------------------------------------------------
+# ccc_m14 takes rtl/ and tb/, with design.json as its design list. The
+# released levels and their release 1.5 ECOs take the sources of release
+# 1.5's design commit, which make extracts under build/released, so that
+# their databases are rebuilt as released while rtl/ moves on.
+RELEASED_COMMIT := 533252680e69430546bac85aa84d6c1e3fbbf9f9
+RELEASED_SRC    := $(BUILD)/released
+RELEASED_STATUS := $(shell scripts/released_sources.sh $(RELEASED_COMMIT) $(RELEASED_SRC))
+ifneq ($(RELEASED_STATUS),ok)
+$(error $(RELEASED_STATUS))
+endif
+SOURCE_LEVELS := ccc_m14
+ifneq ($(filter $(LEVEL),$(SOURCE_LEVELS)),)
+SRC_ROOT    := .
+DESIGN_LIST := design.json
+else
+SRC_ROOT    := $(RELEASED_SRC)
+DESIGN_LIST := $(RELEASED_SRC)/design.json
+endif
+
 # The design list names the RTL and the testbench, and rtl/ stands in for
 # it until it exists.
-DESIGN_LIST := design.json
 ifneq ($(wildcard $(DESIGN_LIST)),)
 RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["files"]))')
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_LIST)"))["bench"]["files"]))')
@@ -34,7 +55,7 @@ RTL   := $(sort $(wildcard rtl/*.v rtl/*.sv))
 BENCH := $(sort $(wildcard tb/*.sv))
 BENCH_TOP := ccc_tb
 endif
-MODELS := $(sort $(wildcard tb/models/*.v))
+MODELS := $(sort $(wildcard $(SRC_ROOT)/tb/models/*.v))
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 LEVEL_FLOW  := $(sort $(wildcard flow/levels/$(LEVEL)/*.tcl))
@@ -1119,19 +1140,19 @@ GATES_OPEN_PATCH := tests/cases/gates_open_power.patch
 gates-open-power:
 	@rm -rf $(GATES_OPEN_DIR)
 	@mkdir -p $(GATES_OPEN_DIR)/src
-	@cp -r rtl tb $(GATES_OPEN_DIR)/src/
+	@cp -r $(RELEASED_SRC)/rtl $(RELEASED_SRC)/tb $(GATES_OPEN_DIR)/src/
 	@patch -s -p1 --forward -d $(GATES_OPEN_DIR)/src --no-backup-if-mismatch < $(GATES_OPEN_PATCH) \
 	    || { echo "FAIL gates_open $(GATES_OPEN_PATCH) does not apply"; exit 1; }
-	@sed -E 's#"(rtl|tb)/#"$(GATES_OPEN_DIR)/src/\1/#' design.json > $(GATES_OPEN_DIR)/design.json
+	@sed -E 's#"$(RELEASED_SRC)/(rtl|tb)/#"$(GATES_OPEN_DIR)/src/\1/#' $(RELEASED_SRC)/design.json > $(GATES_OPEN_DIR)/design.json
 	$(MAKE) --no-print-directory finish OUT=$(GATES_OPEN_OUT) DESIGN_LIST=$(GATES_OPEN_DIR)/design.json
 	signoff run signoff/ccc_gates_open.toml --only power --out $(BUILD)/signoff/ccc_gates_open
 
 # ===========================================================================
 # Release 1.5: rejected-result count and log, a functional ECO
 # ===========================================================================
-# rtl/ and tb/ stay those of release 1.4, and the patches in eco/ are
-# applied to a copy under build/, which eco/design.json names. Both levels
-# take the same patched RTL.
+# The patches in eco/ are applied to a copy of the released sources under
+# build/, which eco/design.json names. Both levels take the same patched
+# RTL.
 ECO_DIR     := $(BUILD)/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_LIST    := eco/design.json
@@ -1139,14 +1160,14 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
 .PHONY: eco-src eco-sim eco-synth eco-views eco-equiv eco-picture eco-checks signoff-eco
 
-$(ECO_DIR)/src.stamp: $(sort $(wildcard rtl/*.v tb/*.sv tb/models/*.v)) $(ECO_PATCHES) FORCE
+$(ECO_DIR)/src.stamp: $(sort $(wildcard $(RELEASED_SRC)/rtl/*.v $(RELEASED_SRC)/tb/*.sv $(RELEASED_SRC)/tb/models/*.v)) $(ECO_PATCHES) FORCE
 	@mkdir -p $(ECO_DIR)
 	$(stamp)
 
 $(ECO_SRC)/applied: $(ECO_DIR)/src.stamp
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
+	@cp -r $(RELEASED_SRC)/rtl $(RELEASED_SRC)/tb $(ECO_SRC)/
 	@for file in $(ECO_PATCHES); do \
 	    patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$file || { echo "eco-src: $$file does not apply"; exit 1; }; \
 	done
