@@ -113,6 +113,7 @@ if {$removed > 0} {
     estimate_parasitics -placement
 }
 
+set gate_buffer_delay [expr {[info exists macro_gate_buffer] ? 10.0 : 0.0}]
 set moved {}
 set report [open $report_dir/macro_clocks.txt w]
 puts $report [format "# macro clock gates moved up the free tree; register mean at FF %.1f ps, advance %.1f ps" \
@@ -137,8 +138,9 @@ foreach pair $gates {
         set distance [expr {(abs($bx - $gx) + abs($by - $gy)) / double($block_dbu)}]
         if {$distance > $macro_clock_reach} continue
         set arrival [get_property [get_pins [$buffer getName]/[[$out getMTerm] getName]] arrival_min_rise]
-        # 0.1 ps per um stands for the wire to the gate.
-        set cost [expr {abs($arrival + 0.1 * $distance - $target)}]
+        # 0.1 ps per um stands for the wire to the gate, and 10 ps for the
+        # gate's own buffer where it has one.
+        set cost [expr {abs($arrival + 0.1 * $distance + $gate_buffer_delay - $target)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best [list [$out getNet] $distance]
@@ -149,7 +151,22 @@ foreach pair $gates {
     }
     lassign $best net distance
     $gate_clock disconnect
-    $gate_clock connect $net
+    if {[info exists macro_gate_buffer]} {
+        # The gate's own buffer stands beside it and drives its clock pin
+        # alone, so that the wire from the tree net is driven by a buffer.
+        set name [$gate getName]_clock_buffer
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_gate_buffer] $name]
+        set buffer_net [odb::dbNet_create $block ${name}_net]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        $gate_clock connect $buffer_net
+        set gate_box [$gate getBBox]
+        $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+        $buffer setPlacementStatus PLACED
+    } else {
+        $gate_clock connect $net
+    }
     lappend moved [list $macro $net $distance $delay]
 }
 
