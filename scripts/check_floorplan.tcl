@@ -80,7 +80,8 @@ verdict slvt_share [expr {$slvt_cells <= 0.25 * $logic_cells}] \
 # ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
-verdict macro_count [expr {[llength $macros] == 18}] "[llength $macros] macros"
+set macro_total [tcl::mathop::+ {*}[dict values $macro_counts]]
+verdict macro_count [expr {[llength $macros] == $macro_total}] "[llength $macros] macros of $macro_total"
 
 foreach {group pattern} $macro_groups {
     set names {}
@@ -93,8 +94,8 @@ foreach {group pattern} $macro_groups {
 }
 
 # Facing pairs: the west macro mirrored, the east one upright, pins on
-# either side of a channel of 10 to 12 um.
-foreach group {ctx_tag stag_tag stag_data ctx_data} {
+# either side of a channel of 10 to 12 um. ccc_m14 checks its own columns.
+foreach group [expr {$level eq "ccc_m14" ? {} : {ctx_tag stag_tag stag_data ctx_data}}] {
     foreach {west east} $members($group) {
         set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
         set ok [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && $gap >= 10.0 && $gap <= 12.0}]
