@@ -518,7 +518,7 @@ $(OUT)/sim/cells_%_SL.v:
 	    || { echo "no kit cell models for $*"; exit 1; }
 	@sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$*_RVT_*.v) > $@
 
-GATE_SIM = $(SIM_RUN) $(addprefix $(SIM_LIBRARY) ,$(GATE_MODELS)) $(MODELS)
+GATE_SIM = $(SIM_RUN) $(call SIM_DEFINES,$(BENCH_DEFINES)) $(addprefix $(SIM_LIBRARY) ,$(GATE_MODELS)) $(MODELS)
 
 # Every check, bad inputs included, with a list of those that failed
 checks:
@@ -974,7 +974,7 @@ OWN_RUN_DIR    := $(BUILD)/own_runs
 # One bench run on a copy of the sources, as one shell command: $(1) the
 # copy, $(2) the run word (a testbench run, or own_NAME), $(3) log. The log
 # must close on the bench's verdict.
-OWN_SIM = $(SIM_RUN) $(call SIM_THREADS,1) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS)
+OWN_SIM = $(SIM_RUN) $(call SIM_THREADS,1) $(call SIM_DEFINES,$(BENCH_DEFINES)) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS)
 
 define copy_bench
 case "$(2)" in \
@@ -1068,7 +1068,7 @@ OWN_GATE_NAMES        = reference $(notdir $(basename $(OWN_GATE_MUTANTS)))
 # shared among the jobs, then checked. The verdict file holds the check's
 # exit status; a synthesis that fails stops the target.
 $(OWN_GATE_MUTANT_DIR)/%/verdict: $(GATE_MODELS)
-	@$(SYNTH_RUN) $(@D)/1_synth.v $(@D)/synth_stages $(@D)/reports \
+	@$(call SYNTH_DEFINE,$(DEFINES)) $(SYNTH_RUN) $(@D)/1_synth.v $(@D)/synth_stages $(@D)/reports \
 	    $$(( ($(SYNTH_THREADS) + $(OWN_GATE_JOBS) - 1) / $(OWN_GATE_JOBS) )) $(addprefix $(@D)/,$(RTL)) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; echo "FAIL own_gate_mutants synthesis of $* failed"; exit 1; }
 	@( $(call macro_gate,$(@D)/1_synth.v,$(@D)/macro_gate,+mbist_window=$(OWN_GATE_BIST_WINDOW)) ) > $(@D)/check.log 2>&1; \

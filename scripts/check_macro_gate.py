@@ -12,8 +12,7 @@
 import re
 import sys
 
-MACRO_MASTERS = ("fakeram_256x64", "fakeram7_256x32")
-MACROS = 18
+MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_256x32")
 INSTANCE = re.compile(r"^\s*(%s)\s+(\\\S+|\w+)\s*\(" % "|".join(MACRO_MASTERS), re.M)
 
 PHASES = ("shift", "capture", "func", "mbist")
@@ -49,11 +48,14 @@ def main():
     except OSError as error:
         fail("cannot read %s" % error.filename)
 
-    # Macro instances of the netlist
-    macros = [name.lstrip("\\") for _, name in INSTANCE.findall(netlist)]
-    if len(macros) != MACROS or len(set(macros)) != MACROS:
+    # Macro instances of the netlist: 18, or 14 where a 256x128 macro
+    # holds each way's context data
+    found = INSTANCE.findall(netlist)
+    macros = [name.lstrip("\\") for _, name in found]
+    expected = 14 if any(master == "fakeram_256x128" for master, _ in found) else 18
+    if len(macros) != expected or len(set(macros)) != expected:
         fail("%s holds %d macro instances (%s), not %d" % (netlist_name, len(macros),
-                                                           " ".join(sorted(set(MACRO_MASTERS))), MACROS))
+                                                           " ".join(sorted(set(MACRO_MASTERS))), expected))
 
     # Bench results
     results = {}
@@ -80,9 +82,9 @@ def main():
         fail("%s:%d: unparsed line %r" % (log_name, number, line))
     if done is None or bist is None:
         fail("the simulation did not finish, see %s" % log_name)
-    if done != (len(PHASES), MACROS):
+    if done != (len(PHASES), expected):
         fail("the bench reports %d phases and %d macros, not %d and %d"
-             % (done[0], done[1], len(PHASES), MACROS))
+             % (done[0], done[1], len(PHASES), expected))
 
     # Completeness
     extra_lines = sorted("%s %s" % key for key in results

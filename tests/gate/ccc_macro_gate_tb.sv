@@ -1,7 +1,8 @@
 // ===========================================================================
 // ccc_macro_gate_tb.sv : macro clock gates of a netlist in every mode
 // ===========================================================================
-// The 18 macro clock pins are watched through four phases that follow one
+// The macro clock pins (18, or 14 with the 256x128 context data) are
+// watched through four phases that follow one
 // another without a reset between shift and capture:
 //
 //   shift    test_mode 1, scan_en 1: random data is shifted into every
@@ -21,10 +22,15 @@
 
 `timescale 1ns/1ps
 
+`ifndef CCC_CTX_DATA_BITS
+`define CCC_CTX_DATA_BITS 64
+`endif
+
 module ccc_macro_gate_tb;
 
   localparam CHAINS = 12;
-  localparam MACROS = 18;
+  localparam DATA_MACROS = (`CCC_CTX_DATA_BITS == 128) ? 4 : 8;
+  localparam MACROS = DATA_MACROS + 10;
 
   // Shift and capture at 100 MHz. The simulation has no delays, so func
   // and mbist run at the same period.
@@ -152,49 +158,43 @@ module ccc_macro_gate_tb;
   assign macro_clk[INDEX] = dut.PATH.clk; \
   assign macro_ce[INDEX]  = dut.PATH.ce_in;
 
-  `CCC_MACRO(0,  \u_mem_array.u_ctx_data0.g_macro.u_sram.u_macro )
-  `CCC_MACRO(1,  \u_mem_array.u_ctx_data1.g_macro.u_sram.u_macro )
-  `CCC_MACRO(2,  \u_mem_array.u_ctx_data2.g_macro.u_sram.u_macro )
-  `CCC_MACRO(3,  \u_mem_array.u_ctx_data3.g_macro.u_sram.u_macro )
-  `CCC_MACRO(4,  \u_mem_array.u_ctx_data4.g_macro.u_sram.u_macro )
-  `CCC_MACRO(5,  \u_mem_array.u_ctx_data5.g_macro.u_sram.u_macro )
-  `CCC_MACRO(6,  \u_mem_array.u_ctx_data6.g_macro.u_sram.u_macro )
-  `CCC_MACRO(7,  \u_mem_array.u_ctx_data7.g_macro.u_sram.u_macro )
-  `CCC_MACRO(8,  \u_mem_array.u_ctx_tag0.g_macro.u_sram.u_macro )
-  `CCC_MACRO(9,  \u_mem_array.u_ctx_tag1.g_macro.u_sram.u_macro )
-  `CCC_MACRO(10, \u_mem_array.u_ctx_tag2.g_macro.u_sram.u_macro )
-  `CCC_MACRO(11, \u_mem_array.u_ctx_tag3.g_macro.u_sram.u_macro )
-  `CCC_MACRO(12, \u_mem_array.u_stag_data0.g_macro.u_sram.u_macro )
-  `CCC_MACRO(13, \u_mem_array.u_stag_data1.g_macro.u_sram.u_macro )
-  `CCC_MACRO(14, \u_mem_array.u_stag_data2.g_macro.u_sram.u_macro )
-  `CCC_MACRO(15, \u_mem_array.u_stag_data3.g_macro.u_sram.u_macro )
-  `CCC_MACRO(16, \u_mem_array.u_stag_tag0.g_macro.u_sram.u_macro )
-  `CCC_MACRO(17, \u_mem_array.u_stag_tag1.g_macro.u_sram.u_macro )
+  `CCC_MACRO(0, \u_mem_array.u_ctx_data0.g_macro.u_sram.u_macro )
+  `CCC_MACRO(1, \u_mem_array.u_ctx_data1.g_macro.u_sram.u_macro )
+  `CCC_MACRO(2, \u_mem_array.u_ctx_data2.g_macro.u_sram.u_macro )
+  `CCC_MACRO(3, \u_mem_array.u_ctx_data3.g_macro.u_sram.u_macro )
+
+  generate
+    if (DATA_MACROS == 8) begin : g_data_pairs
+      `CCC_MACRO(4, \u_mem_array.u_ctx_data4.g_macro.u_sram.u_macro )
+      `CCC_MACRO(5, \u_mem_array.u_ctx_data5.g_macro.u_sram.u_macro )
+      `CCC_MACRO(6, \u_mem_array.u_ctx_data6.g_macro.u_sram.u_macro )
+      `CCC_MACRO(7, \u_mem_array.u_ctx_data7.g_macro.u_sram.u_macro )
+    end
+  endgenerate
+
+  `CCC_MACRO(DATA_MACROS + 0, \u_mem_array.u_ctx_tag0.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 1, \u_mem_array.u_ctx_tag1.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 2, \u_mem_array.u_ctx_tag2.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 3, \u_mem_array.u_ctx_tag3.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 4, \u_mem_array.u_stag_data0.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 5, \u_mem_array.u_stag_data1.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 6, \u_mem_array.u_stag_data2.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 7, \u_mem_array.u_stag_data3.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 8, \u_mem_array.u_stag_tag0.g_macro.u_sram.u_macro )
+  `CCC_MACRO(DATA_MACROS + 9, \u_mem_array.u_stag_tag1.g_macro.u_sram.u_macro )
 
 `undef CCC_MACRO
 
   function automatic string macro_name(input integer index);
-    case (index)
-      0:  macro_name = "u_mem_array.u_ctx_data0.g_macro.u_sram.u_macro";
-      1:  macro_name = "u_mem_array.u_ctx_data1.g_macro.u_sram.u_macro";
-      2:  macro_name = "u_mem_array.u_ctx_data2.g_macro.u_sram.u_macro";
-      3:  macro_name = "u_mem_array.u_ctx_data3.g_macro.u_sram.u_macro";
-      4:  macro_name = "u_mem_array.u_ctx_data4.g_macro.u_sram.u_macro";
-      5:  macro_name = "u_mem_array.u_ctx_data5.g_macro.u_sram.u_macro";
-      6:  macro_name = "u_mem_array.u_ctx_data6.g_macro.u_sram.u_macro";
-      7:  macro_name = "u_mem_array.u_ctx_data7.g_macro.u_sram.u_macro";
-      8:  macro_name = "u_mem_array.u_ctx_tag0.g_macro.u_sram.u_macro";
-      9:  macro_name = "u_mem_array.u_ctx_tag1.g_macro.u_sram.u_macro";
-      10: macro_name = "u_mem_array.u_ctx_tag2.g_macro.u_sram.u_macro";
-      11: macro_name = "u_mem_array.u_ctx_tag3.g_macro.u_sram.u_macro";
-      12: macro_name = "u_mem_array.u_stag_data0.g_macro.u_sram.u_macro";
-      13: macro_name = "u_mem_array.u_stag_data1.g_macro.u_sram.u_macro";
-      14: macro_name = "u_mem_array.u_stag_data2.g_macro.u_sram.u_macro";
-      15: macro_name = "u_mem_array.u_stag_data3.g_macro.u_sram.u_macro";
-      16: macro_name = "u_mem_array.u_stag_tag0.g_macro.u_sram.u_macro";
-      17: macro_name = "u_mem_array.u_stag_tag1.g_macro.u_sram.u_macro";
-      default: macro_name = "none";
-    endcase
+    string others [0:9];
+    others = '{"ctx_tag0", "ctx_tag1", "ctx_tag2", "ctx_tag3", "stag_data0", "stag_data1", "stag_data2",
+               "stag_data3", "stag_tag0", "stag_tag1"};
+    if (index < 0 || index >= MACROS)
+      macro_name = "none";
+    else if (index < DATA_MACROS)
+      macro_name = $sformatf("u_mem_array.u_ctx_data%0d.g_macro.u_sram.u_macro", index);
+    else
+      macro_name = $sformatf("u_mem_array.u_%s.g_macro.u_sram.u_macro", others[index - DATA_MACROS]);
   endfunction
 
   // Rising edges of each macro clock pin, counted at any time
