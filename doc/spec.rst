@@ -20,7 +20,9 @@ is written back to context memory when its line is evicted or flushed.
 The block is one flat level, top module ``ccc``, in ASAP7 with 18
 single-port SRAM macros. The specification asks for 850 MHz. Release 1.3
 is a speed grade of the same function at 1.0 GHz (section 14.8). Its standard cells were first estimated at about
-50,000, and the trial synthesis of the RTL gave 44,533 (section 17). Its
+50,000, and the trial synthesis of the RTL gave 44,533 (section 17).
+Release 1.6 adds a third level, ``ccc_m14``, with release 1.5's function
+in 14 macros in ``ccc``'s slot (sections 10.3 and 13.11). Its
 ports, data words, registers and the ordering seen at the ports are given in
 the *Samaipata-CCC interface specification*. This document describes the
 design behind them, its floorplan and clocking, and the budgets from which
@@ -129,8 +131,11 @@ Module                      Function
 ``ccc_secded_*``            SEC-DED encoders and decoders of 32-bit and 64-bit
                             words
 ``ccc_regs``                register file on ``clk``
+``ccc_reject``              count and log of rejected results, from release
+                            1.5
 ``ccc_apb_bridge``          APB slave and its handshake to the register file
-``ccc_mem_array``           the 18 collared macros and the four BIST controllers
+``ccc_mem_array``           the collared macros (18, or 14 in ``ccc_m14``) and
+                            the four BIST controllers
 ``ccc_mbist_ctrl``          March C- controller of one macro group
 ``ccc_mbist_collar``        macro wrapper with BIST mux and compare
 ``ccc_sram_*``              single-port macro wrappers
@@ -140,6 +145,24 @@ Module                      Function
 ``ccc_sync``                two-flop synchronizer
 ``ccc_reset_sync``          reset synchronizer with test bypass
 ==========================  ====================================================
+
+The top module ``ccc`` has the two parameters below. Each level sets them
+once for the whole design, so no unit exists in two copies.
+
+===================  ==========  ===========================================
+Parameter            Values      Use
+===================  ==========  ===========================================
+``INFLIGHT_DEPTH``   8 to 32     in-flight table entries, 32 in every level
+                                 (section 6.1)
+``CTX_DATA_BITS``    64 or 128   width of a context data macro: two
+                                 ``fakeram_256x64`` a way at 64, the
+                                 released levels, or one
+                                 ``fakeram_256x128`` a way at 128,
+                                 ``ccc_m14`` (section 10.3)
+===================  ==========  ===========================================
+
+``CTX_DATA_BITS`` takes the value of the macro ``CCC_CTX_DATA_BITS`` in
+the level's design list, and is 64 when the macro is not defined.
 
 3 Pipeline and slot schedule
 ============================
@@ -878,6 +901,58 @@ Macro addresses are the set index. Way ``w`` of the context data uses
 macros ``2w`` (word 0) and ``2w + 1`` (word 1) of its group, and the STag
 data likewise.
 
+10.3 Memory derivative ccc_m14
+------------------------------
+
+The NIC's next die offers the context data as one ``fakeram_256x128`` per
+way in place of two ``fakeram_256x64``. The level ``ccc_m14`` builds the
+RTL with ``CTX_DATA_BITS`` at 128 (section 2.3) and holds the 14 macros
+below. Only the memory array, the context data collars and the mapping of
+the BIST fail bits change. The instance names are those under
+``u_mem_array``.
+
+=============  ===================  =====  ================================  ===================================
+Group          Macro                Count  Contents                          Instances
+=============  ===================  =====  ================================  ===================================
+Context tags   ``fakeram7_256x32``  4      one tag word per way              ``u_ctx_tag0`` to ``3``, by way
+Context data   ``fakeram_256x128``  4      one per way: TCP/MPA word and     ``u_ctx_data0`` to ``3``, by way
+                                           DDP word
+STag tags      ``fakeram7_256x32``  2      one tag word per way              ``u_stag_tag0``, ``1``
+STag data      ``fakeram_256x64``   4      two per way: word A and word B    ``u_stag_data0`` to ``3``
+=============  ===================  =====  ================================  ===================================
+
+Note that ``u_ctx_data0`` to ``u_ctx_data3`` name ways 0 to 3 in
+``ccc_m14`` but the first four of the eight 256x64 macros, ways 0 and 1,
+in the released levels.
+
+A ``fakeram_256x128`` is 16.72 um wide and 84 um tall. All its pins lie on
+one 84 um side on M4, with read data in the lowest 37 um, write data from
+37 um to 78 um, and address, enables and clock in the top 6 um. The four
+of them cover 5,618 um2, as much as the eight 256x64 macros that they
+replace, so the macros of ``ccc_m14`` still take 10,534 um2 (4 x 16.72 x
+84 um2 plus 4 x 16.72 x 42 um2 plus 6 x 8.36 x 42 um2). The wrapper is
+``ccc_sram_256x128``, and simulation uses the project's own model of the
+macro, as for the other two.
+
+The words of a way keep the layout of section 10.2 and stand side by side
+in the macro word, each its own 64-bit SEC-DED code word.
+
+=============  ============  =============  ===============
+Macro bits     Word          Data bits      Check bits
+=============  ============  =============  ===============
+63:0           0, TCP/MPA    56:0           63:57
+127:64         1, DDP        120:64         127:121
+=============  ============  =============  ===============
+
+The two words of a way already share one chip enable and one write
+enable, and every write carries the whole 114-bit entry, so the macro has
+no need of a write mask. The wide macro takes the controls of the way's
+former TCP/MPA macro. Its collar muxes 128 data bits and compares 128 read
+bits (section 11.1). The error-injection bit numbers of section 7.5 select
+the same words as before, so bit numbers 0 to 63 of the context data
+group flip bits 63:0 of the way's macro word and 64 to 127 flip bits
+127:64.
+
 11 BIST and scan
 ================
 
@@ -932,6 +1007,16 @@ latency of the AXI slave. With all 1,024 lines dirty and every write
 answered within 20 cycles, the two eviction entries pass one line about
 every 10 cycles, so the whole sequence stays within 40,000 cycles
 (section 14.6).
+
+The groups of ``ccc_m14`` keep the members that ``ccc`` gives them at the
+registers and pins, because ``BIST_CTRL``, ``BIST_STATUS`` and
+``test_bist_done`` name four groups and the test programs of ``ccc`` start
+and poll them. Group 1 holds the context data macros of ways 0 and 1, and
+group 2 those of ways 2 and 3. A way's macro reports on the
+``BIST_FAIL`` bit of the way's former TCP/MPA macro (bits 4, 6, 8 and 10),
+and bits 5, 7, 9 and 11 read 0 (interface specification, section 7).
+March C- time follows the word count and not the width, so each group
+still takes 5,126 cycles.
 
 11.2 Scan
 ---------
@@ -1058,7 +1143,9 @@ and the read paths, the block's longest, gain it. At 1.0 ns in release
 worst path from a macro read +182.3 ps (run r19g), so neither side needs
 the other's time. ``make
 check-clock-latency`` holds each macro clock pin within the tree's 30 ps
-skew target of that window at FF, scaled by the tree's latency at SS.
+skew target of that window at FF, scaled by the tree's latency at SS. In
+``ccc_m14`` each macro gate is fed by a leaf buffer of its own beside it
+(section 13.11).
 
 The tree is routed on M4 to M7 and estimated with M5 wire parasitics. The
 port registers of each interface are kept within the sign-off limit on
@@ -1240,6 +1327,14 @@ the slot choice (section 3.1). On the same flow, synthesis gave 44,973
 cells with it against 44,855 without it, and placement at SS gave worst and
 total setup slack of -128.1 ps and -851.2 ps against -119.6 ps and -2,012.7
 ps, with the worst path on the unchanged slot choice.
+
+Release 1.6 lifts the freeze. ``rtl/`` now holds release 1.5's function,
+which its levels carried as ECO patches, and the parameter
+``CTX_DATA_BITS`` that ``ccc_m14`` needs (section 10.3). The released
+levels, ``ccc`` with the layout of release 1.3, ``ccc_sq`` of release 1.4
+and the release 1.5 ECOs of both, are no longer built from ``rtl/``. Make
+extracts the sources of their release commits into ``build/`` and builds
+them from there, so their databases and records stand as released.
 
 13.2 Macro rows
 ---------------
@@ -1642,6 +1737,118 @@ goals of its release, takes the patched RTL's netlist as
 clock tree. The new gates and flops (and on ``ccc`` the lockup latch of a
 new scan link) are listed under ``except``. No released cell may move or
 change size, and the cells added and nets routed again are recorded.
+
+13.11 Memory derivative ccc_m14
+-------------------------------
+
+``ccc_m14`` is release 1.5's function, ``REJECT_COUNT`` and
+``REJECT_LOG`` included, with the 14 macros of section 10.3, at 1.0 GHz in
+``func`` and ``mbist``. It takes the slot of ``ccc`` in the NIC's
+floorplan, so it keeps ``ccc``'s outline (section 13.1), its pins in the
+places of section 13.4, its M9 supply straps, on which the NIC's bumps
+land, and its ports, clocks, modes and port budgets in picoseconds. The
+pipeline, the latency of 6 cycles, the hit interval of 2 cycles, the
+same-connection interval of 2 cycles, ``INFLIGHT_DEPTH`` 32 and the 12
+scan chains are those of release 1.5. The sign-off configuration
+``signoff/ccc_m14.toml`` includes the locked ``signoff/ccc_m14.limits.toml``.
+A ``[frozen]`` table in that configuration holds the layout to ``ccc``'s
+released database in its pins, pin order, outline and M9 straps.
+
+The limits of the derivative are listed below. The bench figures are
+those of section 15.1, and the cell energy is the release goal of
+``ccc``, which the sign-off configuration carries beside the limits.
+
+=================================  ============================================
+Figure                             Limit
+=================================  ============================================
+``clk`` period                     1.0 ns in ``func`` and ``mbist``
+Power at the workload, TT          at most 95 mW
+Standard-cell area                 at most 9,950 um2
+Die area                           at most 34,155 um2, aspect 1.99 to 2.01
+Static drop                        at most 2.5% on each rail, with 8.0 mW for
+                                   each ``fakeram_256x128``, 4.0 mW for each
+                                   ``fakeram_256x64`` and 2.5 mW for each
+                                   ``fakeram7_256x32``
+Hit interval                       at most 2 cycles
+Same-connection interval           at most 8 cycles
+Hit latency                        at most 8 cycles
+BIST start to done                 at most 40,000 cycles
+Cell energy per cycle              at most 8.82 pJ, power less macro power,
+                                   times the period
+=================================  ============================================
+
+The outline follows from the budgets of section 13.1. The macros take
+10,534 um2 as in ``ccc`` (section 10.3), and ``ccc``'s core of 257.04 x
+126.36 um is 32,480 um2, so 56% starting utilization leaves
+0.56 x 32,480 - 10,534 = 7,655 um2 for standard cells, against 7,551 um2
+synthesized for ``ccc``. The die of 261.36 x 130.68 um is 34,155 um2 at an aspect of 2.00.
+The drop analysis takes 8.0 mW for each 256x128 macro, the 4.0 mW per 64
+bits of a 256x64, so the macros count 4 x 8.0 + 4 x 4.0 + 6 x 2.5 = 63.0 mW
+as in ``ccc``.
+
+The macro rows of section 13.2 do not carry over. A 256x128 macro is 84 um
+tall, two thirds of the core's 126.36 um, and a row of 84 um macros and a
+row of 42 um macros with their keep-outs and a band of logic between them
+do not fit in that height. The 42 um macros can stand two high beside the
+tall ones, in columns of 84 um. With 11 um pin channels the columns are as
+follows.
+
+=======================================  ============  =========
+Column                                   Width (um)    Height
+=======================================  ============  =========
+Facing pair of 256x128 macros            44.4          84 um
+Two facing pairs of 256x64, stacked      44.4          84 um
+Two facing pairs of 256x32, stacked      27.7          84 um
+One facing pair of 256x32                27.7          42 um
+=======================================  ============  =========
+
+The north pins end at 85.16 um and the core's east edge lies at 259.20 um,
+so about 174 um of the north edge lies east of them. All 14 macros in one
+84 um deep block under that edge would need 2 x 44.4 + 44.4 + 27.7 + 27.7
+= 189 um, so at least one column stands elsewhere.
+
+The limiting macro paths are the chip and write enables and the addresses
+from the issue stage. In ``ccc`` at 1.0 GHz they give the worst macro
+endpoint, a macro gate enable at +110.5 ps (run r20), while read data has
+about 60 ps more slack. Each macro is therefore turned so that its
+enables, address and clock face the logic and its read data lie at the
+far end, and the context tags stand beside those pins, so that the
+tag-to-enable path of section 14.2 stays short. Under the north edge this
+is the macro flipped about its horizontal axis. The two macros of a
+facing pair need mirrored orientations, so one of them stands MX and the
+other R180. A flipped macro's pin offsets from the M4 track grid are
+mirrored too, so its origin is chosen for its own orientation, such that
+every M4 pin centre falls on a track.
+
+The AXI write pins of ``ccc`` stand in four clusters that face the pin
+channels of its south row of eight macros (section 13.4). Four tall
+macros in a south row would leave two channels, each 84 um deep, between
+those pins and the logic. ``ccc``'s worst setup path starts at
+``m_axi_awready`` with +31.3 ps at 1.0 ns (run r20), and about 42 um more
+wire takes it below zero. The south edge is therefore kept open onto the
+logic. The first plan to try puts a block of the tall macros under the
+north edge, east of the APB and test pins, with the logic south of it, as
+the square level's rows stand under its north edge (section 13.9). It
+keeps channels for the way data and the BIST buses.
+
+The plan is chosen from the placed and routed results of at least three
+trial plans, this one among them (run r34). Each is compared on routing
+overflow, wire length, the setup of the AXI port paths, the tag-to-enable
+path and the read-data paths, and on the macro paths by pin group
+(enables, address, write data, read data and gate enables) against 60 ps
+of setup slack. The layout of the chosen plan is closed in run r35. The
+macro places, the region plan and the figures of both runs are not yet
+known.
+
+A macro clock pin loads 25 fF, and an ``ICGx4`` that drives it through a
+long wire exceeds the clock-pin slew limit of 60 ps at TT. Each macro
+gate therefore stands beside its macro's clock pin and is fed by a leaf
+buffer of its own that stands beside it, on the free tree net that gives
+the macro its clock advance (section 12.3). The gate's clock pin, the
+macro's clock pin and the gate's enable are judged separately. Every
+clock pin must keep its slew at or under 60 ps at TT on sign-off's
+parasitics (``make check-clock-pins``), and every gate enable must keep
+the 60 ps margin of the macro paths (``make check-macro-slack``).
 
 14 Timing budget
 ================
@@ -2371,6 +2578,71 @@ The following are not checked, or stay open.
 * The older register compares (``reg_expect``) pass an unknown value. Only
   the compares of the two new registers fail on one.
 
+15.7 Release 1.6
+----------------
+
+Release 1.6 verifies ``ccc_m14`` with the testbench of release 1.5 and
+checks of the project's own. The derivative's design list sets
+``CCC_CTX_DATA_BITS`` to 128 for the RTL and for the testbench, which then
+holds the derivative's macro map and a stuck-at model of the
+``fakeram_256x128`` for its BIST fail cases. The checks are listed below
+with what each requires. None of them has been run yet, and their results
+are added with the runs that make them.
+
+============================  ===================================================
+Check                         Requirement
+============================  ===================================================
+Testbench, 12 runs            Every run of the design list passes on the
+                              derivative, with every case of release 1.5, the
+                              wrap and rejection cases of the ``stag`` run
+                              included, and within the figure limits of
+                              section 15.1. A run that holds stuck cells in
+                              every macro of one type reports exactly the
+                              derivative's macros of that type in
+                              ``BIST_FAIL``.
+``mbist`` run                 The three sequences of the *Samaipata-CCC BIST
+                              programming note* pass on the derivative, all
+                              groups started over APB, one group started over
+                              APB, and a start from ``test_bist_start``. Every
+                              started group shows its done bit,
+                              ``test_bist_done`` rises, and each start is done
+                              within 40,000 cycles.
+``make bist-faults``          14 runs, each with a stuck-at fault in one macro
+                              alone. ``BIST_FAIL`` reads exactly that macro's
+                              bit of section 11.1, ``test_bist_fail`` is 1, and
+                              bits 5, 7, 9 and 11 stay 0.
+``make stream-compare``       On the same seeds, the results of every run of
+                              the derivative equal those of the same RTL and
+                              testbench with ``CTX_DATA_BITS`` at 64, the
+                              organization of ``ccc``.
+``make mutants-m14``          Every mutant of the lines that ``CTX_DATA_BITS``
+                              at 128 selects (the memory array, the wide
+                              collar, the fail map and the injection map) is
+                              caught by a run.
+Lag assertion                 A result taken on edge n is in ``REJECT_COUNT``
+                              and ``REJECT_LOG`` from edge n + 1 and not on
+                              edge n. The assertion fails on a copy of
+                              ``ccc_reject.v`` whose registers take a result on
+                              its own edge.
+``make check-clock-pins``     Every clock pin of the macro gates, the macros
+                              and the lockup latches keeps its slew at or
+                              under 60 ps at TT on sign-off's parasitics
+                              (section 13.11).
+``make check-macro-slack``    The macro paths by pin group, gate enables
+                              included, keep 60 ps of setup slack in each trial
+                              plan of run r34 and in the layout of run r35.
+============================  ===================================================
+
+The lag assertion closes an open item of release 1.5 (section 15.6). The
+registers lag the take by one edge, and the ports show that lag only
+against the edge on which the register file applies a write, which the
+interface specification does not fix. A surviving mutant of
+``make mutants-m14`` gets a better test, and the design does not change to
+remove it.
+
+The whole sign-off of ``ccc_m14`` with its own configuration follows the
+layout of run r35.
+
 16 Model checking of the ordering rules
 =======================================
 
@@ -2408,8 +2680,13 @@ Release 1.5 change            ``REJECT_COUNT`` and            functional ECO on 
                               ``REJECT_LOG``,                 levels, section 13.10,
                               ``eco/rtl.patch`` on a copy     run r33
                               of the frozen RTL
+Release 1.6 change            release 1.5's function in       RTL, sections 10.3
+                              ``rtl/`` and the parameter      and 13.1
+                              ``CTX_DATA_BITS``
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
+``CTX_DATA_BITS``             64, and 128 in ``ccc_m14``      set per level,
+                                                              section 2.3
 Cell count                    about 50,000, and 44,533 in     estimate, see below
                               trial synthesis at depth 32
 Cell area                     7,551 um2 synthesized           measured at RTL freeze
@@ -2446,6 +2723,13 @@ Square level power            79.70 mW at the workload, TT    measured, run r30;
                               (cells 7.30 mW)                 estimate for the
                                                               macros
 Hold margins by class         ``make hold-classes``           runs r25, r30 and r31
+Derivative ``ccc_m14``        at least three trial plans,     open, run r34
+floorplan                     section 13.11
+Derivative layout and         the limits of section 13.11     open, run r35
+sign-off
+Derivative power and drop     at most 95 mW at the workload   open, run r35
+                              and 2.5% on each rail
+Derivative checks             section 15.7                    not yet run
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL
