@@ -26,13 +26,16 @@ runs through the asynchronous clear of a reset synchronizer's flops. In test
 mode (``test_mode`` 1) the synchronizers are bypassed, and ``rst_n`` reaches
 these outputs through gates only.
 
-This edition describes releases 1.1 to 1.5. Release 1.1 differs from
+This edition describes releases 1.1 to 1.6. Release 1.1 differs from
 release 1.0 only in the tagged offset wrap of a tagged segment, which
 returns a status of its own (sections 4.2 and 4.4). Releases 1.2 to 1.4
 have the ports, registers and outcomes of release 1.1, and releases 1.3
 and 1.4 run ``clk`` at 1.0 GHz. Release 1.5 adds two registers that count
 and log rejected results, ``REJECT_COUNT`` and ``REJECT_LOG`` (section
-5.1), and is otherwise release 1.4.
+5.1), and is otherwise release 1.4. Release 1.6 adds the level
+``ccc_m14``, which holds the context data of each way in one macro. It has
+the ports, registers and outcomes of release 1.5, and four bits of
+``BIST_FAIL`` read 0 (section 7).
 
 The design behind these ports is described in the *Samaipata-CCC
 specification*, the use of the block in the NIC in the *Samaipata-CCC
@@ -444,7 +447,8 @@ single or a double error. A bit number counts across the code words that
 one write stores in a way. In the data groups, bits 0 to 63 lie in the
 first word (TCP/MPA word, or STag word A) and bits 64 to 127 in the second
 (DDP word, or STag word B). In the tag groups, bits 0 to 31 lie in the tag
-word and higher numbers flip nothing.
+word and higher numbers flip nothing. Section 7.3 maps the bit numbers onto
+the macros of each level.
 
 5 Registers
 ===========
@@ -551,6 +555,8 @@ Group  Macros                       Macro numbers in ``BIST_FAIL``
                                     1 word B
 =====  ===========================  =========================================
 
+In ``ccc_m14`` bits 5, 7, 9 and 11 read 0 (section 7.2).
+
 ``test_bist_done`` is high when every group that was last started is done,
 and ``test_bist_fail`` is the OR of ``BIST_FAIL``. Every group finishes
 within 40,000 cycles of ``clk`` from its start, the flush ahead of it
@@ -630,3 +636,92 @@ either completed in the register file or not started, never applied twice.
 In test mode (``test_mode`` 1) every reset synchronizer is bypassed, so that
 the tester controls reset directly, and the APB domain is clocked from
 ``clk``.
+
+7 Memory derivative ccc_m14
+===========================
+
+7.1 Macros
+----------
+
+``ccc_m14`` is release 1.5 with the context data of each way in one
+``fakeram_256x128`` in place of two ``fakeram_256x64``, 14 macros in all.
+Its macros are listed below, with the instance names under
+``u_mem_array``.
+
+=============  ===================  =====  ===============================  ============================
+Group          Macro                Count  Word                             Instances
+=============  ===================  =====  ===============================  ============================
+Context tags   ``fakeram7_256x32``  4      tag word, one macro per way      ``u_ctx_tag0`` to ``3``
+Context data   ``fakeram_256x128``  4      TCP/MPA word in bits 63:0 and    ``u_ctx_data0`` to ``3``,
+                                           DDP word in bits 127:64, one     by way
+                                           macro per way
+STag tags      ``fakeram7_256x32``  2      tag word, one macro per way      ``u_stag_tag0``, ``1``
+STag data      ``fakeram_256x64``   4      word A or word B, two macros     ``u_stag_data0`` to ``3``
+                                           per way
+=============  ===================  =====  ===============================  ============================
+
+Each 64-bit half of a context data macro word is its own SEC-DED code
+word of 57 data bits and 7 check bits (section 4.5), so the counts of
+``ECC_CORR`` and ``ECC_UNCORR`` are those of ``ccc``.
+
+The ports, the register map and every field other than the meaning of
+four ``BIST_FAIL`` bits are those of release 1.5. So are the clocks, the
+resets, the port budgets, the outcomes and ordering of section 4, and the
+BIST start, done and run time of section 5. The pipeline, its latency and
+throughput, the in-flight table and the scan chains are unchanged too
+(*Samaipata-CCC specification*, section 13.11).
+
+7.2 BIST groups
+---------------
+
+The four groups keep their members, so ``BIST_CTRL``, ``BIST_STATUS``,
+``test_bist_start`` and ``test_bist_done`` act as in section 5. Each
+context data way is one macro, which reports on the bit of the way's
+former TCP/MPA macro. The bits of ``BIST_FAIL`` in both organizations are
+listed below.
+
+========  =====  ================================  ================================
+Bit       Group  ``ccc``, ``ccc_sq``               ``ccc_m14``
+========  =====  ================================  ================================
+0 to 3    0      context tags, ways 0 to 3         context tags, ways 0 to 3
+4         1      context data way 0, TCP/MPA       context data way 0
+5         1      context data way 0, DDP           reads 0
+6         1      context data way 1, TCP/MPA       context data way 1
+7         1      context data way 1, DDP           reads 0
+8         2      context data way 2, TCP/MPA       context data way 2
+9         2      context data way 2, DDP           reads 0
+10        2      context data way 3, TCP/MPA       context data way 3
+11        2      context data way 3, DDP           reads 0
+12, 13    3      STag tags, ways 0 and 1           STag tags, ways 0 and 1
+14 to 17  3      STag data, way 0 word A, way 0    STag data, as in ``ccc``
+                 word B, way 1 word A, way 1
+                 word B
+========  =====  ================================  ================================
+
+``test_bist_fail`` is the OR of ``BIST_FAIL`` as before. A fail on bit 4,
+6, 8 or 10 names a whole context way, both of its words.
+
+7.3 Error injection
+-------------------
+
+``ECC_INJECT`` keeps its fields and bit numbers (section 4.5), and a bit
+number flips the macro bit below in the way that takes the write.
+
+=====  ============  ===========  =============================  =============================
+Group  Contents      Bit number   Bit flipped in ``ccc``,        Bit flipped in ``ccc_m14``
+                                  ``ccc_sq``
+=====  ============  ===========  =============================  =============================
+0      context tags  0 to 31      bit n of the tag macro         bit n of the tag macro
+1      context data  0 to 63      bit n of the TCP/MPA macro     bit n of the way's
+                                                                 256x128 macro
+1      context data  64 to 127    bit n - 64 of the DDP macro    bit n of the way's
+                                                                 256x128 macro
+2      STag tags     0 to 31      bit n of the tag macro         bit n of the tag macro
+3      STag data     0 to 63      bit n of the word A macro      bit n of the word A macro
+3      STag data     64 to 127    bit n - 64 of the word B       bit n - 64 of the word B
+                                  macro                          macro
+=====  ============  ===========  =============================  =============================
+
+Bit numbers 0 to 63 of the context data group therefore reach the TCP/MPA
+code word and 64 to 127 the DDP code word in both organizations, and
+software uses the same values of ``ECC_INJECT`` on every level.
