@@ -13,7 +13,8 @@ Samaipata-CCC BIST programming note
 March C- controllers test them in four groups, all groups at once, at the
 functional clock, 1.0 GHz in release 1.3 (850 MHz in releases 1.0 to
 1.2). A start can come from APB or from the test
-pins. The ports and registers named here are specified in the
+pins. The derivative ``ccc_m14`` of release 1.6 holds 14 macros in the
+same four groups (section 8). The ports and registers named here are specified in the
 *Samaipata-CCC interface specification*, sections 2.5 and 5.
 
 A start first stops the admission of descriptors, lets the block drain,
@@ -209,3 +210,52 @@ Each such start repeats the flush, and the testbench's ``mbist`` run took
 between 6,973 and 7,329 cycles a group with APB polling, about 28,350
 cycles for all four against 6,592 for one start from the pin, which is
 still within the limit of 40,000 cycles for a clean cache.
+
+8 Memory derivative ccc_m14
+===========================
+
+``ccc_m14`` holds 14 macros. Each context way keeps its data in one
+``fakeram_256x128``, and the tags and the STag macros are those of
+``ccc``. The four groups keep their members, so the sequences of sections
+2 and 3 run unchanged on the derivative: all groups started over APB, one
+group started over APB, and all groups started from ``test_bist_start``.
+March C- time follows the number of words, so each start takes the cycles
+of section 4.
+
+The fail map of the derivative is listed below. The instance names are
+those of the netlist, as in section 5.
+
+=======  =====  ====================================  ================
+Bit      Group  Macro                                 Instance
+=======  =====  ====================================  ================
+0 to 3   0      context tags, ways 0 to 3             ``u_ctx_tag0``
+                                                      to ``3``
+4        1      context data way 0                    ``u_ctx_data0``
+5        1      none, reads 0
+6        1      context data way 1                    ``u_ctx_data1``
+7        1      none, reads 0
+8        2      context data way 2                    ``u_ctx_data2``
+9        2      none, reads 0
+10       2      context data way 3                    ``u_ctx_data3``
+11       2      none, reads 0
+12, 13   3      STag tags, ways 0 and 1               ``u_stag_tag0``,
+                                                      ``1``
+14, 15   3      STag data way 0, words A and B        ``u_stag_data0``,
+                                                      ``1``
+16, 17   3      STag data way 1, words A and B        ``u_stag_data2``,
+                                                      ``3``
+=======  =====  ====================================  ================
+
+A test program for ``ccc`` reads the derivative's fail bits correctly if
+it takes a fail on bit 4, 6, 8 or 10 as a fail of the whole context way.
+Note that ``u_ctx_data1`` to ``3`` are other macros than in ``ccc``, where
+the index is twice the way plus the word.
+
+On the derivative a stuck-at fault is placed in each of the 14 macros
+alone, in 14 runs of the testbench with a model of the 256x128 macro for
+the context data (``make bist-faults``). Each macro must show alone on its
+own bit, which also covers a swap of bits between two macros of one type
+and group. These runs have not been made yet (*Samaipata-CCC
+specification*, section 15.7). Neither the BIST power nor
+the static drop of the derivative has been measured yet, so section 7
+gives ``ccc``'s figures only.
