@@ -707,3 +707,57 @@ A load of the 24 chains of two instances in parallel therefore takes
 2,468 flops take 24.7 us. On ``ccc`` one new scan link passes through a
 lockup latch on its launching leaf, and on ``ccc_sq`` none does.
 
+10 Memory derivative ccc_m14
+============================
+
+10.1 Slot, pins and budgets
+---------------------------
+
+The NIC's next die takes ``ccc_m14``, a level of release 1.6 with release
+1.5's function and the context data of each way in one
+``fakeram_256x128``, 14 macros in all. It drops into the slot of ``ccc``.
+Its outline of 261.36 x 130.68 um, its pins in the places of section 5,
+its M9 supply straps of section 3.2 and its port budgets of section 4 are
+those of ``ccc``, as are the placement rules of section 1.2 and the bump
+array of section 6.2. The sign-off of the derivative compares its pins,
+pin order, outline and M9 straps with ``ccc``'s released layout, so a NIC
+floorplan and routing made for ``ccc`` stand. Its ports, registers,
+clocks, resets, start-up and software rules are those of release 1.5
+(section 9.1).
+
+The derivative has not yet been laid out. Its floorplan is chosen in run
+r34 and its layout closed in run r35, and its netlist, parasitics, timing
+models and hand-off views come from that layout.
+
+10.2 Differences for the NIC
+----------------------------
+
+The items below differ from ``ccc`` or are not yet known.
+
+==========================  ================================================
+Item                        ``ccc_m14``
+==========================  ================================================
+Macros                      4 ``fakeram7_256x32`` context tags, 4
+                            ``fakeram_256x128`` context data, 2
+                            ``fakeram7_256x32`` STag tags and 4
+                            ``fakeram_256x64`` STag data
+``BIST_FAIL``               bits 5, 7, 9 and 11 read 0, and bits 4, 6, 8 and
+                            10 each name a whole context way (interface
+                            specification, section 7.2)
+``ECC_INJECT``              the same values reach the same code words
+                            (interface specification, section 7.3)
+Specification's macro       8.0 mW for each ``fakeram_256x128``, 63.0 mW for
+figures                     all 14, the same total as ``ccc``
+Power at the workload, TT   at most 95 mW, to be added from run r35
+Power in BIST               to be added from run r35
+Static drop                 at most 2.5% on each rail, to be added from run
+                            r35 for the workload and BIST
+Port slacks                 to be added from run r35
+Clock insertion delay       to be added from run r35
+Scan chain lengths          12 chains, lengths to be added from run r35
+==========================  ================================================
+
+A BIST test program written for ``ccc`` runs unchanged on the derivative
+(*Samaipata-CCC BIST programming note*, section 8). Only a program that
+reports the failing macro by its ``BIST_FAIL`` bit needs the derivative's
+map.
