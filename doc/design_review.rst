@@ -19,7 +19,9 @@ G2 to G4 are faults that the timing of release 1.2 at 1.0 GHz showed.
 Q1 to Q8 are the risks of the square level ``ccc_sq``, each shown by a run
 of that level. E1 to E5 are the findings of the review of release 1.5, the
 rejected-result count and log added to both levels as a functional ECO,
-which worked from the requirements and the plan alone.
+which worked from the requirements and the plan alone. M1 to M4 of
+section 6 are the findings of the review of the memory derivative
+``ccc_m14`` of release 1.6.
 Every fix is part of the *Samaipata-CCC specification*, and the rules and
 sections named below are that document's. Later work that changes the
 architecture is reviewed the same way, and its findings are added here.
@@ -415,3 +417,109 @@ Q7     same-flag gate enables above +60 ps after the tree, with 3,446
 Q8     377 spare cells in 29 clusters on the square level (``make
        cell-count``, run r30)
 =====  ====================================================================
+
+6 Memory derivative ccc_m14
+===========================
+
+6.1 Findings
+------------
+
+The architecture of ``ccc_m14``, the 14-macro derivative of release 1.6,
+was reviewed against the requirements, the released RTL and specification,
+and the LEF and Liberty views of the ``fakeram_256x128``. The review looked
+for failures in operation, at the limits and at mode changes, and against
+the budgets. It found four serious faults, each fixed in the
+*Samaipata-CCC specification* before the layout. Their IDs are those of
+that review and stand apart from the model findings M1 and M2 of section
+3. Each is listed below in the form of section 2.
+
+===  =============================  =======  ==============================  ===============================  ======
+ID   Failing case                   Sev.     Fix                             Covered by                       State
+===  =============================  =======  ==============================  ===============================  ======
+M1   Each macro clock gate stood    serious  The gate stands beside its      ``make check-clock-pins``:       open
+     beside the tree buffer that             macro's clock pin and is fed    every clock pin of the gates,
+     drives it, up to 80 um from             by a leaf buffer of its own     the macros and the latches at
+     its macro. An ``ICGx4``                 beside it, on the net that      most 60 ps at TT on sign-off's
+     driving the 25 fF macro pin             gives the macro its clock       parasitics. ``make
+     and about 12 fF of that wire            advance (section 13.11).        check-macro-slack`` on the gate
+     gave about 72 ps of slew at                                             enables. Run r35.
+     TT against 60 ps, and the
+     gate's enable, ``ccc``'s
+     worst macro endpoint (+110.5
+     ps at 1.0 ns), lost about 80
+     ps.
+M2   The tall macros were turned    serious  Enables, address and clock      ``make check-macro-slack`` by    open
+     so that their read data faced           face the logic and read data    pin group in each trial
+     the logic. The limiting paths           lies at the far end, with the   floorplan, run r34.
+     are the enables and addresses           tags beside the enable pins.
+     from the issue stage, and               Facing pairs stand in mirrored
+     read data has about 60 ps               orientations with their pins
+     more slack. With the macros             on the M4 track grid (section
+     along an edge, the enable,              13.11).
+     address and clock pins ended
+     about 85 um from the logic,
+     leaving about 25 ps against
+     60 ps.
+M3   A south row of four tall       serious  The tall macros stand under     The floorplan study places and   open
+     macros stood between                    the north edge, east of the     routes this plan beside at
+     ``ccc``'s AXI pins and the              APB and test pins, as the       least two others and compares
+     logic, with two channels 84             first trial plan, and the       overflow, wire length and the
+     um deep in place of the four            south edge is open onto the     AXI, tag-to-enable and
+     that the AXI write pins face.           logic (section 13.11).          read-data paths, run r34.
+     ``ccc``'s worst setup path
+     starts at ``m_axi_awready``
+     (+31.3 ps at 1.0 ns), and
+     about 42 um more wire takes
+     it below zero. Channel mouths
+     with AXI pins overflowed in
+     the square level's study.
+M4   The floorplan chose the BIST   serious  The four groups keep            The ``mbist`` run with the       open
+     controller groups, but                  ``ccc``'s members at the        BIST note's three sequences
+     ``BIST_CTRL``,                          registers and pins (section     (all groups over APB, one group
+     ``BIST_STATUS`` and                     11.1).                          over APB, the test pin) on the
+     ``test_bist_done`` name four                                            derivative. ``make
+     groups. With one controller                                             bist-faults``: a stuck-at fault
+     for all four context data                                               in each of the 14 macros alone
+     macros, a start of ``0xF``                                              shows on its own ``BIST_FAIL``
+     left one done bit at 0,                                                 bit.
+     ``test_bist_done`` never
+     rose and the tester timed
+     out.
+===  =============================  =======  ==============================  ===============================  ======
+
+6.2 Minor items
+---------------
+
+The review also found the minor items below.
+
+==============================  ==============================  ===============================  ======
+Item                            Fix                             Covered by                       State
+==============================  ==============================  ===============================  ======
+The ``[frozen]`` table kept     The M9 straps are added to the  Sign-off's frozen check against  open
+pins, pin order and outline,    table, since the NIC's bumps    ``ccc``'s released database,
+but not the M9 straps           land on them.                   run r35.
+A flipped macro's M4 pins can   The origin of a flipped macro   Routing of the trial plans, run  open
+leave the track grid            is chosen for its orientation   r34, and sign-off's DRC, run
+                                (section 13.11).                r35.
+The released RTL was frozen,    The freeze is lifted. The       Rebuild of the released levels   open
+and the derivative needs a      released levels are built from  from their release commits
+parameter in it                 the sources of their release    against their records.
+                                commits and keep their records
+                                (section 13.1).
+==============================  ==============================  ===============================  ======
+
+6.3 Budgets that held
+---------------------
+
+The review recomputed the budgets below, and they held. The macro area
+stays 10,534 um2, so 56% starting utilization gives ``ccc``'s outline. The
+drop analysis takes 8.0 mW for each 256x128 macro, the same total of 63.0
+mW. March C- time per group stays about 5,200 cycles, since the word
+count is unchanged. The tag-to-enable path stays short with the tags
+beside the enable pins.
+
+6.4 State
+---------
+
+No run that covers these rows has been made yet, so each row is open. The
+runs are named in section 15.7 of the *Samaipata-CCC specification*.
