@@ -154,10 +154,10 @@ Parameter            Values      Use
 ===================  ==========  ===========================================
 ``INFLIGHT_DEPTH``   8 to 32     in-flight table entries, 32 in every level
                                  (section 6.1)
-``CTX_DATA_BITS``    64 or 128   width of a context data macro: two
-                                 ``fakeram_256x64`` a way at 64, the
+``CTX_DATA_BITS``    64 or 128   width of a context data macro, two
+                                 ``fakeram_256x64`` a way at 64 in the
                                  released levels, or one
-                                 ``fakeram_256x128`` a way at 128,
+                                 ``fakeram_256x128`` a way at 128 in
                                  ``ccc_m14`` (section 10.3)
 ===================  ==========  ===========================================
 
@@ -2624,8 +2624,8 @@ Lag assertion                 A result taken on edge n is in ``REJECT_COUNT``
                               edge n. The assertion fails on a copy of
                               ``ccc_reject.v`` whose registers take a result on
                               its own edge.
-``make check-clock-pins``     Every clock pin of the macro gates, the macros
-                              and the lockup latches keeps its slew at or
+``make check-clock-pins``     Every clock pin, those of the macro gates and
+                              the macros included, keeps its slew at or
                               under 60 ps at TT on sign-off's parasitics
                               (section 13.11).
 ``make check-macro-slack``    The macro paths by pin group, gate enables
