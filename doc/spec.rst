@@ -1754,9 +1754,10 @@ scan chains are those of release 1.5. The sign-off configuration
 A ``[frozen]`` table in that configuration holds the layout to ``ccc``'s
 released database in its pins, pin order, outline and M9 straps.
 
-The limits of the derivative are listed below. The bench figures are
-those of section 15.1, and the cell energy is the release goal of
-``ccc``, which the sign-off configuration carries beside the limits.
+The limits of the derivative are listed below. Its testbench figures are
+held to the limits of section 15.1, and the cell energy is the release
+goal of ``ccc``, which the sign-off configuration carries beside the
+limits.
 
 =================================  ============================================
 Figure                             Limit
@@ -1769,10 +1770,6 @@ Static drop                        at most 2.5% on each rail, with 8.0 mW for
                                    each ``fakeram_256x128``, 4.0 mW for each
                                    ``fakeram_256x64`` and 2.5 mW for each
                                    ``fakeram7_256x32``
-Hit interval                       at most 2 cycles
-Same-connection interval           at most 8 cycles
-Hit latency                        at most 8 cycles
-BIST start to done                 at most 40,000 cycles
 Cell energy per cycle              at most 8.82 pJ, power less macro power,
                                    times the period
 =================================  ============================================
