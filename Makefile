@@ -889,7 +889,9 @@ check-timing-model-bad:
 # about three more, is left to a run by hand.
 CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sign-off \
             square-synthesis-to-placement square-floorplan-check square-floorplan-check-bad square-early-sign-off \
-            equivalence bench-coverage-mutants own-runs own-mutants own-mutants-bad own-gate-mutants \
+            derivative-synthesis-to-placement derivative-floorplan-check derivative-floorplan-check-bad \
+            derivative-early-sign-off derivative-equivalence derivative-bench-coverage-mutants \
+            own-runs own-mutants own-mutants-bad own-gate-mutants \
             eco-bench eco-mutants eco-mutants-bad
 
 # The steps run as CI_JOBS jobs of one make side by side, and every tool
@@ -902,11 +904,15 @@ CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sig
 # never take a slot ahead of an early sign-off.
 #
 # Jobs that share files are ordered: equivalence reads the placed netlist
-# of the ccc job, and the simulation cell models are written once, ahead
-# of the jobs that read them.
+# of the ccc_m14 job, and the simulation cell models are written once,
+# ahead of the jobs that read them. The checks of the RTL (function,
+# equivalence, own runs and mutants) run on ccc_m14, the level that rtl/
+# builds; the released levels are built from their release commit through
+# placement and their early sign-off.
 CI_JOBS    := 3
 CI_THREADS := 2
-CI_LEVELS  := ccc ccc_sq
+CI_LEVELS  := ccc ccc_sq ccc_m14
+CI_RTL_LEVEL := ccc_m14
 CI_FLAGS    = $(filter-out -j% --jobserver-auth=%,$(MAKEFLAGS))
 CI_MAKE     = MAKEFLAGS='$(CI_FLAGS)' $(MAKE) --no-print-directory LEVEL=$(1) \
               SYNTH_THREADS=$(CI_THREADS) ROUTER_THREADS=$(CI_THREADS) EQUIV_THREADS=$(CI_THREADS)
@@ -927,20 +933,20 @@ $(addprefix ci-flow-,$(CI_LEVELS)): ci-flow-%:
 $(addprefix ci-early-,$(CI_LEVELS)): ci-early-%: ci-flow-%
 	$(call CI_SIGNOFF,$*) --early $(BUILD)/$*/3_place.def
 
-ci-equiv: ci-flow-$(LEVEL) | $(addprefix ci-flow-,$(CI_LEVELS))
-	@$(call CI_MAKE,$(LEVEL)) equiv
+ci-equiv: ci-flow-$(CI_RTL_LEVEL) | $(addprefix ci-flow-,$(CI_LEVELS))
+	@$(call CI_MAKE,$(CI_RTL_LEVEL)) equiv
 
 ci-function:
-	$(call CI_SIGNOFF,$(LEVEL)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(LEVEL).function
+	$(call CI_SIGNOFF,$(CI_RTL_LEVEL)) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(CI_RTL_LEVEL).function
 
 ci-sim-models: | $(addprefix ci-flow-,$(CI_LEVELS))
-	@$(call CI_MAKE,$(LEVEL)) $(GATE_MODELS)
+	@$(call CI_MAKE,$(CI_RTL_LEVEL)) $(subst $(OUT)/,$(BUILD)/$(CI_RTL_LEVEL)/,$(GATE_MODELS))
 
 ci-own: ci-sim-models
-	@$(call CI_MAKE,$(LEVEL)) own-runs mutants-own mutants-own-bad
+	@$(call CI_MAKE,$(CI_RTL_LEVEL)) own-runs mutants-own mutants-own-bad
 
 ci-gate-mutants: ci-sim-models
-	@$(call CI_MAKE,$(LEVEL)) mutants-own-gate
+	@$(call CI_MAKE,$(CI_RTL_LEVEL)) mutants-own-gate
 
 # Release 1.5: the patched bench through the sign-off bench check, and the
 # mutants of the changed lines with their bad input
@@ -1423,7 +1429,8 @@ signoff-eco: eco eco-views
 SIGNOFF_FLAGS ?=
 
 # Every level in turn, or the one that LEVEL names on the command line
-LEVELS := ccc ccc_sq
+LEVELS     := ccc ccc_sq ccc_m14
+ECO_LEVELS := ccc ccc_sq
 ifeq ($(origin LEVEL),command line)
 SIGNOFF_LEVELS := $(LEVEL)
 else
@@ -1436,7 +1443,7 @@ signoff:
 	    echo "== sign-off of $$level"; \
 	    $(MAKE) --no-print-directory signoff-level LEVEL=$$level || status=1; \
 	done; \
-	for level in $(SIGNOFF_LEVELS); do \
+	for level in $(filter $(ECO_LEVELS),$(SIGNOFF_LEVELS)); do \
 	    echo "== sign-off of the release 1.5 ECO of $$level"; \
 	    $(MAKE) --no-print-directory signoff-eco LEVEL=$$level || status=1; \
 	done; \
