@@ -99,7 +99,7 @@ switch $macro_plan {
             [list $stag_tag0] east $pin_channel  [list $stag_tag1] west 0.0 \
             [list $stag_data0] east $pin_channel  [list $stag_data1] west 0.0 \
             [list $stag_data2] east $pin_channel  [list $stag_data3] west 0.0]
-        set north_x [on_site [expr {$core_x1 - [columns_width $north_columns]}]]
+        set north_x [on_site [expr {$core_x1 - [columns_width $north_columns] - 0.1}]]
         place_columns $north_columns $north_x $core_y1 1
         set macro_pairs [list $data0 $data1 $tag0 $tag2 $tag1 $tag3 $data2 $data3 \
             $stag_tag0 $stag_tag1 $stag_data0 $stag_data1 $stag_data2 $stag_data3]
