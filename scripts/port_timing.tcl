@@ -11,7 +11,13 @@ set ::scan_enable_free 0
 set stage_modes {func}
 set stage_input $::env(CHECK_DB)
 source flow/setup.tcl
-read_spef $::env(CHECK_SPEF)
+# Extracted parasitics where CHECK_SPEF names them, else the estimate
+# from global routing, for layouts of a study that are not finished
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+} else {
+    estimate_parasitics -global_routing
+}
 read_constraints_again
 
 puts [format "%-11s %-7s %-6s %9s  %s" group dir check "slack ps" "worst path"]

@@ -47,3 +47,10 @@ set macro_gate_buffer BUFx4_ASAP7_75t_L
 # a channel of the context data, 300 across the tags' channel.
 set pin_channel 10.0
 set tag_channel 8.0
+
+# Macros back to back, and stacked, stand this far apart, since their
+# pins and obstructions at a shared edge broke M1 to M4 spacing (run r34).
+# The east strip carries the result pins above the block down to the logic.
+set column_gap     0.54
+set stack_gap      0.96
+set east_strip_min 4.0
