@@ -1153,6 +1153,38 @@ gates-open-power:
 	$(MAKE) --no-print-directory finish OUT=$(GATES_OPEN_OUT) DESIGN_LIST=$(GATES_OPEN_DIR)/design.json
 	signoff run signoff/ccc_gates_open.toml --only power --out $(BUILD)/signoff/ccc_gates_open
 
+# ---------------------------------------------------------------------------
+# Floorplan study of ccc_m14
+# ---------------------------------------------------------------------------
+# Each macro plan of flow/levels/ccc_m14 is built to 6_final, the level's
+# own plan in build/ccc_m14 and the others in build/m14_PLAN, and judged
+# by the floorplan check, the macro paths by pin group and the port paths
+# on its extracted parasitics. One table and one picture of the placements
+# follow, in the order of STUDY_PLANS.
+STUDY_PLANS   := north_block north_block_ctx_west south_row north_block_read_down
+STUDY_DEFAULT := $(shell sed -n 's/^set macro_plan *//p' flow/levels/ccc_m14/settings.tcl)
+STUDY_OUT      = $(if $(filter $(1),$(STUDY_DEFAULT)),$(BUILD)/ccc_m14,$(BUILD)/m14_$(1))
+
+.PHONY: plan-study
+
+plan-study:
+	@for plan in $(STUDY_PLANS); do \
+	    out=$$(case $$plan in $(STUDY_DEFAULT)) echo $(BUILD)/ccc_m14;; *) echo $(BUILD)/m14_$$plan;; esac); \
+	    echo "== plan $$plan in $$out"; \
+	    MACRO_PLAN=$$plan $(MAKE) --no-print-directory LEVEL=ccc_m14 OUT=$$out finish > $(BUILD)/plan_$$plan.log 2>&1 \
+	        || { tail -20 $(BUILD)/plan_$$plan.log; exit 1; }; \
+	    for target in check-floorplan check-macro-slack port-timing picture; do \
+	        MACRO_PLAN=$$plan $(MAKE) --no-print-directory LEVEL=ccc_m14 OUT=$$out $$target >> $(BUILD)/plan_$$plan.log 2>&1; \
+	    done; \
+	    test -s $$out/3_place.png || { echo "plan-study: no picture of $$plan"; exit 1; }; \
+	done
+	@python3 scripts/plan_study.py $(foreach plan,$(STUDY_PLANS),$(plan)=$(call STUDY_OUT,$(plan))) > $(BUILD)/plan_study.txt
+	@magick \( $(call STUDY_OUT,$(word 1,$(STUDY_PLANS)))/3_place.png $(call STUDY_OUT,$(word 2,$(STUDY_PLANS)))/3_place.png +append \) \
+	    \( $(call STUDY_OUT,$(word 3,$(STUDY_PLANS)))/3_place.png $(call STUDY_OUT,$(word 4,$(STUDY_PLANS)))/3_place.png +append \) \
+	    -append -resize 50% -dither None -colors 64 PNG8:$(BUILD)/ccc_m14_floorplan_study.png
+	@cat $(BUILD)/plan_study.txt
+	@echo "plan-study: table in $(BUILD)/plan_study.txt, picture $(BUILD)/ccc_m14_floorplan_study.png"
+
 # ===========================================================================
 # Release 1.5: rejected-result count and log, a functional ECO
 # ===========================================================================

@@ -21,7 +21,7 @@ foreach inst $macros {
     set clock_y [um [lindex [[$inst findITerm clk] getAvgXY] 2]]
     set to_south [expr {$clock_y - [um [$box yMin]]}]
     set to_north [expr {[um [$box yMax]] - $clock_y}]
-    if {[$box yMin] + [$box yMax] > [$core yMin] + [$core yMax]} {
+    if {[string match north_block* $macro_plan] || 2 * [$box yMin] > [$core yMin] + [$core yMax]} {
         set facing [expr {$to_south < 6.0}]
     } else {
         set facing [expr {$to_north < 6.0}]

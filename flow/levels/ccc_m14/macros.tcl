@@ -85,6 +85,28 @@ switch $macro_plan {
             $data0 $data1 $tag0 $tag2 $tag1 $tag3 $data2 $data3]
         set macro_singles [list $stag_data2 west $stag_data3 west]
     }
+    north_block_ctx_west {
+        # The same block with the context ways at its west end, next to
+        # the descriptor and issue logic, and the STag macros at its east
+        # end: the STag data pair, then the STag tags facing the east
+        # strip, which carries their pins and the result pins down to the
+        # logic.
+        set columns [list \
+            [list $data0] east $pin_channel  [list $data1] west 0.0 \
+            [list $tag0 $tag1] east $tag_channel  [list $tag2 $tag3] west 0.0 \
+            [list $data2] east $pin_channel  [list $data3] west 0.0 \
+            [list $stag_data0 $stag_data1] east $pin_channel  [list $stag_data2 $stag_data3] west 0.0 \
+            [list $stag_tag0 $stag_tag1] east 0.0]
+        set block_x [on_site [expr {$north_pins_end + $row_keepout}]]
+        set east_strip [expr {$core_x1 - $block_x - [columns_width $columns] + $column_gap}]
+        if {$east_strip < $east_strip_min} {
+            error "macro plan $macro_plan: the east strip is $east_strip um, under $east_strip_min um"
+        }
+        place_columns $columns $block_x $core_y1 1
+        set macro_pairs [list $data0 $data1 $tag0 $tag2 $tag1 $tag3 $data2 $data3 \
+            $stag_data0 $stag_data2 $stag_data1 $stag_data3]
+        set macro_singles [list $stag_tag0 east $stag_tag1 east]
+    }
     south_row {
         # The ways along the south edge under the AXI pins, as ccc's
         # context data row, with their tags stacked between the pairs,

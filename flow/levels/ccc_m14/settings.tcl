@@ -26,7 +26,8 @@ set core_utilization 0.56
 set die_aspect       2.0
 set frozen_die       {261.36 130.68}
 
-# Macro plan: north_block, north_block_read_down or south_row
+# Macro plan: north_block, north_block_ctx_west, north_block_read_down or
+# south_row
 set macro_plan north_block
 if {[info exists ::env(MACRO_PLAN)]} {
     set macro_plan $::env(MACRO_PLAN)
