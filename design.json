@@ -78,7 +78,7 @@
     "plusargs": [
       "+test=workload",
       "+test=misses +seed=1",
-      "+test=misses +seed=2 +fakeram_256x64_stuck=15393 +fakeram_stuck_value=1",
+      "+test=misses +seed=2 +fakeram_256x128_stuck=30817 +fakeram_256x64_stuck=15393 +fakeram_stuck_value=1",
       "+test=stag +seed=1",
       "+test=ecc +seed=1 +fakeram7_256x32_stuck=3975",
       "+test=ecc_sweep +seed=1",
