@@ -1443,3 +1443,5 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+include tests/bench.mk
