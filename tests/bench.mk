@@ -20,7 +20,7 @@ endef
 # 256x128 macro, and its 256x64 plusarg already puts the same cell into both
 # words of every way, so the 256x128 plusarg is dropped there.
 BENCH_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("$(DESIGN_LIST)"))["bench"]["plusargs"]))')
-bench_plusargs   = $$(python3 -c 'import json; print(json.load(open("$(DESIGN_LIST)"))["bench"]["plusargs"][$(1)])' \
+bench_plusargs   = $$(python3 -c 'import json, sys; print(json.load(open("$(DESIGN_LIST)"))["bench"]["plusargs"][int(sys.argv[1])])' $(1) \
                      | sed -E '$(if $(filter 64,$(2)),s/ *\+fakeram_256x128_stuck=[0-9]+//)')
 
 # ---------------------------------------------------------------------------
