@@ -1503,3 +1503,5 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+include tests/bench.mk
