@@ -77,11 +77,18 @@ foreach inst $macros {
             set gap [expr {min($gap, [um [expr {[$box xMin] - [$other_box xMax]}]])}]
         }
     }
+    # A column that faces the core's edge has the strip to it, at least
+    # east_strip_min um
+    set limit $tag_channel
     if {$pins_east} {
-        set gap [expr {min($gap, [um [expr {[$core xMax] - [$box xMax]}]])}]
+        set edge_gap [um [expr {[$core xMax] - [$box xMax]}]]
     } else {
-        set gap [expr {min($gap, [um [expr {[$box xMin] - [$core xMin]}]])}]
+        set edge_gap [um [expr {[$box xMin] - [$core xMin]}]]
     }
-    verdict pin_channel [expr {$gap >= $tag_channel - 0.01}] [format "%s pins %s, %.2f um clear" \
+    if {$edge_gap < $gap} {
+        set gap $edge_gap
+        set limit $east_strip_min
+    }
+    verdict pin_channel [expr {$gap >= $limit - 0.01}] [format "%s pins %s, %.2f um clear" \
         [$inst getName] [expr {$pins_east ? "east" : "west"}] $gap]
 }

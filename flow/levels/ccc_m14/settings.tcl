@@ -28,7 +28,7 @@ set frozen_die       {261.36 130.68}
 
 # Macro plan: north_block, north_block_ctx_west, north_block_read_down or
 # south_row
-set macro_plan north_block
+set macro_plan north_block_ctx_west
 if {[info exists ::env(MACRO_PLAN)]} {
     set macro_plan $::env(MACRO_PLAN)
 }
