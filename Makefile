@@ -788,9 +788,11 @@ check-views-lef-bad:
 
 # The abstract's outline and pins against the level's frozen pin plan: for
 # ccc release 1.0's, whose table scripts/abstract_pins.py wrote from the r12
-# views, and for ccc_sq that of its first release
-ABSTRACT_PINS_REF_ccc    := runs/abstract_pins_r12.txt
-ABSTRACT_PINS_REF_ccc_sq := runs/abstract_pins_sq.txt
+# views, and for ccc_sq that of its first release. ccc_m14 takes ccc's slot,
+# so it is held to ccc's table.
+ABSTRACT_PINS_REF_ccc     := runs/abstract_pins_r12.txt
+ABSTRACT_PINS_REF_ccc_sq  := runs/abstract_pins_sq.txt
+ABSTRACT_PINS_REF_ccc_m14 := runs/abstract_pins_r12.txt
 ABSTRACT_PINS_REF        := $(ABSTRACT_PINS_REF_$(LEVEL))
 
 check-abstract-pins:
