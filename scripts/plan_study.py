@@ -37,8 +37,11 @@ def macro_orientations(def_path):
     found = re.findall(r"- (\S+u_macro) (fakeram\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
     if not found:
         fail("no macros in " + def_path)
+    # DEF names the orientations N, S, FN and FS; the flow names them so
+    names = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
     counts = {}
     for _, master, _, _, orient in found:
+        orient = names.get(orient, orient)
         counts[orient] = counts.get(orient, 0) + 1
     return ", ".join("%d %s" % (count, orient) for orient, count in sorted(counts.items()))
 
