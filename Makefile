@@ -1543,7 +1543,14 @@ signoff:
 # The project's checks run first. One that fails stays listed in
 # $(REPORTS)/checks.log, and sign-off still runs, so that a known miss hides
 # nothing else; the target then fails.
+# ccc_m14's frozen table compares it with ccc's released layout, which is
+# built first.
+SIGNOFF_NEEDS_ccc_m14 := ccc
+
 signoff-level: finish views check-floorplan
+	@for level in $(SIGNOFF_NEEDS_$(LEVEL)); do \
+	    $(MAKE) --no-print-directory finish LEVEL=$$level || exit 1; \
+	done
 	@status=0; \
 	$(MAKE) --no-print-directory checks > $(REPORTS)/checks.log 2>&1 || status=1; \
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
