@@ -326,6 +326,63 @@ clock-slew-bad:
 	@echo "$@: failed as expected"
 
 # ---------------------------------------------------------------------------
+# Every clock pin at TT on sign-off's parasitics
+# ---------------------------------------------------------------------------
+# Flops, latches, clock gates and macros of the routed database in
+# CLOCK_PIN_BUILD, timed in func on the TT parasitics of the sign-off
+# output in CLOCK_PIN_SIGNOFF (a whole run or one of --only slack), which
+# must have timed that same layout. Any pin above the specification's
+# 60 ps fails. Sign-off's own clock slew figure covers register and macro
+# clock pins but not the clock gates' (run r34).
+CLOCK_PIN_BUILD   ?= $(OUT)
+CLOCK_PIN_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+CLOCK_PIN_OUT     ?= $(BUILD)/clock_pins/$(notdir $(CLOCK_PIN_BUILD))
+CLOCK_PIN_LIMIT   ?= 60
+CLOCK_PIN_BAD     := $(CLOCK_PIN_OUT)/bad
+
+.PHONY: check-clock-pins check-clock-pins-bad
+check-clock-pins check-clock-pins-bad: ROUTER_THREADS = 4
+
+check-clock-pins:
+	@mkdir -p $(CLOCK_PIN_OUT)
+	@test -s $(CLOCK_PIN_SIGNOFF)/parasitics/TT.spef \
+	    || { echo "FAIL clock_pins no sign-off parasitics at TT in $(CLOCK_PIN_SIGNOFF)"; exit 1; }
+	@test -s $(CLOCK_PIN_SIGNOFF)/layout/final.def \
+	    || { echo "FAIL clock_pins no layout in the sign-off output $(CLOCK_PIN_SIGNOFF)"; exit 1; }
+	@cmp -s $(CLOCK_PIN_SIGNOFF)/layout/final.def $(CLOCK_PIN_BUILD)/6_final.def \
+	    || { echo "FAIL clock_pins $(CLOCK_PIN_SIGNOFF) timed another layout than $(CLOCK_PIN_BUILD)/6_final.def"; exit 1; }
+	@status=0; \
+	SLEW_DB=$(CLOCK_PIN_BUILD)/6_final.odb SLEW_SPEF=$(CLOCK_PIN_SIGNOFF)/parasitics/TT.spef SLEW_LIMIT=$(CLOCK_PIN_LIMIT) \
+	    SLEW_OUT=$(CLOCK_PIN_OUT)/trace.tsv SLEW_ALL=$(CLOCK_PIN_OUT)/clock_pins.tsv RESULT_DIR=$(CLOCK_PIN_OUT) \
+	    $(ROUTER_RUN) scripts/clock_slew.tcl > $(CLOCK_PIN_OUT)/clock_pins.log 2>&1 || status=1; \
+	grep -E "^(flop|latch|gate|macro) |^clock pins|^above |^no clock |^(PASS|FAIL) " $(CLOCK_PIN_OUT)/clock_pins.log; \
+	grep -q "^PASS clock_pins" $(CLOCK_PIN_OUT)/clock_pins.log || status=1; \
+	if [ $$status -ne 0 ] && ! grep -q "^FAIL " $(CLOCK_PIN_OUT)/clock_pins.log; then \
+	    tail -20 $(CLOCK_PIN_OUT)/clock_pins.log; echo "FAIL clock_pins did not finish, log in $(CLOCK_PIN_OUT)/clock_pins.log"; \
+	fi; \
+	exit $$status
+
+# Two bad inputs, each of which must fail by its own verdict: a limit of
+# 20 ps, which no layout of this kit meets, and a copy of the sign-off
+# output without its parasitics.
+check-clock-pins-bad:
+	@rm -rf $(CLOCK_PIN_BAD) && mkdir -p $(CLOCK_PIN_BAD)/signoff/layout
+	@if $(MAKE) --no-print-directory check-clock-pins CLOCK_PIN_LIMIT=20 CLOCK_PIN_OUT=$(CLOCK_PIN_BAD)/limit \
+	    > $(CLOCK_PIN_BAD)/limit.log 2>&1; then \
+	    echo "$@: the check passed a limit of 20 ps"; exit 1; \
+	fi
+	@grep "^FAIL clock_pins [0-9]* of [0-9]* clock pins above 20 ps" $(CLOCK_PIN_BAD)/limit.log \
+	    || { tail -5 $(CLOCK_PIN_BAD)/limit.log; exit 1; }
+	@ln -s $(abspath $(CLOCK_PIN_SIGNOFF))/layout/final.def $(CLOCK_PIN_BAD)/signoff/layout/final.def
+	@if $(MAKE) --no-print-directory check-clock-pins CLOCK_PIN_SIGNOFF=$(CLOCK_PIN_BAD)/signoff CLOCK_PIN_OUT=$(CLOCK_PIN_BAD)/no_spef \
+	    > $(CLOCK_PIN_BAD)/no_spef.log 2>&1; then \
+	    echo "$@: the check passed a sign-off output without parasitics"; exit 1; \
+	fi
+	@grep "^FAIL clock_pins no sign-off parasitics at TT" $(CLOCK_PIN_BAD)/no_spef.log \
+	    || { tail -5 $(CLOCK_PIN_BAD)/no_spef.log; exit 1; }
+	@echo "$@: failed as expected"
+
+# ---------------------------------------------------------------------------
 # DRC markers that sign-off does not judge, by rule and by where they lie
 # ---------------------------------------------------------------------------
 # DRC_RUN is a sign-off output folder that holds the drc check, and

@@ -3,7 +3,8 @@
 # ===========================================================================
 # SLEW_DB names a routed database, SLEW_SPEF its extracted parasitics and
 # SLEW_OUT the table written. The worst clock pin of each kind is traced,
-# and the pins that SLEW_PINS names.
+# and the pins that SLEW_PINS names. With SLEW_LIMIT (ps) every clock pin
+# is judged against it, and SLEW_ALL takes the slew of each pin.
 
 source flow/settings.tcl
 set ::clock_tree_built 1
@@ -61,12 +62,35 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A clock pin held by a tie cell (the spare flops) is not in the tree
+proc tied {name} {
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set ranked {}
+set unclocked {}
+set tied_pins 0
 dict for {name kind} $kinds {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         puts "FAIL clock_slew no pin $name"
         exit 1
+    }
+    if {[llength [get_property $pin clocks]] == 0} {
+        if {[tied $name]} {
+            incr tied_pins
+            continue
+        }
+        lappend unclocked $name
     }
     lappend ranked [list $name $kind [slew_ps $pin]]
 }
@@ -84,6 +108,7 @@ foreach kind {flop latch gate macro} {
     puts [format "%-6s %6d pins, worst %5.1f ps at %s" $kind [llength $pins] $slew $name]
     lappend traced $name
 }
+puts "clock pins tied off: $tied_pins, without a clock: [llength $unclocked]"
 if {[info exists ::env(SLEW_PINS)]} {
     foreach name $::env(SLEW_PINS) {
         if {![dict exists $kinds $name]} {
@@ -186,3 +211,54 @@ foreach sink $traced {
 }
 close $output
 puts "clock slew trace written to $::env(SLEW_OUT)"
+
+# ---------------------------------------------------------------------------
+# Every pin against the limit
+# ---------------------------------------------------------------------------
+if {[info exists ::env(SLEW_ALL)] && $::env(SLEW_ALL) ne ""} {
+    set output [open $::env(SLEW_ALL) w]
+    puts $output "# pin\tkind\tslew_ps"
+    foreach entry $ranked {
+        puts $output [format "%s\t%s\t%.1f" {*}$entry]
+    }
+    close $output
+}
+if {![info exists ::env(SLEW_LIMIT)] || $::env(SLEW_LIMIT) eq ""} {
+    exit 0
+}
+set limit $::env(SLEW_LIMIT)
+if {![string is double -strict $limit] || $limit <= 0} {
+    puts "FAIL clock_pins the limit '$limit' is not a slew in ps"
+    exit 1
+}
+
+set over {}
+foreach entry $ranked {
+    if {[lindex $entry 2] > $limit} {
+        lappend over $entry
+    }
+}
+foreach kind {flop latch gate macro} {
+    set count [llength [lsearch -all -index 1 $over $kind]]
+    puts [format "%-6s %6d pins above %g ps" $kind $count $limit]
+}
+foreach entry $over {
+    lassign $entry name kind slew
+    puts [format "above %-6s %5.1f ps at %s" $kind $slew $name]
+}
+
+# A pin that no clock reaches has no slew to judge
+foreach name $unclocked {
+    puts "no clock at $name"
+}
+if {[llength $unclocked] > 0} {
+    puts "FAIL clock_pins [llength $unclocked] clock pins carry no clock"
+    exit 1
+}
+if {[llength $over] > 0} {
+    puts [format "FAIL clock_pins %d of %d clock pins above %g ps at TT" [llength $over] [llength $ranked] $limit]
+    exit 1
+}
+lassign [lindex $ranked 0] name kind slew
+puts [format "PASS clock_pins %d clock pins at most %g ps at TT, worst %.1f ps at %s %s" \
+    [llength $ranked] $limit $slew $kind $name]
