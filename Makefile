@@ -1358,7 +1358,7 @@ $(ECO_STAGES)/7_1_patch.odb: $(ECO_OUT)/stamps/7_1_patch
 	@cp $(ECO_DIR)/eco_cells.tcl $(ECO_STAGES)/eco_cells.tcl
 	$(call eco_stage,7_1_patch,patch)
 
-$(ECO_OUT)/stamps/7_2_place: $(ECO_OUT)/stamps/7_1_patch eco/place.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_1_patch.odb
+$(ECO_OUT)/stamps/7_2_place: $(ECO_OUT)/stamps/7_1_patch eco/place.tcl eco/clock_pins.txt $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_1_patch.odb
 	$(stamp)
 
 $(ECO_STAGES)/7_2_place.odb: $(ECO_OUT)/stamps/7_2_place

@@ -110,12 +110,20 @@ dict for {name inst} $eco_new {
 puts [format "eco place: %d cells legalized, %.1f um from their start on average, %.1f um at most" \
     [dict size $eco_new] [expr {$moved_um / [dict size $eco_new]}] $worst_um]
 
-save_lists 7_2_place
 # ---------------------------------------------------------------------------
 # Clock leaves
 # ---------------------------------------------------------------------------
-# Each new clock pin on the free tree, of a gate or of the take flop, moves
-# to the free leaf whose buffer is nearest to it.
+# Each new clock pin on the free tree moves to the free leaf whose buffer
+# is nearest to it. The take flop hangs on that leaf. A new gate instead
+# takes the net that feeds the leaf buffer and stands beside the buffer,
+# in its place in the tree. Hung on the leaf itself, up to 52 um away, the
+# gates put their flops a buffer and a long wire behind the rest, and the
+# clock skew rose by 23 ps on ccc and 28 ps on ccc_sq (run r33). A gate
+# whose leaf buffer stands more than gate_reach from it keeps a buffer of
+# its own where it was, among its flops, to drive them. Driven from the
+# leaf buffer's side, the flops of the capture gate read 67 ps of slew
+# (run r34).
+set gate_reach 20.0
 set leaf_nets {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $eco_new [$inst getName]]} continue
@@ -126,6 +134,9 @@ foreach inst [$block getInsts] {
 }
 set leaves [dict values $leaf_nets]
 puts "eco place: [llength $leaves] free clock leaves"
+set held_nets $leaves
+set moved 0
+set gate_buffers 0
 dict for {name inst} $eco_new {
     set pin [$inst findITerm CLK]
     if {$pin eq "NULL" || [$pin getNet] eq "NULL" || ![free_leaf [$pin getNet]]} continue
@@ -139,18 +150,84 @@ dict for {name inst} $eco_new {
             set best_distance $distance
         }
     }
-    set old [$pin getNet]
-    if {$best ne $old} {
-        $pin disconnect
-        $pin connect $best
-        touched $old $best
+    set target $best
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        lappend held_nets $gated
+        if {$best_distance > $gate_reach} {
+            set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 1]] eco_gate_buffer_$gate_buffers]
+            set net [odb::dbNet_create $block eco_gate_buffer_${gate_buffers}_in]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] disconnect
+            [$inst findITerm GCLK] connect $net
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $gated
+            lassign [$inst getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            add_new_cell $buffer
+            touched $net $gated
+            lappend held_nets $net
+            incr gate_buffers
+            puts "eco place: $name drives its flops through [$buffer getName]"
+        }
+        set leaf_buffer [net_driver $best]
+        set target [[$leaf_buffer findITerm A] getNet]
+        lassign [$leaf_buffer getLocation] x y
+        $inst setLocation [expr {$x + [[$leaf_buffer getMaster] getWidth]}] $y
+        lappend held_nets $target
+        incr moved
     }
-    puts [format "eco place: %s clocked from %s, %.1f um from its buffer" $name [$best getName] $best_distance]
+    set old [$pin getNet]
+    if {$target ne $old} {
+        $pin disconnect
+        $pin connect $target
+        touched $old $target
+    }
+    puts [format "eco place: %s clocked from %s, its leaf buffer %.1f um away" $name [$target getName] $best_distance]
+}
+
+# ---------------------------------------------------------------------------
+# Released clock pins over the limit
+# ---------------------------------------------------------------------------
+# eco/clock_pins.txt names the released clock pins of this level that read
+# above the specification's 60 ps at TT on sign-off's parasitics. Each is
+# taken off its long tree wire by a buffer of its own beside it.
+set buffered 0
+foreach line [read_names eco/clock_pins.txt] {
+    if {[string match #* $line] || [lindex $line 0] ne $level} continue
+    set pin_name [lindex $line 1]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco place: no clock pin $pin_name"
+    }
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster [lindex $clock_buffers 0]] eco_clock_buffer_$buffered]
+    set net [odb::dbNet_create $block eco_clock_buffer_${buffered}_out]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $old
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    add_new_cell $buffer
+    touched $old $net
+    lappend held_nets $old $net
+    incr buffered
+    puts "eco place: $pin_name clocked through [$buffer getName]"
+}
+
+if {$moved + $buffered > 0} {
+    place_new_cells
 }
 set held [open $eco_dir/eco_held.txt a]
-foreach net $leaves {
+foreach net $held_nets {
     puts $held [$net getName]
 }
 close $held
 
+save_lists 7_2_place
 write_db $eco_dir/7_2_place.odb

@@ -24,24 +24,20 @@ mode = "func"
 # Every released cell stays where it is, and the outline and pins are the
 # released ones. Filler is taken out for the new cells and put back after
 # routing, which the comparison does not count as a change. The clock tree
-# gains the three new clock gates (u_regs.u_reject.*_gate) on a free leaf
-# of the register file and the 74 new flops below them and on that leaf;
-# they are listed under except for that reason. One new scan link of this
-# level passes through a lockup latch on its launching leaf
-# (eco_scan_lockup_0), which joins the tree too.
+# gains the three new clock gates (u_regs.u_reject.*_gate), each beside a
+# leaf buffer of the free tree and fed by that buffer's input net, the 74
+# new flops below them and the take flop on a free leaf; they are listed
+# under except for that reason. The clock gates of the STag data macros
+# read 67 ps of clock slew at TT at the end of a 161 um tree net, above
+# the 60 ps limit, and each takes its clock through a buffer of its own
+# beside it (eco_clock_buffer_*). The new scan links of this level need no
+# lockup latch since the new gates stand in the tree.
 [frozen]
 start  = "build/ccc/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_reject.*", "eco_scan_lockup_*"]
-reason = "the new clock gates and flops of the count and log, and the lockup latch of a new scan link, join the clock tree"
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["eco_scan_lockup_*"]
-reason = "the scan lockup latch of a new scan link, open while the launching clock is low, as the released lockup latches are"
+except = ["u_regs.u_reject.*", "eco_gate_buffer_*", "eco_clock_buffer_*",
+          "u_mem_array.u_stag_data0.u_macro_gate.u_icg", "u_mem_array.u_stag_data1.u_macro_gate.u_icg"]
+reason = "the new clock gates and flops of the count and log join the clock tree; the STag data macro gates, above 60 ps of clock slew at TT, take their clock through buffers of their own"
 
 # ---------------------------------------------------------------------------
 # Goals of the released level (release 1.3, the 1.0 GHz speed grade)

@@ -24,14 +24,15 @@ mode = "func"
 # Every released cell stays where it is, and the outline and pins are the
 # released ones. Filler is taken out for the new cells and put back after
 # routing, which the comparison does not count as a change. The clock tree
-# gains the three new clock gates (u_regs.u_reject.*_gate) on a free leaf
-# of the register file and the 74 new flops below them and on that leaf;
-# they are listed under except for that reason. The new scan links of this
+# gains the three new clock gates (u_regs.u_reject.*_gate), each beside a
+# leaf buffer of the free tree and fed by that buffer's input net, the 74
+# new flops below them and the take flop on a free leaf; they are listed
+# under except for that reason. The new scan links of this
 # level need no lockup latch.
 [frozen]
 start  = "build/ccc_sq/6_final.def"
 keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_regs.u_reject.*"]
+except = ["u_regs.u_reject.*", "eco_gate_buffer_*"]
 reason = "the new clock gates and flops of the count and log join the clock tree"
 
 # ---------------------------------------------------------------------------
