@@ -1444,6 +1444,8 @@ signoff-eco: eco eco-views
 	$(MAKE) --no-print-directory eco-checks > $(ECO_OUT)/reports/checks.log 2>&1 || status=1; \
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(ECO_OUT)/reports/checks.log; \
 	signoff run signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-clock-pins check-clock-pins-bad CLOCK_PIN_BUILD=$(ECO_OUT) \
+	    CLOCK_PIN_SIGNOFF=$(BUILD)/signoff/$(LEVEL)-eco || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -1476,12 +1478,14 @@ signoff:
 
 # The project's checks run first. One that fails stays listed in
 # $(REPORTS)/checks.log, and sign-off still runs, so that a known miss hides
-# nothing else; the target then fails.
+# nothing else; the target then fails. The clock pins are timed last, on
+# sign-off's parasitics.
 signoff-level: finish views check-floorplan
 	@status=0; \
 	$(MAKE) --no-print-directory checks > $(REPORTS)/checks.log 2>&1 || status=1; \
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-clock-pins check-clock-pins-bad || status=1; \
 	exit $$status
 
 # Power and static drop in memory BIST, on the layout already in $(OUT)
