@@ -1423,7 +1423,7 @@ $(ECO_STAGES)/7_1_patch.odb: $(ECO_OUT)/stamps/7_1_patch
 	@cp $(ECO_DIR)/eco_cells.tcl $(ECO_STAGES)/eco_cells.tcl
 	$(call eco_stage,7_1_patch,patch)
 
-$(ECO_OUT)/stamps/7_2_place: $(ECO_OUT)/stamps/7_1_patch eco/place.tcl $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_1_patch.odb
+$(ECO_OUT)/stamps/7_2_place: $(ECO_OUT)/stamps/7_1_patch eco/place.tcl eco/clock_pins.txt $(ECO_COMMON) FORCE | $(ECO_STAGES)/7_1_patch.odb
 	$(stamp)
 
 $(ECO_STAGES)/7_2_place.odb: $(ECO_OUT)/stamps/7_2_place
@@ -1509,6 +1509,8 @@ signoff-eco: eco eco-views
 	$(MAKE) --no-print-directory eco-checks > $(ECO_OUT)/reports/checks.log 2>&1 || status=1; \
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(ECO_OUT)/reports/checks.log; \
 	signoff run signoff/$(LEVEL)_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-clock-pins check-clock-pins-bad CLOCK_PIN_BUILD=$(ECO_OUT) \
+	    CLOCK_PIN_SIGNOFF=$(BUILD)/signoff/$(LEVEL)-eco || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------
@@ -1542,9 +1544,9 @@ signoff:
 
 # The project's checks run first. One that fails stays listed in
 # $(REPORTS)/checks.log, and sign-off still runs, so that a known miss hides
-# nothing else; the target then fails.
-# ccc_m14's frozen table compares it with ccc's released layout, which is
-# built first.
+# nothing else; the target then fails. The clock pins are timed last, on
+# sign-off's parasitics. ccc_m14's frozen table compares it with ccc's
+# released layout, which is built first.
 SIGNOFF_NEEDS_ccc_m14 := ccc
 
 signoff-level: finish views check-floorplan
@@ -1555,6 +1557,7 @@ signoff-level: finish views check-floorplan
 	$(MAKE) --no-print-directory checks > $(REPORTS)/checks.log 2>&1 || status=1; \
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory check-clock-pins check-clock-pins-bad || status=1; \
 	exit $$status
 
 # Power and static drop in memory BIST, on the layout already in $(OUT)
