@@ -1787,22 +1787,28 @@ The macro rows of section 13.2 do not carry over. A 256x128 macro is 84 um
 tall, two thirds of the core's 126.36 um, and a row of 84 um macros and a
 row of 42 um macros with their keep-outs and a band of logic between them
 do not fit in that height. The 42 um macros can stand two high beside the
-tall ones, in columns of 84 um. With 11 um pin channels the columns are as
-follows.
+tall ones, in columns of 84 um. Two columns face each other across a pin
+channel of 10 um for the 256x128 and 256x64 macros and 8 um for the tags,
+columns back to back stand 0.54 um apart, and stacked macros 0.96 um,
+since macros that share an edge left M1 to M4 spacing faults at it (run
+r34). The columns are as follows.
 
 =======================================  ============  =========
-Column                                   Width (um)    Height
+Column pair                              Width (um)    Height
 =======================================  ============  =========
-Facing pair of 256x128 macros            44.4          84 um
-Two facing pairs of 256x64, stacked      44.4          84 um
-Two facing pairs of 256x32, stacked      27.7          84 um
-One facing pair of 256x32                27.7          42 um
+Facing pair of 256x128 macros            43.4          84 um
+Two facing pairs of 256x64, stacked      43.4          84 um
+Two facing pairs of 256x32, stacked      24.7          84 um
+One column of two 256x32, stacked        8.4           84 um
 =======================================  ============  =========
 
 The north pins end at 85.16 um and the core's east edge lies at 259.20 um,
-so about 174 um of the north edge lies east of them. All 14 macros in one
-84 um deep block under that edge would need 2 x 44.4 + 44.4 + 27.7 + 27.7
-= 189 um, so at least one column stands elsewhere.
+so 172 um of the north edge lies east of them, less the 2 um keep-out.
+Two pairs of ways, their tags, the STag data pair and the STag tags take
+2 x 43.4 + 24.7 + 43.4 + 8.4 plus four gaps of 0.54 um, or 165.6 um, in
+one 84 um deep block under that edge. The column that is left over faces
+a strip of at least 4 um at the block's end, which carries its pins and
+the result pins above the block down to the logic.
 
 The limiting macro paths are the chip and write enables and the addresses
 from the issue stage. In ``ccc`` at 1.0 GHz they give the worst macro
@@ -1833,9 +1839,19 @@ trial plans, this one among them (run r34). Each is compared on routing
 overflow, wire length, the setup of the AXI port paths, the tag-to-enable
 path and the read-data paths, and on the macro paths by pin group
 (enables, address, write data, read data and gate enables) against 60 ps
-of setup slack. The layout of the chosen plan is closed in run r35. The
-macro places, the region plan and the figures of both runs are not yet
-known.
+of setup slack. Four plans were placed and routed (run r34): the block
+with the STag macros at its west end, the same block with the context ways
+at its west end, the ways along the south edge as in ``ccc``, and the
+second block upright for comparison. The block with the context ways at
+its west end is the level's plan (``north_block_ctx_west``). From west to
+east it holds the ways 0 and 1 as a facing pair, their four tags stacked
+in a facing pair, the ways 2 and 3, the STag data stacked in a facing
+pair, and the STag tags facing a 6.33 um east strip. Every macro is
+flipped. It routed at +61.1 ps of setup at SS with one gcell edge over
+capacity and 662,023 um of wire, every macro pin group at +140.3 ps or
+more and the AXI4 paths at +82.6 ps (inputs) and +79.0 ps (outputs). The
+plans' figures side by side and the choice are in record r34, and run r35
+closes and signs off the chosen layout.
 
 A macro clock pin loads 25 fF, and an ``ICGx4`` that drives it through a
 long wire exceeds the clock-pin slew limit of 60 ps at TT. Each macro
