@@ -76,6 +76,10 @@ r30    02f9f0a    routed      +76.1      0          +5.2       0 (0)       0    
 r30    02f9f0a    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r30_release
 r33    2db65b9    ECO         +30.9      0          +6.2       0 (0)       0      9,578      53,639  r33_eco
 r33    2db65b9    ECO         +75.2      0          +5.3       0 (2)       0      9,580      54,186  r33_eco
+r34a   0b39dda    routed      +0.7       0          +5.4       0 (18)      0      9,585      53,932  r34_m14_floorplan
+r34b   0b39dda    routed      +61.1      0          +5.4       0 (1)       0      9,519      52,916  r34_m14_floorplan
+r34c   0b39dda    routed      +14.8      0          +5.4       0 (8)       0      9,597      54,412  r34_m14_floorplan
+r34d   0b39dda    routed      +49.0      0          +5.3       0 (2)       0      9,566      53,760  r34_m14_floorplan
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -125,7 +129,11 @@ the square level in its first row and ``ccc`` in its second (record
 r30_release). Run r31 times the hold classes of both levels' release
 layouts on sign-off's own parasitics and has no row, as it builds no
 layout (record r31_hold_classes). Run r32 traces the clock pin slews of
-r30's two layouts at TT (record r32_sq_clock_slew). Area is
+r30's two layouts at TT (record r32_sq_clock_slew). Runs r34a to r34d are
+the macro plans north_block, north_block_ctx_west, south_row and
+north_block_read_down of the derivative ``ccc_m14`` (``make plan-study``,
+three router threads, through GDS; record r34_m14_floorplan); r34b is the
+level's plan. Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
