@@ -951,6 +951,7 @@ CI_STEPS := synthesis-to-placement floorplan-check floorplan-check-bad early-sig
             derivative-synthesis-to-placement derivative-floorplan-check derivative-floorplan-check-bad \
             derivative-early-sign-off derivative-equivalence derivative-bench-coverage-mutants \
             own-runs own-mutants own-mutants-bad own-gate-mutants \
+            derivative-bist-faults derivative-stream-compare derivative-mutants \
             eco-bench eco-mutants eco-mutants-bad
 
 # The steps run as CI_JOBS jobs of one make side by side, and every tool
@@ -978,11 +979,11 @@ CI_MAKE     = MAKEFLAGS='$(CI_FLAGS)' $(MAKE) --no-print-directory LEVEL=$(1) \
 CI_SIGNOFF  = signoff run signoff/$(1).toml -j $(CI_THREADS)
 
 .PHONY: $(addprefix ci-flow-,$(CI_LEVELS)) $(addprefix ci-early-,$(CI_LEVELS)) \
-        ci-equiv ci-function ci-sim-models ci-own ci-gate-mutants ci-eco
+        ci-equiv ci-function ci-sim-models ci-own ci-gate-mutants ci-derivative ci-eco
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=recurse \
-	    ci-function $(addprefix ci-early-,$(CI_LEVELS)) ci-equiv ci-own ci-gate-mutants ci-eco
+	    ci-function $(addprefix ci-early-,$(CI_LEVELS)) ci-equiv ci-own ci-gate-mutants ci-derivative ci-eco
 	@echo "ci steps: $(CI_STEPS)"
 	@echo "$(words $(CI_STEPS)) passed, 0 failed"
 
@@ -1006,6 +1007,11 @@ ci-own: ci-sim-models
 
 ci-gate-mutants: ci-sim-models
 	@$(call CI_MAKE,$(CI_RTL_LEVEL)) mutants-own-gate
+
+# The derivative's own bench targets, each with its bad input
+ci-derivative: ci-sim-models
+	@$(call CI_MAKE,$(CI_RTL_LEVEL)) BENCH_JOBS=$(CI_THREADS) bist-faults bist-faults-bad \
+	    stream-compare stream-compare-bad mutants-m14 mutants-m14-bad
 
 # Release 1.5: the patched bench through the sign-off bench check, and the
 # mutants of the changed lines with their bad input
