@@ -253,9 +253,33 @@ the index is twice the way plus the word.
 
 On the derivative a stuck-at fault is placed in each of the 14 macros
 alone, in 14 runs of the testbench with a model of the 256x128 macro for
-the context data (``make bist-faults``). Each macro must show alone on its
-own bit, which also covers a swap of bits between two macros of one type
-and group. These runs have not been made yet (*Samaipata-CCC
-specification*, section 15.7). Neither the BIST power nor
-the static drop of the derivative has been measured yet, so section 7
-gives ``ccc``'s figures only.
+the context data (``make bist-faults``). Each run starts each group alone
+over APB, then every group over APB, then every group from the pin, and
+the macro must show alone on its own bit with ``test_bist_fail`` high,
+which also covers a swap of bits between two macros of one type and
+group. All 14 runs pass, and the bad input, which expects way 1's macro
+on bit 7, fails on bit 6 as it must (*Samaipata-CCC specification*,
+section 15.7).
+
+The derivative's BIST figures at 1.0 GHz are listed below. They come from
+the sign-off bench's ``mbist`` run and from the power and drop check of
+``signoff/ccc_m14_mbist_power.toml`` over March C- of all four groups
+started from the pin, on the layout of run r35. The derivative's
+``mbist`` run starts every group over APB before the pin, so the flush
+ahead of the pin start writes back other lines than on ``ccc``. The macro
+power is an estimate, as for ``ccc``.
+
+====================================  ==================  ================
+Figure                                ``ccc``, r20        ``ccc_m14``
+====================================  ==================  ================
+Cycles from the pin start to done     6,664               6,622
+Power, all groups, TT                 122.51 mW           111.01 mW
+Of it, macros                         114.51 mW           103.22 mW
+Static drop, VDD and VSS              1.54%, 1.69%        1.97%, 1.30%
+====================================  ==================  ================
+
+The derivative draws less power in BIST than ``ccc``, since one 256x128
+macro per way takes the place of two 256x64. Its VDD drop is higher, and
+its worst point lies at the STag tag macro ``u_stag_tag1`` at the east
+end of the macro block under the north edge (248.7, 107.4 um), where the
+block leaves the supply grid the least room.
