@@ -23,9 +23,11 @@ show_layout
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/StdCells/*" visible true
 
-# Register file and result buffer in two colours, the new cells on top in
-# magenta, which nothing else in the picture has. Highlight green is too
-# close to the macros' own colour.
+# Register file and result buffer in two colours, the new cells in red,
+# which nothing else in the picture has, and the rerouted nets in magenta.
+# Highlight green is too close to the macros' own colour. The GUI draws the
+# higher highlight group on top, so the cells take a higher group than the
+# nets, which would otherwise cover them.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_regs.* $name] && $name ni $new_cells} {
@@ -46,7 +48,7 @@ foreach name $new_cells {
     if {$inst eq "NULL"} {
         error "no cell $name"
     }
-    gui::highlight_inst $name 3
+    gui::highlight_inst $name 4
     if {![string match u_regs.* $name]} continue
     set box [$inst getBBox]
     set x0 [expr {min($x0, [ord::dbu_to_microns [$box xMin]])}]
@@ -56,7 +58,7 @@ foreach name $new_cells {
 }
 foreach name $nets {
     if {[$block findNet $name] ne "NULL"} {
-        gui::highlight_net $name 4
+        gui::highlight_net $name 3
     }
 }
 
@@ -64,5 +66,5 @@ set margin 10.0
 set area [list [expr {max(0, $x0 - $margin)}] [expr {max(0, $y0 - $margin)}] \
     [expr {min($die_width, $x1 + $margin)}] [expr {min($die_height, $y1 + $margin)}]]
 add_label -position [list [expr {($x0 + $x1) / 2.0}] [expr {min($die_height, $y1 + $margin) - 2.0}]] -color white -size 14 \
-    "new cells magenta, register file yellow, result buffer cyan, rerouted nets red"
+    "new cells red, register file yellow, result buffer cyan, rerouted nets magenta"
 save_image -area $area -width 1000 $picture_dir/${level}_eco_region.png
