@@ -704,6 +704,7 @@ Chain  ccc, release 1.3  ccc, release 1.5  ccc_sq, 1.4       ccc_sq, 1.5
 
 A load of the 24 chains of two instances in parallel therefore takes
 1,234 cycles (12.34 us at 100 MHz), and 12 joined chains of 2,466 to
-2,468 flops take 24.7 us. On ``ccc`` one new scan link passes through a
-lockup latch on its launching leaf, and on ``ccc_sq`` none does.
+2,468 flops take 24.7 us. No new scan link of either level passes
+through a lockup latch in the layouts of run r34. In those of run r33 one
+link of ``ccc`` did.
 

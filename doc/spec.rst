@@ -1616,8 +1616,13 @@ cells       The patched RTL is synthesized whole, as the reference of the
 7_2_place   Each new cell starts at the mean place of the cells that it
             shares a net with, each clock gate among its flops. Filler is
             taken out, every released cell is locked, and the new cells are
-            legalized into free sites. Each new clock pin on the free tree
-            then moves to the free leaf whose buffer is nearest.
+            legalized into free sites. The take flop's clock pin then
+            moves to the free leaf whose buffer is nearest. Each new clock
+            gate takes the net that feeds its nearest leaf buffer and is
+            placed beside that buffer, with a BUFx8 of its own among its
+            flops when the buffer is more than 20 um away. Released clock
+            pins listed in ``eco/clock_pins.txt`` take their clock through
+            a BUFx4 beside them.
 7_3_scan    The released chains are traced from their ports. Each new flop
             goes to the chain that is shortest at that moment, and each
             chain opens the link of two ``clk`` flops that is nearest to the
@@ -1639,9 +1644,17 @@ and ``signoff/ccc_sq_eco.toml``. Each includes the level's limits and the
 goals of its release, takes the patched RTL's netlist as
 ``files.synth``, and compares the layout with the released DEF in a
 ``[frozen]`` table that keeps the pins, pin order, outline, placement and
-clock tree. The new gates and flops (and on ``ccc`` the lockup latch of a
-new scan link) are listed under ``except``. No released cell may move or
-change size, and the cells added and nets routed again are recorded.
+clock tree. The new gates, flops and clock buffers are listed under
+``except``, and on ``ccc`` the two STag data macro gates, whose clock pins
+read 67.2 and 66.8 ps at TT on sign-off's parasitics of the released
+layout, above the 60 ps limit, and now take their clock through buffers of
+their own (run r34). No released cell may move or change size, and the
+cells added and nets routed again are recorded.
+
+Every clock pin of a routed layout, flops, latches, clock gates and
+macros, is held to 60 ps of slew at TT on sign-off's own parasitics by
+``make check-clock-pins``. Sign-off's clock slew figure judges the flop
+and latch clock pins only (run r34).
 
 14 Timing budget
 ================

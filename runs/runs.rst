@@ -76,6 +76,8 @@ r30    02f9f0a    routed      +76.1      0          +5.2       0 (0)       0    
 r30    02f9f0a    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r30_release
 r33    2db65b9    ECO         +30.9      0          +6.2       0 (0)       0      9,578      53,639  r33_eco
 r33    2db65b9    ECO         +75.2      0          +5.3       0 (2)       0      9,580      54,186  r33_eco
+r34    5767c5c    ECO         +31.0      0          +6.2       .           0      9,579      53,651  r34_clock_pins
+r34    5767c5c    ECO         +75.7      0          +5.3       .           0      9,580      54,179  r34_clock_pins
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -125,7 +127,10 @@ the square level in its first row and ``ccc`` in its second (record
 r30_release). Run r31 times the hold classes of both levels' release
 layouts on sign-off's own parasitics and has no row, as it builds no
 layout (record r31_hold_classes). Run r32 traces the clock pin slews of
-r30's two layouts at TT (record r32_sq_clock_slew). Area is
+r30's two layouts at TT (record r32_sq_clock_slew). Run r33 lays out
+the release 1.5 ECO of ``ccc`` in its first row and of ``ccc_sq`` in its
+second, and run r34 does so again with the new gates in the clock tree
+(record r34_clock_pins); its overflow was not read. Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
@@ -166,6 +171,10 @@ Picture                      Content
                              result buffer and rerouted nets, framed on
                              the new register file logic (``make
                              eco-picture LEVEL=...``)
+``ccc_eco_r34.png``,         the same region of each level's ECO in run
+``ccc_sq_eco_r34.png``       r34, with the new cells in red and the
+                             rerouted nets in magenta (``make eco-picture
+                             LEVEL=...``)
 ===========================  ==============================================
 
 The drop map is the flow's own estimate, not the sign-off figure. It uses

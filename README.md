@@ -302,16 +302,26 @@ Closed:
   from its own commit.
 
 Open and noted:
-- Nothing is open in `signoff/pending`.
+- `signoff/pending` holds one row of the project's own. Release 1.3's
+  frozen layout of `ccc` has two clock pins above 60 ps at TT on
+  sign-off's parasitics, the STag data macro gates at 67.2 and 66.8 ps
+  (`make check-clock-pins`, run r34). The release 1.5 ECO of `ccc`
+  buffers both. Sign-off's own clock slew figure judges flop and latch
+  clock pins only, so the clock gates and macros rest on the project's
+  check.
 - Release 1.5: the released levels were not signed off again with the
   release bars in run r33, for lack of time; their rebuilt DEFs are byte
-  for byte those that the release runs of r30 signed off. On both levels
-  the ECO's new flops are the late end of the tree: clock skew 97.8 ps on
-  `ccc` (74.6 released) and 89.0 ps on `ccc_sq` (60.6), shift port skew
-  64.2 and 67.0 ps, clock slew 42.1 and 51.2 ps, each within its limit,
-  because the three new gates hang up to 52 um from their leaf buffers and
-  drive their flops directly (record r33, section 7). The one-cycle lag of the registers is not seen at the
-  ports by the testbench. Two own mutants survive as equivalent, judged
+  for byte those that the release runs of r30 signed off. In r33 the
+  ECO's new flops were the late end of the tree (clock skew 97.8 ps on
+  `ccc` and 89.0 ps on `ccc_sq`), because the three new gates hung up to
+  52 um below their leaf buffers. Each gate now stands beside its leaf
+  buffer in the buffer's place, with a buffer of its own among its flops
+  where the leaf is far. The ECO of `ccc` is back at 74.8 ps, and that of
+  `ccc_sq` is at 69.5 ps, 8.9 ps above its release, at the capture flops
+  (record r34, sign-off with `--only clocks,slack,frozen`, not a whole
+  run; neither layout is signed off in full). The
+  one-cycle lag of the registers is not seen at the ports by the
+  testbench. Two own mutants survive as equivalent, judged
   by reading.
 - CI takes 25 to 35 minutes on the loaded machine (aim 20): each early
   sign-off runs its four audits one at a time at two threads (run r31,
@@ -453,6 +463,9 @@ Other targets:
     make skew-trace  clock skew and wire length of two layouts, side by side
     make clock-slew  worst clock pin slew of each kind at TT, traced to the port
                      (SLEW_BUILD, SLEW_PINS)
+    make check-clock-pins  every clock pin (flops, latches, clock gates, macros) at TT
+                     on sign-off's parasitics, at most 60 ps (CLOCK_PIN_BUILD,
+                     CLOCK_PIN_SIGNOFF); make signoff runs it after each sign-off
     make drc-markers the sign-off's unjudged DRC markers by rule and place (DRC_RUN, DRC_DEF)
     make hold-trace  hold-repaired endpoints timed before and after their repair
     make gates-open-power
@@ -509,3 +522,4 @@ each runs, in `tools/README.rst`.
 | Release 1.3: path classes at 1.0 ns, skew and wire trace, layouts, sign-off | `doc/spec.rst` (14.8, 15.5), `runs/r18_path_classes.rst`, `runs/r18_skew_wire_trace.rst`, `runs/r19_speed_grade_layout.rst`, `runs/r20_release.rst`, `runs/r23_skew_wire_trace.rst`, `runs/r24_drc_markers.rst` |
 | Release 1.4: square level, its macro plans, closure, sign-off and clock slew | `doc/spec.rst` (13.9), `runs/r28_square_floorplan.rst`, `runs/r29_square_closure.rst`, `runs/r30_release.rst`, `runs/r32_sq_clock_slew.rst` |
 | Release 1.5: rejected-result registers as an ECO of both levels, its tests, stages and sign-off | `doc/interface.rst` (5.1), `doc/spec.rst` (13.10, 15.6), `doc/integration.rst` (9), `doc/design_review.rst` (E1 to E5), `eco/`, `runs/r33_eco.rst`, `runs/r31_hold_classes.rst`, `runs/ccc_eco_r33.png`, `runs/ccc_sq_eco_r33.png` |
+| Clock pins at TT on sign-off's parasitics, the ECO's clock gates | `doc/spec.rst` (13.10), `runs/r34_clock_pins.rst` |
