@@ -332,8 +332,8 @@ clock-slew-bad:
 # CLOCK_PIN_BUILD, timed in func on the TT parasitics of the sign-off
 # output in CLOCK_PIN_SIGNOFF (a whole run or one of --only slack), which
 # must have timed that same layout. Any pin above the specification's
-# 60 ps fails. Sign-off's own clock slew figure covers register and macro
-# clock pins but not the clock gates' (run r34).
+# 60 ps fails. Sign-off's own clock slew figure covers the flop and latch
+# clock pins alone, not the clock gates' or the macros' (run r34).
 CLOCK_PIN_BUILD   ?= $(OUT)
 CLOCK_PIN_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 CLOCK_PIN_OUT     ?= $(BUILD)/clock_pins/$(notdir $(CLOCK_PIN_BUILD))
