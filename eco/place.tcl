@@ -122,7 +122,7 @@ puts [format "eco place: %d cells legalized, %.1f um from their start on average
 # whose leaf buffer stands more than gate_reach from it keeps a buffer of
 # its own where it was, among its flops, to drive them. Driven from the
 # leaf buffer's side, the flops of the capture gate read 67 ps of slew
-# (run r34).
+# (run r36).
 set gate_reach 20.0
 set leaf_nets {}
 foreach inst [$block getInsts] {

@@ -80,6 +80,8 @@ r34a   0b39dda    routed      +0.7       0          +5.4       0 (18)      0    
 r34b   0b39dda    routed      +61.1      0          +5.4       0 (1)       0      9,519      52,916  r34_m14_floorplan
 r34c   0b39dda    routed      +14.8      0          +5.4       0 (8)       0      9,597      54,412  r34_m14_floorplan
 r34d   0b39dda    routed      +49.0      0          +5.3       0 (2)       0      9,566      53,760  r34_m14_floorplan
+r36    5767c5c    ECO         +31.0      0          +6.2       .           0      9,579      53,651  r36_clock_pins
+r36    5767c5c    ECO         +75.7      0          +5.3       .           0      9,580      54,179  r36_clock_pins
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -129,11 +131,14 @@ the square level in its first row and ``ccc`` in its second (record
 r30_release). Run r31 times the hold classes of both levels' release
 layouts on sign-off's own parasitics and has no row, as it builds no
 layout (record r31_hold_classes). Run r32 traces the clock pin slews of
-r30's two layouts at TT (record r32_sq_clock_slew). Runs r34a to r34d are
+r30's two layouts at TT (record r32_sq_clock_slew). Run r33 lays out
+the release 1.5 ECO of ``ccc`` in its first row and of ``ccc_sq`` in its
+second. Runs r34a to r34d are
 the macro plans north_block, north_block_ctx_west, south_row and
 north_block_read_down of the derivative ``ccc_m14`` (``make plan-study``,
 three router threads, through GDS; record r34_m14_floorplan); r34b is the
-level's plan. Area is
+level's plan. Run r36 lays out both ECOs again with the new gates in the
+clock tree (record r36_clock_pins); its overflow was not read. Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
@@ -174,6 +179,10 @@ Picture                      Content
                              result buffer and rerouted nets, framed on
                              the new register file logic (``make
                              eco-picture LEVEL=...``)
+``ccc_eco_r36.png``,         the same region of each level's ECO in run
+``ccc_sq_eco_r36.png``       r36, with the new cells in red and the
+                             rerouted nets in magenta (``make eco-picture
+                             LEVEL=...``)
 ===========================  ==============================================
 
 The drop map is the flow's own estimate, not the sign-off figure. It uses
