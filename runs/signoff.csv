@@ -22,21 +22,40 @@ ccc-eco,bench_hit_interval_cycles,2
 ccc-eco,bench_hit_latency_cycles,6
 ccc-eco,bench_mbist_cycles,6664
 ccc-eco,bench_same_connection_interval_cycles,2
-ccc-eco,cell_area_um2,9578.48
-ccc-eco,cell_energy_pj,7.55033
+ccc-eco,cell_area_um2,9578.99
+ccc-eco,cell_energy_pj,7.55255
 ccc-eco,core_area_um2,32479.6
 ccc-eco,die_area_um2,34154.5
 ccc-eco,die_aspect,2
 ccc-eco,excepted_endpoints,380
 ccc-eco,exceptions,16
-ccc-eco,hold_slack_ns,0.004751
+ccc-eco,hold_slack_ns,0.004088
 ccc-eco,max_delays_ns,1
 ccc-eco,period_ns,1
-ccc-eco,power_mw,79.9321
-ccc-eco,setup_slack_ns,0.029951
+ccc-eco,power_mw,79.9343
+ccc-eco,setup_slack_ns,0.030522
 ccc-eco,synth_cells,45944
-ccc-eco,timed_endpoints,125540
-ccc-eco,wire_length_um,659982
+ccc-eco,timed_endpoints,125536
+ccc-eco,wire_length_um,659978
+ccc_m14,bench_hit_interval_cycles,2
+ccc_m14,bench_hit_latency_cycles,6
+ccc_m14,bench_mbist_cycles,6622
+ccc_m14,bench_same_connection_interval_cycles,2
+ccc_m14,cell_area_um2,9518.58
+ccc_m14,cell_energy_pj,7.21534
+ccc_m14,core_area_um2,32479.6
+ccc_m14,die_area_um2,34154.5
+ccc_m14,die_aspect,2
+ccc_m14,excepted_endpoints,404
+ccc_m14,exceptions,16
+ccc_m14,hold_slack_ns,0.002599
+ccc_m14,max_delays_ns,1
+ccc_m14,period_ns,1
+ccc_m14,power_mw,78.6651
+ccc_m14,setup_slack_ns,0.082303
+ccc_m14,synth_cells,45501
+ccc_m14,timed_endpoints,124796
+ccc_m14,wire_length_um,662024
 ccc_sq,bench_hit_interval_cycles,2
 ccc_sq,bench_hit_latency_cycles,6
 ccc_sq,bench_mbist_cycles,6664
@@ -60,8 +79,8 @@ ccc_sq-eco,bench_hit_interval_cycles,2
 ccc_sq-eco,bench_hit_latency_cycles,6
 ccc_sq-eco,bench_mbist_cycles,6664
 ccc_sq-eco,bench_same_connection_interval_cycles,2
-ccc_sq-eco,cell_area_um2,9579.85
-ccc_sq-eco,cell_energy_pj,7.33382
+ccc_sq-eco,cell_area_um2,9579.48
+ccc_sq-eco,cell_energy_pj,7.33201
 ccc_sq-eco,core_area_um2,30234.3
 ccc_sq-eco,die_area_um2,31755.2
 ccc_sq-eco,die_aspect,1
@@ -70,8 +89,8 @@ ccc_sq-eco,exceptions,16
 ccc_sq-eco,hold_slack_ns,0.004272
 ccc_sq-eco,max_delays_ns,1
 ccc_sq-eco,period_ns,1
-ccc_sq-eco,power_mw,79.7292
-ccc_sq-eco,setup_slack_ns,0.075343
+ccc_sq-eco,power_mw,79.7274
+ccc_sq-eco,setup_slack_ns,0.075038
 ccc_sq-eco,synth_cells,45944
 ccc_sq-eco,timed_endpoints,125532
-ccc_sq-eco,wire_length_um,678833
+ccc_sq-eco,wire_length_um,679041
