@@ -28,8 +28,13 @@ set_timing_derate -late  1.05 -net_delay
 
 # The SRAM macros have a typical view only, so their delays carry twice
 # the derate, and their setup and hold times grow by 10% at every corner.
-foreach macro {fakeram_256x64 fakeram7_256x32} {
-    set views [get_lib_cells */$macro]
+# Each level reads the views of its own macros: ccc and ccc_sq have no
+# fakeram_256x128, and ccc_m14 no fakeram_256x64.
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+    set views [get_lib_cells -quiet */$macro]
+    if {[llength $views] == 0} {
+        continue
+    }
     set_timing_derate -early 0.90 -cell_delay $views
     set_timing_derate -late  1.10 -cell_delay $views
     set_timing_derate -early 1.10 -cell_check $views
