@@ -80,6 +80,9 @@ r34a   0b39dda    routed      +0.7       0          +5.4       0 (18)      0    
 r34b   0b39dda    routed      +61.1      0          +5.4       0 (1)       0      9,519      52,916  r34_m14_floorplan
 r34c   0b39dda    routed      +14.8      0          +5.4       0 (8)       0      9,597      54,412  r34_m14_floorplan
 r34d   0b39dda    routed      +49.0      0          +5.3       0 (2)       0      9,566      53,760  r34_m14_floorplan
+r35    5dca462    routed      +82.3      0          +2.6       .           0      9,519      52,916  r35_release16
+r35    5dca462    ECO         +30.5      0          +4.1       .           0      9,579      53,651  r35_release16
+r35    5dca462    ECO         +75.0      0          +4.3       .           0      9,579      54,179  r35_release16
 r36    5767c5c    ECO         +31.0      0          +6.2       .           0      9,579      53,651  r36_clock_pins
 r36    5767c5c    ECO         +75.7      0          +5.3       .           0      9,580      54,179  r36_clock_pins
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
@@ -137,7 +140,10 @@ second. Runs r34a to r34d are
 the macro plans north_block, north_block_ctx_west, south_row and
 north_block_read_down of the derivative ``ccc_m14`` (``make plan-study``,
 three router threads, through GDS; record r34_m14_floorplan); r34b is the
-level's plan. Run r36 lays out both ECOs again with the new gates in the
+level's plan. Run r35 builds ``ccc_m14`` (first row, not signed
+off: sign-off fails its ``sdc`` check) and both ECOs (second and third
+rows, each SIGNOFF PASS with ``--record``) from one clean clone of
+``5dca462`` (record r35_release16); its overflow was not read. Run r36 lays out both ECOs again with the new gates in the
 clock tree (record r36_clock_pins); its overflow was not read. Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
@@ -145,6 +151,9 @@ routing is the value ahead of hold repair.
 
 Pictures
 ========
+
+``ccc_m14_layout.png`` was drawn by ``make pictures LEVEL=ccc_m14`` from
+the layout of run r35, which is not signed off.
 
 The pictures named ``ccc_sq_*`` were drawn by ``make pictures
 LEVEL=ccc_sq`` from the layout of run r30 (the build of r29b, whose final

@@ -14,7 +14,30 @@ scan chains. The specification asks for 850 MHz; release 1.3 runs at
 
 ![Routed layout of the square level ccc_sq, release 1.4](runs/ccc_sq_layout.png)
 
-This is release 1.5. It adds two registers that count and log the
+**Release 1.6 (open).** It adds `ccc_m14`, a derivative of `ccc` with
+release 1.5's function and 14 macros, the context data of each way in one
+`fakeram_256x128` (specification, section 13.11; interface
+specification, section 7), in `ccc`'s outline, pins and M9 straps, held
+by a `[frozen]` table against `ccc`'s released DEF (`signoff/ccc_m14.toml`).
+One RTL source carries both memory organizations (`CTX_DATA_BITS`, 64 or
+128, by the level's design list); the released levels and ECOs are built
+from the sources of release commit `5332526`, which `make` extracts into
+`build/released`. The floorplan study placed and routed four plans (run
+r34, `make plan-study`), and `north_block_ctx_west` was chosen. From one
+clean clone of `5dca462` (run r35, record `runs/r35_release16.rst`), both
+release 1.5 ECOs, with their new clock gates beside their leaf buffers,
+ended in **SIGNOFF PASS** with `--record` (rows in `9a8adb6`), and
+`ccc_m14` ended in **SIGNOFF FAIL** on one check: its four
+`fakeram_256x128` macros carried the 5% derate where a typical-only view
+needs 10% each way. Every other check of `ccc_m14` passed: +82.3 ps setup
+at SS at 1.000 ns, +2.60 ps hold at FF, 78.67 mW, 7.22 pJ, 9,518.6 um2,
+52,916 cells, clock skew 54.1 ps, every clock pin at most 43.5 ps at TT,
+6,622 MBIST cycles. The constraints were mended in `ebdbec1`; the
+derivative has not been laid out and signed off again with them, so it is
+**not signed off**. The `--release` runs of both ECOs and of the released
+`ccc` and `ccc_sq` were not completed in this session (see Status).
+
+Release 1.5 added two registers that count and log the
 results rejected by an STag check, `REJECT_COUNT` at `0x038` and
 `REJECT_LOG` at `0x03C` (interface specification, section 5.1), to both
 levels as a functional ECO on their released layouts: release 1.3's `ccc`
@@ -237,6 +260,13 @@ Synthesized cells: 45,655 standard cells and 18 macros. The synthesis report's c
 
 ## Rebuilding each release
 
+- Release 1.6 (open): a checkout of `ebdbec1` (or later). `make finish
+  views LEVEL=ccc_m14` builds the derivative, `make signoff-level
+  LEVEL=ccc_m14` signs it off (it builds `ccc` first, whose released DEF
+  its frozen table reads), and `make plan-study` repeats the floorplan
+  study. `ccc`, `ccc_sq` and both ECOs are built from the sources of
+  `5332526`, extracted by `scripts/released_sources.sh` into
+  `build/released`, with the same targets as in release 1.5.
 - Release 1.5: a checkout of `5332526` (or later). `make signoff`
   signs off `ccc` and `ccc_sq` as released and then the ECO of each;
   `make signoff-eco LEVEL=ccc` (or `LEVEL=ccc_sq`) builds the released
@@ -302,6 +332,25 @@ Closed:
   from its own commit.
 
 Open and noted:
+- Release 1.6: `ccc_m14` is not signed off. Its record run (r35) failed
+  sign-off's `sdc` check alone (doubled derate missing on
+  `fakeram_256x128`); the constraints are mended in `ebdbec1`, and the
+  derivative must be laid out, its record run, committed and run with
+  `--release`. Its views were written and passed the project's view
+  checks on the r35 layout, which is not the layout the mended
+  constraints will give. The released levels were not rebuilt after
+  `ebdbec1` to show their DEFs unchanged by it (the change reads nothing
+  on a level without `fakeram_256x128`).
+- Release 1.6: the `--release` runs of `ccc-eco` and `ccc_sq-eco`
+  against the records of `9a8adb6` were started in the r35 clone and had
+  not ended when this README was written; the `--release` runs of `ccc`
+  and `ccc_sq` as released were stopped when five sign-offs at once ran
+  the machine out of memory, and were not repeated. The ECO skew of
+  `ccc_sq` stays 69.5 ps, 8.9 ps above its release (record r36).
+- `INFLIGHT_DEPTH` stays 32, the depth of every release; release 1.6 did
+  not change it.
+- The bench's update-edge assertion on `REJECT_COUNT` and `REJECT_LOG`
+  assumes the APB bridge's four-edge latency, which no document states.
 - `signoff/pending` holds one row of the project's own. Release 1.3's
   frozen layout of `ccc` has two clock pins above 60 ps at TT on
   sign-off's parasitics, the STag data macro gates at 67.2 and 66.8 ps
