@@ -39,6 +39,14 @@ Run                       Verdict             Checks
                                               39 items); no rows written
 ========================  ==================  ===============================
 
+With ``9a8adb6`` pulled into the clone, ``make signoff-eco LEVEL=ccc``
+and ``LEVEL=ccc_sq`` with ``SIGNOFF_FLAGS="--release -j 3"`` each ended in
+SIGNOFF PASS (30 checks, the record among them), with the figures of
+their records (``ccc`` ECO +30.5 ps setup, +4.09 ps hold, skew 74.8 ps,
+588 cells added; ``ccc_sq`` ECO +75.0 ps, +4.27 ps, 69.5 ps, 565 cells
+added; no released cell moved or resized), and ``make check-clock-pins``
+passed after each.
+
 The project checks (``make checks``, ``make eco-checks``) passed on all
 three layouts, and each bad input failed as expected. ``make
 check-clock-pins`` passed on all three on the parasitics of their own
@@ -113,11 +121,9 @@ r34 for the same layout and were not read again here.
   to list the item in ``signoff/pending`` as ``ccc_m14:sdc:derate/*``
   did not take effect in CI's early run, whose verdict stayed FAIL, and
   the row was dropped when the constraints were mended.
-- The ``--release`` runs of both ECOs were started in the same clone
-  after ``9a8adb6``; the ``--release`` runs of ``ccc`` and ``ccc_sq`` as
-  released were started and stopped, since five sign-offs at once
-  exhausted the machine's memory. Their outcome is in the README only
-  where a run ended.
+- The ``--release`` runs of ``ccc`` and ``ccc_sq`` as released were
+  started and stopped, since five sign-offs at once exhausted the
+  machine's memory, and were not repeated.
 - Sign-off 1.6d's clock slew item on ``ccc_m14`` counts 14,745 of the
   layout's 14,913 clock pins, again neither the clock gates nor the
   macros; ``make check-clock-pins`` stands in (``signoff/pending``).

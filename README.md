@@ -34,8 +34,12 @@ at SS at 1.000 ns, +2.60 ps hold at FF, 78.67 mW, 7.22 pJ, 9,518.6 um2,
 52,916 cells, clock skew 54.1 ps, every clock pin at most 43.5 ps at TT,
 6,622 MBIST cycles. The constraints were mended in `ebdbec1`; the
 derivative has not been laid out and signed off again with them, so it is
-**not signed off**. The `--release` runs of both ECOs and of the released
-`ccc` and `ccc_sq` were not completed in this session (see Status).
+**not signed off**. With those rows pulled into the same clone, both ECOs ended in
+**SIGNOFF PASS** with `--release` (30 checks, the record among them) and
+`make check-clock-pins` passed on each: `ccc` ECO +30.5 ps setup, +4.09
+ps hold, skew 74.8 ps; `ccc_sq` ECO +75.0 ps, +4.27 ps, 69.5 ps. The
+`--release` runs of the released `ccc` and `ccc_sq` were not completed
+in this session (see Status).
 
 Release 1.5 added two registers that count and log the
 results rejected by an STag check, `REJECT_COUNT` at `0x038` and
@@ -341,10 +345,8 @@ Open and noted:
   constraints will give. The released levels were not rebuilt after
   `ebdbec1` to show their DEFs unchanged by it (the change reads nothing
   on a level without `fakeram_256x128`).
-- Release 1.6: the `--release` runs of `ccc-eco` and `ccc_sq-eco`
-  against the records of `9a8adb6` were started in the r35 clone and had
-  not ended when this README was written; the `--release` runs of `ccc`
-  and `ccc_sq` as released were stopped when five sign-offs at once ran
+- Release 1.6: the `--release` runs of `ccc` and `ccc_sq` as released
+  were stopped when five sign-offs at once ran
   the machine out of memory, and were not repeated. The ECO skew of
   `ccc_sq` stays 69.5 ps, 8.9 ps above its release (record r36).
 - `INFLIGHT_DEPTH` stays 32, the depth of every release; release 1.6 did
