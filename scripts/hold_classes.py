@@ -10,7 +10,7 @@ import sys
 MODES = ["func", "shift", "mbist", "capture"]
 MARGIN_PS = 5.0
 
-MACROS = ("fakeram_256x64", "fakeram7_256x32")
+MACROS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_256x32")
 SYNC_FIRST = re.compile(r"_sync[./]stage1\b|_sync[./]stage1[$\[]")
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL)")
 SLACK = re.compile(r"^-?\d+\.\d+$")
