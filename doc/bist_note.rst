@@ -264,7 +264,7 @@ section 15.7).
 The derivative's BIST figures at 1.0 GHz are listed below. They come from
 the sign-off bench's ``mbist`` run and from the power and drop check of
 ``signoff/ccc_m14_mbist_power.toml`` over March C- of all four groups
-started from the pin, on the layout of run r35. The derivative's
+started from the pin, on the layout of run r37. The derivative's
 ``mbist`` run starts every group over APB before the pin, so the flush
 ahead of the pin start writes back other lines than on ``ccc``. The macro
 power is an estimate, as for ``ccc``.
@@ -273,8 +273,8 @@ power is an estimate, as for ``ccc``.
 Figure                                ``ccc``, r20        ``ccc_m14``
 ====================================  ==================  ================
 Cycles from the pin start to done     6,664               6,622
-Power, all groups, TT                 122.51 mW           111.01 mW
-Of it, macros                         114.51 mW           103.22 mW
+Power, all groups, TT                 122.51 mW           111.19 mW
+Of it, macros                         114.51 mW           103.16 mW
 Static drop, VDD and VSS              1.54%, 1.69%        1.97%, 1.30%
 ====================================  ==================  ================
 

@@ -442,7 +442,7 @@ M1   Each macro clock gate stood    serious  The gate stands beside its      ``m
      its macro. An ``ICGx4``                 beside it, on the net that      most 60 ps at TT on sign-off's
      driving the 25 fF macro pin             gives the macro its clock       parasitics. ``make
      and about 12 fF of that wire            advance (section 13.11).        check-macro-slack`` on the gate
-     gave about 72 ps of slew at                                             enables. Run r35.
+     gave about 72 ps of slew at                                             enables. Run r37.
      TT against 60 ps, and the
      gate's enable, ``ccc``'s
      worst macro endpoint (+110.5
@@ -487,14 +487,15 @@ M4   The floorplan chose the BIST   serious  The four groups keep            The
      out.
 ===  =============================  =======  ==============================  ===============================  ======
 
-The rows marked done ran as named: in run r35 ``make check-clock-pins``
-read 43.5 ps at worst over the 14,913 clock pins of ``ccc_m14`` (a macro
-clock pin) and ``make check-macro-slack`` 140.3 ps; run r34 compared the
+The rows marked done ran as named: in run r37 ``make check-clock-pins``
+read 47.8 ps at worst over the 14,910 clock pins of ``ccc_m14`` (a result
+buffer clock gate; the macro gates and macros at most 43.1 ps) and ``make
+check-macro-slack`` 122.4 ps at the gate enables; run r34 compared the
 four trial plans; the ``mbist`` run with its three sequences and ``make
-bist-faults`` (14 of 14 macros on their own bit) pass in CI. The layout
-of run r35 is not signed off, since its constraints lacked the doubled
-derate of the 256x128 macros, and these figures will be taken again on
-the layout of the mended constraints.
+bist-faults`` (14 of 14 macros on their own bit) pass in CI. The layout of
+run r37 is signed off with its record and the release bars (record r37).
+Run r35 had read 43.5 ps and 140.3 ps on a layout whose constraints
+lacked the doubled derate of the 256x128 macros, and was not signed off.
 
 6.2 Minor items
 ---------------
@@ -506,10 +507,10 @@ Item                            Fix                             Covered by      
 ==============================  ==============================  ===============================  ======
 The ``[frozen]`` table kept     The M9 straps are added to the  Sign-off's frozen check against  done
 pins, pin order and outline,    table, since the NIC's bumps    ``ccc``'s released database,
-but not the M9 straps           land on them.                   run r35.
+but not the M9 straps           land on them.                   runs r35 and r37.
 A flipped macro's M4 pins can   The origin of a flipped macro   Routing of the trial plans, run  done
 leave the track grid            is chosen for its orientation   r34, and sign-off's DRC, run
-                                (section 13.11).                r35.
+                                (section 13.11).                r37.
 The released RTL was frozen,    The freeze is lifted. The       Rebuild of the released levels   open
 and the derivative needs a      released levels are built from  from their release commits
 parameter in it                 the sources of their release    against their records.

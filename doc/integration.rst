@@ -726,14 +726,15 @@ floorplan and routing made for ``ccc`` stand. Its ports, registers,
 clocks, resets, start-up and software rules are those of release 1.5
 (section 9.1).
 
-The derivative has not yet been laid out. Its floorplan is chosen in run
-r34 and its layout closed in run r35, and its netlist, parasitics, timing
-models and hand-off views come from that layout.
+The derivative's floorplan is chosen in run r34, and its layout is the
+one signed off in run r37 (SIGNOFF PASS with its record and with the
+release bars, from one clean clone of ``b5cc16b``). Its netlist,
+parasitics, timing models and hand-off views come from that layout.
 
 10.2 Differences for the NIC
 ----------------------------
 
-The items below differ from ``ccc`` or are not yet known.
+The items below differ from ``ccc``.
 
 ==========================  ================================================
 Item                        ``ccc_m14``
@@ -749,13 +750,22 @@ Macros                      4 ``fakeram7_256x32`` context tags, 4
                             (interface specification, section 7.3)
 Specification's macro       8.0 mW for each ``fakeram_256x128``, 63.0 mW for
 figures                     all 14, the same total as ``ccc``
-Power at the workload, TT   at most 95 mW, to be added from run r35
-Power in BIST               to be added from run r35
-Static drop                 at most 2.5% on each rail, to be added from run
-                            r35 for the workload and BIST
-Port slacks                 to be added from run r35
-Clock insertion delay       to be added from run r35
-Scan chain lengths          12 chains, lengths to be added from run r35
+Power at the workload, TT   78.68 mW (at most 95 mW), 71.44 mW of it in
+                            the macros (run r37)
+Power in BIST               111.19 mW at TT with all four groups,
+                            103.16 mW of it in the macros (run r37)
+Static drop                 at most 2.5% on each rail; at the workload VDD
+                            1.19%, VSS 0.91%; in BIST VDD
+                            1.97%, VSS 1.30% (run r37)
+Port slacks                 worst setup +55.9 ps (AXI input
+                            ``m_axi_awready``), worst hold +7.0 ps (AXI
+                            input ``m_axi_rid``), at SS and FF on the
+                            flow's extraction of the run r37 layout
+                            (``make port-timing``)
+Clock insertion delay       ``clk`` 322.7 ps at SS, 240.7 ps at TT, 193.6
+                            ps at FF; ``pclk`` 175.8, 128.6 and 101.7 ps
+                            (sign-off, run r37)
+Scan chain lengths          12 chains of 1,227 to 1,228 flops (run r37)
 ==========================  ================================================
 
 A BIST test program written for ``ccc`` runs unchanged on the derivative

@@ -1863,8 +1863,10 @@ pair, and the STag tags facing a 6.33 um east strip. Every macro is
 flipped. It routed at +61.1 ps of setup at SS with one gcell edge over
 capacity and 662,023 um of wire, every macro pin group at +140.3 ps or
 more and the AXI4 paths at +82.6 ps (inputs) and +79.0 ps (outputs). The
-plans' figures side by side and the choice are in record r34, and run r35
-closes and signs off the chosen layout.
+plans' figures side by side and the choice are in record r34. Run r35
+closed the chosen layout and failed sign-off's ``sdc`` check alone (the
+256x128 views lacked the doubled derate), and run r37 laid it out again
+with the mended constraints and signed it off (record r37).
 
 A macro clock pin loads 25 fF, and an ``ICGx4`` that drives it through a
 long wire exceeds the clock-pin slew limit of 60 ps at TT. Each macro
@@ -2656,7 +2658,7 @@ Lag assertion                 A result taken on edge n is in ``REJECT_COUNT``
                               (section 13.11).
 ``make check-macro-slack``    The macro paths by pin group, gate enables
                               included, keep 60 ps of setup slack in each trial
-                              plan of run r34 and in the layout of run r35.
+                              plan of run r34 and in the layout of run r37.
 ============================  ===================================================
 
 The lag assertion closes an open item of release 1.5 (section 15.6). The
@@ -2666,8 +2668,9 @@ interface specification does not fix. A surviving mutant of
 ``make mutants-m14`` gets a better test, and the design does not change to
 remove it.
 
-The whole sign-off of ``ccc_m14`` with its own configuration follows the
-layout of run r35.
+The whole sign-off of ``ccc_m14`` with its own configuration ended in
+SIGNOFF PASS with its record and then with the release bars in run r37,
+and every check above passed on that layout.
 
 16 Model checking of the ordering rules
 =======================================
@@ -2749,13 +2752,14 @@ Square level power            79.70 mW at the workload, TT    measured, run r30;
                               (cells 7.30 mW)                 estimate for the
                                                               macros
 Hold margins by class         ``make hold-classes``           runs r25, r30 and r31
-Derivative ``ccc_m14``        at least three trial plans,     open, run r34
+Derivative ``ccc_m14``        at least three trial plans,     four, run r34
 floorplan                     section 13.11
-Derivative layout and         the limits of section 13.11     open, run r35
+Derivative layout and         the limits of section 13.11     signed off, run r37
 sign-off
-Derivative power and drop     at most 95 mW at the workload   open, run r35
-                              and 2.5% on each rail
-Derivative checks             section 15.7                    not yet run
+Derivative power and drop     at most 95 mW at the workload   78.68 mW, drop 1.19%
+                              and 2.5% on each rail           at the workload, run
+                                                              r37
+Derivative checks             section 15.7                    pass, run r37
 ============================  ==============================  ======================
 
 The trial synthesis was made by the project's synthesis step on the RTL

@@ -85,6 +85,9 @@ r35    5dca462    ECO         +30.5      0          +4.1       .           0    
 r35    5dca462    ECO         +75.0      0          +4.3       .           0      9,579      54,179  r35_release16
 r36    5767c5c    ECO         +31.0      0          +6.2       .           0      9,579      53,651  r36_clock_pins
 r36    5767c5c    ECO         +75.7      0          +5.3       .           0      9,580      54,179  r36_clock_pins
+r37    b5cc16b    routed      +55.9      0          +6.0       0 (1)       0      9,455      52,657  r37_release16
+r37    b5cc16b    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r37_release16
+r37    b5cc16b    routed      +76.1      0          +5.2       0 (0)       0      9,503      53,614  r37_release16
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -144,7 +147,14 @@ level's plan. Run r35 builds ``ccc_m14`` (first row, not signed
 off: sign-off fails its ``sdc`` check) and both ECOs (second and third
 rows, each SIGNOFF PASS with ``--record``) from one clean clone of
 ``5dca462`` (record r35_release16); its overflow was not read. Run r36 lays out both ECOs again with the new gates in the
-clock tree (record r36_clock_pins); its overflow was not read. Area is
+clock tree (record r36_clock_pins); its overflow was not read. Run r37
+signs off every level from one clean clone of ``b5cc16b`` (record
+r37_release16): ``ccc_m14`` with the mended derate (first row, SIGNOFF
+PASS with ``--record`` and then ``--release``), and the released ``ccc``
+and ``ccc_sq`` (second and third rows, each SIGNOFF PASS with
+``--release``, their DEFs those of releases 1.3 and 1.4); both ECOs
+were rebuilt in the same clone and run with ``--release`` (record
+r37_release16, section 1). Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
@@ -153,7 +163,7 @@ Pictures
 ========
 
 ``ccc_m14_layout.png`` was drawn by ``make pictures LEVEL=ccc_m14`` from
-the layout of run r35, which is not signed off.
+the layout of run r37, which is signed off.
 
 The pictures named ``ccc_sq_*`` were drawn by ``make pictures
 LEVEL=ccc_sq`` from the layout of run r30 (the build of r29b, whose final
