@@ -391,10 +391,6 @@ Open and noted:
   latch clock pins alone (14,742 of `ccc_m14`'s 14,910 in run r37), so
   `make check-clock-pins` stands in for the clock gates and macros
   (`signoff/pending`, row `clock_gate_pin_slew`).
-- Release 1.6: the issue text asks `INFLIGHT_DEPTH` 16 for the
-  derivative; every release, `ccc_m14` among them, keeps 32, which the
-  cell counts were set by (45,590 synthesized cells against the
-  patched `ccc`'s 45,944 in run r35).
 - `INFLIGHT_DEPTH` stays 32, the depth of every release; release 1.6 did
   not change it.
 - The bench's update-edge assertion on `REJECT_COUNT` and `REJECT_LOG`
@@ -620,3 +616,4 @@ each runs, in `tools/README.rst`.
 | Release 1.4: square level, its macro plans, closure, sign-off and clock slew | `doc/spec.rst` (13.9), `runs/r28_square_floorplan.rst`, `runs/r29_square_closure.rst`, `runs/r30_release.rst`, `runs/r32_sq_clock_slew.rst` |
 | Release 1.5: rejected-result registers as an ECO of both levels, its tests, stages and sign-off | `doc/interface.rst` (5.1), `doc/spec.rst` (13.10, 15.6), `doc/integration.rst` (9), `doc/design_review.rst` (E1 to E5), `eco/`, `runs/r33_eco.rst`, `runs/r31_hold_classes.rst`, `runs/ccc_eco_r33.png`, `runs/ccc_sq_eco_r33.png` |
 | Clock pins at TT on sign-off's parasitics, the ECO's clock gates | `doc/spec.rst` (13.10), `runs/r36_clock_pins.rst` |
+| Release 1.6: the derivative `ccc_m14`, its floorplan study, closure and sign-off | `doc/spec.rst` (10.3, 11.1, 13.11, 15.7), `doc/interface.rst` (7), `doc/bist_note.rst` (8), `doc/integration.rst` (10), `doc/design_review.rst` (6), `runs/r34_m14_floorplan.rst`, `runs/r35_release16.rst`, `runs/r37_release16.rst`, `runs/ccc_m14_layout.png` |
