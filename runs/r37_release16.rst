@@ -51,8 +51,8 @@ Run                        Verdict             Checks
                                                them (21 of 21 figures equal)
 ``ccc_m14`` --release      SIGNOFF PASS        30 passed, the record among
                                                them (21 of 21 figures equal)
-``ccc-eco`` --release      not finished        running when this table was
-                                               written
+``ccc-eco`` --release      SIGNOFF PASS        30 passed, the record among
+                                               them (21 of 21 figures equal)
 ``ccc_sq-eco`` --release   not finished        running when this table was
                                                written
 =========================  ==================  ===============================
@@ -60,7 +60,8 @@ Run                        Verdict             Checks
 The project checks (``make checks``, run first by each ``make
 signoff-level`` and ``make signoff-eco``) passed on every layout, and each
 bad input failed as expected. ``make check-clock-pins`` passed on
-``ccc_m14`` and on both ECOs, and failed on the released ``ccc`` as it
+``ccc_m14`` (47.8 ps), ``ccc_sq`` (52.2 ps) and the ECO of ``ccc`` (56.4
+ps), and failed on the released ``ccc`` as it
 did in run r35 (section 4).
 
 2 ccc_m14 beside ccc 1.5
@@ -69,7 +70,8 @@ did in run r35 (section 4).
 The ``ccc_m14`` figures are those of its record run in this clone, on
 sign-off's parasitics unless a project check is named. ``ccc`` 1.5 is the
 ECO of ``ccc`` in its record run r35, whose figures its ``--release`` run
-in this clone compared and found equal (section 1).
+in this clone compared and found equal (section 1): +30.5 ps setup,
++4.09 ps hold, skew 74.8 ps, 588 cells added, none moved or resized.
 
 ===================================  =====================  =====================
 Figure                               ``ccc_m14`` (r37)      ``ccc`` 1.5 ECO (r35)
