@@ -511,9 +511,9 @@ but not the M9 straps           land on them.                   runs r35 and r37
 A flipped macro's M4 pins can   The origin of a flipped macro   Routing of the trial plans, run  done
 leave the track grid            is chosen for its orientation   r34, and sign-off's DRC, run
                                 (section 13.11).                r37.
-The released RTL was frozen,    The freeze is lifted. The       Rebuild of the released levels   open
+The released RTL was frozen,    The freeze is lifted. The       Rebuild of the released levels   done
 and the derivative needs a      released levels are built from  from their release commits
-parameter in it                 the sources of their release    against their records.
+parameter in it                 the sources of their release    against their records, run r37.
                                 commits and keep their records
                                 (section 13.1).
 ==============================  ==============================  ===============================  ======

@@ -53,15 +53,16 @@ Run                        Verdict             Checks
                                                them (21 of 21 figures equal)
 ``ccc-eco`` --release      SIGNOFF PASS        30 passed, the record among
                                                them (21 of 21 figures equal)
-``ccc_sq-eco`` --release   not finished        running when this table was
-                                               written
+``ccc_sq-eco`` --release   SIGNOFF PASS        30 passed, the record among
+                                               them (21 of 21 figures equal)
 =========================  ==================  ===============================
 
 The project checks (``make checks``, run first by each ``make
 signoff-level`` and ``make signoff-eco``) passed on every layout, and each
 bad input failed as expected. ``make check-clock-pins`` passed on
-``ccc_m14`` (47.8 ps), ``ccc_sq`` (52.2 ps) and the ECO of ``ccc`` (56.4
-ps), and failed on the released ``ccc`` as it
+``ccc_m14`` (47.8 ps), ``ccc_sq`` (52.2 ps) and the ECOs of ``ccc``
+(56.4 ps) and ``ccc_sq`` (52.6 ps; +75.0 ps setup, +4.27 ps hold, skew
+69.5 ps, 565 cells added, none moved or resized), and failed on the released ``ccc`` as it
 did in run r35 (section 4).
 
 2 ccc_m14 beside ccc 1.5

@@ -40,8 +40,9 @@ those of releases 1.3 and 1.4), and both release 1.5 ECOs, with their
 new clock gates beside their leaf buffers (record r36), were rebuilt
 in the same clone: the ECO of `ccc` ended in **SIGNOFF PASS** with
 `--release` (30 checks, every figure equal to its r35 record: +30.5 ps,
-+4.09 ps, skew 74.8 ps), and that of `ccc_sq` was still being signed off
-when this was written (its r35 `--release` run passed).
++4.09 ps, skew 74.8 ps), and so did that of `ccc_sq` (+75.0 ps, +4.27
+ps, skew 69.5 ps). Every project check passed on each layout, and `make
+check-clock-pins` on all but the released `ccc` (`signoff/pending`).
 Run r35 had failed the derivative on sign-off's `sdc` check (its
 context data macros, typical view only, carried 5% derate where 10% each
 way is asked); the constraints were mended in `ebdbec1`.
