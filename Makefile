@@ -1580,3 +1580,4 @@ clean:
 FORCE:
 
 include tests/bench.mk
+include tests/directed.mk
