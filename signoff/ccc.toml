@@ -2,7 +2,7 @@
 # ccc.toml : sign-off configuration of ccc
 # ===========================================================================
 include = ["signoff/ccc.limits.toml", "signoff/ccc_common.toml", "signoff/ccc_bumps.toml"]
-design  = "build/released/design.json"
+design  = "design_ccc.json"
 patience = 3
 
 [files]

@@ -2,7 +2,7 @@
 # ccc_mbist_power.toml : power and static drop of ccc in memory BIST
 # ===========================================================================
 include = ["signoff/ccc.limits.toml", "signoff/ccc_common.toml", "signoff/ccc_bumps.toml"]
-design  = "build/released/design.json"
+design  = "design_ccc.json"
 patience = 3
 
 [files]

@@ -2,7 +2,7 @@
 # ccc_sq_mbist_power.toml : power and static drop of ccc_sq in memory BIST
 # ===========================================================================
 include = ["signoff/ccc_sq.limits.toml", "signoff/ccc_common.toml", "signoff/ccc_sq_bumps.toml"]
-design  = "build/released/design.json"
+design  = "design_ccc.json"
 patience = 3
 
 [files]
