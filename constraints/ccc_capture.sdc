@@ -18,8 +18,9 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # Test mode on: the clock mux gives the APB domain clk and the tester
 # drives both resets through the bypass.
 set_case_analysis 1 [get_ports test_mode]
-# Scan flops take their functional inputs.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free: the tester changes it between shift and capture
+# on the test clock, so its paths to every SE pin are timed here with the
+# 40% port budget, and the flops' functional and scan inputs both stay timed.
 
 source [file join [file dirname [info script]] ccc_electrical.sdc]
 source [file join [file dirname [info script]] ccc_tester.sdc]

@@ -19,12 +19,13 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_case_analysis 0 [get_ports test_mode]
 
 # Scan shift off. The layout leaves scan_en free (scan_enable_free set)
-# so that the shift paths get their hold repair in the same runs.
+# so that the shift paths and scan_en get their hold repair in the same runs.
 if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
-    # Layout only: scan_en changes during shift alone, whose 10 ns setup the
-    # shift mode checks. Held to the main clock here it took setup repair.
+    # Layout only: scan_en changes on the 10 ns test clock alone, and the
+    # capture mode times its setup there. Held to the main clock here it
+    # took setup repair.
     set_false_path -setup -from [get_ports scan_en]
 }
 
