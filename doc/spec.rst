@@ -796,11 +796,11 @@ APB traffic.
 =======
 
 The design is timed in four modes. ``func``, ``shift`` and ``mbist`` are
-the modes of the specification's limits. ``capture`` was added by the
-second review, because the paths between the two clock domains are used by
-scan capture and were timed in no other mode. Each mode is held by the case
-analysis listed below and is timed for setup and hold at the slow and the
-fast corner.
+the modes of the specification's limits. ``capture`` times the paths
+between the two clock domains, which scan capture uses, and ``scan_en``,
+which the tester changes between shift and capture on the test clock. Each
+mode is held by the case analysis listed below and is timed for setup and
+hold at the slow and the fast corner.
 
 ===========  =========  ===============  ====================  ======================
 Mode         ``clk``    APB clock        Case analysis         Paths timed
@@ -813,9 +813,11 @@ Mode         ``clk``    APB clock        Case analysis         Paths timed
 ``mbist``    1.000 ns   ``pclk``, 10 ns  ``test_mode`` 0,      controller, collar and
                                          ``scan_en`` 0,        macro paths
                                          collar select 1
-``capture``  10 ns      ``clk`` through  ``test_mode`` 1,      functional paths in
-                        the mux          ``scan_en`` 0         both domains and
-                                                               between them
+``capture``  10 ns      ``clk`` through  ``test_mode`` 1       functional and scan
+                        the mux                                paths in both domains
+                                                               and between them,
+                                                               ``scan_en`` to every
+                                                               SE pin
 ===========  =========  ===============  ====================  ======================
 
 In ``func`` and ``mbist`` the crossing between ``clk`` and ``pclk`` is
@@ -2069,10 +2071,9 @@ Two faults of the layout flow showed in the first sign-off of release
   the chains now keep.
 
 In the layout the scan enable is held to the main clock in no setup check,
-because scan shift, which the ``shift`` mode times at 10 ns, is the only
-time it changes. Sign-off holds ``scan_en`` at 0 in ``func`` and times it
-in ``shift``, so the layout's exception is not part of the sign-off
-constraints.
+because it changes only on the 10 ns test clock, and the ``capture`` mode
+times its setup and hold there. The layout's exception is not part of the
+sign-off constraints.
 
 15 Verification
 ===============
