@@ -737,6 +737,35 @@ port-timing:
 # macros, and on it the check read +9.89 ps at a macro write enable that
 # sign-off times at +5.69 ps (run r31).
 HOLD_CLASS_BUILD   ?= $(OUT)
+# ---------------------------------------------------------------------------
+# scan_en in the capture mode
+# ---------------------------------------------------------------------------
+# Every path from scan_en at SS for setup and at FF for hold, on sign-off's
+# parasitics of the final layout. The bad input holds scan_en by case
+# analysis, which leaves no path to time.
+SCAN_EN_BUILD   ?= $(OUT)
+SCAN_EN_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
+SCAN_EN_OUT     ?= $(BUILD)/scan_en_timing
+
+.PHONY: scan-en-timing scan-en-timing-bad
+scan-en-timing scan-en-timing-bad: ROUTER_THREADS = 4
+
+scan-en-timing:
+	@mkdir -p $(SCAN_EN_OUT)
+	@cmp -s $(SCAN_EN_SIGNOFF)/layout/final.def $(SCAN_EN_BUILD)/6_final.def \
+	    || { echo "FAIL scan_en_timing $(SCAN_EN_SIGNOFF) timed another layout than $(SCAN_EN_BUILD)/6_final.def"; exit 1; }
+	@CHECK_DB=$(SCAN_EN_BUILD)/6_final.odb CHECK_SPEF_DIR=$(SCAN_EN_SIGNOFF)/parasitics SCAN_EN_EXTRA_SDC=$(SCAN_EN_EXTRA_SDC) \
+	    RESULT_DIR=$(SCAN_EN_OUT) $(ROUTER_RUN) scripts/scan_en_timing.tcl > $(SCAN_EN_OUT)/scan_en_timing.log 2>&1; \
+	status=$$?; grep -E "^(scan_en_timing|PASS|FAIL) " $(SCAN_EN_OUT)/scan_en_timing.log \
+	    || { tail -20 $(SCAN_EN_OUT)/scan_en_timing.log; echo "FAIL scan_en_timing the router did not finish"; exit 1; }; \
+	exit $$status
+
+scan-en-timing-bad:
+	@if $(MAKE) --no-print-directory scan-en-timing SCAN_EN_EXTRA_SDC=tests/cases/scan_en_held.sdc \
+	        SCAN_EN_OUT=$(SCAN_EN_OUT)_bad; then \
+	    echo "FAIL scan_en_timing passed with scan_en held"; exit 1; fi
+	@echo "$@: failed as expected"
+
 HOLD_CLASS_SIGNOFF ?= $(BUILD)/signoff/$(LEVEL)
 HOLD_CLASS_OUT     ?= $(BUILD)/hold_classes
 HOLD_CLASS_LIST    := $(HOLD_CLASS_OUT)/endpoints.tsv
@@ -1261,8 +1290,8 @@ signoff:
 
 # The project's checks run first. One that fails stays listed in
 # $(REPORTS)/checks.log, and sign-off still runs, so that a known miss hides
-# nothing else; the target then fails. The clock pins are timed last, on
-# sign-off's parasitics. ccc_m14's frozen table compares it with ccc's
+# nothing else; the target then fails. The clock pins and the scan_en paths
+# of the capture mode are timed last, on sign-off's parasitics. ccc_m14's frozen table compares it with ccc's
 # released layout, which is built first.
 SIGNOFF_NEEDS_ccc_m14 := ccc
 
@@ -1275,6 +1304,7 @@ signoff-level: finish views check-floorplan
 	grep -E "^(== |PASS |FAIL |CHECKS )|failed as expected" $(REPORTS)/checks.log; \
 	signoff run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-clock-pins check-clock-pins-bad || status=1; \
+	$(MAKE) --no-print-directory scan-en-timing scan-en-timing-bad || status=1; \
 	exit $$status
 
 # Power and static drop in memory BIST, on the layout already in $(OUT)
