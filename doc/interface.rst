@@ -384,6 +384,9 @@ or resource, is given below.
 * A BIST start first stops admission, drains the table and runs a
   whole-cache flush. March C- then runs on the started groups, and the
   initialization walk invalidates both caches before admission resumes.
+* ``STATUS.FLUSH_BUSY`` reads 1 from a write of ``WAY_DISABLE`` or
+  ``BIST_CTRL`` until the last B response of the flush that it runs, also
+  while that flush waits behind a running BIST or another flush.
 * A context read never overtakes the write back of the same context whose B
   response has not arrived.
 

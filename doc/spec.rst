@@ -538,7 +538,8 @@ pipeline they work as follows.
   and evicts the first dirty way, and further dirty ways follow one slot
   each. ``STATUS.FLUSH_BUSY`` is 1 from the command until the last B
   response, also for the flushes that run ahead of ``WAY_DISABLE`` and
-  BIST.
+  BIST, and while such a flush waits behind a running BIST or another
+  flush.
 * ``INVAL_STAG`` issues as a probe and an action that writes the STag's
   tag invalid on a hit.
 * ``WAY_DISABLE`` runs the whole-cache flush, and the new value takes
