@@ -370,8 +370,10 @@ or resource, is given below.
   segments: it applies after every segment accepted before the write that
   started it, and before every segment accepted after the write completes.
   It writes the context back when dirty and invalidates the line.
-  ``STATUS.FLUSH_BUSY`` reads 1 until the write back has received its B
-  response.
+  ``STATUS.FLUSH_BUSY`` reads 1 until the context is in memory. That is when
+  the flush's write back has received its B response, or, when an eviction
+  had already taken the context out of the cache, when the write of that
+  eviction has received its B response.
 * A whole-cache flush (``CTRL.FLUSH_ALL``) stops admission, drains the
   in-flight table, writes back every dirty line, invalidates both caches and
   waits for the last B response. ``STATUS.FLUSH_BUSY`` reads 1 until then.

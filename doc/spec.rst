@@ -529,9 +529,12 @@ pipeline they work as follows.
   every descriptor accepted before the command, but never in a slot that is
   granted to the descriptor port. It issues as a probe once every older
   entry of the connection is in the pipeline, takes the newest context by
-  the bypass, evicts it when dirty and invalidates the line.
+  the bypass, evicts it when dirty and invalidates the line. When its
+  action issues, every eviction entry that already holds the connection
+  (rule 5 of section 6.3) is marked as the flush's own.
   ``STATUS.FLUSH_BUSY`` is 1 while a command waits, a flush entry is in the
-  table, or its eviction awaits its B response.
+  table, or an eviction entry of the flush, made by its action or marked
+  by it, awaits its B response.
 * ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
   drains the table, the pipeline and the fill buffers. Every set is then
   probed. Its action writes all 4 context and both STag tag words invalid
