@@ -429,8 +429,10 @@ detected and counted in ``ECC_UNCORR``, logged in ``ECC_LOG`` and set
 finds an error in both words of a data way counts two.
 
 A tag word with a single error is corrected and rewritten, and the operation
-that found it is replayed once. A tag word that is uncorrectable, or still
-in error after the rewrite, is written invalid, and the segment returns
+that found it is replayed once. When one lookup finds a single error in the
+context tag word and another in the STag tag word, both are corrected and
+rewritten before that replay. A tag word that is uncorrectable, or still
+in error after its own rewrite, is written invalid, and the segment returns
 status 8 and leaves the context unchanged. A word still in error after the
 rewrite counts once in ``ECC_CORR`` and once in ``ECC_UNCORR``. When its
 corrected word is valid and dirty, the context is first written back to

@@ -585,19 +585,28 @@ encoded when it lands in its fill buffer, which keeps the check bits.
 -------------
 
 A lookup that finds an error in any tag word it reads, in either cache,
-parks its segment and requests a correction of that set, context cache
-first. The correction runs as a probe and an action. It rewrites single
-errors corrected and writes double errors invalid, and the segment then
-replays once. A tag error therefore never ends in a miss, which keeps a
-flipped tag bit from creating a second copy of a connection.
+parks its segment and requests a correction. The correction runs as a
+probe and an action. It rewrites single errors corrected and writes double
+errors invalid, and the segment then replays. When the lookup found single
+errors in both caches, one correction reads and rewrites both the context
+set and the STag set. Otherwise it covers the context set when that has an
+error, and the STag set when only that has one. A tag error therefore never
+ends in a miss, which keeps a flipped tag bit from creating a second copy
+of a connection.
 
-When the first error was a double one, or the replay finds an error again,
-the set is corrected a second time and every erroneous word of the set is
-written invalid. The segment returns status 8 and changes nothing, also
-when the error was in another way than its own. It passes through the
-pipeline once more only to return that status, with no lookup and no fetch.
-Tag errors that a probe finds are corrected or invalidated by its own
-action, and that operation does not replay.
+Each table entry records which caches its corrections have rewritten. An
+error is seen again when the first error was a double one, or when the
+replay finds an error in a cache whose set a correction of the segment has
+rewritten. The set is then corrected a second time and every erroneous word
+of the set is written invalid. The segment returns status 8 and changes
+nothing, also when the error was in another way than its own. It passes
+through the pipeline once more only to return that status, with no lookup
+and no fetch. A replay that finds an error only in a cache whose set has
+not been rewritten requests a first correction of that set and replays
+again. Each cache takes one first correction per segment, so the segment
+then completes or returns status 8. Tag errors that a probe finds are
+corrected or invalidated by its own action, and that operation does not
+replay.
 
 A single error that the replay finds again is taken to be a stuck bit. Its
 corrected word is still exact, so a line whose corrected word is valid and
