@@ -22,11 +22,19 @@ DIRECTED_WIDTH  ?= 128
 DIRECTED_NAMES   = $(shell awk '!/^#/ && NF { print $$1 }' $(DIRECTED_LIST))
 directed_args    = $$(awk -v n=$(1) '$$1 == n { $$1 = ""; print }' $(DIRECTED_LIST))
 
+# The tests take rtl/ and tb/ through design.json whatever LEVEL names,
+# because the released levels' lists point at the release sources.
+directed_list    = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
+DIRECTED_RTL    := $(call directed_list,d["files"])
+DIRECTED_BENCH  := $(call directed_list,d["bench"]["files"])
+DIRECTED_DEFS   := $(call directed_list,d["bench"].get("defines") or [])
+DIRECTED_SIM     = $(SIM_RUN) $(call SIM_THREADS,1) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(sort $(wildcard tb/models/*.v))
+
 # $(1) folder of the RTL copy with a closing slash, or nothing, $(2) test,
 # $(3) width, $(4) log. The log must close on the bench's verdict.
 define directed_run
-$(BENCH_SIM) $(call SIM_DEFINES,$(filter-out CCC_CTX_DATA_BITS=%,$(BENCH_DEFINES)) CCC_CTX_DATA_BITS=$(3)) \
-    $(addprefix $(1),$(RTL)) $(BENCH) tests/directed/$(2).sv --top $(2) $(call directed_args,$(2)) > $(4) 2>&1 || true; \
+$(DIRECTED_SIM) $(call SIM_DEFINES,$(filter-out CCC_CTX_DATA_BITS=%,$(DIRECTED_DEFS)) CCC_CTX_DATA_BITS=$(3)) \
+    $(addprefix $(1),$(DIRECTED_RTL)) $(DIRECTED_BENCH) tests/directed/$(2).sv --top $(2) $(call directed_args,$(2)) > $(4) 2>&1 || true; \
 case "$$(tail -1 $(4))" in "BENCH PASS"|"BENCH FAIL") ;; \
     *) tail -5 $(4); echo "FAIL directed $(2) width $(3) did not finish"; exit 1 ;; esac
 endef
