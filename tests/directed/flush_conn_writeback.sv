@@ -7,6 +7,8 @@
 // accepted) and in case 2 for awready. STATUS.FLUSH_BUSY must read 1 until
 // the B response of V's write back, in each of four STATUS reads while the
 // write is held and on every cycle from the command to that B response.
+// The refill of V then evicts another line, and FLUSH_BUSY must read 0
+// while that write, which no flush waits for, is held on its B response.
 // ===========================================================================
 
 `timescale 1ns / 1ps
@@ -139,8 +141,16 @@ module flush_conn_writeback;
     $display("flush_conn_writeback %s: connection %06h evicted on write ID %0d, FLUSH_CONN written at cycle %0d",
              name, victim, victim_id, command_at);
 
-    // The next segment of V fetches the written context
+    // The next segment of V fetches the written context and evicts another
+    // dirty line, through the entry that V used. No flush waits for that
+    // write, so FLUSH_BUSY must read 0 while its B response is held.
+    u_tb.axi.hold_b = 1;
     u_tb.send(u_tb.untagged_segment(victim));
+    u_tb.wait_results();
+    if (u_tb.axi.writes_open != 1)
+      u_tb.fail($sformatf("%s: %0d write backs open after V's refill, one expected", name, u_tb.axi.writes_open));
+    u_tb.reg_expect(REG_STATUS, 32'h2, 32'h0, $sformatf("%s: FLUSH_BUSY with an eviction that no flush waits for", name));
+    u_tb.axi.hold_b = 0;
     u_tb.wait_quiet();
   endtask
 

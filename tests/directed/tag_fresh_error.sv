@@ -1,16 +1,19 @@
 // ===========================================================================
 // tag_fresh_error.sv : a tag replay meets a new error in the other cache
 // ===========================================================================
-// A tagged segment S of connection C finds a single error in C's context tag
-// word alone and parks for its correction. Right behind it, a segment of
-// connection H misses STag T2, in the set of S's STag T, and T2's install
-// takes a flipped STag tag bit. The read latency of that fill is swept over
-// the trials, so that in some of them the install lands between S's lookup
-// and its replay. The replay then finds an error in an STag word that no
-// correction of S has rewritten, which must take a first correction and
-// not status 8. Every trial must place S and count two corrected errors and
-// no uncorrectable one. The run reports in how many trials the replay met
-// the new error, and fails if it never did.
+// A tagged segment S finds a single tag error in one cache alone and parks
+// for its correction. Right behind it, the miss of another line of the other
+// cache's set installs a word with a flipped tag bit. The fill's read
+// latency is swept over the trials, so that in some of them the install
+// lands between S's lookup and its replay. The replay then finds an error
+// in a cache that no correction of S has rewritten, which must take a first
+// correction and not status 8. The first sweep corrects the context set
+// first and meets a new STag error (STag T2 of T's set missed by H), the
+// second corrects the STag set first and meets a new context error
+// (connection D of C's set missing). Every trial must place S and count
+// two corrected errors and no uncorrectable one. The run reports in how
+// many trials of each sweep the replay met the new error, and fails if one
+// sweep never did.
 // ===========================================================================
 
 `timescale 1ns / 1ps
@@ -19,27 +22,63 @@ module tag_fresh_error;
   import ccc_ref_pkg::*;
 
   localparam int TRIALS      = 24;
-  localparam int CYCLE_LIMIT = 120000;
+  localparam int CYCLE_LIMIT = 200000;
 
   ccc_tb u_tb ();
 
-  // A replay of S, after a correction, parks for an STag error
-  int watch_conn = -1;
-  int reached    = 0;
-  bit hit_now    = 0;
+  // A replay of S parks for an error in the cache that it did not correct
+  int watch_conn  = -1;
+  bit watch_stag  = 0;
+  bit reached_now = 0;
 
   always @(posedge u_tb.clk)
-    if (watch_conn >= 0 && u_tb.dut.u_issue.park_fix_s && u_tb.dut.u_issue.t_retry &&
-        int'(u_tb.dut.u_issue.t_conn) == watch_conn)
-      hit_now = 1;
+    if (watch_conn >= 0 && u_tb.dut.u_issue.t_retry && int'(u_tb.dut.u_issue.t_conn) == watch_conn &&
+        (watch_stag ? u_tb.dut.u_issue.park_fix_s : u_tb.dut.u_issue.park_fix_c))
+      reached_now = 1;
+
+  int          h;
+  int          placed;
+  logic [15:0] pd;
+
+  // One trial: S of connection c with STag t, then 'behind' after it
+  task automatic trial(input string name, input int latency, input int c, input int t, input logic [191:0] behind,
+                       input int later_conn, input int later_stag, input bit new_in_stag, output bit reached);
+    u_tb.axi.read_delay_min = latency;
+    u_tb.axi.read_delay_max = latency;
+    placed      = u_tb.status_count[0];
+    reached_now = 0;
+    watch_stag  = new_in_stag;
+    watch_conn  = c;
+    u_tb.send(u_tb.placed_segment(c, t));
+    u_tb.send(behind);
+    u_tb.wait_quiet();
+    watch_conn = -1;
+    reached    = reached_now;
+    u_tb.expect_injected($sformatf("%s: flip on the install behind S", name));
+
+    // The new word is read once more, so that its error is corrected by now
+    if (later_stag >= 0)
+      u_tb.send(u_tb.placed_segment(later_conn, later_stag));
+    else
+      u_tb.send(u_tb.untagged_segment(later_conn));
+    u_tb.wait_quiet();
+    if (u_tb.status_count[0] != placed + 3)
+      u_tb.fail($sformatf("%s: %0d of 3 segments placed", name, u_tb.status_count[0] - placed));
+    u_tb.expect_corr(2, 2, $sformatf("%s, read latency %0d, replay met the new error %0d", name, latency, reached));
+    u_tb.expect_uncorr(0, 0, $sformatf("%s, read latency %0d, replay met the new error %0d", name, latency, reached));
+    u_tb.reg_expect(REG_STATUS, 32'h30, 32'h0, $sformatf("%s: ECC_STICKY and CTX_LOST", name));
+  endtask
 
   initial begin
-    int          h;
-    int          c    [TRIALS];
-    int          t    [TRIALS];
-    int          t2   [TRIALS];
-    int          placed;
-    logic [15:0] pd;
+    int c      [TRIALS];
+    int t      [TRIALS];
+    int t2     [TRIALS];
+    int c_mirror [TRIALS];
+    int d_mirror [TRIALS];
+    int t_mirror [TRIALS];
+    int reached_stag;
+    int reached_ctx;
+    bit reached;
 
     force u_tb.selected_run = 0;
     wait (u_tb.clocks_running);
@@ -51,6 +90,10 @@ module tag_fresh_error;
       u_tb.set_conn_pd(c[i], pd);
       t[i]  = u_tb.lone_stag(8'h61 + i, pd);
       t2[i] = u_tb.lone_stag(8'h61 + i, pd);
+      c_mirror[i] = u_tb.lone_conn(8'h40 + i);
+      d_mirror[i] = u_tb.lone_conn(8'h40 + i);
+      u_tb.set_conn_pd(c_mirror[i], pd);
+      t_mirror[i] = u_tb.lone_stag(8'h20 + i, pd);
     end
     u_tb.power_on();
     u_tb.cycle_limit = CYCLE_LIMIT;
@@ -62,45 +105,43 @@ module tag_fresh_error;
     u_tb.wait_quiet();
     u_tb.read_ecc_counts();
 
+    // Context set corrected first, new STag error behind
+    reached_stag = 0;
     for (int i = 0; i < TRIALS; i++) begin
-      // T cached clean, C installed with a flipped context tag bit
       u_tb.send(u_tb.placed_segment(h, t[i]));
       u_tb.wait_quiet();
       u_tb.reg_write(REG_ECC_INJECT, u_tb.inject_word(GROUP_CTX_TAG, 2 + i % 24, 0, 0));
       u_tb.send(u_tb.untagged_segment(c[i]));
       u_tb.wait_quiet();
       u_tb.expect_injected("context tag flip on the install of C");
-
-      // S, and right behind it the miss of T2, whose install takes the flip
       u_tb.reg_write(REG_ECC_INJECT, u_tb.inject_word(GROUP_STAG_TAG, 3 + i % 20, 0, 0));
-      u_tb.axi.read_delay_min = i;
-      u_tb.axi.read_delay_max = i;
-      placed     = u_tb.status_count[0];
-      hit_now    = 0;
-      watch_conn = c[i];
-      u_tb.send(u_tb.placed_segment(c[i], t[i]));
-      u_tb.send(u_tb.placed_segment(h, t2[i]));
-      u_tb.wait_quiet();
-      watch_conn = -1;
-      u_tb.expect_injected("STag tag flip on the install of T2");
-      if (hit_now)
-        reached++;
-
-      // T2's word is read once more, so that its error is corrected by now
-      u_tb.send(u_tb.placed_segment(h, t2[i]));
-      u_tb.wait_quiet();
-      if (u_tb.status_count[0] != placed + 3)
-        u_tb.fail($sformatf("trial %0d: %0d of 3 segments placed", i, u_tb.status_count[0] - placed));
-      u_tb.expect_corr(2, 2, $sformatf("trial %0d, read latency %0d, replay met the new error %0d", i, i, hit_now));
-      u_tb.expect_uncorr(0, 0, $sformatf("trial %0d, read latency %0d, replay met the new error %0d", i, i, hit_now));
-      u_tb.reg_expect(REG_STATUS, 32'h30, 32'h0, $sformatf("trial %0d: ECC_STICKY and CTX_LOST", i));
+      trial($sformatf("STag trial %0d", i), i, c[i], t[i], u_tb.placed_segment(h, t2[i]), h, t2[i], 1, reached);
+      reached_stag += reached;
     end
+
+    // STag set corrected first, new context error behind
+    reached_ctx = 0;
+    for (int i = 0; i < TRIALS; i++) begin
+      u_tb.send(u_tb.untagged_segment(c_mirror[i]));
+      u_tb.wait_quiet();
+      u_tb.reg_write(REG_ECC_INJECT, u_tb.inject_word(GROUP_STAG_TAG, 3 + i % 20, 0, 0));
+      u_tb.send(u_tb.placed_segment(h, t_mirror[i]));
+      u_tb.wait_quiet();
+      u_tb.expect_injected("STag tag flip on the install of T");
+      u_tb.reg_write(REG_ECC_INJECT, u_tb.inject_word(GROUP_CTX_TAG, 2 + i % 24, 0, 0));
+      trial($sformatf("context trial %0d", i), i, c_mirror[i], t_mirror[i], u_tb.untagged_segment(d_mirror[i]),
+            d_mirror[i], -1, 0, reached);
+      reached_ctx += reached;
+    end
+
     u_tb.axi.read_delay_min = 2;
     u_tb.axi.read_delay_max = 8;
-    $display("tag_fresh_error: %0d trials, the replay met an STag error after a context correction in %0d of them",
-             TRIALS, reached);
-    if (reached == 0)
-      u_tb.fail("no trial had the replay meet an STag error after a context correction");
+    $display("tag_fresh_error: %0d trials a sweep, the replay met a new STag error after a context correction in %0d, a new context error after an STag correction in %0d",
+             TRIALS, reached_stag, reached_ctx);
+    if (reached_stag == 0)
+      u_tb.fail("no trial had the replay meet a new STag error after a context correction");
+    if (reached_ctx == 0)
+      u_tb.fail("no trial had the replay meet a new context error after an STag correction");
 
     // Traffic after the trials, so that the run has timed hits
     u_tb.measure_hits = 1;
