@@ -370,8 +370,10 @@ or resource, is given below.
   segments: it applies after every segment accepted before the write that
   started it, and before every segment accepted after the write completes.
   It writes the context back when dirty and invalidates the line.
-  ``STATUS.FLUSH_BUSY`` reads 1 until the write back has received its B
-  response.
+  ``STATUS.FLUSH_BUSY`` reads 1 until the context is in memory. That is when
+  the flush's write back has received its B response, or, when an eviction
+  had already taken the context out of the cache, when the write of that
+  eviction has received its B response.
 * A whole-cache flush (``CTRL.FLUSH_ALL``) stops admission, drains the
   in-flight table, writes back every dirty line, invalidates both caches and
   waits for the last B response. ``STATUS.FLUSH_BUSY`` reads 1 until then.
@@ -384,6 +386,9 @@ or resource, is given below.
 * A BIST start first stops admission, drains the table and runs a
   whole-cache flush. March C- then runs on the started groups, and the
   initialization walk invalidates both caches before admission resumes.
+* ``STATUS.FLUSH_BUSY`` reads 1 from a write of ``WAY_DISABLE`` or
+  ``BIST_CTRL`` until the last B response of the flush that it runs, also
+  while that flush waits behind a running BIST or another flush.
 * A context read never overtakes the write back of the same context whose B
   response has not arrived.
 
@@ -424,8 +429,10 @@ detected and counted in ``ECC_UNCORR``, logged in ``ECC_LOG`` and set
 finds an error in both words of a data way counts two.
 
 A tag word with a single error is corrected and rewritten, and the operation
-that found it is replayed once. A tag word that is uncorrectable, or still
-in error after the rewrite, is written invalid, and the segment returns
+that found it is replayed once. When one lookup finds a single error in the
+context tag word and another in the STag tag word, both are corrected and
+rewritten before that replay. A tag word that is uncorrectable, or still
+in error after its own rewrite, is written invalid, and the segment returns
 status 8 and leaves the context unchanged. A word still in error after the
 rewrite counts once in ``ECC_CORR`` and once in ``ECC_UNCORR``. When its
 corrected word is valid and dirty, the context is first written back to

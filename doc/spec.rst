@@ -529,16 +529,20 @@ pipeline they work as follows.
   every descriptor accepted before the command, but never in a slot that is
   granted to the descriptor port. It issues as a probe once every older
   entry of the connection is in the pipeline, takes the newest context by
-  the bypass, evicts it when dirty and invalidates the line.
+  the bypass, evicts it when dirty and invalidates the line. When its
+  action issues, every eviction entry that already holds the connection
+  (rule 5 of section 6.3) is marked as the flush's own.
   ``STATUS.FLUSH_BUSY`` is 1 while a command waits, a flush entry is in the
-  table, or its eviction awaits its B response.
+  table, or an eviction entry of the flush, made by its action or marked
+  by it, awaits its B response.
 * ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
   drains the table, the pipeline and the fill buffers. Every set is then
   probed. Its action writes all 4 context and both STag tag words invalid
   and evicts the first dirty way, and further dirty ways follow one slot
   each. ``STATUS.FLUSH_BUSY`` is 1 from the command until the last B
   response, also for the flushes that run ahead of ``WAY_DISABLE`` and
-  BIST.
+  BIST, and while such a flush waits behind a running BIST or another
+  flush.
 * ``INVAL_STAG`` issues as a probe and an action that writes the STag's
   tag invalid on a hit.
 * ``WAY_DISABLE`` runs the whole-cache flush, and the new value takes
@@ -581,19 +585,28 @@ encoded when it lands in its fill buffer, which keeps the check bits.
 -------------
 
 A lookup that finds an error in any tag word it reads, in either cache,
-parks its segment and requests a correction of that set, context cache
-first. The correction runs as a probe and an action. It rewrites single
-errors corrected and writes double errors invalid, and the segment then
-replays once. A tag error therefore never ends in a miss, which keeps a
-flipped tag bit from creating a second copy of a connection.
+parks its segment and requests a correction. The correction runs as a
+probe and an action. It rewrites single errors corrected and writes double
+errors invalid, and the segment then replays. When the lookup found single
+errors in both caches, one correction reads and rewrites both the context
+set and the STag set. Otherwise it covers the context set when that has an
+error, and the STag set when only that has one. A tag error therefore never
+ends in a miss, which keeps a flipped tag bit from creating a second copy
+of a connection.
 
-When the first error was a double one, or the replay finds an error again,
-the set is corrected a second time and every erroneous word of the set is
-written invalid. The segment returns status 8 and changes nothing, also
-when the error was in another way than its own. It passes through the
-pipeline once more only to return that status, with no lookup and no fetch.
-Tag errors that a probe finds are corrected or invalidated by its own
-action, and that operation does not replay.
+Each table entry records which caches its corrections have rewritten. An
+error is seen again when the first error was a double one, or when the
+replay finds an error in a cache whose set a correction of the segment has
+rewritten. The set is then corrected a second time and every erroneous word
+of the set is written invalid. The segment returns status 8 and changes
+nothing, also when the error was in another way than its own. It passes
+through the pipeline once more only to return that status, with no lookup
+and no fetch. A replay that finds an error only in a cache whose set has
+not been rewritten requests a first correction of that set and replays
+again. Each cache takes one first correction per segment, so the segment
+then completes or returns status 8. Tag errors that a probe finds are
+corrected or invalidated by its own action, and that operation does not
+replay.
 
 A single error that the replay finds again is taken to be a stuck bit. Its
 corrected word is still exact, so a line whose corrected word is valid and
