@@ -371,7 +371,9 @@ or resource, is given below.
   started it, and before every segment accepted after the write completes.
   It writes the context back when dirty and invalidates the line.
   ``STATUS.FLUSH_BUSY`` reads 1 until the write back has received its B
-  response.
+  response. The flush ends within a bound that the traffic of other
+  connections does not lengthen (*Samaipata-CCC specification*, section
+  6.5).
 * A whole-cache flush (``CTRL.FLUSH_ALL``) stops admission, drains the
   in-flight table, writes back every dirty line, invalidates both caches and
   waits for the last B response. ``STATUS.FLUSH_BUSY`` reads 1 until then.

@@ -194,6 +194,12 @@ that is ready:
    eviction and probe of the whole-cache flush,
 5. a replay from the in-flight table.
 
+A replay that was ready when a fill took the slot goes ahead of all
+internal work but a tag correction in the next slot, so fills and replays
+take turns while both wait. The turn is taken on the registered candidate,
+and a turn whose candidate is no longer ready at the choice leaves the
+slot empty.
+
 At the issue edge a chosen operation can only be dropped, which leaves the
 slot empty. This happens to a descriptor whose connection must wait
 (section 6.1), to a fill whose buffer has gone stale since it was chosen
@@ -412,6 +418,10 @@ fill buffers are made while the operation is in I and registered at T.
 
 When the read data has returned, the fill issues as a probe and an action.
 The probe issues only when a credit is free for the replay that follows.
+Fills whose data has returned are taken in rotating order of their
+buffers, starting above the buffer of the last fill taken, and a context
+fill waits while a one-connection flush waits for an eviction buffer entry
+(section 6.3, rule 4).
 It chooses the victim among the enabled ways that no operation in R, C1,
 C2 or W holds for write-back in that set, an invalid way first and
 otherwise the next way in rotation. The action writes the new tag at its
@@ -452,7 +462,11 @@ the design (section 6.4).
    replays in arrival order once the parked segment completes.
 4. A fill or flush operation, and the second correction of a context set
    (section 7.2), issues only with a free eviction buffer entry reserved,
-   and releases it at R when it has no dirty line to evict.
+   and releases it at R when it has no dirty line to evict. While a flush
+   entry waits for nothing but an eviction buffer entry, no context fill
+   is chosen, so the next entry that frees goes to the flush. The wait is
+   registered, so a fill chosen in the cycle that the flush became ready
+   can still take one entry first.
 5. A read of a context waits while an eviction entry of the same
    connection is held, full, on AW or W, or awaiting its B response.
 6. A flush of one connection passes through the table like a segment of
@@ -532,6 +546,18 @@ pipeline they work as follows.
   the bypass, evicts it when dirty and invalidates the line.
   ``STATUS.FLUSH_BUSY`` is 1 while a command waits, a flush entry is in the
   table, or its eviction awaits its B response.
+
+  A command takes a table entry at the first issue edge with one free, and
+  no descriptor is granted while it waits. Once every older entry of its
+  connection has issued for the last time, the flush ends within
+  4 x tB + 8 x ``INFLIGHT_DEPTH`` + 100 cycles, where tB is the longest
+  time in cycles from a write-back's W transfer to its B response. The
+  four write-backs are the one that frees the entry the flush waits for,
+  one taken by a fill chosen as the flush became ready, one of the other
+  flush that may wait, and its own. Each table entry that replays ahead of
+  it in rotation takes at most 8 cycles, for its own slot and the probe,
+  action and owner replay of a fill taken in turn with it. The traffic of
+  other connections does not lengthen the bound.
 * ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
   drains the table, the pipeline and the fill buffers. Every set is then
   probed. Its action writes all 4 context and both STag tag words invalid
