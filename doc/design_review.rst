@@ -281,11 +281,11 @@ M1   Two tagged segments missed     serious  The context is fetched first    ``m
      every buffer was held, and                                              two connections on one STag.
      the table wedged (protocol
      model).
-M2   A fill operation wrote an      serious  The install is an action of     ``stag``: the parked segment's   passes
-     STag tag at E2 and left the             its own, which never parks and  dirty context evicted before
-     pipeline when its segment               makes every write whatever its  its STag returns, with segments
-     parked again, before its data           owner's replay does (section    offered right behind the fill.
-     write at E3. A lookup then              6.3).
+M2   A fill operation wrote an      serious  The install is an action of     ``stag``: segments offered       passes
+     STag tag at E2 and left the             its own, which never parks and  right behind the fill. Fills of
+     pipeline when its segment               makes every write whatever its  its set no longer evict the
+     parked again, before its data           owner's replay does (section    parked segment's context, which
+     write at E3. A lookup then              6.3).                           the run checks (section 6.2).
      hit the new tag and read data
      that had never been written
      (pipeline model).

@@ -421,13 +421,13 @@ The probe issues only when a credit is free for the replay that follows.
 Fills whose data has returned are taken in rotating order of their
 buffers, starting above the buffer of the last fill taken, and a context
 fill waits while a one-connection flush waits for an eviction buffer entry
-(section 6.3, rule 4).
-It chooses the victim among the enabled ways that no operation in R, C1,
-C2 or W holds for write-back in that set, an invalid way first and
-otherwise the next way in rotation. The action writes the new tag at its
-E2 and reads the victim's words, which pass through the R syndrome and the
-C1 correction like any read. It writes the fill data into the data macros
-at its E7, or at its E3 for an STag. A dirty victim leaves through the
+(section 6.3, rule 4). The probe chooses the victim among the enabled
+ways that no operation in R, C1, C2 or W holds for write-back in that set
+and that no parked segment holds (below), an invalid way first and
+otherwise the next way in rotation. The action writes the new tag at its E2 and reads
+the victim's words, which pass through the R syndrome and the C1
+correction like any read. It writes the fill data into the data macros at
+its E7, or at its E3 for an STag. A dirty victim leaves through the
 2-entry eviction buffer, whose index is the AXI write ID. A probe that
 finds its line already present installs nothing and wakes its waiters. A
 probe that finds no usable victim installs nothing and retries.
@@ -440,6 +440,22 @@ install is therefore seen by the next read of the line, not by the filling
 segment. Segments that joined the fill replay normally. An installed
 context's tag is written dirty.
 
+A segment that finds its context and misses only its STag holds the
+context's way while it is parked on the STag fill, and releases it when
+it issues again, so that its replay finds the context. It holds the way
+only when it has a fill buffer for the STag, its own or one that it
+joined, and no older entry of its connection waits in the table. A holder
+therefore waits only for its STag fill, which chooses no context victim,
+and for a replay slot, which the turns of section 3.1 give it. A context
+fill that finds every usable way of its set held installs nothing and
+retries, and its segments wait in the table holding no way. With one
+context way enabled, the segments of a set thus complete one at a time.
+Each table entry keeps a hold bit and the way. While a fill probe is in
+I, the table compares the set of every holding entry with the probe's set,
+and the probe registers the held ways at T with its tag words. Holds
+change only on issue edges, so the registered ways are those of the
+victim choice.
+
 6.3 Ordering rules
 ------------------
 
@@ -448,7 +464,8 @@ context in one place. They include the additions of the second review of
 the design (section 6.4).
 
 1. A victim is never a way that an operation between E1 and E7 is using,
-   so a write-back cannot land on an evicted line.
+   so a write-back cannot land on an evicted line, nor a way that a
+   segment parked on its STag fill holds.
 2. A fill's action writes the new tag at its E2, before any later lookup
    reads that set. An STag fill writes its data at the action's E3, in the
    STag data macros' free write slot, so a lookup that sees the new tag
