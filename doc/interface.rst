@@ -373,7 +373,9 @@ or resource, is given below.
   ``STATUS.FLUSH_BUSY`` reads 1 until the context is in memory. That is when
   the flush's write back has received its B response, or, when an eviction
   had already taken the context out of the cache, when the write of that
-  eviction has received its B response.
+  eviction has received its B response. The flush ends within a bound that
+  the traffic of other connections does not lengthen (*Samaipata-CCC
+  specification*, section 6.5).
 * A whole-cache flush (``CTRL.FLUSH_ALL``) stops admission, drains the
   in-flight table, writes back every dirty line, invalidates both caches and
   waits for the last B response. ``STATUS.FLUSH_BUSY`` reads 1 until then.
