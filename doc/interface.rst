@@ -311,13 +311,24 @@ Markers, with ``p = MARKER_PHASE`` and ``s = SEQ``:
   ``MARKER_COUNT = 1 + ((LEN - 1 - d) >> 9)``, saturated at 255.
 * Otherwise ``MARKER_OFFSET = 0xFFFF`` and ``MARKER_COUNT = 0``.
 
-Next FPDU start:
+Next FPDU start. The framing is that of the *Marker PDU Aligned Framing for
+TCP Specification* (RFC 5044). An FPDU holds the 2-octet length field, the
+ULPDU, 0 to 3 octets of pad and the 4-octet CRC field, which is sent whether
+``CRC_EN`` is 1 or not. With ``MARKERS_EN`` 1, a 4-octet marker stands at
+every sequence number equal to ``p`` modulo 512, and the octets of the FPDU
+are laid around the markers. A marker at the sequence number after the
+FPDU's last octet belongs to that FPDU and comes before the next MPA header,
+while a marker at ``f`` itself is not counted.
 
 * If ``FPDU_START`` is 1: ``f = SEQ + FPDU_OFFSET``,
-  ``b = ((ULPDU_LEN + 2 + 3) & ~3) + (CRC_EN ? 4 : 0)``,
-  ``m = MARKERS_EN ? (((f - p) mod 512) + b) >> 9 : 0``, and
-  ``NEXT_FPDU = f + b + 4 * m``.
+  ``b = ((ULPDU_LEN + 2 + 3) & ~3) + 4``,
+  ``m = MARKERS_EN ? (((f - p) mod 512) + b - 4) / 508 : 0``, with the
+  quotient rounded down, and ``NEXT_FPDU = f + b + 4 * m``.
 * Otherwise ``NEXT_FPDU = FPDU_PTR`` of the context.
+
+For example, with ``p`` 0x040, ``f`` 0x00001EA4 and ``ULPDU_LEN`` 914,
+``b`` is 920 and markers stand at ``f + 412`` and ``f + 924``, so ``m`` is 2
+and ``NEXT_FPDU`` is 0x00002244.
 
 Context update, written back for a segment with ``STATUS`` 0:
 

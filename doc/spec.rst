@@ -235,7 +235,7 @@ E2    T      four-way and two-way tag compare, tag   hit way's data read, tag
              start sums in 16-bit halves
 E3    R      way select, data syndromes, FPDU size   STag fill data written by
              added to the low half and the upper     an action
-             half picked
+             half picked, FPDU marker steps
 E4    C1     correction, same-connection bypass,
              marker counts, STag key and protection
              domain compare, bounds compare in
