@@ -1043,8 +1043,9 @@ OWN_RUN_ARGS_inval_take  := +own=inval_take +test=stag +seed=1
 OWN_RUN_DIR    := $(BUILD)/own_runs
 
 # One bench run on a copy of the sources, as one shell command: $(1) the
-# copy, $(2) the run word (a testbench run, or own_NAME), $(3) log. The log
-# must close on the bench's verdict.
+# copy, $(2) the run word (a testbench run, own_NAME, or directed_NAME for a
+# directed test of tests/directed with its listed plusargs), $(3) log. The
+# log must close on the bench's verdict.
 OWN_SIM = $(SIM_RUN) $(call SIM_THREADS,1) $(call SIM_DEFINES,$(BENCH_DEFINES)) $(addprefix $(SIM_LIBRARY) ,$(CELL_MODELS)) $(MODELS)
 
 define copy_bench
@@ -1054,6 +1055,10 @@ case "$(2)" in \
         [ -n "$$args" ] || { echo "FAIL no own run $$own"; exit 1; }; \
         $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) $(OWN_BENCH) \
             --top $(OWN_BENCH_TOP) $$args > $(3) 2>&1 ;; \
+    directed_*) directed=$$(echo "$(2)" | sed 's/^directed_//'); \
+        grep -q "^$$directed " $(DIRECTED_LIST) || { echo "FAIL no directed test $$directed"; exit 1; }; \
+        $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) tests/directed/$$directed.sv --top $$directed \
+            $$(awk -v n=$$directed '$$1 == n { $$1 = ""; print }' $(DIRECTED_LIST)) > $(3) 2>&1 ;; \
     *) $(OWN_SIM) $(addprefix $(1)/,$(BENCH_SOURCES)) \
             --top $(BENCH_TOP) +test=$(2) +seed=1 > $(3) 2>&1 ;; \
 esac; \
