@@ -105,9 +105,12 @@ and ``presetn`` are both asserted.
 2.2 Resets
 ----------
 
-``rst_n`` and ``presetn`` are active low and may be asserted at any time,
-without a clock. Each is released inside the block through synchronizers of
-its own. They are independent, and either may be released first.
+``rst_n`` and ``presetn`` are active low and may be asserted at any time.
+``rst_n`` must be held low across at least three rising edges of a running
+``clk``, because the core samples it on those edges (interface
+specification, section 6). Each is released inside the block through
+synchronizers of its own. They are independent, and either may be released
+first.
 
 ``rst_n`` is also the reset of the AXI interface. The interconnect port and
 the context memory's slave port behind it must be reset with ``rst_n``, so
@@ -166,8 +169,10 @@ After reset, software brings an instance up as follows.
 Software keeps to the following rules.
 
 * Up to two one-connection flushes and two STag invalidations can wait in
-  the block. A third command of either kind may be lost, so software waits
-  for ``STATUS.FLUSH_BUSY`` or ``STATUS.INVAL_BUSY`` to read 0 first.
+  the block. A ``FLUSH_CONN`` or ``INVAL_STAG`` written while two of its
+  kind wait takes the place of the second, which is lost. Software
+  therefore waits for ``STATUS.FLUSH_BUSY`` or ``STATUS.INVAL_BUSY`` to
+  read 0 before it writes a third.
 * At least one context way and one STag way stay enabled in
   ``WAY_DISABLE``. With every way of a cache disabled, a miss retries
   without end.
@@ -649,8 +654,10 @@ count and log the results taken at the result port with status 2 to 7,
 the STag protection faults, and leave memory and AXI errors to ``ECC_*``
 and ``AXI_ERR``. A driver reads a register and writes back the value that
 it read. The write subtracts the count that was read, and clears the log
-only if nothing was logged since the read, so that no rejection between
-the read and the write is lost. A count that reads ``0xFFFF`` has
+when the log still equals the value read. The count keeps every rejection
+taken between the read and the write-back, and the log keeps it unless it
+equals the rejection read, which the write then clears. A count that reads
+``0xFFFF`` has
 saturated, and some rejections were not counted.
 
 A core reset clears both registers and an APB reset alone keeps them.

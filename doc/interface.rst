@@ -175,7 +175,8 @@ Port                   Dir    Width  Description
                                      release 1.3, 850 MHz (1.176 ns)
                                      before
 ``rst_n``              in     1      core reset, active low, asynchronous
-``pclk``               in     1      APB clock, 100 MHz, asynchronous
+``pclk``               in     1      APB clock, 100 MHz or below,
+                                     asynchronous
 ``presetn``            in     1      APB reset, active low, asynchronous
 ``test_mode``          in     1      test mode; 0 in function
 ``scan_en``            in     1      scan shift enable
@@ -443,7 +444,10 @@ word with an uncorrectable error is written to memory as read, and logged.
 
 Error injection (``ECC_INJECT``) flips one or two chosen bits of the next
 write into a chosen macro group, so that the next read of that word sees a
-single or a double error. A bit number counts across the code words that
+single or a double error. A write of the word before that read removes the
+flip. The write-back of the segment that replays after a context fill is
+such a write when the segment is placed. A bit number counts across the code
+words that
 one write stores in a way. In the data groups, bits 0 to 63 lie in the
 first word (TCP/MPA word, or STag word A) and bits 64 to 127 in the second
 (DDP word, or STag word B). In the tag groups, bits 0 to 31 lie in the tag
@@ -489,7 +493,7 @@ Register        Bits     Access  Reset  Description
 CTRL            0        RW      0      ``ENABLE``: admission of descriptors
 CTRL            1        W1S     0      ``FLUSH_ALL``: whole-cache flush
 STATUS          0        RO      0      ``READY``: initialization walk done and
-                                        no flush or BIST running
+                                        no whole-cache flush or BIST running
 STATUS          1        RO      0      ``FLUSH_BUSY``
 STATUS          2        RO      0      ``INVAL_BUSY``
 STATUS          3        RO      0      ``BIST_BUSY``
@@ -586,10 +590,11 @@ The driver reads a register and writes back the value that it read. A
 write to ``REJECT_COUNT`` subtracts bits 15:0 of its data from the count,
 and a count that would fall below 0 becomes 0. A write to ``REJECT_LOG``
 clears the whole register when its 32 data bits equal the register's
-value, reserved bits 30:28 as 0, and is otherwise ignored. A rejection
-taken between the read and the write-back is therefore kept: the count
-still holds it after the subtraction, and the log no longer equals the
-written data. Rejections taken while the count holds ``0xFFFF`` are not
+value, reserved bits 30:28 as 0, and is otherwise ignored. The count
+therefore keeps every rejection taken between the read and the
+write-back. The log keeps such a rejection unless its ``CONN_ID`` and
+``STATUS`` equal those of the rejection read, which the write then
+clears. Rejections taken while the count holds ``0xFFFF`` are not
 counted, so writing back a saturated count leaves 0, or 1 when a
 rejection reaches the register on the write's own edge.
 
@@ -613,9 +618,14 @@ no results, so they change neither register.
 ========
 
 ``rst_n`` resets the whole ``clk`` domain: the pipeline, the in-flight
-table, the buffers, the register file and the AXI interface. It is asserted
-asynchronously and released through a two-flop synchronizer. While it is
-asserted, ``desc_ready``, ``res_valid``, every AXI valid, ``m_axi_bready``
+table, the buffers, the register file and the AXI interface. The core
+samples it on rising edges of ``clk`` through a two-flop synchronizer, so
+``rst_n`` must be held low across at least three rising edges of a
+running ``clk``. A pulse that spans no rising edge of ``clk``, or one
+asserted and released while ``clk`` is stopped, holds the seven handshake
+outputs low until the second rising edge of ``clk`` after its release and
+resets nothing. While it is asserted, ``desc_ready``, ``res_valid``, every
+AXI valid, ``m_axi_bready``
 and ``m_axi_rready`` are low. They fall as soon as ``rst_n`` falls, without
 waiting for a clock edge, so no transfer takes place on the edge that clears
 the logic behind them. An APB access during a core reset completes with

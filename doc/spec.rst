@@ -426,8 +426,10 @@ The segment that allocated the fill replays in the slot right after the
 action, with the filled way forced. It neither compares nor reads the tag
 just written, and takes the context by the bypass from the action, or the
 STag entry straight from the fill buffer. An error injected into the
-install is therefore seen by the next read of the line, not by the filling
-segment. Segments that joined the fill replay normally. An installed
+install is therefore not seen by the filling segment. The next read of the
+word sees it unless a write of the word comes first, which removes the
+flip. The write-back of an owner replay that places its segment is such a
+write. Segments that joined the fill replay normally. An installed
 context's tag is written dirty.
 
 6.3 Ordering rules
@@ -545,8 +547,9 @@ pipeline they work as follows.
   effect after the last B response. A disabled way is never read,
   compared or chosen as a victim.
 
-Up to two one-connection flushes and two STag invalidations can wait, and
-a further command of either kind may be lost, so software waits for
+Up to two one-connection flushes and two STag invalidations can wait. A
+``FLUSH_CONN`` or ``INVAL_STAG`` written while two of its kind wait takes
+the place of the second, which is lost, so software waits for
 ``FLUSH_BUSY`` or ``INVAL_BUSY`` to read 0 before it writes a third.
 One-connection flushes written during a whole-cache flush or BIST wait
 until admission resumes. A miss cannot install when every context way, or
@@ -696,24 +699,33 @@ written. A way that keeps failing can be taken out of use with
 8.1 Reset scheme
 ----------------
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain. Each is
-asserted asynchronously and released through a two-flop reset synchronizer
-(``ccc_reset_sync``) in its domain. The flops of these synchronizers are
-the only registers with an asynchronous reset. Every other register uses a
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain, each
+through a two-flop reset synchronizer (``ccc_reset_sync``) in its domain.
+The APB synchronizer clears at once when ``presetn`` falls. The core's
+``u_core_reset_sync`` samples ``rst_n`` on rising edges of ``clk``, because
+every register behind it takes a synchronous reset. It asserts on the
+second rising edge of ``clk`` after ``rst_n`` falls, so ``rst_n`` is held
+low across at least three rising edges of a running ``clk`` (interface
+specification, section 6). Both synchronizers release on the second edge
+of their clock after the reset rises. The flops of the APB
+synchronizer and of the port synchronizer below are the only registers
+with an asynchronous reset. Every other register uses a
 synchronous reset from a synchronizer's output, because the kit's scan
 flops have no asynchronous reset. Data registers that are always written
 before they are read have no reset.
 
-A register with a synchronous reset clears only at the first ``clk`` edge
-after ``rst_n`` falls. The seven handshake outputs (``desc_ready``,
+A register with a synchronous reset clears only on the edge after the core
+synchronizer has asserted, the third rising edge of ``clk`` after ``rst_n``
+falls. The seven handshake outputs (``desc_ready``,
 ``res_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
 ``m_axi_bready`` and ``m_axi_rready``) therefore leave their flops through
 an AND with a synchronized core reset. They fall as soon as ``rst_n`` is
 asserted, and no port can complete a transfer on the edge that clears the
 logic behind it. The gates take a second synchronizer on ``rst_n``,
 ``u_port_reset_sync``, beside the core's ``u_core_reset_sync``. It has the
-same inputs, asserts and releases in the same cycles, and is kept apart
-from the first in synthesis. In a trial placement before RTL freeze the
+same inputs and releases on the same edge, but clears at once when
+``rst_n`` falls, and is kept apart from the first in synthesis. In a trial
+placement before RTL freeze the
 buffer tree of the core reset put the AXI valids 50 to 60 ps over their
 output budget.
 
@@ -784,9 +796,14 @@ reset with an error, and does not apply it.
 A register access in flight when ``presetn`` is asserted is applied once
 if its request had reached the register file, or not at all, and its
 answer is dropped. The wait of 7 cycles after the release keeps a late
-acknowledge of that access from completing a new one. A normal access
-takes 4 APB clock cycles from its access phase to ``apb_pready``, and up
-to 12 just after ``presetn``.
+acknowledge of that access from completing a new one. The block accepts
+``pclk`` at 100 MHz or below, at any phase and ratio to ``clk``. The
+constraints time the APB domain and its port budgets at 10 ns and bound
+the crossing in periods of ``clk``, so a slower ``pclk`` only adds margin.
+At every accepted ``pclk`` a normal access takes 4 or 5 APB clock cycles
+from its access phase to ``apb_pready``, 5 when its setup phase follows
+the completion of the previous access without an idle cycle, and up to
+12 just after ``presetn``.
 
 In test mode both domains run on ``clk``, and an access just after a core
 reset may still end with ``apb_pslverr``. That mode carries no functional
