@@ -71,7 +71,8 @@ The tester can run BIST without APB, as follows.
    ``rst_n`` is released must go low before it can start a test.
 4. Wait for ``test_bist_done`` to rise, within 40,000 cycles. It is low
    before the first start and from each start until every started group is
-   done.
+   done. A core reset clears ``test_bist_done`` and ``test_bist_fail`` with
+   ``BIST_STATUS`` and ``BIST_FAIL``.
 5. Read ``test_bist_fail``, the OR of ``BIST_FAIL``. The test passed if it
    is 0. The failing macros can then be read from ``BIST_FAIL`` over APB.
 

@@ -158,9 +158,10 @@ After reset, software brings an instance up as follows.
 1. Release ``presetn`` and ``rst_n``.
 2. Write ``CTX_BASE_LO``, ``CTX_BASE_HI``, ``STAG_BASE_LO`` and
    ``STAG_BASE_HI``.
-3. Wait until ``STATUS.READY`` reads 1, 256 cycles of ``clk`` after the
-   release of ``rst_n``, when the tags of both caches have been
-   invalidated.
+3. Wait until ``STATUS.READY`` reads 1, when the tags of both caches have
+   been invalidated. It rises on the 258th rising edge of ``clk`` after the
+   release of ``rst_n``, and ``desc_ready`` can rise at the earliest on the
+   260th.
 4. Write 1 to ``CTRL.ENABLE``. ``desc_ready`` can rise in the next cycle.
 
 2.4 Software rules
@@ -648,16 +649,15 @@ rest on typical SRAM views and are estimates.
 9.1 Rejected-result registers
 -----------------------------
 
-Release 1.5 adds ``REJECT_COUNT`` (``0x038``) and ``REJECT_LOG``
-(``0x03C``) to both levels (interface specification, section 5.1). They
-count and log the results taken at the result port with status 2 to 7,
-the STag protection faults, and leave memory and AXI errors to ``ECC_*``
-and ``AXI_ERR``. A driver reads a register and writes back the value that
-it read. The write subtracts the count that was read, and clears the log
-when the log still equals the value read. The count keeps every rejection
-taken between the read and the write-back, and the log keeps it unless it
-equals the rejection read, which the write then clears. A count that reads
-``0xFFFF`` has
+Release 1.5 adds ``REJECT_COUNT`` (``0x038``) and ``REJECT_LOG`` (``0x03C``)
+to both levels (interface specification, section 5.1). They count and log
+the results taken at the result port with status 2 to 7, the STag protection
+faults, and leave memory and AXI errors to ``ECC_*`` and ``AXI_ERR``. A
+driver reads a register and writes back the value that it read. The write
+subtracts the count that was read, and clears the log when the log still
+equals the value read. The count keeps every rejection taken between the
+read and the write-back, and the log keeps it unless it equals the rejection
+read, which the write then clears. A count that reads ``0xFFFF`` has
 saturated, and some rejections were not counted.
 
 A core reset clears both registers and an APB reset alone keeps them.

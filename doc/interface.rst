@@ -132,14 +132,15 @@ Port                     Dir    Width  Description
 =======================  =====  =====  ==================================
 
 A context is read from and written to ``CTX_BASE + 16 * connection ID``. An
-STag entry is read from ``STAG_BASE + 16 * STag index``. STag entries are
-never written. At most four reads are outstanding, one for each fill buffer,
-each with its own ID. Read responses may return in any order. At most two
-writes are outstanding, one for each eviction buffer entry, with IDs 0 and
-1. A response with ``RRESP`` or ``BRESP`` other than OKAY (0) is an error.
+STag entry is read from ``STAG_BASE + 16 * STag index``. Both addresses are
+taken modulo 2^40. STag entries are never written. At most four reads are
+outstanding, one for each fill buffer, each with its own ID. Read responses
+may return in any order. At most two writes are outstanding, one for each
+eviction buffer entry, with IDs 0 and 1. A response with ``RRESP`` or
+``BRESP`` other than OKAY (0) is an error.
 
-``m_axi_bready`` and ``m_axi_rready`` are high whenever ``rst_n`` is
-released and the initialization walk has started.
+``m_axi_bready`` and ``m_axi_rready`` are high from the fourth rising edge
+of ``clk`` after the release of ``rst_n`` until the next core reset.
 
 2.4 APB
 -------
@@ -162,7 +163,8 @@ Port               Dir    Width  Description
 ``apb_pslverr``    out    1      error, valid with ``apb_pready``
 =================  =====  =====  ========================================
 
-An access to an address not in the register map completes with
+An address that is not 4-byte aligned is outside the register map. An
+access to an address not in the register map completes with
 ``apb_pslverr`` set. Reads of it return 0 and writes change nothing.
 
 2.5 Clocks, resets and test
@@ -346,11 +348,12 @@ status.
 
 When all pass, ``TARGET = E.BASE + TO`` modulo 2^48.
 
-An uncorrectable error in the STag entry (status 8, section 4.5) comes
-ahead of every check. Check 5 is new in release 1.1. Release 1.0 makes
-checks 1 to 4 and 6 only, and returns status 6 for a segment that fails
-check 5. Because ``E.LENGTH`` is below 2^32, such a segment fails check 6
-too, so check 5 only divides the former status 6 in two.
+An uncorrectable error in the context, its tag or the STag entry (status 8,
+section 4.5) comes ahead of every check. Check 5 is new in release 1.1.
+Release 1.0 makes checks 1 to 4 and 6 only, and returns status 6 for a
+segment that fails check 5. Because ``E.LENGTH`` is below 2^32, such a
+segment fails check 6 too, so check 5 only divides the former status 6 in
+two.
 
 4.3 Ordering and concurrency
 ----------------------------
@@ -380,11 +383,19 @@ or resource, is given below.
   that STag outstanding at the invalidation installs nothing, and its
   segment fetches the entry again. ``STATUS.INVAL_BUSY`` reads 1 until every
   result that used the old entry has been taken from the result port.
+  Results taken before ``INVAL_BUSY`` reads 0 may use the old entry or the
+  new one, and later results use the new one.
 * A write of ``WAY_DISABLE`` first runs a whole-cache flush, then takes
   effect. A disabled way is never looked up, filled or chosen as a victim.
 * A BIST start first stops admission, drains the table and runs a
   whole-cache flush. March C- then runs on the started groups, and the
   initialization walk invalidates both caches before admission resumes.
+* A ``FLUSH_ALL``, ``WAY_DISABLE`` or BIST start written while a
+  whole-cache flush still drains is served by that flush. One written
+  after its set walk has begun runs another flush after it.
+* A fill whose read response is an error installs nothing. The segments
+  that allocated or joined the fill return status 9, and segments of the
+  connection waiting in the table behind them fetch again.
 * A context read never overtakes the write back of the same context whose B
   response has not arrived.
 
@@ -490,7 +501,10 @@ The fields are listed below.
 ==============  =======  ======  =====  ========================================
 Register        Bits     Access  Reset  Description
 ==============  =======  ======  =====  ========================================
-CTRL            0        RW      0      ``ENABLE``: admission of descriptors
+CTRL            0        RW      0      ``ENABLE``: admission of
+                                        descriptors. Flushes, invalidations,
+                                        ``WAY_DISABLE`` and BIST run
+                                        whatever its value.
 CTRL            1        W1S     0      ``FLUSH_ALL``: whole-cache flush
 STATUS          0        RO      0      ``READY``: initialization walk done and
                                         no whole-cache flush or BIST running
@@ -500,17 +514,21 @@ STATUS          3        RO      0      ``BIST_BUSY``
 STATUS          4        W1C     0      ``ECC_STICKY``: an uncorrectable error
 STATUS          5        W1C     0      ``CTX_LOST``: a context tag word
                                         with a double error was invalidated
-STATUS          6        W1C     0      ``AXI_ERR_STICKY``
+STATUS          6        W1C     0      ``AXI_ERR_STICKY``: a read or a
+                                        write error response
 CTX_BASE_LO     31:4     RW      0      base address bits 31:4
 CTX_BASE_HI     7:0      RW      0      base address bits 39:32
 STAG_BASE_LO    31:4     RW      0      base address bits 31:4
 STAG_BASE_HI    7:0      RW      0      base address bits 39:32
 FLUSH_CONN      23:0     WO      .      connection ID to flush; the write
-                                        starts the flush
+                                        starts the flush. A read returns 0.
 INVAL_STAG      23:0     WO      .      STag index to invalidate; the write
-                                        starts the invalidation
+                                        starts the invalidation. A read
+                                        returns 0.
 WAY_DISABLE     3:0      RW      0      context ways disabled
-WAY_DISABLE     5:4      RW      0      STag ways disabled
+WAY_DISABLE     5:4      RW      0      STag ways disabled. A read returns
+                                        the value written, also while its
+                                        flush runs.
 ECC_CORR        15:0     RO      0      corrected errors, saturating; a write
                                         clears it
 ECC_UNCORR      15:0     RO      0      uncorrectable errors, saturating; a
@@ -562,7 +580,8 @@ Group  Macros                       Macro numbers in ``BIST_FAIL``
 In ``ccc_m14`` bits 5, 7, 9 and 11 read 0 (section 7.2).
 
 ``test_bist_done`` is high when every group that was last started is done,
-and ``test_bist_fail`` is the OR of ``BIST_FAIL``. Every group finishes
+and ``test_bist_fail`` is the OR of ``BIST_FAIL``. A core reset clears
+both pins with ``BIST_STATUS`` and ``BIST_FAIL``. Every group finishes
 within 40,000 cycles of ``clk`` from its start, the flush ahead of it
 included when the AXI slave answers within 20 cycles.
 
@@ -620,23 +639,23 @@ no results, so they change neither register.
 ``rst_n`` resets the whole ``clk`` domain: the pipeline, the in-flight
 table, the buffers, the register file and the AXI interface. The core
 samples it on rising edges of ``clk`` through a two-flop synchronizer, so
-``rst_n`` must be held low across at least three rising edges of a
-running ``clk``. A pulse that spans no rising edge of ``clk``, or one
-asserted and released while ``clk`` is stopped, holds the seven handshake
-outputs low until the second rising edge of ``clk`` after its release and
-resets nothing. While it is asserted, ``desc_ready``, ``res_valid``, every
-AXI valid, ``m_axi_bready``
-and ``m_axi_rready`` are low. They fall as soon as ``rst_n`` falls, without
-waiting for a clock edge, so no transfer takes place on the edge that clears
-the logic behind them. An APB access during a core reset completes with
-``apb_pslverr`` set, reads 0 and writes nothing. The context memory's AXI
-port must be reset with ``rst_n``, so that no response outstanding at the
-reset returns after it. Dirty contexts are lost, and software flushes the
-cache before a core reset. After release, the initialization walk writes
-every tag word of both caches invalid with correct check bits, which takes
-256 cycles, and ``desc_ready`` stays low until it ends. The first descriptor
-can be accepted in the cycle after ``STATUS.READY`` rises, once
-``CTRL.ENABLE`` is set.
+``rst_n`` must be held low across at least three rising edges of a running
+``clk``. A pulse that spans no rising edge of ``clk``, or one asserted and
+released while ``clk`` is stopped, holds the seven handshake outputs low
+until the second rising edge of ``clk`` after its release and resets
+nothing. While it is asserted, ``desc_ready``, ``res_valid``, every AXI
+valid, ``m_axi_bready`` and ``m_axi_rready`` are low. They fall as soon as
+``rst_n`` falls, without waiting for a clock edge, so no transfer takes
+place on the edge that clears the logic behind them. An APB access during a
+core reset completes with ``apb_pslverr`` set, reads 0 and writes nothing.
+The context memory's AXI port must be reset with ``rst_n``, so that no
+response outstanding at the reset returns after it. Dirty contexts are lost,
+and software flushes the cache before a core reset. After release, the
+initialization walk writes every tag word of both caches invalid with
+correct check bits, which takes 256 cycles, and ``desc_ready`` stays low
+until it ends. Counted from the release of ``rst_n``, ``STATUS.READY`` rises
+on the 258th rising edge of ``clk``. ``desc_ready`` can rise at the earliest
+on the 260th, when ``CTRL.ENABLE`` is already set.
 
 ``presetn`` resets only the APB bridge on ``pclk``. While it is asserted
 the bridge ignores ``apb_psel`` and holds ``apb_pready`` low, and the core

@@ -472,9 +472,10 @@ the design (section 6.4).
    buffer or the port register at the T edge of the invalidation's action
    has left the result port. The probe takes the slot before the action, so
    every segment that read the old entry has its result there by then.
-8. A fill whose read response is an error installs nothing, and every
-   segment waiting on it returns status 9 and changes nothing. Later
-   segments of the connection fetch again. A write error response is
+8. A fill whose read response is an error installs nothing. The segments
+   that allocated or joined it return status 9 and change nothing, and the
+   segments of their connection waiting in the table behind them fetch
+   again. A write error response is
    counted and logged. An evicted word that is uncorrectable is written as
    read and logged.
 
@@ -650,7 +651,8 @@ bypass also returns status 8, and the flagged context is never written
 back into the macros with valid check bits. The line in the macros keeps
 its uncorrectable word, so a later read finds the error again. An evicted
 word with an uncorrectable error is written to memory as read, and logged
-as found on an eviction.
+as found on an eviction. A flush that takes a context flagged
+uncorrectable writes the line's words to memory as read from the macros.
 
 Data words are checked only where they are used. Words replaced by the
 bypass, by fill data or by the fill buffer entry of a replay are not
@@ -670,9 +672,9 @@ events a cycle reach the register file, and further ones wait in a counter.
 --------------
 
 A read response other than OKAY installs nothing, and every segment
-waiting on that fill returns status 9. A write response other than OKAY is
-counted in ``AXI_ERR`` and sets ``STATUS.AXI_ERR_STICKY``. The line it
-carried has already left the cache.
+waiting on that fill returns status 9. A write response other than OKAY
+comes after its line has left the cache. A read or a write error response
+is counted in ``AXI_ERR`` and sets ``STATUS.AXI_ERR_STICKY``.
 
 7.5 Error injection and way disable
 -----------------------------------
@@ -703,29 +705,27 @@ written. A way that keeps failing can be taken out of use with
 through a two-flop reset synchronizer (``ccc_reset_sync``) in its domain.
 The APB synchronizer clears at once when ``presetn`` falls. The core's
 ``u_core_reset_sync`` samples ``rst_n`` on rising edges of ``clk``, because
-every register behind it takes a synchronous reset. It asserts on the
-second rising edge of ``clk`` after ``rst_n`` falls, so ``rst_n`` is held
-low across at least three rising edges of a running ``clk`` (interface
-specification, section 6). Both synchronizers release on the second edge
-of their clock after the reset rises. The flops of the APB
-synchronizer and of the port synchronizer below are the only registers
-with an asynchronous reset. Every other register uses a
-synchronous reset from a synchronizer's output, because the kit's scan
-flops have no asynchronous reset. Data registers that are always written
-before they are read have no reset.
+every register behind it takes a synchronous reset. It asserts on the second
+rising edge of ``clk`` after ``rst_n`` falls, so ``rst_n`` is held low
+across at least three rising edges of a running ``clk`` (interface
+specification, section 6). Both synchronizers release on the second edge of
+their clock after the reset rises. The flops of the APB synchronizer and of
+the port synchronizer below are the only registers with an asynchronous
+reset. Every other register uses a synchronous reset from a synchronizer's
+output, because the kit's scan flops have no asynchronous reset. Data
+registers that are always written before they are read have no reset.
 
 A register with a synchronous reset clears only on the edge after the core
 synchronizer has asserted, the third rising edge of ``clk`` after ``rst_n``
-falls. The seven handshake outputs (``desc_ready``,
-``res_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
-``m_axi_bready`` and ``m_axi_rready``) therefore leave their flops through
-an AND with a synchronized core reset. They fall as soon as ``rst_n`` is
-asserted, and no port can complete a transfer on the edge that clears the
-logic behind it. The gates take a second synchronizer on ``rst_n``,
-``u_port_reset_sync``, beside the core's ``u_core_reset_sync``. It has the
-same inputs and releases on the same edge, but clears at once when
-``rst_n`` falls, and is kept apart from the first in synthesis. In a trial
-placement before RTL freeze the
+falls. The seven handshake outputs (``desc_ready``, ``res_valid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and
+``m_axi_rready``) therefore leave their flops through an AND with a
+synchronized core reset. They fall as soon as ``rst_n`` is asserted, and no
+port can complete a transfer on the edge that clears the logic behind it.
+The gates take a second synchronizer on ``rst_n``, ``u_port_reset_sync``,
+beside the core's ``u_core_reset_sync``. It has the same inputs and releases
+on the same edge, but clears at once when ``rst_n`` falls, and is kept apart
+from the first in synthesis. In a trial placement before RTL freeze the
 buffer tree of the core reset put the AXI valids 50 to 60 ps over their
 output budget.
 
