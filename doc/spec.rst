@@ -436,8 +436,10 @@ The segment that allocated the fill replays in the slot right after the
 action, with the filled way forced. It neither compares nor reads the tag
 just written, and takes the context by the bypass from the action, or the
 STag entry straight from the fill buffer. An error injected into the
-install is therefore seen by the next read of the line, not by the filling
-segment. Segments that joined the fill replay normally. An installed
+install is therefore not seen by the filling segment. The next read of the
+word sees it unless a write of the word comes first, which removes the
+flip. The write-back of an owner replay that places its segment is such a
+write. Segments that joined the fill replay normally. An installed
 context's tag is written dirty.
 
 A segment that finds its context and misses only its STag holds the
@@ -501,9 +503,10 @@ the design (section 6.4).
    buffer or the port register at the T edge of the invalidation's action
    has left the result port. The probe takes the slot before the action, so
    every segment that read the old entry has its result there by then.
-8. A fill whose read response is an error installs nothing, and every
-   segment waiting on it returns status 9 and changes nothing. Later
-   segments of the connection fetch again. A write error response is
+8. A fill whose read response is an error installs nothing. The segments
+   that allocated or joined it return status 9 and change nothing, and the
+   segments of their connection waiting in the table behind them fetch
+   again. A write error response is
    counted and logged. An evicted word that is uncorrectable is written as
    read and logged.
 
@@ -592,8 +595,9 @@ pipeline they work as follows.
   effect after the last B response. A disabled way is never read,
   compared or chosen as a victim.
 
-Up to two one-connection flushes and two STag invalidations can wait, and
-a further command of either kind may be lost, so software waits for
+Up to two one-connection flushes and two STag invalidations can wait. A
+``FLUSH_CONN`` or ``INVAL_STAG`` written while two of its kind wait takes
+the place of the second, which is lost, so software waits for
 ``FLUSH_BUSY`` or ``INVAL_BUSY`` to read 0 before it writes a third.
 One-connection flushes written during a whole-cache flush or BIST wait
 until admission resumes. A miss cannot install when every context way, or
@@ -703,7 +707,8 @@ bypass also returns status 8, and the flagged context is never written
 back into the macros with valid check bits. The line in the macros keeps
 its uncorrectable word, so a later read finds the error again. An evicted
 word with an uncorrectable error is written to memory as read, and logged
-as found on an eviction.
+as found on an eviction. A flush that takes a context flagged
+uncorrectable writes the line's words to memory as read from the macros.
 
 Data words are checked only where they are used. Words replaced by the
 bypass, by fill data or by the fill buffer entry of a replay are not
@@ -723,9 +728,9 @@ events a cycle reach the register file, and further ones wait in a counter.
 --------------
 
 A read response other than OKAY installs nothing, and every segment
-waiting on that fill returns status 9. A write response other than OKAY is
-counted in ``AXI_ERR`` and sets ``STATUS.AXI_ERR_STICKY``. The line it
-carried has already left the cache.
+waiting on that fill returns status 9. A write response other than OKAY
+comes after its line has left the cache. A read or a write error response
+is counted in ``AXI_ERR`` and sets ``STATUS.AXI_ERR_STICKY``.
 
 7.5 Error injection and way disable
 -----------------------------------
@@ -752,23 +757,30 @@ written. A way that keeps failing can be taken out of use with
 8.1 Reset scheme
 ----------------
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain. Each is
-asserted asynchronously and released through a two-flop reset synchronizer
-(``ccc_reset_sync``) in its domain. The flops of these synchronizers are
-the only registers with an asynchronous reset. Every other register uses a
-synchronous reset from a synchronizer's output, because the kit's scan
-flops have no asynchronous reset. Data registers that are always written
-before they are read have no reset.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the APB domain, each
+through a two-flop reset synchronizer (``ccc_reset_sync``) in its domain.
+The APB synchronizer clears at once when ``presetn`` falls. The core's
+``u_core_reset_sync`` samples ``rst_n`` on rising edges of ``clk``, because
+every register behind it takes a synchronous reset. It asserts on the second
+rising edge of ``clk`` after ``rst_n`` falls, so ``rst_n`` is held low
+across at least three rising edges of a running ``clk`` (interface
+specification, section 6). Both synchronizers release on the second edge of
+their clock after the reset rises. The flops of the APB synchronizer and of
+the port synchronizer below are the only registers with an asynchronous
+reset. Every other register uses a synchronous reset from a synchronizer's
+output, because the kit's scan flops have no asynchronous reset. Data
+registers that are always written before they are read have no reset.
 
-A register with a synchronous reset clears only at the first ``clk`` edge
-after ``rst_n`` falls. The seven handshake outputs (``desc_ready``,
-``res_valid``, ``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``,
-``m_axi_bready`` and ``m_axi_rready``) therefore leave their flops through
-an AND with a synchronized core reset. They fall as soon as ``rst_n`` is
-asserted, and no port can complete a transfer on the edge that clears the
-logic behind it. The gates take a second synchronizer on ``rst_n``,
-``u_port_reset_sync``, beside the core's ``u_core_reset_sync``. It has the
-same inputs, asserts and releases in the same cycles, and is kept apart
+A register with a synchronous reset clears only on the edge after the core
+synchronizer has asserted, the third rising edge of ``clk`` after ``rst_n``
+falls. The seven handshake outputs (``desc_ready``, ``res_valid``,
+``m_axi_awvalid``, ``m_axi_wvalid``, ``m_axi_arvalid``, ``m_axi_bready`` and
+``m_axi_rready``) therefore leave their flops through an AND with a
+synchronized core reset. They fall as soon as ``rst_n`` is asserted, and no
+port can complete a transfer on the edge that clears the logic behind it.
+The gates take a second synchronizer on ``rst_n``, ``u_port_reset_sync``,
+beside the core's ``u_core_reset_sync``. It has the same inputs and releases
+on the same edge, but clears at once when ``rst_n`` falls, and is kept apart
 from the first in synthesis. In a trial placement before RTL freeze the
 buffer tree of the core reset put the AXI valids 50 to 60 ps over their
 output budget.
@@ -840,9 +852,14 @@ reset with an error, and does not apply it.
 A register access in flight when ``presetn`` is asserted is applied once
 if its request had reached the register file, or not at all, and its
 answer is dropped. The wait of 7 cycles after the release keeps a late
-acknowledge of that access from completing a new one. A normal access
-takes 4 APB clock cycles from its access phase to ``apb_pready``, and up
-to 12 just after ``presetn``.
+acknowledge of that access from completing a new one. The block accepts
+``pclk`` at 100 MHz or below, at any phase and ratio to ``clk``. The
+constraints time the APB domain and its port budgets at 10 ns and bound
+the crossing in periods of ``clk``, so a slower ``pclk`` only adds margin.
+At every accepted ``pclk`` a normal access takes 4 or 5 APB clock cycles
+from its access phase to ``apb_pready``, 5 when its setup phase follows
+the completion of the previous access without an idle cycle, and up to
+12 just after ``presetn``.
 
 In test mode both domains run on ``clk``, and an access just after a core
 reset may still end with ``apb_pslverr``. That mode carries no functional
