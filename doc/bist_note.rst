@@ -60,9 +60,9 @@ The tester can run BIST without APB, as follows.
 
 1. Hold ``test_mode``, ``scan_en``, ``desc_valid``, ``m_axi_awready``,
    ``m_axi_wready``, ``m_axi_bvalid``, ``m_axi_arready`` and
-   ``m_axi_rvalid`` at 0, and run ``clk`` at 1.0 GHz (850 MHz before
-   release 1.3).
-2. With ``test_bist_start`` low, pulse ``rst_n`` low, then wait at least
+   ``m_axi_rvalid`` at 0, and run ``clk`` at 1.0 GHz.
+2. With ``test_bist_start`` low, hold ``rst_n`` low across at least three
+   rising edges of the running ``clk``, then wait at least
    300 cycles for the tag invalidation after reset. The cache then holds no
    dirty line, so the flush writes nothing and no AXI slave is needed.
 3. Raise ``test_bist_start`` and keep it high for at least 4 cycles. Its

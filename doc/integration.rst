@@ -71,9 +71,9 @@ room for the NIC's wires to fan out from the pins, which stand about every
 2.1 Clocks
 ----------
 
-``clk`` runs at 1.0 GHz in release 1.3 (850 MHz in releases 1.0 to 1.2)
-and clocks everything but the APB bridge. ``pclk``
-runs at 100 MHz and needs no phase or frequency relation to ``clk``. The
+``clk`` runs at 1.0 GHz and clocks everything but the APB bridge.
+``pclk`` runs at 100 MHz or below and needs no phase or frequency relation
+to ``clk``. The
 AXI master and both valid/ready ports are on ``clk``. Each instance takes
 its own ``clk`` and ``pclk``, which may come from one source or from two.
 

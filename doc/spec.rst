@@ -838,8 +838,9 @@ random word can decode as a valid, dirty line. The walk's writes come from
 the tag macros' write registers like every other tag write, so each lands
 one cycle after the mode counter's step that makes it. The walk still takes
 256 cycles, and no write is made during reset. ``desc_ready`` stays low
-during the walk. The first descriptor can be accepted in the cycle after
-``STATUS.READY`` rises, once ``CTRL.ENABLE`` is set.
+during the walk. ``desc_ready`` can first rise two ``clk`` edges after
+``STATUS.READY``, once ``CTRL.ENABLE`` is set (interface specification,
+section 6).
 
 The APB bridge sees the core's reset through a synchronizer into its own
 domain. An access that waits on the core during ``rst_n`` therefore takes
@@ -1176,7 +1177,8 @@ Clock     Frequency                     Domain
 ``clk``   1.0 GHz in function and       every register except the APB bridge
           MBIST, 100 MHz in shift and
           capture
-``pclk``  100 MHz, asynchronous         APB bridge, in function and MBIST
+``pclk``  100 MHz or below,              APB bridge, in function and MBIST
+          asynchronous
 ========  ============================  ========================================
 
 The APB bridge is the only logic on the APB clock. It passes each access to
