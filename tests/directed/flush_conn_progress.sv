@@ -14,6 +14,11 @@
 // sent after the write must then give its result within the time that the
 // eviction buffer takes to retire a write back for each table entry, one
 // at a time.
+//
+// A last paced flush is written right after a segment of a connection that
+// is not cached, so that its table entry waits behind that segment while
+// the segment waits for its context fill. The fill must still be taken,
+// and the flush must end within the same bounds.
 // ===========================================================================
 
 `timescale 1ns / 1ps
@@ -29,7 +34,7 @@ module flush_conn_progress;
   ccc_tb u_tb ();
 
   int     conns [$];
-  int     idle_conn [2];
+  int     idle_conn [3];
   int     flushed      = -1;
   int     focus        = -1;
   int     written_back = 0;
@@ -53,9 +58,20 @@ module flush_conn_progress;
     end
   end
 
-  // The run stops at the first bound missed, so that its log ends on it
+  // Cycles with a flush entry blocked behind an older entry of its connection
+  int blocked_cycles = 0;
+
+  always @(negedge u_tb.clk)
+    if (|(u_tb.dut.u_inflight.valid & u_tb.dut.u_inflight.flush & u_tb.dut.u_inflight.blocked))
+      blocked_cycles++;
+
+  // The run stops at the first bound missed, so that its log ends on it.
+  // The testbench prints only its first 60 errors, so the bound is printed
+  // here once they are spent.
   task automatic stop(input string text);
     u_tb.fail(text);
+    if (u_tb.errors > 60)
+      $display("ERROR cycle %0d: %s", u_tb.cycle, text);
     driving = 0;
     u_tb.finish_run();
   endtask
@@ -196,6 +212,7 @@ module flush_conn_progress;
     end
     idle_conn[0] = u_tb.lone_conn(8'h62);
     idle_conn[1] = u_tb.lone_conn(8'h6A);
+    idle_conn[2] = u_tb.lone_conn(8'h6C);
 
     u_tb.power_on();
     u_tb.configure(0);
@@ -223,6 +240,15 @@ module flush_conn_progress;
     u_tb.wait_cycles(3000);
     flush_bounded(conns[12], 1, "paced, connection in use");
     flush_bounded(idle_conn[1], 0, "paced, connection not cached");
+
+    // Flush behind a context miss of its own connection
+    blocked_cycles = 0;
+    u_tb.send(u_tb.untagged_segment(idle_conn[2]));
+    flush_bounded(idle_conn[2], 1, "paced, context miss of the connection ahead");
+    if (blocked_cycles == 0)
+      u_tb.fail($sformatf("the flush of %06h never waited behind the connection's context miss", idle_conn[2]));
+    $display("directed paced, context miss of the connection ahead: flush entry blocked for %0d cycles",
+             blocked_cycles);
 
     if (written_back == 0)
       u_tb.fail("neither FLUSH_CONN of a connection in use wrote its context back");

@@ -21,6 +21,10 @@
 //   0x03  two segments of one context set join the STag fill of a third
 //         connection and hold both ways, and a context fill of their set
 //         retries until they replay
+//   0x07  four context fills of one set take every fill buffer, with reads
+//         after 300 cycles, and a cached connection of that set then
+//         misses its STag. It finds no fill buffer, so it must not hold
+//         way 3, which the first of those fills evicts.
 // ===========================================================================
 
 `timescale 1ns / 1ps
@@ -34,9 +38,13 @@ module tagged_few_ways;
 
   int next_set = 8'h63;
 
-  // The run stops at the first bound missed, so that its log ends on it
+  // The run stops at the first bound missed, so that its log ends on it.
+  // The testbench prints only its first 60 errors, so the bound is printed
+  // here once they are spent.
   task automatic stop(input string text);
     u_tb.fail(text);
+    if (u_tb.errors > 60)
+      $display("ERROR cycle %0d: %s", u_tb.cycle, text);
     u_tb.finish_run();
   endtask
 
@@ -97,6 +105,66 @@ module tagged_few_ways;
     u_tb.wait_quiet();
     u_tb.axi.read_delay_min  = 2;
     u_tb.axi.read_delay_max  = 8;
+    u_tb.axi.write_delay_min = 2;
+    u_tb.axi.write_delay_max = 8;
+    u_tb.way_disable(6'h00);
+  endtask
+
+  // A segment of 'watch_conn' parks on its STag miss with no fill buffer
+  int watch_conn   = -1;
+  int no_buffer    = 0;
+
+  always @(negedge u_tb.clk)
+    if (watch_conn >= 0 && u_tb.dut.u_issue.t_seg && int'(u_tb.dut.u_issue.t_conn) == watch_conn &&
+        u_tb.dut.u_issue.park_fill_s && !u_tb.dut.u_issue.miss_match && !u_tb.dut.u_issue.miss_free)
+      no_buffer++;
+
+  task automatic run_no_buffer();
+    int     owner;
+    int     other [4];
+    int     index;
+    int     set;
+    longint start;
+    string  what;
+
+    what = "WAY_DISABLE 07, STag miss with every fill buffer taken";
+    set  = next_set;
+    next_set++;
+    owner = u_tb.lone_conn(set);
+    u_tb.set_conn_pd(owner, 16'h3A00);
+    foreach (other[i])
+      other[i] = u_tb.lone_conn(set);
+    index = u_tb.lone_stag(set, 16'h3A00);
+
+    u_tb.way_disable(6'h07);
+    u_tb.send(u_tb.untagged_segment(owner));
+    u_tb.wait_quiet();
+
+    u_tb.axi.read_delay_min  = 300;
+    u_tb.axi.read_delay_max  = 300;
+    u_tb.axi.stag_delay_min  = 2;
+    u_tb.axi.stag_delay_max  = 2;
+    u_tb.axi.write_delay_min = 20;
+    u_tb.axi.write_delay_max = 20;
+
+    start = u_tb.cycle;
+    foreach (other[i])
+      u_tb.send(u_tb.untagged_segment(other[i]));
+    u_tb.wait_cycles(40);
+    no_buffer  = 0;
+    watch_conn = owner;
+    u_tb.send(u_tb.placed_segment(owner, index));
+    wait_all(start, what);
+    watch_conn = -1;
+    if (no_buffer == 0)
+      u_tb.fail($sformatf("%s: the segment of %06h never parked without a fill buffer", what, owner));
+    $display("directed %s: %0d lookups of %06h parked without a fill buffer", what, no_buffer, owner);
+
+    u_tb.wait_quiet();
+    u_tb.axi.read_delay_min  = 2;
+    u_tb.axi.read_delay_max  = 8;
+    u_tb.axi.stag_delay_min  = -1;
+    u_tb.axi.stag_delay_max  = -1;
     u_tb.axi.write_delay_min = 2;
     u_tb.axi.write_delay_max = 8;
     u_tb.way_disable(6'h00);
@@ -163,6 +231,7 @@ module tagged_few_ways;
     run_case(6'h0c, 24, 24, 24, 2, 2, 50, 150);
     run_case(6'h13, 24, 24, 24, 2, 2, 50, 150);
     run_shared();
+    run_no_buffer();
 
     // Hits timed on the warm connections
     u_tb.warm_hot();
