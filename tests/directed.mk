@@ -8,7 +8,8 @@
 #   make directed         every test on rtl/ must end in BENCH PASS
 #   make directed-before  every test on the RTL of DIRECTED_BEFORE, the design
 #                         commit of release 1.6, with today's testbench, must
-#                         end in BENCH FAIL: each test shows its fault
+#                         end in BENCH FAIL: each test shows its fault (the
+#                         tests of the other faults with the NEXT_FPDU mend)
 #   make directed-one DIRECTED_NAME=NAME [DIRECTED_WIDTH=64]
 #                         one test on rtl/, log in build/directed/now
 .PHONY: directed directed-before directed-one
@@ -16,6 +17,7 @@
 DIRECTED_LIST   := tests/directed/runs.txt
 DIRECTED_BUILD  := $(BUILD)/directed
 DIRECTED_BEFORE := 81b13a85d78d9ce890eda610676f71c3da25fe39
+DIRECTED_FPDU   := ab64699350afb7725292ba9de9caf0d247da210c
 DIRECTED_WIDTHS ?= 64 128
 DIRECTED_JOBS   ?= 4
 DIRECTED_WIDTH  ?= 128
@@ -23,7 +25,7 @@ DIRECTED_NAMES   = $(shell awk '!/^#/ && NF { print $$1 }' $(DIRECTED_LIST))
 directed_args    = $$(awk -v n=$(1) '$$1 == n { $$1 = ""; print }' $(DIRECTED_LIST))
 
 # The tests take rtl/ and tb/ through design.json whatever LEVEL names,
-# because the released levels' lists point at the release sources.
+# because only that list holds the 256x128 macro wrapper.
 directed_list    = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join($(1)))')
 DIRECTED_RTL    := $(call directed_list,d["files"])
 DIRECTED_BENCH  := $(call directed_list,d["bench"]["files"])
@@ -44,15 +46,23 @@ $(DIRECTED_BUILD)/now/%.log: $(CELL_MODELS) FORCE
 	@name=$$(echo $* | sed 's/_w[0-9]*$$//'); width=$$(echo $* | sed 's/.*_w//'); \
 	$(call directed_run,,$$name,$$width,$@)
 
+# Every other fault of that RTL also fails the NEXT_FPDU check of each
+# result, so the tests of the other faults run on it with the NEXT_FPDU
+# mend (commit DIRECTED_FPDU, made on the same RTL) applied, and each then
+# fails on its own fault alone.
 $(DIRECTED_BUILD)/before/%.log: $(CELL_MODELS) $(DIRECTED_BUILD)/before/commit FORCE
 	@mkdir -p $(@D)
 	@name=$$(echo $* | sed 's/_w[0-9]*$$//'); width=$$(echo $* | sed 's/.*_w//'); \
-	$(call directed_run,$(DIRECTED_BUILD)/before/src/,$$name,$$width,$@)
+	case $$name in fpdu_*) src=src ;; *) src=src_fpdu ;; esac; \
+	$(call directed_run,$(DIRECTED_BUILD)/before/$$src/,$$name,$$width,$@)
 
 $(DIRECTED_BUILD)/before/commit:
-	@rm -rf $(@D)/src && mkdir -p $(@D)/src
+	@rm -rf $(@D)/src $(@D)/src_fpdu && mkdir -p $(@D)/src $(@D)/src_fpdu
 	@git archive $(DIRECTED_BEFORE) rtl | tar -x -C $(@D)/src \
 	    || { echo "FAIL directed: no RTL of $(DIRECTED_BEFORE) in this clone"; exit 1; }
+	@git archive $(DIRECTED_BEFORE) rtl | tar -x -C $(@D)/src_fpdu
+	@git diff $(DIRECTED_BEFORE) $(DIRECTED_FPDU) -- rtl | patch -s -p1 -d $(@D)/src_fpdu --no-backup-if-mismatch \
+	    || { echo "FAIL directed: the NEXT_FPDU mend does not apply to $(DIRECTED_BEFORE)"; exit 1; }
 	@echo $(DIRECTED_BEFORE) > $@
 
 DIRECTED_LOGS = $(foreach n,$(DIRECTED_NAMES),$(foreach w,$(DIRECTED_WIDTHS),$(DIRECTED_BUILD)/$(1)/$(n)_w$(w).log))
@@ -74,6 +84,7 @@ directed-before: $(CELL_MODELS)
 	@$(MAKE) --no-print-directory -j $(DIRECTED_JOBS) $(call DIRECTED_LOGS,before)
 	@passed=""; for log in $(call DIRECTED_LOGS,before); do \
 	    echo "directed on $(DIRECTED_BEFORE) $$(basename $$log .log): $$(tail -1 $$log)"; \
+	    grep -m1 -E "ERROR|FAIL" $$log | cut -c1-200 | sed 's/^/    first: /'; \
 	    [ "$$(tail -1 $$log)" = "BENCH FAIL" ] || passed="$$passed $$(basename $$log .log)"; \
 	done; \
 	[ -z "$$passed" ] || { echo "FAIL directed_before: passed on the release 1.6 RTL:$$passed"; exit 1; }
