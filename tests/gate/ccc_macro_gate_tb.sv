@@ -165,10 +165,10 @@ module ccc_macro_gate_tb;
 
   generate
     if (DATA_MACROS == 8) begin : g_data_pairs
-      `CCC_MACRO(4, \u_mem_array.u_ctx_data4.g_macro.u_sram.u_macro )
-      `CCC_MACRO(5, \u_mem_array.u_ctx_data5.g_macro.u_sram.u_macro )
-      `CCC_MACRO(6, \u_mem_array.u_ctx_data6.g_macro.u_sram.u_macro )
-      `CCC_MACRO(7, \u_mem_array.u_ctx_data7.g_macro.u_sram.u_macro )
+      `CCC_MACRO(4, \u_mem_array.g_narrow.u_ctx_data4.g_macro.u_sram.u_macro )
+      `CCC_MACRO(5, \u_mem_array.g_narrow.u_ctx_data5.g_macro.u_sram.u_macro )
+      `CCC_MACRO(6, \u_mem_array.g_narrow.u_ctx_data6.g_macro.u_sram.u_macro )
+      `CCC_MACRO(7, \u_mem_array.g_narrow.u_ctx_data7.g_macro.u_sram.u_macro )
     end
   endgenerate
 
@@ -191,8 +191,10 @@ module ccc_macro_gate_tb;
                "stag_data3", "stag_tag0", "stag_tag1"};
     if (index < 0 || index >= MACROS)
       macro_name = "none";
-    else if (index < DATA_MACROS)
+    else if (index < 4)
       macro_name = $sformatf("u_mem_array.u_ctx_data%0d.g_macro.u_sram.u_macro", index);
+    else if (index < DATA_MACROS)
+      macro_name = $sformatf("u_mem_array.g_narrow.u_ctx_data%0d.g_macro.u_sram.u_macro", index);
     else
       macro_name = $sformatf("u_mem_array.u_%s.g_macro.u_sram.u_macro", others[index - DATA_MACROS]);
   endfunction
