@@ -88,6 +88,9 @@ r36    5767c5c    ECO         +75.7      0          +5.3       .           0    
 r37    b5cc16b    routed      +55.9      0          +6.0       0 (1)       0      9,455      52,657  r37_release16
 r37    b5cc16b    routed      +31.2      0          +0.3       0 (5)       0      9,502      53,063  r37_release16
 r37    b5cc16b    routed      +76.1      0          +5.2       0 (0)       0      9,503      53,614  r37_release16
+r38    29a641b    routed      +27.3      0          +5.5       0 (3)       0      9,734      54,433  r38_release17
+r38    29a641b    routed      +42.2      0          +4.8       0 (0)       0      9,708      55,323  r38_release17
+r38    29a641b    routed      +66.6      0          +4.7       0 (1)       0      9,688      54,831  r38_release17
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -154,7 +157,10 @@ PASS with ``--record`` and then ``--release``), and the released ``ccc``
 and ``ccc_sq`` (second and third rows, each SIGNOFF PASS with
 ``--release``, their DEFs those of releases 1.3 and 1.4); both ECOs
 were rebuilt in the same clone and run with ``--release`` (record
-r37_release16, section 1). Area is
+r37_release16, section 1). Run r38 lays out ``ccc``, ``ccc_sq`` and
+``ccc_m14`` (first, second and third rows) from the mended RTL of
+release 1.7 in clean clones of ``29a641b``, each signed off with
+``--record`` and then ``--release`` (record r38_release17). Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
@@ -162,16 +168,11 @@ routing is the value ahead of hold repair.
 Pictures
 ========
 
-``ccc_m14_layout.png`` was drawn by ``make pictures LEVEL=ccc_m14`` from
-the layout of run r37, which is signed off.
-
-The pictures named ``ccc_sq_*`` were drawn by ``make pictures
-LEVEL=ccc_sq`` from the layout of run r30 (the build of r29b, whose final
-DEF equals r30's), except ``ccc_sq_floorplan_study.png``, which shows the
-placements of runs r28a to r28c. The other pictures in this folder but one
-were drawn by ``make pictures`` from the layout of run r20, whose final DEF was built from the design files of
-commit ``c3d46d9`` (drawn on the working build of that commit, whose DEF
-equals r20's). They are listed below.
+The pictures named ``ccc_*``, ``ccc_sq_*`` and ``ccc_m14_*`` were drawn
+by ``make pictures`` from the layouts of run r38, except
+``ccc_sq_floorplan_study.png``, which shows the placements of runs r28a
+to r28c, ``ccc_m14_floorplan_study.png`` (run r34) and the ECO pictures
+named below. They are listed below.
 
 ===========================  ==============================================
 Picture                      Content
@@ -189,6 +190,9 @@ Picture                      Content
 ``ccc_sq_*.png``             the same six pictures of the square level,
                              and ``ccc_sq_floorplan_study.png``, the
                              three trial macro plans placed (run r28)
+``ccc_m14_*.png``            the same six pictures of the derivative, and
+                             ``ccc_m14_floorplan_study.png``, its four
+                             trial macro plans placed (run r34)
 ``ccc_eco_region.png``       the region of the release 1.1 change in run
                              r14: used spares, joined cells and rerouted
                              nets, other wires hidden (drawn by ``make
@@ -208,6 +212,6 @@ The drop map is the flow's own estimate, not the sign-off figure. It uses
 the typical libraries at 0.7 V, the extracted parasitics, a toggle rate of
 20% of clock cycles on every signal, the macro power of the specification
 and sign-off's bump feed points, with M8 and M9 at 8.4 and 8.9 mohm a
-square. It reads 1.52% on VDD and 1.69% on VSS, against 1.08% and 1.20% in
-the sign-off of r20 (release 1.2: 1.40% and 1.55% against 1.03% and 1.14%
-in r17).
+square. On the layouts of run r38 it reads VDD 1.52% and VSS 1.68% on
+``ccc``, 1.30% and 1.47% on ``ccc_sq`` and 1.88% and 1.18% on
+``ccc_m14``; the sign-off figures are in record r38_release17.
