@@ -143,17 +143,20 @@ foreach pair $gates {
         set cost [expr {abs($arrival + 0.1 * $distance + $gate_buffer_delay - $target)}]
         if {$cost < $best_cost} {
             set best_cost $cost
-            set best [list [$out getNet] $distance]
+            set best [list [$out getNet] $distance $bx $by]
         }
     }
     if {$best eq {}} {
         error "macro clocks: no free tree buffer within $macro_clock_reach um of [$gate getName]"
     }
-    lassign $best net distance
+    lassign $best net distance tree_x tree_y
     $gate_clock disconnect
     if {[info exists macro_gate_buffer]} {
-        # The gate's own buffer stands beside it and drives its clock pin
-        # alone, so that the wire from the tree net is driven by a buffer.
+        # The gate's own buffer drives its clock pin alone. Beside the gate
+        # the wire from the tree net is driven by a buffer. Beside the tree
+        # buffer (macro_gate_buffer_place tree) the long wire hangs on the
+        # gate's own buffer, and the tree's leaf net stays short for its
+        # other sinks.
         set name [$gate getName]_clock_buffer
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_gate_buffer] $name]
         set buffer_net [odb::dbNet_create $block ${name}_net]
@@ -162,7 +165,11 @@ foreach pair $gates {
         [$buffer findITerm Y] connect $buffer_net
         $gate_clock connect $buffer_net
         set gate_box [$gate getBBox]
-        $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+        if {[info exists macro_gate_buffer_place] && $macro_gate_buffer_place eq "tree"} {
+            $buffer setLocation $tree_x $tree_y
+        } else {
+            $buffer setLocation [$gate_box xMax] [$gate_box yMin]
+        }
         $buffer setPlacementStatus PLACED
     } else {
         $gate_clock connect $net

@@ -38,3 +38,13 @@ set strap_m9    {width 2.000 spacing 1.125 pitch 6.25 offset 1.000}
 # The placer places with its timing aim, the port nets and the scan_en
 # tree held from its repair (run r26).
 set place_timing_aim 1
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+# Each macro clock gate takes its clock from a buffer of its own at the
+# tree buffer that gives its advance. The wire to the gate beside its
+# macro then hangs on that buffer, and the leaf net stays short: hung on
+# the leaf, it put the leaf's other gates above 60 ps at TT.
+set macro_gate_buffer       BUFx12_ASAP7_75t_L
+set macro_gate_buffer_place tree
