@@ -39,23 +39,23 @@ ccc-eco,timed_endpoints,125536
 ccc-eco,wire_length_um,659978
 ccc_m14,bench_hit_interval_cycles,2
 ccc_m14,bench_hit_latency_cycles,6
-ccc_m14,bench_mbist_cycles,6622
+ccc_m14,bench_mbist_cycles,6652
 ccc_m14,bench_same_connection_interval_cycles,2
-ccc_m14,cell_area_um2,9454.69
-ccc_m14,cell_energy_pj,7.23375
+ccc_m14,cell_area_um2,9687.83
+ccc_m14,cell_energy_pj,7.538
 ccc_m14,core_area_um2,32479.6
 ccc_m14,die_area_um2,34154.5
 ccc_m14,die_aspect,2
 ccc_m14,excepted_endpoints,388
-ccc_m14,exceptions,16
-ccc_m14,hold_slack_ns,0.005627
+ccc_m14,exceptions,15
+ccc_m14,hold_slack_ns,0.004484
 ccc_m14,max_delays_ns,1
 ccc_m14,period_ns,1
-ccc_m14,power_mw,78.6773
-ccc_m14,setup_slack_ns,0.053923
-ccc_m14,synth_cells,45590
-ccc_m14,timed_endpoints,124784
-ccc_m14,wire_length_um,651513
+ccc_m14,power_mw,78.9805
+ccc_m14,setup_slack_ns,0.068646
+ccc_m14,synth_cells,47388
+ccc_m14,timed_endpoints,140813
+ccc_m14,wire_length_um,694803
 ccc_sq,bench_hit_interval_cycles,2
 ccc_sq,bench_hit_latency_cycles,6
 ccc_sq,bench_mbist_cycles,6664
