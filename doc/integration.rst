@@ -26,10 +26,13 @@ invalidation must then be written to both instances, since each caches
 STags on its own. The instances exchange no signal, so the NIC needs no
 timing relation between them in function.
 
-Release 1.3 is the 1.0 GHz speed grade of the block. Its outline, pins,
-ports, registers and port budgets are those of releases 1.0 to 1.2, so a
-NIC floorplan and routing made for them stand. The clock period, the
-netlist, the parasitics and the timing views differ.
+Release 1.7 delivers three levels of the block, each laid out from the
+RTL in run r38: ``ccc`` with 18 macros, the square level ``ccc_sq``
+(section 8) and the derivative ``ccc_m14`` with 14 macros in ``ccc``'s
+slot (section 10). The outline and pins of ``ccc`` are those of every
+earlier release (``make check-abstract-pins``), so a NIC floorplan and
+routing made for them stand. Its netlist, parasitics and timing views are
+new, and they replace the views of the release 1.5 ECO layouts.
 
 1.2 Outline, orientation and keep-outs
 --------------------------------------
@@ -77,26 +80,38 @@ to ``clk``. The
 AXI master and both valid/ready ports are on ``clk``. Each instance takes
 its own ``clk`` and ``pclk``, which may come from one source or from two.
 
-The clock insertion delay inside the block, measured as the mean clock
-arrival at the port registers on the layout of run r07, is listed below. The
-figures include the 5% derates, and the NIC's clock tree must allow for
-them, so that the port budgets of section 4 hold at the block's
-registers. The timing models hold the same delays in their arcs. The
-table was measured on r07. The tree of the released layout (r12) differs,
-and its views carry its own delays. Sign-off of r12 gives a mean arrival
-of 320.6 ps at SS at the ``clk`` port registers and 146.0 ps at the
-``pclk`` ones, and sign-off of release 1.3 (run r20) a clock latency of
-330.1 ps at SS.
+The clock insertion delay inside each level, measured as the mean clock
+arrival at the port registers on the flow's extraction of the run r38
+layouts (``make check-clock-latency``), is listed below. The figures
+are the late arrival at SS and the early arrival at FF with the 5%
+derates, and the NIC's clock tree must allow for them, so that the port
+budgets of section 4 hold at the block's registers. The timing models
+hold the same delays in their arcs.
 
-=========  ==================  ===================  ===================
-Clock      Port registers      Mean at SS (late)    Mean at FF (early)
-=========  ==================  ===================  ===================
-``clk``    descriptor          313.5 ps             162.6 ps
-``clk``    result              313.0 ps             162.8 ps
-``clk``    AXI                 317.7 ps             164.2 ps
-``clk``    test                303.7 ps             159.3 ps
-``pclk``   APB                 135.5 ps             64.2 ps
-=========  ==================  ===================  ===================
+=========  ===============  ===============  ===============  ===============
+Clock      Port registers   ``ccc``          ``ccc_sq``       ``ccc_m14``
+                            SS / FF (ps)     SS / FF (ps)     SS / FF (ps)
+=========  ===============  ===============  ===============  ===============
+``clk``    descriptor       338.3 / 175.2    328.5 / 169.5    337.6 / 173.9
+``clk``    result           338.0 / 176.7    336.2 / 173.2    338.8 / 179.4
+``clk``    AXI              337.8 / 173.6    324.3 / 165.9    337.7 / 176.3
+``clk``    BIST pins        327.4 / 169.9    322.6 / 165.8    334.2 / 173.3
+``pclk``   APB              157.3 / 76.4     194.9 / 98.2     190.9 / 94.5
+=========  ===============  ===============  ===============  ===============
+
+Sign-off of run r38, on its own parasitics, gives the mean clock arrival
+at the port registers listed below.
+
+=========  ======  ===========  ===========  ===========
+Clock      Corner  ``ccc``      ``ccc_sq``   ``ccc_m14``
+=========  ======  ===========  ===========  ===========
+``clk``    SS      316.0 ps     306.3 ps     315.9 ps
+``clk``    TT      235.1 ps     226.9 ps     235.3 ps
+``clk``    FF      188.6 ps     181.6 ps     189.0 ps
+``pclk``   SS      142.9 ps     184.1 ps     178.7 ps
+``pclk``   TT      104.1 ps     135.1 ps     130.1 ps
+``pclk``   FF      82.0 ps      107.4 ps     102.6 ps
+=========  ======  ===========  ===========  ===========
 
 ``test_mode`` selects the APB clock through a mux of plain cells, which is
 not glitch-free. It is 0 in function and must change only while ``rst_n``
@@ -187,13 +202,11 @@ Software keeps to the following rules.
 The placement engine chooses the terminate code of a segment that was not
 placed from the result's ``STATUS`` (interface specification, section
 4.4). Statuses 6 and 7 are both tagged buffer errors of DDP, and they map
-to different codes. Status 6 is a base or bounds violation, and status 7,
-from release 1.1 on, is a tagged offset wrap, as *Direct Data Placement
-over Reliable Transports* keeps them apart in its section on DDP error
-numbers. *A Remote Direct Memory Access Protocol Specification* has the
-same pair among its remote protection errors. Release 1.0 returns status 6
-for a tagged offset wrap too, so with that release the engine sends the
-base or bounds violation for it.
+to different codes. Status 6 is a base or bounds violation, and status 7
+is a tagged offset wrap, as *Direct Data Placement over Reliable
+Transports* keeps them apart in its section on DDP error numbers. *A
+Remote Direct Memory Access Protocol Specification* has the same pair
+among its remote protection errors.
 
 3 Hand-off views
 ================
@@ -202,8 +215,9 @@ base or bounds violation for it.
 ---------
 
 ``make views`` builds the hand-off views from the routed database, in one
-router session for each corner and mode. The files, all under
-``build/ccc/views/``, are listed below.
+router session for each corner and mode. Every level writes the same
+files under ``build/LEVEL/views/``, named after the top module ``ccc``,
+as listed below.
 
 ==========================  ====================  ===========================================
 File                        View                  Use
@@ -229,23 +243,18 @@ File                        View                  Use
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The GDS, database and DEF are copies of the final layout.
-
-Release 1.1 had the same files under ``build/ccc_eco/views/``, from
-``make eco-views`` on its ECO database, built from its own commit (the
-README lists the commits of every release). Its abstract is byte for byte that
-of release 1.0 (``make eco-abstract``), so a NIC floorplan and routing
-made for 1.0 stand. Its netlist, parasitics and timing models differ from
-1.0's only by the change of section 2.5, four spare cells and nine nets
-inside the block.
+The delivered views are those that run r38 built in ``build/ccc/views/``,
+``build/ccc_sq/views/`` and ``build/ccc_m14/views/``, 18 files each.
 
 3.2 Abstract
 ------------
 
 The LEF abstract has the die's size and every pin shape as placed. M1 to M8
 are obstructed over the whole die, and on M9 everything but the supply
-straps, which are the ``VDD`` and ``VSS`` pins, 41 straps of each, 2 um wide
-and 126.4 um long. ``make check-views-lef`` compares the size and every pin
-shape with the routed DEF.
+straps, which are the ``VDD`` and ``VSS`` pins. ``ccc`` and ``ccc_m14``
+have 41 straps of each, 2 um wide and 126.4 um long, and section 8.1 gives
+those of ``ccc_sq``. ``make check-views-lef`` compares the size and every
+pin shape with the routed DEF.
 
 3.3 Timing models
 -----------------
@@ -287,24 +296,26 @@ with the models in this way and compares the slacks with the derated flat
 timing of the routed block, setup at SS, hold at FF and both at TT, in
 function and shift mode. The TT models carry the same derates as the
 others, since sign-off has no variation corner of its own at TT, and are
-held to the bounds of SS in setup and of FF in hold. The record of run r13
-gives the figures at SS and FF, and that of the release run r17 gives them
-at every corner.
+held to the bounds of SS in setup and of FF in hold. The model's slack
+may exceed the flat slack by at most 17.5 ps in setup and 4.0 ps in hold,
+and fall short of it by at most 35 ps.
 
-In release 1.2 one port missed that comparison. The setup arc of
-``res_ready`` was 17.55 ps optimistic at SS, because its worst path ran
-through the full adders of the credit counter, whose sum output the kit's
-Liberty times from the carry output (``FAx1``, ``CON`` to ``SN``), an arc
-from one output to another that the model writer does not follow. In
-release 1.3 the result pop and the missed descriptor slot select between
-counts formed without them (specification, section 14.8), and every port
-of the SS, TT and FF models is within its bounds in both modes. The
-largest difference on the optimistic side is +0.04 ps (run r20).
+The models of the run r38 layouts are within these bounds on every port,
+at every corner and in both modes, on each level. The largest differences
+are listed below, as the model's slack less the flat slack.
+
+===========  ==================  ===================
+Level        Optimistic side     Pessimistic side
+===========  ==================  ===================
+``ccc``      +0.02 ps            -3.62 ps
+``ccc_sq``   +0.05 ps            -2.81 ps
+``ccc_m14``  +0.01 ps            -0.80 ps
+===========  ==================  ===================
 
 The models do not hold the bound of one ``clk`` period on ``rst_n`` and
-``presetn`` in function mode, which ignores clock latency, and their arcs
-for these two pins differ there from flat timing by up to 260 ps. The NIC
-times both resets with the maximum delay of the block's SDC instead.
+``presetn`` in function mode, which ignores clock latency, so their arcs
+for these two pins do not match flat timing there. The NIC times both
+resets with the maximum delay of the block's SDC instead.
 
 3.4 Constraints
 ---------------
@@ -322,12 +333,11 @@ session.
 
 The outputs of the block leave registers, the seven handshake outputs of
 section 2.2 through an AND gate with the core reset. ``desc_valid`` and
-``res_ready`` also feed the output credit logic, where from release 1.3
-they select between counts formed without them. The only paths from an input
-port to an output port run from ``rst_n`` to the seven handshake outputs.
-In function mode they pass through the asynchronous clear of a reset
-synchronizer, and in test mode, where the synchronizers are bypassed,
-through gates only.
+``res_ready`` also feed the output credit logic, where they select between
+counts formed without them. The only paths from an input port to an output
+port run from ``rst_n`` to the seven handshake outputs. In function mode
+they pass through the asynchronous clear of a reset synchronizer, and in
+test mode, where the synchronizers are bypassed, through gates only.
 
 The budgets below are the share of the clock period that the NIC may use
 outside the block, counted from the mean clock arrival at the block's port
@@ -346,43 +356,55 @@ Ports                         Clock       Budget outside the block
 ``test_*``, ``scan_*``        ``clk``     40% of the period
 ============================  ==========  ==========================
 
-The budgets are the same in picoseconds at 1.0 GHz, so the time left
-inside each port is 176 ps shorter than at 850 MHz. The worst slack that
-each port group keeps inside release 1.3 at 1.0 GHz, setup at SS and hold
-at FF with the sign-off derates, is listed below (``make port-timing`` on
-the layout of run r20).
+The worst slack that each port group keeps inside ``ccc``, setup at SS
+and hold at FF with the sign-off derates, is listed below (``make
+port-timing`` on the flow's extraction of the run r38 layout).
 
 ======================  ============  ============
 Ports                   Setup at SS   Hold at FF
 ======================  ============  ============
-Descriptor inputs       62.8 ps       8.4 ps
-Descriptor outputs      116.5 ps      51.5 ps
-Result inputs           83.9 ps       45.0 ps
-Result outputs          112.9 ps      16.7 ps
-AXI4 inputs             31.3 ps       9.4 ps
-AXI4 outputs            65.7 ps       28.4 ps
-APB inputs              5,169.7 ps    44.3 ps
-APB outputs             5,308.5 ps    36.5 ps
-Test and scan inputs    67.8 ps       0.3 ps
-Test and scan outputs   148.1 ps      25.6 ps
+Descriptor inputs       80.5 ps       7.8 ps
+Descriptor outputs      114.2 ps      50.3 ps
+Result inputs           98.5 ps       45.8 ps
+Result outputs          109.1 ps      18.4 ps
+AXI4 inputs             27.3 ps       8.1 ps
+AXI4 outputs            49.5 ps       18.2 ps
+APB inputs              5,201.0 ps    33.2 ps
+APB outputs             5,309.2 ps    38.1 ps
+Test and scan inputs    123.8 ps      8.1 ps
+Test and scan outputs   167.9 ps      26.8 ps
 ======================  ============  ============
 
-The worst input setup paths end at clock gate enables (``m_axi_awready``
-into the AXI write data gate, ``desc_valid`` into the descriptor gate,
-``res_ready`` into the result port gate). The worst hold, 0.3 ps, is
-``scan_in[8]`` into its first scan flop, which the sign-off hold of every
-mode also reports (+0.26 ps).
+The worst input setup path runs from ``m_axi_awready`` into the AXI write
+data clock gate, and ``res_ready`` and ``apb_psel`` also end at clock gate
+enables. The worst output setup paths run from the port reset
+synchronizer through the AND gate of the handshake outputs
+(``desc_ready``, ``res_valid``, ``m_axi_rready``). The least hold at an
+input, 7.8 ps, is ``desc_data[72]`` into the issue stage.
 
-Inside the block, hold at FF is thinnest on the scan links, which run
-from one flop's output to the next flop's scan input: +0.3 ps at worst as
-sign-off times them in func, and the same +0.26 ps in shift (``make
-check-scan-links``, run r25).
-The functional paths keep +5.7 ps at worst (a write enable of an STag data
-macro) and +15.2 ps elsewhere (record r20, section 8, run r21). These
-margins are the block's alone: the NIC's own timing of two instances,
-with its parasitics and tree around them, was not run here, so the NIC
-should time hold in shift at FF with the block flat, or with its timing
-models, before it signs off.
+Inside ``ccc``, hold at FF on sign-off's parasitics of the run r38 layout
+keeps the margins below, the worst of the four modes (``make
+hold-classes``). Sign-off's own hold at FF is +5.14 ps, at the same scan
+link as the first row.
+
+=================================  ==========
+Class                              Worst
+=================================  ==========
+Scan links                         +5.07 ps
+Functional register to register    +5.70 ps
+Port inputs                        +6.01 ps
+Macro inputs                       +7.62 ps
+Synchronizer first stages          +14.87 ps
+Paths to output ports              +17.44 ps
+Clock gate enables                 +52.69 ps
+=================================  ==========
+
+The port table above comes from the flow's own extraction, which reads
+hold about 1 ps better at the port inputs than sign-off's parasitics do.
+These margins are the block's alone. The NIC's own timing of two
+instances, with its parasitics and tree around them, was not run here, so
+the NIC should time hold in shift at FF with the block flat, or with its
+timing models, before it signs off.
 
 In scan shift and capture, ``clk`` runs at 100 MHz, every port except the
 APB ports has 40% of its period, and the APB ports keep 45%. Every port is
@@ -445,48 +467,41 @@ no NIC wire may cross it.
 ----------------------
 
 The supply pins (``VDD`` and ``VSS``) are the block's M9 straps. The power
-of one instance is listed below, at the typical corner. Sign-off adds the
-specification's figures of 4.0 mW for each ``fakeram_256x64`` and 2.5 mW
-for each ``fakeram7_256x32``, 63.0 mW for all 18, to the macros' own
-Liberty power. The kit's macro views charge 1.345 pJ on every edge of the
-macro's clock pin whether or not the macro is enabled, which is about 2.4
-mW a macro with its leakage when the clock runs in every cycle. From
-release 1.2 each macro's clock stops in cycles without an access, so the
-views' share falls with the access rate. The workload figures are those of
-sign-off, from the ``workload`` run of the testbench on the routed netlist.
+of one instance of each level at the workload is listed below, at the
+typical corner, from the sign-off of run r38. Sign-off adds the
+specification's figures of 4.0 mW for each ``fakeram_256x64``, 2.5 mW
+for each ``fakeram7_256x32`` and 8.0 mW for each ``fakeram_256x128``,
+63.0 mW for the macros of every level, to the macros' own Liberty power.
+The kit's macro views charge 1.345 pJ on every edge of the macro's clock
+pin whether or not the macro is enabled, which is about 2.4 mW a macro
+with its leakage when the clock runs in every cycle. Each macro's clock
+stops in cycles without an access, so the views' share falls with the
+access rate. The workload figures come from the ``workload`` run of the
+testbench on the routed netlist.
 
-=========================================  ================  ==========  ==========  ===============
-Case                                       Specification's   Macro       Cells       One instance
-                                           macro figures     views
-=========================================  ================  ==========  ==========  ===============
-Release 1.0 and 1.1, workload, r12         63.0 mW           43.7 mW     8.3 mW      115.0 mW
-Release 1.1, BIST of all four groups, r15  63.0 mW           44.1 mW     8.5 mW      115.5 mW
-Release 1.2, workload, r17                 63.0 mW           8.3 mW      6.4 mW      77.8 mW
-Release 1.2, BIST of all four groups, r17  63.0 mW           44.2 mW     6.8 mW      114.0 mW
-Release 1.3 at 1.0 GHz, workload, r20      63.0 mW           9.4 mW      7.5 mW      79.9 mW
-Release 1.3 at 1.0 GHz, BIST, r20          63.0 mW           51.5 mW     8.0 mW      122.5 mW
-=========================================  ================  ==========  ==========  ===============
+===========  ================  ==========  ==========  ===============
+Level        Specification's   Macro       Cells       One instance
+             macro figures     views
+===========  ================  ==========  ==========  ===============
+``ccc``      63.00 mW          9.35 mW     7.86 mW     80.20 mW
+``ccc_sq``   63.00 mW          9.38 mW     7.90 mW     80.28 mW
+``ccc_m14``  63.00 mW          8.44 mW     7.54 mW     78.98 mW
+===========  ================  ==========  ==========  ===============
 
-Two instances of release 1.2 therefore take 155.5 mW at the workload, and
-two of release 1.3 at 1.0 GHz 159.8 mW. The specification's macro
-figures are fixed, so only the views' share and the cells' grow with the
-clock.
-The part of the views' power that idle macros no longer draw rests on views
-that charge access energy on idle edges, which a compiled SRAM does not,
-so that part of the saving is an estimate; the physical part is each macro
-clock pin's charge (25 fF) and the wire from its gate, about 0.19 mW for
-all 18 (specification, section 12.4).
+Two instances of ``ccc`` therefore take 160.4 mW at the workload. The
+specification's macro figures are fixed, so only the views' share and
+the cells' grow with the clock. The part of the views' power that idle
+macros do not draw rests on views that charge access energy on idle
+edges, which a compiled SRAM does not, so that part of the saving is an
+estimate. The physical part is each macro clock pin's charge (25 fF) and
+the wire from its gate, about 0.19 mW for all 18 (specification, section
+12.4).
 
 During BIST every macro of a started group is accessed in every cycle, so
-its clock runs in every cycle as before. The BIST rows are from ``make
-signoff-mbist-power``, which counts the activity of the testbench's
-``mbist`` run during March C- of all four groups started from
-``test_bist_start``. On release 1.2 its static drop is 1.42% on VDD and
-1.56% on VSS, within the 2.5% of the specification, so the four groups
-can run together. BIST is the mode of highest power in release 1.2
-(114.0 mW against 77.8 mW at the workload), and the NIC's supply budget
-for the block is set by it. In release 1.3 at 1.0 GHz BIST takes 122.51 mW,
-with a static drop of 1.54% on VDD and 1.69% on VSS.
+its clock runs in every cycle, and BIST is the mode of highest power. The
+NIC's supply budget for the block is therefore set by BIST. The power and
+static drop in BIST of the run r38 layouts have not been measured (``make
+signoff-mbist-power``), so that budget is open for release 1.7.
 
 6.2 Bumps and supply drop
 -------------------------
@@ -507,16 +522,15 @@ VSS     37.5, 87.5, 137.5, 187.5, 237.5     37.5, 87.5          10
 The limit of 2.5% of the supply holds for each rail from the bump to the
 cell, and the drops of the NIC's grid and of the block's grid add on that
 path. With the bumps as above, the block's own drop is the whole drop
-within the chip. Run r20 read 1.08% on VDD and 1.20% on VSS at the
-workload in release 1.3 at 1.0 GHz (run r17: 1.03% and 1.14% in release
-1.2; run r12: 1.43% and 1.57% in release 1.0), which leaves the NIC
-1.42% on VDD and 1.30% on VSS, for the grid between its bumps and the
-block's straps where its bumps stand elsewhere. During BIST the NIC is
-left the smaller margin of section 6.1. The drop is judged at the whole power of 6.1, with both the
-specification's macro figures and the views' own power, and it rests on
-typical SRAM views, so the figures are estimates. An MX
-instance needs the bump rows mirrored with it (y becomes 130.68 um less y)
-to keep the same figures.
+within the chip. Sign-off of run r38 read 1.08% on VDD and 1.20% on VSS
+at the workload on ``ccc``, which leaves the NIC 1.42% on VDD and 1.30%
+on VSS, for the grid between its bumps and the block's straps where its
+bumps stand elsewhere. The drop is judged at the whole power of section
+6.1, with both the specification's macro figures and the views' own
+power, and it rests on typical SRAM views, so the figures are estimates.
+The drop in BIST was not measured on the run r38 layouts. An MX instance
+needs the bump rows mirrored with it (y becomes 130.68 um less y) to keep
+the same figures.
 
 7 Scan and BIST
 ===============
@@ -524,16 +538,39 @@ to keep the same figures.
 7.1 Scan
 --------
 
-Each instance has 12 scan chains of 1,226 to 1,229 flops between
-``scan_in[11:0]`` and ``scan_out[11:0]``, shifted at 100 MHz with
-``test_mode`` and ``scan_en`` at 1. ``test_mode`` and ``scan_en`` of the two
-instances can share one NIC signal each. The 24 chains can run in parallel,
-which loads them in 1,229 cycles (12.3 us), or each ``scan_out[i]`` of one
-instance can drive ``scan_in[i]`` of the other, which gives 12 chains of
-about 2,460 flops and 24.6 us a load. Joined chains need one clock on the
-``clk`` pins of both instances, since a chain has no lockup latch, and
-their links are timed with the shift models. In test mode the tester
-drives both resets directly, because the synchronizers are bypassed.
+Each instance has 12 scan chains between ``scan_in[11:0]`` and
+``scan_out[11:0]``, shifted at 100 MHz with ``test_mode`` and ``scan_en``
+at 1. The chain lengths of the run r38 layouts are listed below (the
+floorplan's chain report, and ``make check-scan-shift`` on the final
+netlist).
+
+=====  ===========  ===========  ===========
+Chain  ``ccc``      ``ccc_sq``   ``ccc_m14``
+=====  ===========  ===========  ===========
+0      1,244        1,244        1,238
+1      1,244        1,244        1,238
+2      1,244        1,244        1,238
+3      1,245        1,245        1,239
+4      1,244        1,244        1,238
+5      1,244        1,244        1,238
+6      1,244        1,244        1,238
+7      1,245        1,245        1,239
+8      1,244        1,244        1,238
+9      1,244        1,244        1,238
+10     1,244        1,244        1,238
+11     1,245        1,245        1,239
+All    14,931       14,931       14,859
+=====  ===========  ===========  ===========
+
+``test_mode`` and ``scan_en`` of the two instances can share one NIC
+signal each. The 24 chains of two ``ccc`` instances can run in parallel,
+which loads them in 1,245 cycles (12.45 us), or each ``scan_out[i]`` of
+one instance can drive ``scan_in[i]`` of the other, which gives 12 chains
+of 2,488 to 2,490 flops and 24.9 us a load. Joined chains need one clock
+on the ``clk`` pins of both instances, since no lockup latch stands at a
+chain's ends, and their links are timed with the shift models. In test
+mode the tester drives both resets directly, because the synchronizers
+are bypassed.
 
 7.2 BIST
 --------
@@ -553,15 +590,17 @@ the fail map are given in the *Samaipata-CCC BIST programming note*.
 --------------------
 
 The NIC's second die takes ``ccc_sq``, the square level of the block. It
-has the RTL, ports, registers, clocks, modes, port budgets and behaviour
-of release 1.3 at 1.0 GHz, and its hand-off views have the same file names
-(``ccc.lef``, ``ccc_SS.lib`` and the rest) under ``build/ccc_sq/views``.
-The abstract's macro is ``ccc``, as the NIC instantiates the same module.
-The die is a square of 178.2 x 178.2 um (31,755 um2). The placement rules
-of section 1.2 hold, with R0 and MX the allowed orientations, M1 to M8
-closed over the whole die and the same pin grid offsets. The macros stand
-in two rows under the north edge (*Samaipata-CCC specification*, section
-13.9), and the logic lies south of them.
+is laid out from the same RTL and design list as ``ccc``, so its ports,
+registers, clocks, modes, port budgets and behaviour are those of
+``ccc``, and its hand-off views have the same file names (``ccc.lef``,
+``ccc_SS.lib`` and the rest) under ``build/ccc_sq/views``. The abstract's
+macro is ``ccc``, as the NIC instantiates the same module. The die is a
+square of 178.2 x 178.2 um (31,755 um2). The placement rules of section
+1.2 hold, with R0 and MX the allowed orientations, M1 to M8 closed over
+the whole die and the same pin grid offsets. The M9 supply straps are 28
+of each net, 2 um wide and 173.9 um long. The macros stand in two rows
+under the north edge (*Samaipata-CCC specification*, section 13.9), and
+the logic lies south of them.
 
 The pins keep the edges, layers and pitches of section 5. Each group is
 one run along its edge, in the order of section 5, with the centres of
@@ -589,41 +628,40 @@ south edge, as in section 1.2.
 
 The budgets of section 4 hold unchanged. The worst slack that each port
 group keeps inside the square level, setup at SS and hold at FF with the
-sign-off derates, is listed below (``make port-timing LEVEL=ccc_sq`` on the
-layout of run r30).
+sign-off derates, is listed below (``make port-timing LEVEL=ccc_sq`` on
+the flow's extraction of the run r38 layout).
 
 ======================  ============  ============
 Ports                   Setup at SS   Hold at FF
 ======================  ============  ============
-Descriptor inputs       100.2 ps      9.6 ps
-Descriptor outputs      158.0 ps      87.4 ps
-Result inputs           91.9 ps       16.6 ps
-Result outputs          135.3 ps      17.9 ps
-AXI4 inputs             76.1 ps       8.8 ps
-AXI4 outputs            87.6 ps       24.1 ps
-APB inputs              5,230.5 ps    24.3 ps
-APB outputs             5,286.5 ps    31.2 ps
-Test and scan inputs    334.3 ps      7.6 ps
-Test and scan outputs   299.6 ps      26.1 ps
+Descriptor inputs       104.0 ps      7.5 ps
+Descriptor outputs      129.0 ps      71.7 ps
+Result inputs           143.2 ps      9.8 ps
+Result outputs          143.3 ps      23.8 ps
+AXI4 inputs             60.7 ps       10.3 ps
+AXI4 outputs            101.1 ps      14.0 ps
+APB inputs              5,158.4 ps    34.7 ps
+APB outputs             5,241.7 ps    52.7 ps
+Test and scan inputs    90.6 ps       9.8 ps
+Test and scan outputs   294.7 ps      32.6 ps
 ======================  ============  ============
 
-Inside the square level, hold at FF keeps +4.21 ps on the scan links,
-+6.94 ps on register-to-register paths, +8.47 ps from the input ports and
-+11.19 ps at the macro inputs, in every mode (``make hold-classes
-LEVEL=ccc_sq`` on sign-off's parasitics, run r31). The port table above
-comes from the flow's own parasitics, which can read hold better than
-sign-off's (by 4.2 ps at a macro input of ``ccc``, run r31), and was not
-timed again. The note of section 4 on the NIC's own timing of hold in
-shift holds here too.
+Inside the square level, hold at FF on sign-off's parasitics keeps +3.39
+ps on register-to-register paths (four endpoints under 5 ps, all from the
+C2 context into the context data's write registers), +6.07 ps on the scan
+links, +9.46 ps from the input ports and +11.57 ps at the macro inputs,
+the worst of the four modes (``make hold-classes LEVEL=ccc_sq``, run r38).
+Sign-off's own hold at FF is +3.38 ps, at the first of them. The port
+table above comes from the flow's own extraction, which reads the
+descriptor input hold 2 ps below sign-off's parasitics. The note of
+section 4 on the NIC's own timing of hold in shift holds here too.
 
 8.3 Power and drop
 ------------------
 
-One instance of the square level takes 79.70 mW at the workload at TT
-(63.0 mW of the specification's macro figures, 9.40 mW of the macro views
-and 7.30 mW of cells), and two take 159.4 mW, against 159.8 mW for two of
-release 1.3 (run r30). In BIST of all four groups one instance takes
-122.62 mW (``make signoff-mbist-power LEVEL=ccc_sq``).
+One instance of the square level takes 80.28 mW at the workload at TT
+(section 6.1), and two take 160.6 mW. Its power in BIST was not measured
+on the run r38 layout.
 
 Each rail is fed from the same 50 um bump array as in section 6.2, which
 on the square die gives the bumps below, in the block's coordinates at R0.
@@ -637,83 +675,28 @@ VSS     37.5, 87.5, 137.5           37.5, 87.5, 137.5           9
 
 The M8 and M9 straps of the square level are offset by 1 um from those of
 ``ccc`` (*Samaipata-CCC specification*, section 13.9), so the feed points
-under each pad differ. Run r30 read a static drop of 0.70% on VDD and
-0.80% on VSS at the workload and 1.10% on VDD and 1.32% on VSS in BIST, which leaves the
-NIC 1.80% on VDD and 1.70% on VSS at the workload. An MX instance needs
-the bump rows mirrored with it (y becomes 178.2 um less y). The figures
-rest on typical SRAM views and are estimates.
+under each pad differ. Sign-off of run r38 read a static drop of 0.70%
+on VDD and 0.80% on VSS at the workload, which leaves the NIC 1.80% on
+VDD and 1.70% on VSS. An MX instance needs the bump rows mirrored with it
+(y becomes 178.2 um less y). The figures rest on typical SRAM views and
+are estimates.
 
-9 Release 1.5
-=============
+9 Rejected-result registers
+===========================
 
-9.1 Rejected-result registers
------------------------------
-
-Release 1.5 adds ``REJECT_COUNT`` (``0x038``) and ``REJECT_LOG`` (``0x03C``)
-to both levels (interface specification, section 5.1). They count and log
-the results taken at the result port with status 2 to 7, the STag protection
-faults, and leave memory and AXI errors to ``ECC_*`` and ``AXI_ERR``. A
-driver reads a register and writes back the value that it read. The write
+``REJECT_COUNT`` (``0x038``) and ``REJECT_LOG`` (``0x03C``) count and log
+the results taken at the result port with status 2 to 7, the STag
+protection faults, on every level (interface specification, section 5.1).
+Memory and AXI errors are left to ``ECC_*`` and ``AXI_ERR``. A driver
+reads a register and writes back the value that it read. The write
 subtracts the count that was read, and clears the log when the log still
 equals the value read. The count keeps every rejection taken between the
-read and the write-back, and the log keeps it unless it equals the rejection
-read, which the write then clears. A count that reads ``0xFFFF`` has
-saturated, and some rejections were not counted.
+read and the write-back, and the log keeps it unless it equals the
+rejection read, which the write then clears. A count that reads ``0xFFFF``
+has saturated, and some rejections were not counted.
 
 A core reset clears both registers and an APB reset alone keeps them.
 Software that reads them after a core reset reads 0.
-
-9.2 Layouts, abstract and pins
-------------------------------
-
-Both levels carry the change as a functional ECO on their released
-layouts (*Samaipata-CCC specification*, section 13.10). Every released
-cell stays in place, and the outline, pins and abstract are those of
-releases 1.3 and 1.4, so a NIC floorplan and routing made for either
-stand. The views of the ECO layouts are built by ``make eco-views
-LEVEL=ccc`` and ``LEVEL=ccc_sq`` under ``build/ccc_eco/views/`` and
-``build/ccc_sq_eco/views/``, with the file names of section 3.1. Their
-abstracts carry the released outline and 978 pins (``make
-check-abstract-pins``), and their timing models are within their bounds
-on every port (``make check-timing-model``).
-
-Sign-off of the ECOs (run r33) gives 79.93 mW for one ``ccc`` and 79.73
-mW for one ``ccc_sq`` at the workload, 0.03 mW above their releases, so
-two instances of either take about 159.9 mW. The static drop at the
-workload stays within 0.01% of the released figures of sections 6.2 and
-8.3. The result port's handshake and data each gained one load inside the
-block, a tap buffer or a capture flop, and the port timing of section 4
-holds with the models above.
-
-9.3 Scan
---------
-
-The 74 new flops are scan flops, spread over all 12 chains so that the
-lengths even out. The chains of both levels are listed below, from the
-ECO's chain report.
-
-=====  ================  ================  ================  ================
-Chain  ccc, release 1.3  ccc, release 1.5  ccc_sq, 1.4       ccc_sq, 1.5
-=====  ================  ================  ================  ================
-0      1,227             1,234             1,227             1,234
-1      1,228             1,234             1,228             1,234
-2      1,227             1,234             1,227             1,234
-3      1,229             1,234             1,228             1,234
-4      1,226             1,234             1,227             1,234
-5      1,228             1,234             1,230             1,234
-6      1,227             1,234             1,225             1,234
-7      1,228             1,234             1,228             1,234
-8      1,227             1,233             1,227             1,233
-9      1,228             1,233             1,228             1,233
-10     1,227             1,233             1,227             1,233
-11     1,228             1,233             1,228             1,233
-=====  ================  ================  ================  ================
-
-A load of the 24 chains of two instances in parallel therefore takes
-1,234 cycles (12.34 us at 100 MHz), and 12 joined chains of 2,466 to
-2,468 flops take 24.7 us. No new scan link of either level passes
-through a lockup latch in the layouts of run r36. In those of run r33 one
-link of ``ccc`` did.
 
 10 Memory derivative ccc_m14
 ============================
@@ -721,22 +704,20 @@ link of ``ccc`` did.
 10.1 Slot, pins and budgets
 ---------------------------
 
-The NIC's next die takes ``ccc_m14``, a level of release 1.6 with release
-1.5's function and the context data of each way in one
-``fakeram_256x128``, 14 macros in all. It drops into the slot of ``ccc``.
-Its outline of 261.36 x 130.68 um, its pins in the places of section 5,
-its M9 supply straps of section 3.2 and its port budgets of section 4 are
-those of ``ccc``, as are the placement rules of section 1.2 and the bump
-array of section 6.2. The sign-off of the derivative compares its pins,
-pin order, outline and M9 straps with ``ccc``'s released layout, so a NIC
-floorplan and routing made for ``ccc`` stand. Its ports, registers,
-clocks, resets, start-up and software rules are those of release 1.5
-(section 9.1).
+The NIC's next die takes ``ccc_m14``, the level with the context data of
+each way in one ``fakeram_256x128``, 14 macros in all. It drops into the
+slot of ``ccc``. Its outline of 261.36 x 130.68 um, its pins in the places
+of section 5, its M9 supply straps of section 3.2 and its port budgets of
+section 4 are those of ``ccc``, as are the placement rules of section 1.2
+and the bump array of section 6.2. The sign-off of the derivative
+compares its pins, pin order, outline and M9 straps with the layout of
+``ccc``, so a NIC floorplan and routing made for ``ccc`` stand. It is laid
+out from the same RTL as ``ccc``, so its ports, registers, clocks,
+resets, start-up and software rules are those of ``ccc``.
 
-The derivative's floorplan is chosen in run r34, and its layout is the
-one signed off in run r37 (SIGNOFF PASS with its record and with the
-release bars, from one clean clone of ``b5cc16b``). Its netlist,
-parasitics, timing models and hand-off views come from that layout.
+The derivative's floorplan is the one chosen in run r34, and its layout
+is that of run r38. Its netlist, parasitics, timing models and hand-off
+views come from that layout.
 
 10.2 Differences for the NIC
 ----------------------------
@@ -757,22 +738,26 @@ Macros                      4 ``fakeram7_256x32`` context tags, 4
                             (interface specification, section 7.3)
 Specification's macro       8.0 mW for each ``fakeram_256x128``, 63.0 mW for
 figures                     all 14, the same total as ``ccc``
-Power at the workload, TT   78.68 mW (at most 95 mW), 71.44 mW of it in
-                            the macros (run r37)
-Power in BIST               111.19 mW at TT with all four groups,
-                            103.16 mW of it in the macros (run r37)
+Power at the workload, TT   78.98 mW (at most 95 mW), 71.44 mW of it in
+                            the macros (run r38)
+Power in BIST               not measured on the run r38 layout
 Static drop                 at most 2.5% on each rail; at the workload VDD
-                            1.19%, VSS 0.91%; in BIST VDD
-                            1.97%, VSS 1.30% (run r37)
-Port slacks                 worst setup +55.9 ps (AXI input
-                            ``m_axi_awready``), worst hold +7.0 ps (AXI
-                            input ``m_axi_rid``), at SS and FF on the
-                            flow's extraction of the run r37 layout
-                            (``make port-timing``)
-Clock insertion delay       ``clk`` 322.7 ps at SS, 240.7 ps at TT, 193.6
-                            ps at FF; ``pclk`` 175.8, 128.6 and 101.7 ps
-                            (sign-off, run r37)
-Scan chain lengths          12 chains of 1,227 to 1,228 flops (run r37)
+                            1.19%, VSS 0.91% (run r38); in BIST not
+                            measured
+Port slacks                 worst setup +66.6 ps (AXI input
+                            ``m_axi_wready``), worst hold +4.9 ps
+                            (descriptor input ``desc_data[106]``), at SS
+                            and FF on the flow's extraction of the run r38
+                            layout (``make port-timing``)
+Hold at FF by class         macro inputs +4.50 ps, register to register
+                            +4.73 ps, port inputs +5.04 ps, scan links
+                            +6.14 ps, the worst of the four modes on
+                            sign-off's parasitics of the run r38 layout
+                            (``make hold-classes``)
+Clock insertion delay       ``clk`` 315.9 ps at SS, 235.3 ps at TT, 189.0
+                            ps at FF; ``pclk`` 178.7, 130.1 and 102.6 ps
+                            (sign-off, run r38)
+Scan chain lengths          12 chains of 1,238 to 1,239 flops (run r38)
 ==========================  ================================================
 
 A BIST test program written for ``ccc`` runs unchanged on the derivative
