@@ -18,13 +18,15 @@ result to the placement engine. The updated context stays in the cache and
 is written back to context memory when its line is evicted or flushed.
 
 The block is one flat level, top module ``ccc``, in ASAP7 with 18
-single-port SRAM macros. The specification asks for 850 MHz. Release 1.3
-is a speed grade of the same function at 1.0 GHz (section 14.8). Its standard cells were first estimated at about
-50,000, and the trial synthesis of the RTL gave 44,533 (section 17).
-Release 1.6 adds a third level, ``ccc_m14``, with release 1.5's function
-in 14 macros in ``ccc``'s slot (sections 10.3 and 13.11). Its
-ports, data words, registers and the ordering seen at the ports are given in
-the *Samaipata-CCC interface specification*. This document describes the
+single-port SRAM macros. The specification asks for 850 MHz, and the block
+runs at 1.0 GHz, a speed grade of the same function (section 14.8). Its
+standard cells were first estimated at about 50,000, and the trial
+synthesis of the RTL gave 44,533 (section 17). Two more levels carry the
+same RTL: ``ccc_sq`` in a square outline (section 13.9) and ``ccc_m14``
+with 14 macros in ``ccc``'s slot (sections 10.3 and 13.11). Every level is
+laid out from the RTL (section 13.12). The block's ports, data words,
+registers and the ordering seen at the ports are given in the
+*Samaipata-CCC interface specification*. This document describes the
 design behind them, its floorplan and clocking, and the budgets from which
 its sizes were chosen.
 
@@ -155,8 +157,8 @@ Parameter            Values      Use
 ``INFLIGHT_DEPTH``   8 to 32     in-flight table entries, 32 in every level
                                  (section 6.1)
 ``CTX_DATA_BITS``    64 or 128   width of a context data macro, two
-                                 ``fakeram_256x64`` a way at 64 in the
-                                 released levels, or one
+                                 ``fakeram_256x64`` a way at 64 in
+                                 ``ccc`` and ``ccc_sq``, or one
                                  ``fakeram_256x128`` a way at 128 in
                                  ``ccc_m14`` (section 10.3)
 ===================  ==========  ===========================================
@@ -999,7 +1001,7 @@ STag data      ``fakeram_256x64``   4      two per way: word A and word B    ``u
 
 Note that ``u_ctx_data0`` to ``u_ctx_data3`` name ways 0 to 3 in
 ``ccc_m14`` but the first four of the eight 256x64 macros, ways 0 and 1,
-in the released levels.
+in ``ccc`` and ``ccc_sq``.
 
 A ``fakeram_256x128`` is 16.72 um wide and 84 um tall. All its pins lie on
 one 84 um side on M4, with read data in the lowest 37 um, write data from
@@ -1153,7 +1155,9 @@ uncertainty, and fails on any negative slack. Every one of the 14,735
 links of release 1.3 meets it, the worst with 0.26 ps (``scan_in[8]``, as
 the check reads the constraints again once the parasitics stand, run
 r25; 1.63 ps before), and 188 hold cells stand on scan links (run r20,
-``make cell-count``; release 1.2: 150).
+``make cell-count``; release 1.2: 150). In the layouts of run r38 every
+link meets it, the worst with 5.46 ps of 14,934 links on ``ccc``, 6.30 ps
+of 14,941 on ``ccc_sq`` and 8.80 ps of 14,865 on ``ccc_m14``.
 
 Release 1.1 adds one register, the wrap flag ``c1_wrap``, built from a
 spare ``DFFHQNx1`` in metal only. A spare flop has no scan input, so the
@@ -1326,7 +1330,7 @@ branch. On release 1.2's layout timed at 1.0 ns its enables were 509.6 ps
 short after the tree, mostly from a delay cell that slew repair had used
 as a load buffer on the ``issue_cycle`` net. With the delay cells kept for
 hold repair (section 14.8) they are 113 ps short after the tree in run
-r19d and 135 ps in the released layout (run r20), and the repair that
+r19d and 135 ps in the layout of release 1.3 (run r20), and the repair that
 follows the tree closes them. An ``ICGx4`` in place of the
 ``ICGx1`` did not move the gate later in the tree (run r19e), and an
 enable known a cycle earlier would need the allocation and release of the
@@ -1405,13 +1409,11 @@ cells with it against 44,855 without it, and placement at SS gave worst and
 total setup slack of -128.1 ps and -851.2 ps against -119.6 ps and -2,012.7
 ps, with the worst path on the unchanged slot choice.
 
-Release 1.6 lifts the freeze. ``rtl/`` now holds release 1.5's function,
-which its levels carried as ECO patches, and the parameter
-``CTX_DATA_BITS`` that ``ccc_m14`` needs (section 10.3). The released
-levels, ``ccc`` with the layout of release 1.3, ``ccc_sq`` of release 1.4
-and the release 1.5 ECOs of both, are no longer built from ``rtl/``. Make
-extracts the sources of their release commits into ``build/`` and builds
-them from there, so their databases and records stand as released.
+Release 1.6 lifted the freeze. ``rtl/`` holds release 1.5's function,
+which release 1.5 carried as ECO patches, the parameter ``CTX_DATA_BITS``
+that ``ccc_m14`` needs (section 10.3) and the function mends of release
+1.7. Every level is laid out from ``rtl/`` with the flow as it stands
+(section 13.12).
 
 13.2 Macro rows
 ---------------
@@ -1695,7 +1697,7 @@ gives the timing and the sign-off figures.
 
 The NIC's second die gives the block a square slot of at most 32,000 um2.
 The level ``ccc_sq`` builds the same RTL, testbench and constraints as
-release 1.3 at 1.0 GHz into a square outline, with the pin edges of
+``ccc`` into a square outline, with the pin edges of
 section 13.4 (descriptor west, result east, AXI4 south, APB and test
 north). Its layout settings are in ``flow/levels/ccc_sq`` and its sign-off
 configuration is ``signoff/ccc_sq.toml``.
@@ -1751,11 +1753,14 @@ VDD and 9 VSS bumps on the same 50 um array.
 13.10 Release 1.5 functional ECO
 --------------------------------
 
-Release 1.5 adds ``REJECT_COUNT`` and ``REJECT_LOG`` (interface
-specification, section 5.1) to the released layouts of both levels, release
-1.3's ``ccc`` and release 1.4's ``ccc_sq``. The RTL and testbench stay as
-released, and ``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy
-(``make eco-src``). The patch puts the count and log into a module of their
+Release 1.5 added ``REJECT_COUNT`` and ``REJECT_LOG`` (interface
+specification, section 5.1) to the layouts of both levels, release 1.3's
+``ccc`` and release 1.4's ``ccc_sq``, as described below. Release 1.7
+replaces both ECO layouts with layouts from the RTL (section 13.12). The
+ECO's files stay in ``eco/``, and its targets run in a checkout of
+``81b13a8``. There the RTL and testbench stay as released, and
+``eco/rtl.patch`` and ``eco/tb.patch`` are applied to a copy (``make
+eco-src``). The patch puts the count and log into a module of their
 own, ``ccc_reject``, which the register file instantiates, decodes and
 reads.
 
@@ -1831,7 +1836,7 @@ and latch clock pins only (run r36).
 13.11 Memory derivative ccc_m14
 -------------------------------
 
-``ccc_m14`` is release 1.5's function, ``REJECT_COUNT`` and
+``ccc_m14`` is the function of ``ccc``, ``REJECT_COUNT`` and
 ``REJECT_LOG`` included, with the 14 macros of section 10.3, at 1.0 GHz in
 ``func`` and ``mbist``. It takes the slot of ``ccc`` in the NIC's
 floorplan, so it keeps ``ccc``'s outline (section 13.1), its pins in the
@@ -1839,10 +1844,11 @@ places of section 13.4, its M9 supply straps, on which the NIC's bumps
 land, and its ports, clocks, modes and port budgets in picoseconds. The
 pipeline, the latency of 6 cycles, the hit interval of 2 cycles, the
 same-connection interval of 2 cycles, ``INFLIGHT_DEPTH`` 32 and the 12
-scan chains are those of release 1.5. The sign-off configuration
+scan chains are those of ``ccc``. The sign-off configuration
 ``signoff/ccc_m14.toml`` includes the locked ``signoff/ccc_m14.limits.toml``.
-A ``[frozen]`` table in that configuration holds the layout to ``ccc``'s
-released database in its pins, pin order, outline and M9 straps.
+A ``[frozen]`` table in that configuration holds the layout to the
+database of ``ccc``, built first in the same build folder, in its pins,
+pin order, outline and M9 straps.
 
 The limits of the derivative are listed below. Its testbench figures are
 held to the limits of section 15.1, and the cell energy is the release
@@ -1954,6 +1960,32 @@ macro's clock pin and the gate's enable are judged separately. Every
 clock pin must keep its slew at or under 60 ps at TT on sign-off's
 parasitics (``make check-clock-pins``), and every gate enable must keep
 the 60 ps margin of the macro paths (``make check-macro-slack``).
+
+13.12 Release 1.7 layouts
+-------------------------
+
+Release 1.7 lays out every level from ``rtl/`` with the flow as it stands,
+``ccc`` and ``ccc_sq`` with two ``fakeram_256x64`` a way and ``ccc_m14``
+with one ``fakeram_256x128`` a way, each with the floorplan, pins and grid
+of its section above. These layouts replace release 1.3's ``ccc``,
+release 1.4's ``ccc_sq`` and the release 1.5 ECOs of both. Run r38 built
+each level in a clean clone of commit ``29a641b``, and its sign-off
+(section 15.8) gives the figures below, with the worst clock pin from
+``make check-clock-pins``.
+
+=================================  =================  =================  =================
+Figure                             ``ccc``            ``ccc_sq``         ``ccc_m14``
+=================================  =================  =================  =================
+Setup at SS, ``func``, ``mbist``   +27.4 ps           +49.4 ps           +68.6 ps
+Hold at FF, every mode             +5.14 ps           +3.38 ps           +4.48 ps
+Power at the workload, TT          80.20 mW           80.28 mW           78.98 mW
+Standard-cell area                 9,734.4 um2        9,707.7 um2        9,687.8 um2
+Cells, synthesized / placed        47,120 / 54,433    47,120 / 55,323    47,388 / 54,831
+Clock skew / port skew             64.4 / 45.6 ps     83.4 / 40.7 ps     55.4 / 27.5 ps
+Worst clock pin at TT              101.9 ps, a macro  67.3 ps, a macro   46.0 ps, a scan
+                                   clock gate         clock gate         lockup latch
+Static drop, VDD / VSS             1.08% / 1.20%      0.70% / 0.80%      1.19% / 0.91%
+=================================  =================  =================  =================
 
 14 Timing budget
 ================
@@ -2690,8 +2722,7 @@ checks of the project's own. The derivative's design list sets
 ``CCC_CTX_DATA_BITS`` to 128 for the RTL and for the testbench, which then
 holds the derivative's macro map and a stuck-at model of the
 ``fakeram_256x128`` for its BIST fail cases. The checks are listed below
-with what each requires. None of them has been run yet, and their results
-are added with the runs that make them.
+with what each requires.
 
 ============================  ===================================================
 Check                         Requirement
@@ -2748,6 +2779,59 @@ The whole sign-off of ``ccc_m14`` with its own configuration ended in
 SIGNOFF PASS with its record and then with the release bars in run r37,
 and every check above passed on that layout.
 
+15.8 Release 1.7 sign-off
+-------------------------
+
+Each level of run r38 was signed off in its own clean clone of ``29a641b``
+with ``make signoff-level LEVEL=... SIGNOFF_FLAGS=--record``. The target
+runs the project checks (``make checks``), the sign-off command with
+``--record``, ``make check-clock-pins`` and ``make scan-en-timing``, each
+check with its bad inputs. No run with ``--release`` has been made on
+these layouts. The verdicts are listed below.
+
+===========================  ==========================  ==========================  ==========================
+Run                          ``ccc``                     ``ccc_sq``                  ``ccc_m14``
+===========================  ==========================  ==========================  ==========================
+Sign-off, ``--record``       SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks,
+                             passed                      passed                      ``frozen`` among them
+``make checks``              CHECKS FAIL:                CHECKS FAIL:                CHECKS PASS, 11 checks
+                             ``check-macro-gate`` and    ``check-macro-gate`` and    passed and 11 bad inputs
+                             its bad input; 10 checks    its bad input; 10 checks    failed as expected
+                             passed and 10 bad inputs    passed and 10 bad inputs
+                             failed as expected          failed as expected
+``make check-clock-pins``    FAIL: 6 of 15,118 clock     FAIL: 7 of 15,125 clock     PASS: 15,037 clock pins
+                             pins above 60 ps at TT,     pins above 60 ps at TT,     at most 46.0 ps; both bad
+                             five macro clock gates      all macro clock gates       inputs failed as expected
+                             and a stage clock gate;     (61.8 to 67.3 ps); bad
+                             bad inputs not run          inputs not run
+``make scan-en-timing``      PASS: 15,093 SE pins,       PASS: 15,093 SE pins,       PASS: 15,013 SE pins,
+                             setup +5,308.5 ps, hold     setup +5,546.3 ps, hold     setup +5,344.1 ps, hold
+                             +27.9 ps; bad input         +1.4 ps; bad input          +18.2 ps; bad input
+                             failed as expected          failed as expected          failed as expected
+``make signoff-level``       fails                       fails                       passes
+===========================  ==========================  ==========================  ==========================
+
+Sign-off ran the 12 testbench runs in its bench check and on the
+synthesized and final netlists, with 98.7% of lines and 97.6% of
+branches covered on every level. Its mutants were caught 28 of 30 on
+``ccc`` and ``ccc_sq`` and 29 of 30 on ``ccc_m14``, with 18 of 20 control
+mutants on each. The ``mbist`` run took 6,652 cycles from start to done
+on every level.
+
+``check-macro-gate`` did not run on ``ccc`` and ``ccc_sq``. Its bench
+names the context data macros 4 to 7 as ``u_mem_array.u_ctx_data4`` to
+``u_ctx_data7``, and the netlist of an 18-macro level holds them under
+``u_mem_array.g_narrow``, so the simulation stops at elaboration. Its bad
+input, which must fail on the one gate that it breaks, stops the same way.
+On ``ccc_m14``, which has four context data macros, the check passed and
+its bad input failed as expected. The clock pins above 60 ps on ``ccc``
+are those of the gates of ``u_ctx_data6`` and ``u_ctx_data7`` (101.9 and
+101.3 ps), ``u_ctx_data2``, ``u_ctx_data1``, ``u_ctx_tag3`` and
+``u_issue.u_t_gate``. Sign-off's own clock slew item, which counts the
+flop and latch clock pins alone, passed on ``ccc`` at 27.3 ps and on
+``ccc_sq`` at 51.3 ps. Both failures stay open on these layouts. The
+capture-mode hold of ``scan_en`` on ``ccc_sq`` keeps +1.4 ps.
+
 16 Model checking of the ordering rules
 =======================================
 
@@ -2758,7 +2842,7 @@ and every check above passed on that layout.
 ===========================
 
 The figures and items below were estimates before layout, and the table
-gives the state of each in the released layout. Figures marked as
+gives the state of each with the run that measured it. Figures marked as
 estimates rest on the typical-only macro views or on areas from before
 synthesis.
 
@@ -2788,6 +2872,9 @@ Release 1.5 change            ``REJECT_COUNT`` and            functional ECO on 
 Release 1.6 change            release 1.5's function in       RTL, sections 10.3
                               ``rtl/`` and the parameter      and 13.1
                               ``CTX_DATA_BITS``
+Release 1.7 change            seven function faults mended    RTL; every level laid
+                              in ``rtl/``                     out from it, section
+                                                              13.12, run r38
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 ``CTX_DATA_BITS``             64, and 128 in ``ccc_m14``      set per level,
@@ -2797,6 +2884,8 @@ Cell count                    about 50,000, and 44,533 in     estimate, see belo
 Cell area                     7,551 um2 synthesized           measured at RTL freeze
 Scan chain length             1,227 to 1,228 flops, and       measured, runs r12,
                               1,226 to 1,229 in release 1.3   r14 and r20
+Scan chains, release 1.7      1,244 to 1,245 flops, and       measured, run r38
+                              1,238 to 1,239 in ``ccc_m14``
 Unscanned registers           3 synchronizer stages, and the  section 11.2
                               wrap flop in release 1.1
 Macro timing                  typical view with 10% derates   estimate
@@ -2814,27 +2903,38 @@ Release 1.2 power             77.77 mW at the workload, TT    measured, run r17;
 Release 1.3 power, 1.0 GHz    79.90 mW at the workload, TT    measured, run r20;
                               (cells 7.52 mW)                 estimate for the
                                                               macros
+Release 1.7 power of ``ccc``  80.20 mW at the workload, TT    measured, run r38;
+                              (cells 7.86 mW)                 estimate for the
+                                                              macros
 Scan shift simulation         ``make check-scan-shift``       passes, runs r12,
-                                                              r17 and r20
+                                                              r17, r20 and r38
 Four-state reset simulation   ``make check-reset-sim``        passes, runs r12,
-                                                              r17 and r20
-Macro gates at gate level     ``make check-macro-gate``       passes, run r20
-Hold of every scan link       ``make check-scan-links``       passes, run r20
+                                                              r17, r20 and r38
+Macro gates at gate level     ``make check-macro-gate``       passes, run r20, and
+                                                              on ``ccc_m14`` in
+                                                              run r38; does not
+                                                              run on ``ccc`` and
+                                                              ``ccc_sq`` (section
+                                                              15.8)
+Hold of every scan link       ``make check-scan-links``       passes, runs r20 and
+                                                              r38
 Own runs of two cases         ``make own-runs``               pass, in ``make ci``;
 the testbench does not reach                                  catch two mutants
 Square level ``ccc_sq``       178.2 x 178.2 um, 60.0%         fixed, section 13.9;
-                              starting utilization            signed off, run r30
-Square level power            79.70 mW at the workload, TT    measured, run r30;
-                              (cells 7.30 mW)                 estimate for the
+                              starting utilization            signed off, runs r30
+                                                              and r38
+Square level power            80.28 mW at the workload, TT    measured, run r38;
+                              (cells 7.90 mW)                 estimate for the
                                                               macros
-Hold margins by class         ``make hold-classes``           runs r25, r30 and r31
+Hold margins by class         ``make hold-classes``           runs r25, r30, r31
+                                                              and r38
 Derivative ``ccc_m14``        at least three trial plans,     four, run r34
 floorplan                     section 13.11
-Derivative layout and         the limits of section 13.11     signed off, run r37
-sign-off
-Derivative power and drop     at most 95 mW at the workload   78.68 mW, drop 1.19%
+Derivative layout and         the limits of section 13.11     signed off, runs r37
+sign-off                                                      and r38
+Derivative power and drop     at most 95 mW at the workload   78.98 mW, drop 1.19%
                               and 2.5% on each rail           at the workload, run
-                                                              r37
+                                                              r38
 Derivative checks             section 15.7                    pass, run r37
 ============================  ==============================  ======================
 
