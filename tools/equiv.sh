@@ -61,6 +61,18 @@ EOF
 # ---------------------------------------------------------------------------
 quoted() { printf "'%s', " "$@" | sed 's/, $//'; }
 
+# The synthesis stages of the netlist guide the search for register
+# relations; without them the search found none on the release 1.7 RTL.
+hints_line=""
+if [ -n "${EQUIV_HINTS:-}" ]; then
+    if [ ! -d "$EQUIV_HINTS" ]; then
+        echo "equivalence: FAIL (no synthesis stages in $EQUIV_HINTS)"
+        exit 1
+    fi
+    cp -r "$EQUIV_HINTS" "$work/in/stages"
+    hints_line="hints: ['in/stages']"
+fi
+
 # An x in the reference (a read past the end of an array, say) may stand
 # for any value, as synthesis took it.
 golden_x=free
@@ -84,6 +96,7 @@ report_json: report.json
 log_file: equiv.log
 threads: ${EQUIV_THREADS:-4}
 budget_wall_s: ${EQUIV_WALL_S:-1800}
+$hints_line
 EOF
 
 cd "$work"
