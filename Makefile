@@ -513,7 +513,7 @@ model:
 	$(MAKE) -C model
 
 equiv: $(OUT)/3_place.odb
-	@$(call EQUIV_DEFINE,$(DEFINES)) $(call EQUIV_MACRO,$(filter-out fakeram_256x64 fakeram7_256x32,$(MACROS))) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) tools/equiv.sh $(OUT)/3_place.v $(OUT)/equiv $(RTL)
+	@$(call EQUIV_DEFINE,$(DEFINES)) $(call EQUIV_MACRO,$(filter-out fakeram_256x64 fakeram7_256x32,$(MACROS))) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_HINTS=$(OUT)/synth_stages tools/equiv.sh $(OUT)/3_place.v $(OUT)/equiv $(RTL)
 
 # ---------------------------------------------------------------------------
 # Checks of the placed design
