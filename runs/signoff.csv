@@ -1,23 +1,23 @@
 name,figure,value
 ccc,bench_hit_interval_cycles,2
 ccc,bench_hit_latency_cycles,6
-ccc,bench_mbist_cycles,6664
+ccc,bench_mbist_cycles,6652
 ccc,bench_same_connection_interval_cycles,2
-ccc,cell_area_um2,9501.87
-ccc,cell_energy_pj,7.52111
+ccc,cell_area_um2,9720.25
+ccc,cell_energy_pj,7.96887
 ccc,core_area_um2,32479.6
 ccc,die_area_um2,34154.5
 ccc,die_aspect,2
-ccc,excepted_endpoints,380
-ccc,exceptions,16
-ccc,hold_slack_ns,0.00026
+ccc,excepted_endpoints,372
+ccc,exceptions,15
+ccc,hold_slack_ns,0.004631
 ccc,max_delays_ns,1
 ccc,period_ns,1
-ccc,power_mw,79.9039
-ccc,setup_slack_ns,0.031252
-ccc,synth_cells,45655
-ccc,timed_endpoints,124932
-ccc,wire_length_um,650189
+ccc,power_mw,80.316
+ccc,setup_slack_ns,0.032292
+ccc,synth_cells,47120
+ccc,timed_endpoints,141649
+ccc,wire_length_um,652072
 ccc-eco,bench_hit_interval_cycles,2
 ccc-eco,bench_hit_latency_cycles,6
 ccc-eco,bench_mbist_cycles,6664
