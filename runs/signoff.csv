@@ -58,23 +58,23 @@ ccc_m14,timed_endpoints,140813
 ccc_m14,wire_length_um,694803
 ccc_sq,bench_hit_interval_cycles,2
 ccc_sq,bench_hit_latency_cycles,6
-ccc_sq,bench_mbist_cycles,6664
+ccc_sq,bench_mbist_cycles,6652
 ccc_sq,bench_same_connection_interval_cycles,2
-ccc_sq,cell_area_um2,9503.39
-ccc_sq,cell_energy_pj,7.30173
+ccc_sq,cell_area_um2,9704
+ccc_sq,cell_energy_pj,8.01978
 ccc_sq,core_area_um2,30234.3
 ccc_sq,die_area_um2,31755.2
 ccc_sq,die_aspect,1
-ccc_sq,excepted_endpoints,372
-ccc_sq,exceptions,16
-ccc_sq,hold_slack_ns,0.004264
+ccc_sq,excepted_endpoints,404
+ccc_sq,exceptions,15
+ccc_sq,hold_slack_ns,0.004801
 ccc_sq,max_delays_ns,1
 ccc_sq,period_ns,1
-ccc_sq,power_mw,79.6974
-ccc_sq,setup_slack_ns,0.076698
-ccc_sq,synth_cells,45655
-ccc_sq,timed_endpoints,124928
-ccc_sq,wire_length_um,661933
+ccc_sq,power_mw,80.3968
+ccc_sq,setup_slack_ns,0.08075
+ccc_sq,synth_cells,47120
+ccc_sq,timed_endpoints,141677
+ccc_sq,wire_length_um,670828
 ccc_sq-eco,bench_hit_interval_cycles,2
 ccc_sq-eco,bench_hit_latency_cycles,6
 ccc_sq-eco,bench_mbist_cycles,6664
