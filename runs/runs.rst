@@ -91,6 +91,8 @@ r37    b5cc16b    routed      +76.1      0          +5.2       0 (0)       0    
 r38    29a641b    routed      +27.3      0          +5.5       0 (3)       0      9,734      54,433  r38_release17
 r38    29a641b    routed      +42.2      0          +4.8       0 (0)       0      9,708      55,323  r38_release17
 r38    29a641b    routed      +66.6      0          +4.7       0 (1)       0      9,688      54,831  r38_release17
+r39    f554812    routed      +31.2      0          +5.5       0 (2)       0      9,720      54,347  r38_release17
+r39    f554812    routed      +79.5      0          +6.2       0 (0)       0      9,704      55,155  r38_release17
 =====  =========  ==========  =========  =========  =========  ==========  =====  =========  ======  =================
 
 Run r06 is the build that ``make signoff`` made from a clean checkout of
@@ -160,7 +162,11 @@ were rebuilt in the same clone and run with ``--release`` (record
 r37_release16, section 1). Run r38 lays out ``ccc``, ``ccc_sq`` and
 ``ccc_m14`` (first, second and third rows) from the mended RTL of
 release 1.7 in clean clones of ``29a641b``, each signed off with
-``--record`` and then ``--release`` (record r38_release17). Area is
+``--record``; ``ccc`` and ``ccc_sq`` failed the clock pin check there.
+Run r39 lays them out again with the macro gates' own clock buffers at the
+tree (first and second rows, clean clones of ``f554812``), each signed
+off with ``--record`` and then ``--release``, and signs ``ccc_m14`` off
+with ``--release`` (record r38_release17). Area is
 the standard-cell area without the 10,534 um2 of macros.
 The cell count of r02 is a synthesis count outside the flow. Hold before
 routing is the value ahead of hold repair.
@@ -168,8 +174,9 @@ routing is the value ahead of hold repair.
 Pictures
 ========
 
-The pictures named ``ccc_*``, ``ccc_sq_*`` and ``ccc_m14_*`` were drawn
-by ``make pictures`` from the layouts of run r38, except
+The pictures named ``ccc_*`` and ``ccc_sq_*`` were drawn by ``make
+pictures`` from the layouts of run r39, and those named ``ccc_m14_*``
+from that of run r38, except
 ``ccc_sq_floorplan_study.png``, which shows the placements of runs r28a
 to r28c, ``ccc_m14_floorplan_study.png`` (run r34) and the ECO pictures
 named below. They are listed below.
@@ -212,6 +219,6 @@ The drop map is the flow's own estimate, not the sign-off figure. It uses
 the typical libraries at 0.7 V, the extracted parasitics, a toggle rate of
 20% of clock cycles on every signal, the macro power of the specification
 and sign-off's bump feed points, with M8 and M9 at 8.4 and 8.9 mohm a
-square. On the layouts of run r38 it reads VDD 1.52% and VSS 1.68% on
-``ccc``, 1.30% and 1.47% on ``ccc_sq`` and 1.88% and 1.18% on
-``ccc_m14``; the sign-off figures are in record r38_release17.
+square. It reads VDD 1.52% and VSS 1.68% on ``ccc`` and 1.44% and 1.47%
+on ``ccc_sq`` (run r39), and 1.88% and 1.18% on ``ccc_m14`` (run r38);
+the sign-off figures are in record r38_release17.
