@@ -50,7 +50,7 @@ committed (``2a33c17``).
 
 Run r39 built ``ccc`` and ``ccc_sq`` again, in clean clones of
 ``f554812``, and signed each off with ``--record``; their rows were
-committed (``46353e9``, ``c3f2bad``) and pulled into the clones, which then
+committed (``4bbe550``, ``c3f2bad``) and pulled into the clones, which then
 ran ``--release``. ``ccc_m14`` ran ``--release`` in a clean clone of
 ``f554812`` against its r38 record. Power and drop in BIST were measured
 on each final layout with ``make signoff-mbist-power``.

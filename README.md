@@ -27,7 +27,7 @@ tagged misses with few ways; record `runs/r38_release17.rst`, section 3)
 and times `scan_en` in the `capture` mode. Each fault has a directed test
 that fails on release 1.6's RTL and passes on today's. All three levels
 were laid out again from the mended RTL and signed off from clean clones:
-`ccc` and `ccc_sq` in run r39 (commit `f554812`, record rows in `46353e9`
+`ccc` and `ccc_sq` in run r39 (commit `f554812`, record rows in `4bbe550`
 and `c3f2bad`), each **SIGNOFF PASS** with `--record` and then
 `--release`, and `ccc_m14` with `--record` in run r38 (commit `29a641b`,
 rows in `2a33c17`) and with `--release` in run r39 (**SIGNOFF PASS**, 30
@@ -107,7 +107,7 @@ in the README of each release commit.
 
 ## Rebuilding each release
 
-- Release 1.7: a checkout of `c3f2bad` (or later), whose record rows
+- Release 1.7: a checkout of `0a047af` (or later), whose record rows
   the `--release` run compares. `make signoff-level LEVEL=ccc
   SIGNOFF_FLAGS=--release` builds the level, its views and checks and
   signs it off, and the same with `LEVEL=ccc_sq` and `LEVEL=ccc_m14`
