@@ -27,9 +27,9 @@ STags on its own. The instances exchange no signal, so the NIC needs no
 timing relation between them in function.
 
 Release 1.7 delivers three levels of the block, each laid out from the
-RTL in run r38: ``ccc`` with 18 macros, the square level ``ccc_sq``
-(section 8) and the derivative ``ccc_m14`` with 14 macros in ``ccc``'s
-slot (section 10). The outline and pins of ``ccc`` are those of every
+RTL: ``ccc`` with 18 macros and the square level ``ccc_sq`` (section 8),
+both in run r39, and the derivative ``ccc_m14`` with 14 macros in
+``ccc``'s slot (section 10), in run r38. @RELEASE_CCC@ The outline and pins of ``ccc`` are those of every
 earlier release (``make check-abstract-pins``), so a NIC floorplan and
 routing made for them stand. Its netlist, parasitics and timing views are
 new, and they replace the views of the release 1.5 ECO layouts.
@@ -81,8 +81,8 @@ AXI master and both valid/ready ports are on ``clk``. Each instance takes
 its own ``clk`` and ``pclk``, which may come from one source or from two.
 
 The clock insertion delay inside each level, measured as the mean clock
-arrival at the port registers on the flow's extraction of the run r38
-layouts (``make check-clock-latency``), is listed below. The figures
+arrival at the port registers on the flow's extraction of the delivered
+layouts (runs r39 and r38) (``make check-clock-latency``), is listed below. The figures
 are the late arrival at SS and the early arrival at FF with the 5%
 derates, and the NIC's clock tree must allow for them, so that the port
 budgets of section 4 hold at the block's registers. The timing models
@@ -92,25 +92,25 @@ hold the same delays in their arcs.
 Clock      Port registers   ``ccc``          ``ccc_sq``       ``ccc_m14``
                             SS / FF (ps)     SS / FF (ps)     SS / FF (ps)
 =========  ===============  ===============  ===============  ===============
-``clk``    descriptor       338.3 / 175.2    328.5 / 169.5    337.6 / 173.9
-``clk``    result           338.0 / 176.7    336.2 / 173.2    338.8 / 179.4
-``clk``    AXI              337.8 / 173.6    324.3 / 165.9    337.7 / 176.3
-``clk``    BIST pins        327.4 / 169.9    322.6 / 165.8    334.2 / 173.3
-``pclk``   APB              157.3 / 76.4     194.9 / 98.2     190.9 / 94.5
+``clk``    descriptor       333.6 / 173.4    327.5 / 169.3    337.6 / 173.9
+``clk``    result           330.8 / 173.9    327.1 / 170.5    338.8 / 179.4
+``clk``    AXI              329.3 / 170.5    325.3 / 166.7    337.7 / 176.3
+``clk``    BIST pins        325.1 / 168.4    321.6 / 165.3    334.2 / 173.3
+``pclk``   APB              158.4 / 77.0     193.9 / 97.9     190.9 / 94.5
 =========  ===============  ===============  ===============  ===============
 
-Sign-off of run r38, on its own parasitics, gives the mean clock arrival
+Sign-off of runs r39 and r38 (``ccc_m14``), on its own parasitics, gives the mean clock arrival
 at the port registers listed below.
 
 =========  ======  ===========  ===========  ===========
 Clock      Corner  ``ccc``      ``ccc_sq``   ``ccc_m14``
 =========  ======  ===========  ===========  ===========
-``clk``    SS      316.0 ps     306.3 ps     315.9 ps
-``clk``    TT      235.1 ps     226.9 ps     235.3 ps
-``clk``    FF      188.6 ps     181.6 ps     189.0 ps
-``pclk``   SS      142.9 ps     184.1 ps     178.7 ps
-``pclk``   TT      104.1 ps     135.1 ps     130.1 ps
-``pclk``   FF      82.0 ps      107.4 ps     102.6 ps
+``clk``    SS      313.5 ps     305.2 ps     315.9 ps
+``clk``    TT      233.7 ps     226.5 ps     235.3 ps
+``clk``    FF      187.8 ps     181.6 ps     189.0 ps
+``pclk``   SS      142.7 ps     180.8 ps     178.7 ps
+``pclk``   TT      104.0 ps     133.1 ps     130.1 ps
+``pclk``   FF      82.1 ps      106.0 ps     102.6 ps
 =========  ======  ===========  ===========  ===========
 
 ``test_mode`` selects the APB clock through a mux of plain cells, which is
@@ -243,8 +243,8 @@ File                        View                  Use
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The GDS, database and DEF are copies of the final layout.
-The delivered views are those that run r38 built in ``build/ccc/views/``,
-``build/ccc_sq/views/`` and ``build/ccc_m14/views/``, 18 files each.
+The delivered views are those that run r39 built in ``build/ccc/views/``
+and ``build/ccc_sq/views/`` and run r38 in ``build/ccc_m14/views/``, 18 files each.
 
 3.2 Abstract
 ------------
@@ -300,15 +300,15 @@ held to the bounds of SS in setup and of FF in hold. The model's slack
 may exceed the flat slack by at most 17.5 ps in setup and 4.0 ps in hold,
 and fall short of it by at most 35 ps.
 
-The models of the run r38 layouts are within these bounds on every port,
+The models of the delivered layouts are within these bounds on every port,
 at every corner and in both modes, on each level. The largest differences
 are listed below, as the model's slack less the flat slack.
 
 ===========  ==================  ===================
 Level        Optimistic side     Pessimistic side
 ===========  ==================  ===================
-``ccc``      +0.02 ps            -3.62 ps
-``ccc_sq``   +0.05 ps            -2.81 ps
+``ccc``      +0.03 ps            -3.03 ps
+``ccc_sq``   +0.03 ps            -2.84 ps
 ``ccc_m14``  +0.01 ps            -0.80 ps
 ===========  ==================  ===================
 
@@ -358,21 +358,21 @@ Ports                         Clock       Budget outside the block
 
 The worst slack that each port group keeps inside ``ccc``, setup at SS
 and hold at FF with the sign-off derates, is listed below (``make
-port-timing`` on the flow's extraction of the run r38 layout).
+port-timing`` on the flow's extraction of the run r39 layout).
 
 ======================  ============  ============
 Ports                   Setup at SS   Hold at FF
 ======================  ============  ============
-Descriptor inputs       80.5 ps       7.8 ps
-Descriptor outputs      114.2 ps      50.3 ps
-Result inputs           98.5 ps       45.8 ps
-Result outputs          109.1 ps      18.4 ps
-AXI4 inputs             27.3 ps       8.1 ps
-AXI4 outputs            49.5 ps       18.2 ps
-APB inputs              5,201.0 ps    33.2 ps
-APB outputs             5,309.2 ps    38.1 ps
-Test and scan inputs    123.8 ps      8.1 ps
-Test and scan outputs   167.9 ps      26.8 ps
+Descriptor inputs       85.9 ps       9.6 ps
+Descriptor outputs      138.7 ps      44.5 ps
+Result inputs           98.8 ps       36.9 ps
+Result outputs          133.0 ps      16.5 ps
+AXI4 inputs             31.2 ps       7.6 ps
+AXI4 outputs            54.1 ps       16.4 ps
+APB inputs              5,194.2 ps    33.4 ps
+APB outputs             5,308.6 ps    36.8 ps
+Test and scan inputs    127.6 ps      6.9 ps
+Test and scan outputs   167.0 ps      26.0 ps
 ======================  ============  ============
 
 The worst input setup path runs from ``m_axi_awready`` into the AXI write
@@ -380,7 +380,8 @@ data clock gate, and ``res_ready`` and ``apb_psel`` also end at clock gate
 enables. The worst output setup paths run from the port reset
 synchronizer through the AND gate of the handshake outputs
 (``desc_ready``, ``res_valid``, ``m_axi_rready``). The least hold at an
-input, 7.8 ps, is ``desc_data[72]`` into the issue stage.
+input, 6.9 ps, is ``scan_in[10]`` into a scan input of the in-flight
+table.
 
 Inside ``ccc``, hold at FF on sign-off's parasitics of the run r38 layout
 keeps the margins below, the worst of the four modes (``make
@@ -468,7 +469,8 @@ no NIC wire may cross it.
 
 The supply pins (``VDD`` and ``VSS``) are the block's M9 straps. The power
 of one instance of each level at the workload is listed below, at the
-typical corner, from the sign-off of run r38. Sign-off adds the
+typical corner, from the sign-off of runs r39 (``ccc``, ``ccc_sq``) and
+r38 (``ccc_m14``). Sign-off adds the
 specification's figures of 4.0 mW for each ``fakeram_256x64``, 2.5 mW
 for each ``fakeram7_256x32`` and 8.0 mW for each ``fakeram_256x128``,
 63.0 mW for the macros of every level, to the macros' own Liberty power.
@@ -483,12 +485,12 @@ testbench on the routed netlist.
 Level        Specification's   Macro       Cells       One instance
              macro figures     views
 ===========  ================  ==========  ==========  ===============
-``ccc``      63.00 mW          9.35 mW     7.86 mW     80.20 mW
-``ccc_sq``   63.00 mW          9.38 mW     7.90 mW     80.28 mW
+``ccc``      63.00 mW          9.35 mW     7.97 mW     80.32 mW
+``ccc_sq``   63.00 mW          9.38 mW     8.02 mW     80.40 mW
 ``ccc_m14``  63.00 mW          8.44 mW     7.54 mW     78.98 mW
 ===========  ================  ==========  ==========  ===============
 
-Two instances of ``ccc`` therefore take 160.4 mW at the workload. The
+Two instances of ``ccc`` therefore take 160.6 mW at the workload. The
 specification's macro figures are fixed, so only the views' share and
 the cells' grow with the clock. The part of the views' power that idle
 macros do not draw rests on views that charge access energy on idle
@@ -499,9 +501,17 @@ the wire from its gate, about 0.19 mW for all 18 (specification, section
 
 During BIST every macro of a started group is accessed in every cycle, so
 its clock runs in every cycle, and BIST is the mode of highest power. The
-NIC's supply budget for the block is therefore set by BIST. The power and
-static drop in BIST of the run r38 layouts have not been measured (``make
-signoff-mbist-power``), so that budget is open for release 1.7.
+NIC's supply budget for the block is therefore set by BIST. Sign-off's
+power and drop steps on the ``mbist`` run of the testbench (``make
+signoff-mbist-power``) give the figures below at TT.
+
+===========  ==========  ===========  ===========
+Level        Power       Drop, VDD    Drop, VSS
+===========  ==========  ===========  ===========
+``ccc``      114.91 mW   1.46%        1.60%
+``ccc_sq``   115.34 mW   1.02%        1.25%
+``ccc_m14``  111.18 mW   1.96%        1.29%
+===========  ==========  ===========  ===========
 
 6.2 Bumps and supply drop
 -------------------------
@@ -522,13 +532,13 @@ VSS     37.5, 87.5, 137.5, 187.5, 237.5     37.5, 87.5          10
 The limit of 2.5% of the supply holds for each rail from the bump to the
 cell, and the drops of the NIC's grid and of the block's grid add on that
 path. With the bumps as above, the block's own drop is the whole drop
-within the chip. Sign-off of run r38 read 1.08% on VDD and 1.20% on VSS
+within the chip. Sign-off of run r39 read 1.08% on VDD and 1.20% on VSS
 at the workload on ``ccc``, which leaves the NIC 1.42% on VDD and 1.30%
 on VSS, for the grid between its bumps and the block's straps where its
 bumps stand elsewhere. The drop is judged at the whole power of section
 6.1, with both the specification's macro figures and the views' own
 power, and it rests on typical SRAM views, so the figures are estimates.
-The drop in BIST was not measured on the run r38 layouts. An MX instance
+In BIST the drop is that of section 6.1. An MX instance
 needs the bump rows mirrored with it (y becomes 130.68 um less y) to keep
 the same figures.
 
@@ -629,21 +639,21 @@ south edge, as in section 1.2.
 The budgets of section 4 hold unchanged. The worst slack that each port
 group keeps inside the square level, setup at SS and hold at FF with the
 sign-off derates, is listed below (``make port-timing LEVEL=ccc_sq`` on
-the flow's extraction of the run r38 layout).
+the flow's extraction of the run r39 layout).
 
 ======================  ============  ============
 Ports                   Setup at SS   Hold at FF
 ======================  ============  ============
-Descriptor inputs       104.0 ps      7.5 ps
-Descriptor outputs      129.0 ps      71.7 ps
-Result inputs           143.2 ps      9.8 ps
-Result outputs          143.3 ps      23.8 ps
-AXI4 inputs             60.7 ps       10.3 ps
-AXI4 outputs            101.1 ps      14.0 ps
-APB inputs              5,158.4 ps    34.7 ps
-APB outputs             5,241.7 ps    52.7 ps
-Test and scan inputs    90.6 ps       9.8 ps
-Test and scan outputs   294.7 ps      32.6 ps
+Descriptor inputs       110.1 ps      6.6 ps
+Descriptor outputs      118.0 ps      77.7 ps
+Result inputs           145.2 ps      17.8 ps
+Result outputs          173.2 ps      20.7 ps
+AXI4 inputs             79.5 ps       8.7 ps
+AXI4 outputs            86.1 ps       15.0 ps
+APB inputs              5,200.0 ps    28.2 ps
+APB outputs             5,239.1 ps    55.5 ps
+Test and scan inputs    113.9 ps      14.9 ps
+Test and scan outputs   279.6 ps      28.4 ps
 ======================  ============  ============
 
 Inside the square level, hold at FF on sign-off's parasitics keeps +3.39
@@ -660,8 +670,7 @@ section 4 on the NIC's own timing of hold in shift holds here too.
 ------------------
 
 One instance of the square level takes 80.28 mW at the workload at TT
-(section 6.1), and two take 160.6 mW. Its power in BIST was not measured
-on the run r38 layout.
+(section 6.1), and two take 160.8 mW. In BIST it takes 115.34 mW.
 
 Each rail is fed from the same 50 um bump array as in section 6.2, which
 on the square die gives the bumps below, in the block's coordinates at R0.
@@ -675,7 +684,7 @@ VSS     37.5, 87.5, 137.5           37.5, 87.5, 137.5           9
 
 The M8 and M9 straps of the square level are offset by 1 um from those of
 ``ccc`` (*Samaipata-CCC specification*, section 13.9), so the feed points
-under each pad differ. Sign-off of run r38 read a static drop of 0.70%
+under each pad differ. Sign-off of run r39 read a static drop of 0.70%
 on VDD and 0.80% on VSS at the workload, which leaves the NIC 1.80% on
 VDD and 1.70% on VSS. An MX instance needs the bump rows mirrored with it
 (y becomes 178.2 um less y). The figures rest on typical SRAM views and
@@ -716,7 +725,8 @@ out from the same RTL as ``ccc``, so its ports, registers, clocks,
 resets, start-up and software rules are those of ``ccc``.
 
 The derivative's floorplan is the one chosen in run r34, and its layout
-is that of run r38. Its netlist, parasitics, timing models and hand-off
+is that of run r38, and its release sign-off
+was run r39. Its netlist, parasitics, timing models and hand-off
 views come from that layout.
 
 10.2 Differences for the NIC
@@ -740,10 +750,10 @@ Specification's macro       8.0 mW for each ``fakeram_256x128``, 63.0 mW for
 figures                     all 14, the same total as ``ccc``
 Power at the workload, TT   78.98 mW (at most 95 mW), 71.44 mW of it in
                             the macros (run r38)
-Power in BIST               not measured on the run r38 layout
+Power in BIST               111.18 mW at TT (run r39)
 Static drop                 at most 2.5% on each rail; at the workload VDD
-                            1.19%, VSS 0.91% (run r38); in BIST not
-                            measured
+                            1.19%, VSS 0.91% (run r38); in BIST VDD
+                            1.96%, VSS 1.29% (run r39)
 Port slacks                 worst setup +66.6 ps (AXI input
                             ``m_axi_wready``), worst hold +4.9 ps
                             (descriptor input ``desc_data[106]``), at SS
