@@ -1155,9 +1155,10 @@ uncertainty, and fails on any negative slack. Every one of the 14,735
 links of release 1.3 meets it, the worst with 0.26 ps (``scan_in[8]``, as
 the check reads the constraints again once the parasitics stand, run
 r25; 1.63 ps before), and 188 hold cells stand on scan links (run r20,
-``make cell-count``; release 1.2: 150). In the layouts of run r38 every
-link meets it, the worst with 5.46 ps of 14,934 links on ``ccc``, 6.30 ps
-of 14,941 on ``ccc_sq`` and 8.80 ps of 14,865 on ``ccc_m14``.
+``make cell-count``; release 1.2: 150). In the delivered layouts every
+link meets it, the worst with 6.87 ps of 14,934 links on ``ccc`` and
+7.83 ps of 14,941 on ``ccc_sq`` (run r39), and 8.80 ps of 14,865 on
+``ccc_m14`` (run r38).
 
 Release 1.1 adds one register, the wrap flag ``c1_wrap``, built from a
 spare ``DFFHQNx1`` in metal only. A spare flop has no scan input, so the
