@@ -1954,9 +1954,12 @@ with the mended constraints and signed it off (record r37).
 
 A macro clock pin loads 25 fF, and an ``ICGx4`` that drives it through a
 long wire exceeds the clock-pin slew limit of 60 ps at TT. Each macro
-gate therefore stands beside its macro's clock pin and is fed by a leaf
-buffer of its own that stands beside it, on the free tree net that gives
-the macro its clock advance (section 12.3). The gate's clock pin, the
+gate therefore stands beside its macro's clock pin and takes its clock
+from a buffer of its own on the free tree net that gives the macro its
+clock advance (section 12.3). In ``ccc_m14`` that buffer is a ``BUFx4``
+beside the gate. In ``ccc`` and ``ccc_sq`` it is a ``BUFx12`` at the tree
+buffer, so the long wire to the gate hangs on it and the leaf net stays
+short for the leaf's other sinks. The gate's clock pin, the
 macro's clock pin and the gate's enable are judged separately. Every
 clock pin must keep its slew at or under 60 ps at TT on sign-off's
 parasitics (``make check-clock-pins``), and every gate enable must keep
@@ -1969,22 +1972,23 @@ Release 1.7 lays out every level from ``rtl/`` with the flow as it stands,
 ``ccc`` and ``ccc_sq`` with two ``fakeram_256x64`` a way and ``ccc_m14``
 with one ``fakeram_256x128`` a way, each with the floorplan, pins and grid
 of its section above. These layouts replace release 1.3's ``ccc``,
-release 1.4's ``ccc_sq`` and the release 1.5 ECOs of both. Run r38 built
-each level in a clean clone of commit ``29a641b``, and its sign-off
+release 1.4's ``ccc_sq`` and the release 1.5 ECOs of both. ``ccc`` and
+``ccc_sq`` were built in clean clones of commit ``f554812`` (run r39),
+``ccc_m14`` in a clean clone of ``29a641b`` (run r38), and their sign-off
 (section 15.8) gives the figures below, with the worst clock pin from
 ``make check-clock-pins``.
 
 =================================  =================  =================  =================
 Figure                             ``ccc``            ``ccc_sq``         ``ccc_m14``
 =================================  =================  =================  =================
-Setup at SS, ``func``, ``mbist``   +27.4 ps           +49.4 ps           +68.6 ps
-Hold at FF, every mode             +5.14 ps           +3.38 ps           +4.48 ps
-Power at the workload, TT          80.20 mW           80.28 mW           78.98 mW
-Standard-cell area                 9,734.4 um2        9,707.7 um2        9,687.8 um2
-Cells, synthesized / placed        47,120 / 54,433    47,120 / 55,323    47,388 / 54,831
-Clock skew / port skew             64.4 / 45.6 ps     83.4 / 40.7 ps     55.4 / 27.5 ps
-Worst clock pin at TT              101.9 ps, a macro  67.3 ps, a macro   46.0 ps, a scan
-                                   clock gate         clock gate         lockup latch
+Setup at SS, ``func``, ``mbist``   +32.3 ps           +80.8 ps           +68.6 ps
+Hold at FF, every mode             +4.63 ps           +4.80 ps           +4.48 ps
+Power at the workload, TT          80.32 mW           80.40 mW           78.98 mW
+Standard-cell area                 9,720.3 um2        9,704.0 um2        9,687.8 um2
+Cells, synthesized / placed        47,120 / 54,347    47,120 / 55,155    47,388 / 54,831
+Clock skew / port skew             49.7 / 26.2 ps     63.8 / 26.4 ps     55.4 / 27.5 ps
+Worst clock pin at TT              45.4 ps, a clock   50.6 ps, a scan    46.0 ps, a scan
+                                   gate               lockup latch       lockup latch
 Static drop, VDD / VSS             1.08% / 1.20%      0.70% / 0.80%      1.19% / 0.91%
 =================================  =================  =================  =================
 
@@ -2783,55 +2787,38 @@ and every check above passed on that layout.
 15.8 Release 1.7 sign-off
 -------------------------
 
-Each level of run r38 was signed off in its own clean clone of ``29a641b``
-with ``make signoff-level LEVEL=... SIGNOFF_FLAGS=--record``. The target
-runs the project checks (``make checks``), the sign-off command with
-``--record``, ``make check-clock-pins`` and ``make scan-en-timing``, each
-check with its bad inputs. No run with ``--release`` has been made on
-these layouts. The verdicts are listed below.
+Each level was signed off in its own clean clone with ``make signoff-level
+LEVEL=... SIGNOFF_FLAGS=--record`` and then ``--release``. The target runs
+the project checks (``make checks``), the sign-off command,
+``make check-clock-pins`` and ``make scan-en-timing``, each check with its
+bad inputs. The verdicts are listed below (runs r38 and r39).
 
 ===========================  ==========================  ==========================  ==========================
 Run                          ``ccc``                     ``ccc_sq``                  ``ccc_m14``
 ===========================  ==========================  ==========================  ==========================
-Sign-off, ``--record``       SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks,
-                             passed                      passed                      ``frozen`` among them
-``make checks``              CHECKS FAIL:                CHECKS FAIL:                CHECKS PASS, 11 checks
-                             ``check-macro-gate`` and    ``check-macro-gate`` and    passed and 11 bad inputs
-                             its bad input; 10 checks    its bad input; 10 checks    failed as expected
-                             passed and 10 bad inputs    passed and 10 bad inputs
-                             failed as expected          failed as expected
-``make check-clock-pins``    FAIL: 6 of 15,118 clock     FAIL: 7 of 15,125 clock     PASS: 15,037 clock pins
-                             pins above 60 ps at TT,     pins above 60 ps at TT,     at most 46.0 ps; both bad
-                             five macro clock gates      all macro clock gates       inputs failed as expected
-                             and a stage clock gate;     (61.8 to 67.3 ps); bad
-                             bad inputs not run          inputs not run
-``make scan-en-timing``      PASS: 15,093 SE pins,       PASS: 15,093 SE pins,       PASS: 15,013 SE pins,
-                             setup +5,308.5 ps, hold     setup +5,546.3 ps, hold     setup +5,344.1 ps, hold
-                             +27.9 ps; bad input         +1.4 ps; bad input          +18.2 ps; bad input
-                             failed as expected          failed as expected          failed as expected
-``make signoff-level``       fails                       fails                       passes
+Sign-off, ``--record``       SIGNOFF PASS, 28 checks     SIGNOFF PASS, 28 checks     SIGNOFF PASS, 29 checks
+                             (r39)                       (r39)                       (r38)
+Sign-off, ``--release``      SIGNOFF PASS, 29 checks,    SIGNOFF PASS, 29 checks,    SIGNOFF PASS, 30 checks,
+                             the record among them       the record among them       the record among them
+                             (r39)                       (r39)                       (r39)
+``make checks``              CHECKS PASS                 CHECKS PASS                 CHECKS PASS
+``make check-clock-pins``    PASS, at most 45.4 ps       PASS, at most 50.6 ps       PASS, at most 46.0 ps
+``make scan-en-timing``      PASS, 15,093 SE pins, hold  PASS, 15,093 SE pins, hold  PASS, 15,013 SE pins, hold
+                             +1.9 ps at FF               +9.4 ps at FF               +18.2 ps at FF
 ===========================  ==========================  ==========================  ==========================
 
 Sign-off ran the 12 testbench runs in its bench check and on the
 synthesized and final netlists, with 98.7% of lines and 97.6% of
 branches covered on every level. Its mutants were caught 28 of 30 on
 ``ccc`` and ``ccc_sq`` and 29 of 30 on ``ccc_m14``, with 18 of 20 control
-mutants on each. The ``mbist`` run took 6,652 cycles from start to done
-on every level.
+mutants on each (record r38_release17, section 4). The ``mbist`` run took
+6,652 cycles from start to done on every level.
 
-``check-macro-gate`` did not run on ``ccc`` and ``ccc_sq``. Its bench
-names the context data macros 4 to 7 as ``u_mem_array.u_ctx_data4`` to
-``u_ctx_data7``, and the netlist of an 18-macro level holds them under
-``u_mem_array.g_narrow``, so the simulation stops at elaboration. Its bad
-input, which must fail on the one gate that it breaks, stops the same way.
-On ``ccc_m14``, which has four context data macros, the check passed and
-its bad input failed as expected. The clock pins above 60 ps on ``ccc``
-are those of the gates of ``u_ctx_data6`` and ``u_ctx_data7`` (101.9 and
-101.3 ps), ``u_ctx_data2``, ``u_ctx_data1``, ``u_ctx_tag3`` and
-``u_issue.u_t_gate``. Sign-off's own clock slew item, which counts the
-flop and latch clock pins alone, passed on ``ccc`` at 27.3 ps and on
-``ccc_sq`` at 51.3 ps. Both failures stay open on these layouts. The
-capture-mode hold of ``scan_en`` on ``ccc_sq`` keeps +1.4 ps.
+The record runs of r38 on the first layouts of ``ccc`` and ``ccc_sq``
+found two faults: the macro gate bench did not find the 64-bit
+organization's macros 4 to 7, and 6 and 7 clock gate pins stood above
+60 ps at TT. The bench and the macro gate clock buffers were mended, and
+run r39 laid both levels out again.
 
 16 Model checking of the ordering rules
 =======================================
@@ -2875,7 +2862,8 @@ Release 1.6 change            release 1.5's function in       RTL, sections 10.3
                               ``CTX_DATA_BITS``
 Release 1.7 change            seven function faults mended    RTL; every level laid
                               in ``rtl/``                     out from it, section
-                                                              13.12, run r38
+                                                              13.12, runs r38 and
+                                                              r39
 ``INFLIGHT_DEPTH``            32                              set after trial
                                                               synthesis
 ``CTX_DATA_BITS``             64, and 128 in ``ccc_m14``      set per level,
@@ -2885,8 +2873,8 @@ Cell count                    about 50,000, and 44,533 in     estimate, see belo
 Cell area                     7,551 um2 synthesized           measured at RTL freeze
 Scan chain length             1,227 to 1,228 flops, and       measured, runs r12,
                               1,226 to 1,229 in release 1.3   r14 and r20
-Scan chains, release 1.7      1,244 to 1,245 flops, and       measured, run r38
-                              1,238 to 1,239 in ``ccc_m14``
+Scan chains, release 1.7      1,244 to 1,245 flops, and       measured, runs r38
+                              1,238 to 1,239 in ``ccc_m14``   and r39
 Unscanned registers           3 synchronizer stages, and the  section 11.2
                               wrap flop in release 1.1
 Macro timing                  typical view with 10% derates   estimate
@@ -2904,35 +2892,32 @@ Release 1.2 power             77.77 mW at the workload, TT    measured, run r17;
 Release 1.3 power, 1.0 GHz    79.90 mW at the workload, TT    measured, run r20;
                               (cells 7.52 mW)                 estimate for the
                                                               macros
-Release 1.7 power of ``ccc``  80.20 mW at the workload, TT    measured, run r38;
-                              (cells 7.86 mW)                 estimate for the
+Release 1.7 power of ``ccc``  80.32 mW at the workload, TT    measured, run r39;
+                              (cells 7.97 mW)                 estimate for the
                                                               macros
 Scan shift simulation         ``make check-scan-shift``       passes, runs r12,
-                                                              r17, r20 and r38
+                                                              r17, r20, r38, r39
 Four-state reset simulation   ``make check-reset-sim``        passes, runs r12,
-                                                              r17, r20 and r38
-Macro gates at gate level     ``make check-macro-gate``       passes, run r20, and
-                                                              on ``ccc_m14`` in
-                                                              run r38; does not
-                                                              run on ``ccc`` and
-                                                              ``ccc_sq`` (section
-                                                              15.8)
-Hold of every scan link       ``make check-scan-links``       passes, runs r20 and
-                                                              r38
+                                                              r17, r20, r38, r39
+Macro gates at gate level     ``make check-macro-gate``       passes, runs r20,
+                                                              r38 (``ccc_m14``)
+                                                              and r39
+Hold of every scan link       ``make check-scan-links``       passes, runs r20,
+                                                              r38 and r39
 Own runs of two cases         ``make own-runs``               pass, in ``make ci``;
 the testbench does not reach                                  catch two mutants
 Square level ``ccc_sq``       178.2 x 178.2 um, 60.0%         fixed, section 13.9;
                               starting utilization            signed off, runs r30
-                                                              and r38
-Square level power            80.28 mW at the workload, TT    measured, run r38;
-                              (cells 7.90 mW)                 estimate for the
+                                                              and r39
+Square level power            80.40 mW at the workload, TT    measured, run r39;
+                              (cells 8.02 mW)                 estimate for the
                                                               macros
 Hold margins by class         ``make hold-classes``           runs r25, r30, r31
                                                               and r38
 Derivative ``ccc_m14``        at least three trial plans,     four, run r34
 floorplan                     section 13.11
 Derivative layout and         the limits of section 13.11     signed off, runs r37
-sign-off                                                      and r38
+sign-off                                                      r38 and r39
 Derivative power and drop     at most 95 mW at the workload   78.98 mW, drop 1.19%
                               and 2.5% on each rail           at the workload, run
                                                               r38
