@@ -366,76 +366,75 @@ ID     Run that closed the row
 R6     gate-level bench runs on the synthesized and final netlists from
        three random starts and from all ones (gatesim, 24 of 24), and the
        four-state reset simulation (``make check-reset-sim``); the same on
-       each level of run r38
+       each level of runs r38 and r39
 R12    the sign-off constraint check in ``shift`` and ``capture`` (sdc, 39
-       of 39, and 39 of 39 on each level of run r38)
+       of 39, and 39 of 39 on each level of runs r38 and r39)
 R13    the sign-off clock check (clocks, 26 of 26, clock slew 23.5 ps) and
        the macro clock offsets of ``make check-clock-latency`` (worst 20.5
        ps); in release 1.2, where each macro's gate drives its pin, clocks
        26 of 26 with a clock slew of 26.2 ps, and every macro clock offset
-       within its window (run r17); in run r38 clocks 26 of 26 with a clock
-       slew of 27.3, 51.3 and 46.0 ps on ``ccc``, ``ccc_sq`` and
-       ``ccc_m14``, every macro clock offset within its window, and every
-       macro clock pin at 43.7 ps or less at TT (``make check-clock-pins``,
-       which fails on the macro clock gates of ``ccc`` and ``ccc_sq``,
-       specification, section 15.8)
+       within its window (run r17); in runs r39 (``ccc``, ``ccc_sq``) and
+       r38 (``ccc_m14``) clocks 26 of 26 with a clock slew of 28.1, 50.5
+       and 46.0 ps, every macro clock offset within its window, and every
+       clock pin at 45.4, 50.6 and 46.0 ps or less at TT (``make
+       check-clock-pins``)
 R14    routed setup slack of 187.3 ps at the macro pins
        (``make check-macro-slack``, an estimate on typical-only SRAM views);
-       126.1, 140.5 and 125.3 ps at worst on ``ccc``, ``ccc_sq`` and
-       ``ccc_m14``, each at a macro gate enable (run r38)
+       141.1, 134.6 and 125.3 ps at worst on ``ccc``, ``ccc_sq`` and
+       ``ccc_m14`` (runs r39 and r38)
 S6     routed setup and hold in ``capture`` at SS, TT and FF (slack, 90 of
-       90, hold +3.9 ps); in run r38 slack 90 of 90 with hold in
-       ``capture`` at +5.14, +3.38 and +4.48 ps on ``ccc``, ``ccc_sq`` and
+       90, hold +3.9 ps); in runs r39 and r38 slack 90 of 90 with hold in
+       ``capture`` at +4.63, +4.80 and +4.48 ps on ``ccc``, ``ccc_sq`` and
        ``ccc_m14``, and every path from ``scan_en`` timed (``make
        scan-en-timing``)
 G1     routed setup slack of the macro gate enables at SS, 228.9 ps at
        worst, 344.3 ps on the paths from a tag macro's read (``make
        check-macro-slack``, run r17); sign-off slack in ``func`` and
        ``mbist`` at SS, TT and FF (run r17); at 1.0 GHz 110.5 ps at worst
-       and 172.4 ps from a tag macro's read (run r20), and 126.1 ps and
-       178.5 ps on ``ccc`` (run r38)
+       and 172.4 ps from a tag macro's read (run r20), and 141.1 ps at the
+       gate enables on ``ccc`` (run r39)
 G2     ``make check-timing-model``: every port of the SS, TT and FF models
        within its bounds, the largest difference +0.04 ps on the optimistic
-       side (run r20), and +0.02, +0.05 and +0.01 ps on ``ccc``, ``ccc_sq``
-       and ``ccc_m14`` (run r38)
+       side (run r20), and every port within its bounds on each level of
+       runs r39 and r38
 G3     setup after the tree on the same-flag gate enables -113.0 ps against
        -509.6 ps (runs r18 and r19d), and 1,444 against 2,358
        setup-repair cells (runs r19a and r19b)
 G4     sign-off hold in every mode at SS, TT and FF, +0.26 ps at worst, the
-       flow's final figure (run r20); +5.14, +3.38 and +4.48 ps on ``ccc``,
-       ``ccc_sq`` and ``ccc_m14`` (run r38)
+       flow's final figure (run r20); +4.63, +4.80 and +4.48 ps on ``ccc``,
+       ``ccc_sq`` and ``ccc_m14`` (runs r39 and r38)
 G5     ``make own-runs``: ``credit_gaps`` 2.00 cycles in both windows with 77
        cycles of both credit returns, ``inval_take`` clear at all 64 offsets
-       with a take in the action's cycle at 4; ``make mutants-own`` 20 of 20,
-       the two mutants caught by those runs (hit interval 8.00 cycles, and
-       ``INVAL_BUSY`` still set at offsets 26, 29 and 34)
+       with a take in the action's cycle at 4; ``make mutants-own`` 20 of 20
+       at the time, the two mutants caught by those runs (hit interval 8.00
+       cycles, and ``INVAL_BUSY`` still set at offsets 26, 29 and 34); 45
+       of 45 in release 1.7
 Q1     ``make check-floorplan LEVEL=ccc_sq``: tags beside data for all four
        ways, every facing pair, edge rows of 4.21 um and more (runs r30 and
-       r38)
+       r39)
 Q2     no setup endpoint under +60 ps in any path class on the routed
        square layout, and macro gate enables at +120.5 ps at worst
-       (``make check-macro-slack``, run r30); gate enables at +140.5 ps
-       (``make check-macro-slack``, run r38)
+       (``make check-macro-slack``, run r30); macro paths at +134.6 ps at
+       worst (``make check-macro-slack``, run r39)
 Q3     routed overflow of 0 gcell edges on the plan of Q1 against 39 and 9
        for three stacked rows (run r28)
 Q4     descriptor inputs at +100.2 ps setup and +9.6 ps hold at FF
        (``make port-timing``, run r30), port inputs at +8.47 ps (``make
-       hold-classes`` on sign-off's parasitics, run r31); descriptor inputs
-       at +104.0 ps and +7.5 ps (``make port-timing``) and port inputs at
-       +9.46 ps (``make hold-classes``) in run r38
+       hold-classes`` on sign-off's parasitics, run r31); port inputs at
+       +6.13 ps (``make hold-classes``) in run r39
 Q5     M9 straps of both nets of one height in the abstract, and sign-off's
-       grid and LVS checks (7 of 7 each, runs r30 and r38)
+       grid and LVS checks (7 of 7 each, runs r30 and r39)
 Q6     sign-off drop of 0.70% and 0.80% at the workload and 1.10% and 1.32%
-       in MBIST of all groups (run r30); 0.70% and 0.80% at the workload in
-       run r38, where MBIST was not measured
+       in MBIST of all groups (run r30); 0.70% and 0.80% at the workload and
+       1.02% and 1.25% in MBIST in run r39
 Q7     same-flag gate enables above +60 ps after the tree, with 3,446
        setup-repair cells added by the placer and 603 after the tree, of
        which the layout keeps 3,548 (1,754 without the aim), and every scan
        link at +5.23 ps or more in shift (runs r29b and r30, record r29,
-       section 4); every scan link at +6.30 ps or more in shift (``make
-       check-scan-links``, run r38)
+       section 4); every scan link at +7.83 ps or more in shift (``make
+       check-scan-links``, run r39)
 Q8     377 spare cells in 29 clusters on the square level (``make
-       cell-count``, runs r30 and r38)
+       cell-count``, runs r30 and r39)
 =====  ====================================================================
 
 6 Memory derivative ccc_m14
@@ -516,8 +515,9 @@ bist-faults`` (14 of 14 macros on their own bit) pass in CI. The layout of
 run r37 is signed off with its record and the release bars (record r37).
 On the layout of run r38 ``make check-clock-pins`` read 46.0 ps at worst
 over 15,037 clock pins (a scan lockup latch; the gates at most 38.9 ps and
-the macros 42.7 ps) and ``make check-macro-slack`` 125.3 ps at the gate
-enables, and the layout is signed off with its record.
+the macros 42.7 ps) and ``make check-macro-slack`` 125.3 ps at worst,
+and the layout is signed off with its record and, in run r39, with the
+release bars.
 Run r35 had read 43.5 ps and 140.3 ps on a layout whose constraints
 lacked the doubled derate of the 256x128 macros, and was not signed off.
 

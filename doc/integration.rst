@@ -29,7 +29,8 @@ timing relation between them in function.
 Release 1.7 delivers three levels of the block, each laid out from the
 RTL: ``ccc`` with 18 macros and the square level ``ccc_sq`` (section 8),
 both in run r39, and the derivative ``ccc_m14`` with 14 macros in
-``ccc``'s slot (section 10), in run r38. @RELEASE_CCC@ The outline and pins of ``ccc`` are those of every
+``ccc``'s slot (section 10), in run r38. Each is signed off with its
+record and the release bars (specification, section 15.8). The outline and pins of ``ccc`` are those of every
 earlier release (``make check-abstract-pins``), so a NIC floorplan and
 routing made for them stand. Its netlist, parasitics and timing views are
 new, and they replace the views of the release 1.5 ECO layouts.
@@ -383,21 +384,21 @@ synchronizer through the AND gate of the handshake outputs
 input, 6.9 ps, is ``scan_in[10]`` into a scan input of the in-flight
 table.
 
-Inside ``ccc``, hold at FF on sign-off's parasitics of the run r38 layout
+Inside ``ccc``, hold at FF on sign-off's parasitics of the run r39 layout
 keeps the margins below, the worst of the four modes (``make
-hold-classes``). Sign-off's own hold at FF is +5.14 ps, at the same scan
-link as the first row.
+hold-classes``). Two register-to-register endpoints are under 5 ps.
+Sign-off's own hold at FF is +4.63 ps.
 
 =================================  ==========
 Class                              Worst
 =================================  ==========
-Scan links                         +5.07 ps
-Functional register to register    +5.70 ps
-Port inputs                        +6.01 ps
-Macro inputs                       +7.62 ps
-Synchronizer first stages          +14.87 ps
-Paths to output ports              +17.44 ps
-Clock gate enables                 +52.69 ps
+Functional register to register    +4.91 ps
+Scan links                         +5.39 ps
+Macro inputs                       +5.54 ps
+Port inputs                        +6.72 ps
+Synchronizer first stages          +14.86 ps
+Paths to output ports              +15.60 ps
+Clock gate enables                 +60.43 ps
 =================================  ==========
 
 The port table above comes from the flow's own extraction, which reads
@@ -550,7 +551,7 @@ the same figures.
 
 Each instance has 12 scan chains between ``scan_in[11:0]`` and
 ``scan_out[11:0]``, shifted at 100 MHz with ``test_mode`` and ``scan_en``
-at 1. The chain lengths of the run r38 layouts are listed below (the
+at 1. The chain lengths of the layouts of runs r39 and r38 are listed below (the
 floorplan's chain report, and ``make check-scan-shift`` on the final
 netlist).
 
@@ -656,12 +657,11 @@ Test and scan inputs    113.9 ps      14.9 ps
 Test and scan outputs   279.6 ps      28.4 ps
 ======================  ============  ============
 
-Inside the square level, hold at FF on sign-off's parasitics keeps +3.39
-ps on register-to-register paths (four endpoints under 5 ps, all from the
-C2 context into the context data's write registers), +6.07 ps on the scan
-links, +9.46 ps from the input ports and +11.57 ps at the macro inputs,
-the worst of the four modes (``make hold-classes LEVEL=ccc_sq``, run r38).
-Sign-off's own hold at FF is +3.38 ps, at the first of them. The port
+Inside the square level, hold at FF on sign-off's parasitics keeps +4.73
+ps on register-to-register paths (two endpoints under 5 ps), +6.13 ps
+from the input ports, +6.57 ps on the scan links and +7.40 ps at the
+macro inputs, the worst of the four modes (``make hold-classes
+LEVEL=ccc_sq``, run r39). Sign-off's own hold at FF is +4.80 ps. The port
 table above comes from the flow's own extraction, which reads the
 descriptor input hold 2 ps below sign-off's parasitics. The note of
 section 4 on the NIC's own timing of hold in shift holds here too.
@@ -669,7 +669,7 @@ section 4 on the NIC's own timing of hold in shift holds here too.
 8.3 Power and drop
 ------------------
 
-One instance of the square level takes 80.28 mW at the workload at TT
+One instance of the square level takes 80.40 mW at the workload at TT
 (section 6.1), and two take 160.8 mW. In BIST it takes 115.34 mW.
 
 Each rail is fed from the same 50 um bump array as in section 6.2, which
