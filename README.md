@@ -161,6 +161,11 @@ Open and noted:
   (`signoff/pending`, row `clock_gate_pin_slew`, retried in run r39), so
   `make check-clock-pins` times the clock gates and macros after each
   sign-off and stands in.
+- `make scan-en-timing` reads +1.9 ps of hold at FF in capture on
+  `ccc`, at an SE pin, where sign-off's worst hold in capture is +4.63 ps
+  at another endpoint and `make hold-classes` reads +6.72 ps on the port
+  inputs; the project check, which loads both corners' parasitics in one
+  session, was not reconciled with sign-off, and all three readings pass.
 - `INFLIGHT_DEPTH` stays 32, the depth of every release, which comes
   nearest 50,000 cells (47,120 synthesized on `ccc`).
 - The one-connection flush bound of specification 6.5 is derived from the
@@ -230,6 +235,7 @@ them.
 |---|---|---|---|
 | `69e1e2c` | stopped at the equivalence step (no register relation found) | 22 min 1 s | three record sign-offs of r38 |
 | `9cdf1a8` | 23 of 23 passed | 19 min 7 s | three sign-offs of r39 |
+| @FINALCI@ | | | |
 
 Other targets:
 
