@@ -235,7 +235,7 @@ them.
 |---|---|---|---|
 | `69e1e2c` | stopped at the equivalence step (no register relation found) | 22 min 1 s | three record sign-offs of r38 |
 | `9cdf1a8` | 23 of 23 passed | 19 min 7 s | three sign-offs of r39 |
-| @FINALCI@ | | | |
+| `c49d5d5` | 23 of 23 passed | 17 min 26 s | nothing |
 
 Other targets:
 
