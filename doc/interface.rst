@@ -388,9 +388,8 @@ or resource, is given below.
   ``STATUS.FLUSH_BUSY`` reads 1 until the context is in memory. That is when
   the flush's write back has received its B response, or, when an eviction
   had already taken the context out of the cache, when the write of that
-  eviction has received its B response. The flush ends within a bound that
-  the traffic of other connections does not lengthen (*Samaipata-CCC
-  specification*, section 6.5).
+  eviction has received its B response. The flush ends within the bound
+  of *Samaipata-CCC specification*, section 6.5.
 * A whole-cache flush (``CTRL.FLUSH_ALL``) stops admission, drains the
   in-flight table, writes back every dirty line, invalidates both caches and
   waits for the last B response. ``STATUS.FLUSH_BUSY`` reads 1 until then.
@@ -662,8 +661,9 @@ samples it on rising edges of ``clk`` through a two-flop synchronizer, so
 ``rst_n`` must be held low across at least three rising edges of a running
 ``clk``. A pulse that spans no rising edge of ``clk``, or one asserted and
 released while ``clk`` is stopped, holds the seven handshake outputs low
-until the second rising edge of ``clk`` after its release and resets
-nothing. While it is asserted, ``desc_ready``, ``res_valid``, every AXI
+until the second rising edge of ``clk`` after its release. It resets
+nothing, and a transfer offered at a port in those cycles can be lost or
+taken twice. While it is asserted, ``desc_ready``, ``res_valid``, every AXI
 valid, ``m_axi_bready`` and ``m_axi_rready`` are low. They fall as soon as
 ``rst_n`` falls, without waiting for a clock edge, so no transfer takes
 place on the edge that clears the logic behind them. An APB access during a

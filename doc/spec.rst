@@ -573,16 +573,19 @@ pipeline they work as follows.
   by it, awaits its B response.
 
   A command takes a table entry at the first issue edge with one free, and
-  no descriptor is granted while it waits. Once every older entry of its
-  connection has issued for the last time, the flush ends within
-  4 x tB + 8 x ``INFLIGHT_DEPTH`` + 100 cycles, where tB is the longest
-  time in cycles from a write-back's W transfer to its B response. The
-  four write-backs are the one that frees the entry the flush waits for,
-  one taken by a fill chosen as the flush became ready, one of the other
-  flush that may wait, and its own. Each table entry that replays ahead of
-  it in rotation takes at most 8 cycles, for its own slot and the probe,
-  action and owner replay of a fill taken in turn with it. The traffic of
-  other connections does not lengthen the bound.
+  no descriptor is granted while it waits. A flush written while the
+  table is full waits for an entry, which frees when a fill of another
+  connection returns and its segment replays, so that wait grows with the
+  read latency. From the edge at which the flush holds its entry and every
+  older entry of its connection has issued for the last time, the flush
+  ends within 4 x tB + 8 x ``INFLIGHT_DEPTH`` + 100 cycles, where tB is
+  the longest time in cycles from a write-back's W transfer to its B
+  response. The four write-backs are the one that frees the eviction entry
+  the flush waits for, one taken by a fill chosen as the flush became
+  ready, one of the other flush that may wait, and its own. Each table
+  entry that replays ahead of it in rotation takes at most 8 cycles, for
+  its own slot and the probe, action and owner replay of a fill taken in
+  turn with it.
 * ``CTRL.FLUSH_ALL`` stops admission in the cycle of the command, and
   drains the table, the pipeline and the fill buffers. Every set is then
   probed. Its action writes all 4 context and both STag tag words invalid
