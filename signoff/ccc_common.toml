@@ -20,8 +20,9 @@ sdc  = ["constraints/ccc_shift.sdc"]
 name = "mbist"
 sdc  = ["constraints/ccc_mbist.sdc"]
 
-# Scan capture: test_mode 1 and scan_en 0 put both domains on clk, so the
-# paths between the core and the APB bridge are timed here and nowhere else.
+# Scan capture: test_mode 1 puts both domains on clk, so the paths between
+# the core and the APB bridge are timed here and nowhere else, and so is
+# scan_en, left free, to every SE pin.
 [[mode]]
 name = "capture"
 sdc  = ["constraints/ccc_capture.sdc"]
