@@ -236,6 +236,7 @@ them.
 | `69e1e2c` | stopped at the equivalence step (no register relation found) | 22 min 1 s | three record sign-offs of r38 |
 | `9cdf1a8` | 23 of 23 passed | 19 min 7 s | three sign-offs of r39 |
 | `c49d5d5` | 23 of 23 passed | 17 min 26 s | nothing |
+| `21fdcd4` | 23 of 23 passed | 19 min 53 s | a clocks-only sign-off run of `ccc` |
 
 Other targets:
 
